@@ -1,0 +1,323 @@
+Interface
+=========
+
+Ixora-TDC is seen from outside through its pads: 64 tube inputs, a reference
+trigger, the core clock and reset, the four-bit link with its forwarded clock,
+an SPI slave for the registers and the scan ports. Inside, each of the four
+partitions (``tdc_part``) is seen by the top through one hit stream, one
+register port and its run and idle signals. This page gives every rule that a
+testbench needs at these ports. Times are in half cycles of ``clk_core``
+(3.2258 ns at 155 MHz) unless a unit is given.
+
+Chip ports
+----------
+
+=================== ====== ============================================================
+Port                Dir    Function
+=================== ====== ============================================================
+``clk_core_i``      in     core clock, 155 MHz; scan clock at 25 MHz in shift mode
+``rst_n_i``         in     chip reset, active low, asserted asynchronously
+``tube_i[63:0]``    in     tube discriminator outputs, high during a pulse, asynchronous
+``trig_i``          in     reference trigger, a rising edge marks the trigger time
+``clk_link_i``      in     link clock, 100 MHz, asynchronous, may stop at any time
+``link_clk_o``      out    forwarded link clock
+``link_data_o[3:0]`` out   link data beat
+``link_frame_o``    out    link frame bit
+``spi_sck_i``       in     SPI clock, 20 MHz at most, present only during transfers
+``spi_cs_n_i``      in     SPI select, active low
+``spi_mosi_i``      in     SPI data in
+``spi_miso_o``      out    SPI data out
+``test_mode_i``     in     1 in scan shift mode, 0 in operation
+``scan_en_i``       in     scan enable
+``scan_in_i[3:0]``  in     scan chain inputs
+``scan_out_o[3:0]`` out    scan chain outputs
+=================== ====== ============================================================
+
+Tube ``n`` belongs to partition ``n / 16`` as local tube ``n % 16``. Pulses are
+at least 8 ns long and at least 20 ns apart, on every tube and on the trigger.
+
+Edge capture
+------------
+
+Every tube and the trigger are sampled on both edges of ``clk_core``. An edge
+is given the timestamp of the first sampling instant, rising or falling clock
+edge, at which the new level is seen. Timestamps count half cycles modulo 2^18
+from an origin that is fixed at chip reset and is the same in every partition.
+Widths and differences between timestamps are therefore exact, and only the
+origin is left to the implementation.
+
+A rising tube edge is a leading edge and a falling one a trailing edge. While a
+partition runs, a leading edge is accepted only when its tube buffer has two
+free entries, and a trailing edge only when the leading edge of its pulse was
+accepted in the same run. A pulse whose leading edge is refused is counted in
+the tube's dropped-pulse counter and never produces a word. A pulse that is
+cut by a stop (leading edge accepted before the stop, trailing edge after it)
+produces no word and is not counted.
+
+Each accepted pulse produces exactly one hit word. Words of one tube leave in
+the order of their leading edges. The order between tubes is free.
+
+Hit word
+--------
+
+========= ======= ===========================================================
+Bits      Field   Value
+========= ======= ===========================================================
+31:26     tube    chip tube number, ``{part_id, local tube}``
+25:8      time    ``(lead - walk[width] - t0[tube]) mod 2^18``
+7:0       width   ``trail - lead``, saturated at 255
+========= ======= ===========================================================
+
+``lead`` and ``trail`` are the timestamps of the pulse's edges. A pulse longer
+than 255 half cycles, however long, has width 255. ``walk[width]`` is entry
+``width`` of the partition's walk table and ``t0[tube]`` is the tube's t0
+register, both in half cycles and unsigned.
+
+Spectra
+-------
+
+Each partition keeps the timestamps of its last four triggers. A trigger stays
+valid for 2^17 half cycles (65,536 core cycles) after it was seen, and all four
+are invalid after reset, so a trigger is never matched again after the count
+wraps and no hit is binned after reset until a trigger arrives.
+
+Each word is matched against the latest valid trigger whose timestamp is at or
+before the pulse's leading edge, that is, the one with the least
+``(lead - trig) mod 2^18`` below 2^17. A pulse with no such trigger adds one to
+the partition's unmatched counter and is not binned. Otherwise
+
+``d = (lead - walk[width] - trig - offset) mod 2^18``
+
+where ``offset`` is the partition's window offset register. The pulse is binned
+when ``d < 254``, in bin ``floor(d * 125 / 248)``, which gives 128 bins of
+6.4 ns. Bins 62 and 124 receive one code each and every other bin two. The
+spectrum uses the walk-corrected time before the t0 subtraction, so that it
+shows the absolute t0. A count saturates at 65535. No increment is lost: the
+spectra queue holds back the corrector when it is full.
+
+A clear command for a tube sets its 128 bins to zero. Increments of that tube
+that were issued before the command are lost, and those issued after it count
+from zero, however close they come.
+
+Link
+----
+
+Each hit word is sent as eight four-bit beats, most significant nibble first.
+Data and frame change within 1.5 ns after the falling edge of ``link_clk_o``
+and are sampled by the receiver on its rising edge. ``link_frame_o`` is low on
+the first beat of a word and high on the other seven. When there is no word to
+send, data and frame are low. Words follow each other with no idle beat while
+the readout buffer holds words, which gives 12.5 M words/s.
+
+The receiver keeps its beat count across a stop of the link clock. It starts a
+candidate word on every beat with the frame bit low, and accepts the word when
+it has sampled seven consecutive beats with the frame bit high after that
+beat. A beat with the frame high and no candidate word is ignored.
+
+The readout buffer commits a word on the rising edge of ``clk_link`` at which
+the receiver samples its last beat. A word that is committed is never sent
+again, and a word that is not committed is sent again whole. When
+``clk_link_i`` stops for longer than 8 core cycles, a monitor in the core
+domain flags the stop. Once the clock returns, the flag is synchronized into
+the link domain, and the serializer abandons the word in flight unless its
+last beat has been committed, and starts it again from beat 1 (frame low). So
+the receiver above sees every word exactly once, whatever the length of the
+stop and wherever it falls in a word.
+
+Loss envelope
+^^^^^^^^^^^^^
+
+The link capacity (12.5 M words/s) equals the rated load (64 tubes at 195 kHz,
+12.48 M hits/s), so a backlog drains only while the load is lower. No word is
+lost while the average load is at most half the rated load (6.24 M hits/s, or
+97.5 kHz per tube) and each link stop lasts at most 40 us and is followed by
+at least 100 us of running link clock. A 40 us stop at that load leaves about
+250 of the 512 words of the readout buffer in use. Beyond the envelope, words
+are held back in the tube buffers, and pulses are dropped and counted there
+once a tube buffer has fewer than two free entries. A word that has entered
+the readout buffer is never lost.
+
+SPI
+---
+
+The slave works in mode 0 (SCK idles low, MOSI is sampled on the rising edge,
+MISO changes on the falling edge), most significant bit first, in transfers of
+exactly 32 bits. MOSI and select need 10 ns of setup and 5 ns of hold to the
+rising edge of SCK, and MISO is valid 20 ns after the falling edge. Select must
+stay high for at least 20 ns between transfers. A transfer of another length
+is ignored.
+
+=========== ==================================================================
+MOSI bits   Field
+=========== ==================================================================
+31          1 for a write, 0 for a read
+30:16       register address
+15:0        write data, ignored on a read
+=========== ==================================================================
+
+MISO shifts out the reply to the previous transfer.
+
+=========== ==================================================================
+MISO bits   Field
+=========== ==================================================================
+31          1 when the previous transfer has completed, else 0
+30:16       address of the previous transfer
+15:0        read data of the previous read, or the data of the previous write
+=========== ==================================================================
+
+An access completes within 1 us of select rising, so a reply is valid when
+select stays high for 1 us after a transfer. A transfer that ends while the
+previous one is still in progress is ignored and its reply shows bit 31 low.
+The first transfer after reset gets a reply of all zeros.
+
+Registers
+---------
+
+Addresses with bit 14 low are top registers. Addresses with bit 14 high reach
+partition ``address[13:12]`` at its register address ``address[11:0]``.
+Unlisted addresses read 0 and ignore writes.
+
+Top registers
+^^^^^^^^^^^^^
+
+======= ============ ===== ======= ================================================
+Address Name         Type  Reset   Function
+======= ============ ===== ======= ================================================
+0x0000  ``ID``       RO    0x1DC0  design identifier
+0x0001  ``CONTROL``  RW    0       [3:0] run bit of each partition, [4] calibration enable
+0x0002  ``STATUS``   RO    --      [3:0] idle of each partition, [4] readout buffer empty,
+                                   [5] readout buffer full, [6] link stop seen since last read,
+                                   [7] fitter busy
+0x0003  ``FIT_MIN``  RW    1024    least sum of a tube's bins for a fit
+0x0004  ``FIT_COUNT`` RO   0       successful fits, modulo 2^16
+0x0005  ``FIT_TUBE`` RO    0       [5:0] tube that the fitter works on
+======= ============ ===== ======= ================================================
+
+Partition registers
+^^^^^^^^^^^^^^^^^^^
+
+============= ============== ===== ======= =========================================
+Address       Name           Type  Reset   Function
+============= ============== ===== ======= =========================================
+0x000-0x0FF   ``WALK[w]``    RW    --      walk value for width ``w``, half cycles
+0x100-0x10F   ``T0[t]``      RW    0       t0 of local tube ``t``, half cycles
+0x110         ``COMMAND``    WO    --      [0] partition reset
+0x111         ``CLEAR``      RW    --      write: clear the spectrum of tube [3:0];
+                                           read: [0] a clear is pending
+0x112         ``OFFSET``     RW    0       window offset, half cycles
+0x113         ``PSTATUS``    RO    --      [0] epoch, [1] idle, [2] run
+0x114         ``UNMATCHED``  RO    0       binned-pulse misses for want of a trigger,
+                                           saturating
+0x120-0x12F   ``DROPPED[t]`` RO    0       pulses dropped at tube ``t``, saturating
+0x800-0xFFF   ``BIN``        RO    0       spectrum count, tube [10:7], bin [6:0]
+============= ============== ===== ======= =========================================
+
+The walk table is an SRAM and is not reset. Register accesses work whether the
+partition runs or not, before its first run too.
+
+Requests that meet
+^^^^^^^^^^^^^^^^^^
+
+- A walk write and a hit that reads the same entry: the hit uses either the old
+  or the new value; the order is free.
+- A t0 write and a word of that tube in correction: the word uses either value.
+- A read of a bin while an increment of that bin is in flight: the read returns
+  the count with or without that increment; the order is free.
+- A clear and increments of the same tube: as given under Spectra.
+- An SPI access and a fitter access to one partition: they are served one at a
+  time, the SPI access first when both wait. A fitter write of ``T0`` and an
+  SPI write of the same register: the later one served wins.
+- Two run-bit changes within 16 core cycles: the last one holds.
+
+Partition ports
+---------------
+
+================= ====== =====================================================
+Port              Dir    Function
+================= ====== =====================================================
+``clk``           in     core clock branch
+``rst_n``         in     reset, asserted asynchronously, resynchronized inside
+``tube_i[15:0]``  in     tubes, asynchronous
+``trig_i``        in     trigger, asynchronous
+``part_id_i[1:0]`` in    partition number, static
+``run_i``         in     capture accepts edges while high
+``idle_o``        out    high when no edge, word or access is in the partition
+``hit_valid_o``   out    a hit word is offered
+``hit_data_o``    out    [31:0] hit word
+``hit_ready_i``   in     the word is taken in a cycle with valid and ready high
+``reg_req_i``     in     register request, held until acknowledged
+``reg_we_i``      in     1 for a write
+``reg_addr_i``    in     [11:0] register address
+``reg_wdata_i``   in     [15:0] write data
+``reg_ack_o``     out    one-cycle acknowledge; read data is valid with it
+``reg_rdata_o``   out    [15:0] read data
+``test_mode_i``   in     test mode
+``scan_en_i``     in     scan enable
+``scan_in_i``     in     [3:0] scan inputs
+``scan_out_o``    out    [3:0] scan outputs
+================= ====== =====================================================
+
+A register request holds ``reg_req_i``, ``reg_we_i``, ``reg_addr_i`` and
+``reg_wdata_i`` until the cycle in which ``reg_ack_o`` is high, and drops
+``reg_req_i`` or starts the next request in the cycle after it. ``hit_valid_o``
+and ``hit_data_o`` hold until the word is taken, and stay valid across a stop
+of the partition.
+
+Run, stop and restart
+---------------------
+
+``run_i`` decides only whether capture accepts edges. Clearing it stops
+acceptance and toggles the partition's epoch, and the edges already accepted
+drain to words. An edge that reaches the partition's pins 16 core cycles or
+more after ``run_i`` rises is accepted under the rules above. At the chip pins,
+a pulse whose leading edge comes 24 core cycles or more after ``spi_cs_n_i``
+rises at the end of the write that sets the run bit is accepted, and one whose
+leading edge comes 24 core cycles or more after the write that clears it is not.
+Pulses with an edge inside either window of 24 core cycles may or may not
+produce a word, but never a wrong one.
+
+Resets
+------
+
+================= ===================================== ========================================
+Reset             Minimum length                        Effect
+================= ===================================== ========================================
+chip (``rst_n_i``) 40 ns, and 3 cycles of ``clk_link_i``  every register of every domain; partitions
+                  when it runs                          stopped, counters and registers at reset
+                                                        values, readout buffer empty
+partition         one register write                    that partition's tube buffers, pipelines,
+(``COMMAND[0]``)                                        pairing state, spectra queue and counters
+                                                        of dropped and unmatched pulses; the
+                                                        coarse count, t0, offset, walk table and
+                                                        spectra are kept
+link restart      a stop of ``clk_link_i`` longer       the serializer's beat state only; the
+                  than 8 core cycles                    readout buffer and its pointers are kept
+SPI (``spi_cs_n_i`` 20 ns                               the slave's shift register and bit count;
+high)                                                   a transfer in progress is abandoned
+================= ===================================== ========================================
+
+No port accepts a transfer while the logic behind it is in reset: during a
+chip reset the SPI slave ignores transfers and no partition accepts edges, and
+during a partition reset its ``hit_valid_o`` is low and register requests wait
+for acknowledge until the reset ends, four core cycles after the write. A
+transfer that starts in the first cycle after a reset ends is served normally.
+After a chip reset every partition is stopped, so no edge is accepted until a
+run bit is set.
+
+Fitter
+------
+
+While calibration is enabled, the fitter works through tubes 0 to 63 in turn
+and starts again at 0. For each tube it reads the partition's ``OFFSET`` and
+the tube's 128 bins. Each count is weighted by its bin's width, ``n = 2c`` for
+bins 62 and 124 and ``n = c`` for the others. When the sum of the counts is
+below ``FIT_MIN`` the tube is left as it is. Otherwise the plateau ``P`` is the
+largest ``n``, and ``b`` is the first bin with ``2n >= P``. The fitter writes
+
+``t0 = offset + first_code(b) + f``
+
+where ``first_code(b)`` is the least ``d`` that falls into bin ``b``, and ``f``
+is 1 when bin ``b`` has two codes, ``b > 0`` and
+``2 (P/2 - n[b-1]) >= n[b] - n[b-1]`` (with ``P/2`` rounded down), else 0.
+It then clears the tube's spectrum and counts the fit. ``FIT_MIN`` is to be set
+so that a fit comes well before any bin can reach 65535.

@@ -1,0 +1,32 @@
+// behavioural models of the kit cells that the RTL instantiates, for the project's own simulations;
+// the kit's own models use primitives that the simulators here do not read
+
+module sg13g2_slgcp_1 (
+    output logic GCLK,
+    input  logic GATE,
+    input  logic CLK,
+    input  logic SCE
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module sg13g2_mux2_2 (
+    output logic X,
+    input  logic A0,
+    input  logic A1,
+    input  logic S
+);
+
+    assign X = S ? A1 : A0;
+
+endmodule
