@@ -1,0 +1,85 @@
+module tdc_capture #(
+    parameter int TUBE_DEPTH = 12
+) (
+    input  logic              clk,
+    input  logic              core_clk,
+    input  logic              rst_n,
+    input  logic              test_mode,
+    input  logic [15:0]       tube_i,
+    input  logic              trig_i,
+    input  logic              run_i,
+    input  logic              flush,
+    input  logic [15:0]       pop,
+    output logic [15:0][20:0] head,
+    output logic [15:0]       not_empty,
+    output logic [15:0]       accepted,
+    output logic [15:0][15:0] dropped,
+    output logic              epoch,
+    output logic              running,
+    output logic [3:0][17:0]  trigger_time,
+    output logic [3:0]        trigger_valid
+);
+
+    logic [16:0] count;
+    logic        stop;
+
+    // coarse count, cleared by the chip reset alone
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= 17'd0;
+        end else begin
+            count <= count + 17'd1;
+        end
+    end
+
+    // run and epoch
+    assign stop = running & ~run_i;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            epoch <= 1'b0;
+        end else begin
+            running <= run_i;
+            if (stop) begin
+                epoch <= ~epoch;
+            end
+        end
+    end
+
+    for (genvar t = 0; t < 16; t++) begin : g_tube
+        tdc_tube #(
+            .TUBE_DEPTH (TUBE_DEPTH)
+        ) u_tube (
+            .clk       (clk),
+            .core_clk  (core_clk),
+            .rst_n     (rst_n),
+            .test_mode (test_mode),
+            .tube      (tube_i[t]),
+            .count     (count),
+            .running   (running),
+            .stop      (stop),
+            .epoch     (epoch),
+            .flush     (flush),
+            .pop       (pop[t]),
+            .head      (head[t]),
+            .not_empty (not_empty[t]),
+            .accepted  (accepted[t]),
+            .dropped   (dropped[t])
+        );
+    end
+
+    tdc_trigger u_trigger (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .trig          (trig_i),
+        .count         (count),
+        .trigger_time  (trigger_time),
+        .trigger_valid (trigger_valid)
+    );
+
+    // acceptance opens one cycle after run_i rises, well inside the restart bound
+    restart_bound: assert property (@(posedge clk) disable iff (!rst_n)
+        run_i |=> running);
+
+endmodule

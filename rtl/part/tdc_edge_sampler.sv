@@ -1,0 +1,48 @@
+module tdc_edge_sampler (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic pin,
+    output logic edge_seen,
+    output logic level,
+    output logic half
+);
+
+    logic rise_sample;
+    logic fall_sample;
+    logic rise_delayed;
+    logic fall_held;
+    logic level_q;
+
+    sync_2ff u_rise_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (pin),
+        .q     (rise_sample)
+    );
+
+    sync_2ff_neg u_fall_sync (
+        .clk (clk),
+        .d   (pin),
+        .q   (fall_sample)
+    );
+
+    // the rising sample waits one cycle, so that each flop pair holds the rising
+    // and then the falling sample of the same clock period
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rise_delayed <= 1'b0;
+            fall_held <= 1'b0;
+            level_q <= 1'b0;
+        end else begin
+            rise_delayed <= rise_sample;
+            fall_held <= fall_sample;
+            level_q <= fall_held;
+        end
+    end
+
+    // edge detect
+    assign edge_seen = fall_held ^ level_q;
+    assign level = fall_held;
+    assign half = ~(rise_delayed ^ level_q);
+
+endmodule

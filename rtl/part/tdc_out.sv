@@ -1,0 +1,85 @@
+module tdc_out (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        flush,
+    input  logic        push,
+    input  logic [31:0] push_word,
+    output logic        released,
+    output logic        hit_valid,
+    output logic [31:0] hit_data,
+    input  logic        hit_ready,
+    output logic        busy
+);
+
+    localparam int WORD_SLOTS = 4;
+
+    logic [31:0] slot [WORD_SLOTS];
+    logic [1:0]  write_index;
+    logic [1:0]  read_index;
+    logic [2:0]  used;
+    logic        offered;
+    logic        taken;
+    logic        load;
+    logic        from_queue;
+    logic        straight;
+
+    assign hit_valid = offered & ~flush;
+    assign taken = hit_valid & hit_ready;
+    assign load = ~offered | taken;
+    assign from_queue = load & (used != 3'd0) & ~flush;
+    assign straight = load & (used == 3'd0) & push & ~flush;
+    assign released = from_queue | straight;
+
+    // word queue
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_index <= 2'd0;
+            read_index <= 2'd0;
+            used <= 3'd0;
+        end else if (flush) begin
+            write_index <= 2'd0;
+            read_index <= 2'd0;
+            used <= 3'd0;
+        end else begin
+            if (push && !straight) begin
+                write_index <= write_index + 2'd1;
+            end
+            if (from_queue) begin
+                read_index <= read_index + 2'd1;
+            end
+            used <= used + 3'(push && !straight) - 3'(from_queue);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push && !straight) begin
+            slot[write_index] <= push_word;
+        end
+    end
+
+    // offered word
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offered <= 1'b0;
+        end else if (flush) begin
+            offered <= 1'b0;
+        end else if (from_queue || straight) begin
+            offered <= 1'b1;
+        end else if (taken) begin
+            offered <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hit_data <= 32'd0;
+        end else if (from_queue) begin
+            hit_data <= slot[read_index];
+        end else if (straight) begin
+            hit_data <= push_word;
+        end
+    end
+
+    assign busy = offered | (used != 3'd0);
+
+endmodule

@@ -1,0 +1,59 @@
+module tdc_trigger (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             trig,
+    input  logic [16:0]      count,
+    output logic [3:0][17:0] trigger_time,
+    output logic [3:0]       trigger_valid
+);
+
+    logic       edge_seen;
+    logic       level;
+    logic       half;
+    logic       rising;
+    logic [1:0] slot;
+    logic [3:0] expired;
+
+    tdc_edge_sampler u_sampler (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .pin       (trig),
+        .edge_seen (edge_seen),
+        .level     (level),
+        .half      (half)
+    );
+
+    assign rising = edge_seen & level;
+
+    // a trigger expires once the count is 2^17 half cycles past it
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            expired[i] = ({count, 1'b0} - trigger_time[i]) >= 18'h20000;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot <= 2'd0;
+            trigger_valid <= 4'd0;
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                if (rising && slot == 2'(i)) begin
+                    trigger_valid[i] <= 1'b1;
+                end else if (expired[i]) begin
+                    trigger_valid[i] <= 1'b0;
+                end
+            end
+            if (rising) begin
+                slot <= slot + 2'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rising) begin
+            trigger_time[slot] <= {count, half};
+        end
+    end
+
+endmodule
