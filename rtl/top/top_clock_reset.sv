@@ -1,0 +1,75 @@
+module top_clock_reset (
+    input  logic clk_core_pad,
+    input  logic clk_link_pad,
+    input  logic spi_sck_pad,
+    input  logic rst_n_pad,
+    input  logic spi_cs_n_pad,
+    input  logic test_mode,
+    output logic clk_core,
+    output logic clk_link,
+    output logic clk_spi,
+    output logic core_rst_n,
+    output logic link_rst_n,
+    output logic part_rst_n,
+    output logic spi_rst_n,
+    output logic spi_chip_rst_n
+);
+
+    logic core_sync_n;
+    logic link_sync_n;
+    logic part_release_q;
+    logic select_rst_n;
+
+    assign clk_core = clk_core_pad;
+
+    // test multiplexers on the link and spi roots
+    clock_mux u_link_mux (
+        .clk0   (clk_link_pad),
+        .clk1   (clk_core_pad),
+        .select (test_mode),
+        .clk    (clk_link)
+    );
+
+    clock_mux u_spi_mux (
+        .clk0   (spi_sck_pad),
+        .clk1   (clk_core_pad),
+        .select (test_mode),
+        .clk    (clk_spi)
+    );
+
+    // reset synchronizers
+    sync_2ff u_core_sync (
+        .clk   (clk_core),
+        .rst_n (rst_n_pad),
+        .d     (1'b1),
+        .q     (core_sync_n)
+    );
+
+    sync_2ff u_link_sync (
+        .clk   (clk_link),
+        .rst_n (rst_n_pad),
+        .d     (1'b1),
+        .q     (link_sync_n)
+    );
+
+    assign core_rst_n = test_mode ? rst_n_pad : core_sync_n;
+    assign link_rst_n = test_mode ? rst_n_pad : link_sync_n;
+
+    // one flop drives all four partitions, so their coarse counters leave reset in the same cycle
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            part_release_q <= 1'b0;
+        end else begin
+            part_release_q <= 1'b1;
+        end
+    end
+
+    assign part_rst_n = test_mode ? rst_n_pad : part_release_q;
+
+    // the spi slave is held in reset while select is high; its release by the falling edge of
+    // select is timed as recovery against spi_sck, which has no edge to clock a synchronizer
+    assign select_rst_n = rst_n_pad & ~spi_cs_n_pad;
+    assign spi_rst_n = test_mode ? rst_n_pad : select_rst_n;
+    assign spi_chip_rst_n = rst_n_pad;
+
+endmodule
