@@ -1,0 +1,841 @@
+module ixora_tdc_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import ixora_model_pkg::*;
+
+    ixora_pins pins ();
+
+    ixora_tdc dut (
+        .clk_core_i   (pins.clk_core_i),
+        .rst_n_i      (pins.rst_n_i),
+        .tube_i       (pins.tube_i),
+        .trig_i       (pins.trig_i),
+        .clk_link_i   (pins.clk_link_i),
+        .link_clk_o   (pins.link_clk_o),
+        .link_data_o  (pins.link_data_o),
+        .link_frame_o (pins.link_frame_o),
+        .spi_sck_i    (pins.spi_sck_i),
+        .spi_cs_n_i   (pins.spi_cs_n_i),
+        .spi_mosi_i   (pins.spi_mosi_i),
+        .spi_miso_o   (pins.spi_miso_o),
+        .test_mode_i  (pins.test_mode_i),
+        .scan_en_i    (pins.scan_en_i),
+        .scan_in_i    (pins.scan_in_i),
+        .scan_out_o   (pins.scan_out_o)
+    );
+
+    core_time clock;
+    hit_scoreboard board;
+    pulse_generator generator;
+    spi_master spi;
+    link_receiver receiver;
+
+    real period_ns = 6.451;
+    string test_name = "workload";
+    int seed = 1;
+    bit link_hold = 0;
+    bit receiving = 0;
+    bit [3:0] run_bits = 0;
+    bit calibrate = 0;
+    int walk_max = 700;
+    localparam int LINK_GRACE = 16;
+
+    // pins and clocks
+    initial begin
+        pins.clk_core_i = 0;
+        pins.clk_link_i = 0;
+        pins.rst_n_i = 0;
+        pins.tube_i = '0;
+        pins.trig_i = 0;
+        pins.spi_sck_i = 0;
+        pins.spi_cs_n_i = 1;
+        pins.spi_mosi_i = 0;
+        pins.test_mode_i = 0;
+        pins.scan_en_i = 0;
+        pins.scan_in_i = '0;
+    end
+
+    task automatic core_clock();
+        real high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+        real low_ns = period_ns - high_ns;
+        forever begin
+            #(high_ns);
+            pins.clk_core_i = 1;
+            #(low_ns);
+            pins.clk_core_i = 0;
+        end
+    endtask
+
+    // the link clock holds its level while link_hold is set
+    task automatic link_clock();
+        #0.3;
+        forever begin
+            #5;
+            if (!link_hold) pins.clk_link_i = ~pins.clk_link_i;
+        end
+    endtask
+
+    // link receiver
+    int frame_beats;
+    always @(posedge pins.link_clk_o) begin
+        bit [31:0] word;
+        if (pins.link_frame_o === 1'b1) frame_beats++;
+        if (receiving && pins.rst_n_i === 1'b1) begin
+            if ($isunknown({pins.link_frame_o, pins.link_data_o})) begin
+                bench_log::fail("link data or frame unknown after reset");
+            end else if (receiver.sample(pins.link_frame_o, pins.link_data_o, word)) begin
+                board.check_word(word);
+            end
+        end
+    end
+
+    // time helpers
+    task automatic wait_hc(longint count);
+        longint target = clock.half_count + count;
+        while (clock.half_count < target) @(pins.clk_core_i);
+    endtask
+
+    function automatic longint hc_of_ns(real ns);
+        return longint'(ns / clock.half_ns);
+    endfunction
+
+    // resets and stops
+    task automatic chip_reset(real length_ns = 40.0);
+        pins.rst_n_i = 0;
+        board.chip_reset();
+        spi.chip_reset();
+        run_bits = 0;
+        calibrate = 0;
+        #(length_ns);
+        pins.rst_n_i = 1;
+        receiver.allow_cut(LINK_GRACE);
+        board.chip_reset_released();
+    endtask
+
+    task automatic link_release();
+        link_hold = 0;
+        receiver.allow_cut(LINK_GRACE);
+    endtask
+
+    task automatic link_stop(real length_ns);
+        link_hold = 1;
+        #(length_ns);
+        link_release();
+    endtask
+
+    // stops the link clock after beat `beat` of a word was sampled, or after it was launched and before it is sampled
+    task automatic link_stop_at_beat(int beat, bit sampled, real length_ns);
+        int wanted = sampled ? beat - 1 : beat - 2;
+        int seen_words;
+        forever begin
+            seen_words = receiver.accepted;
+            @(posedge pins.link_clk_o);
+            #1;
+            if (wanted >= 0 && wanted < 7 && receiver.count == wanted) break;
+            if ((wanted < 0 || wanted == 7) && receiver.accepted != seen_words) break;
+        end
+        if (!sampled) @(negedge pins.clk_link_i);
+        #0.5;
+        link_stop(length_ns);
+    endtask
+
+    // register access helpers
+    task automatic write_control(bit [3:0] run, bit enable_fit);
+        spi.write(ADDR_CONTROL, {11'd0, enable_fit, run});
+        for (int part = 0; part < PARTS; part++) begin
+            board.run_write(part, run[part], spi.rise_hc, spi.rise_hc + RUN_WINDOW);
+        end
+        run_bits = run;
+        calibrate = enable_fit;
+    endtask
+
+    task automatic write_walk(int part, int width, bit [15:0] value);
+        spi.write(part_address(part, width), value);
+        board.walk[part][width] = value;
+        board.walk_known[part][width] = 1;
+    endtask
+
+    task automatic write_t0(int tube, bit [15:0] value);
+        spi.write(part_address(tube / 16, REG_T0 + tube % 16), value);
+        board.t0[tube] = value;
+        board.t0_known[tube] = 1;
+    endtask
+
+    task automatic write_offset(int part, bit [15:0] value);
+        spi.write(part_address(part, REG_OFFSET), value);
+        board.offset[part] = value;
+    endtask
+
+    task automatic clear_tube(int tube);
+        spi.write(part_address(tube / 16, REG_CLEAR), 16'(tube % 16));
+        board.clear_spectrum(tube, spi.rise_hc + ACCESS_WINDOW);
+    endtask
+
+    task automatic wait_clear(int part);
+        bit [15:0] value;
+        for (int poll = 0; poll < 20; poll++) begin
+            spi.read(part_address(part, REG_CLEAR), value);
+            if (!value[0]) return;
+        end
+        bench_log::fail($sformatf("clear of partition %0d still pending", part));
+    endtask
+
+    task automatic part_reset(int part);
+        spi.write(part_address(part, REG_COMMAND), 16'h0001);
+        board.part_reset(part, spi.rise_hc + ACCESS_WINDOW);
+    endtask
+
+    task automatic check_bins(int tube, int bin_list[$]);
+        bit [14:0] addresses[$];
+        bit [15:0] values[$];
+        foreach (bin_list[i]) addresses.push_back(part_address(tube / 16, REG_BIN + (tube % 16) * 128 + bin_list[i]));
+        spi.read_many(addresses, values);
+        foreach (bin_list[i]) begin
+            int low = board.bin_low[tube][bin_list[i]];
+            int high = board.bin_high[tube][bin_list[i]];
+            if (values[i] < low || values[i] > high) begin
+                bench_log::fail($sformatf("tube %0d bin %0d reads %0d, expected %0d to %0d",
+                                          tube, bin_list[i], values[i], low, high));
+            end
+        end
+    endtask
+
+    task automatic check_unmatched(int part);
+        bit [15:0] value;
+        spi.read(part_address(part, REG_UNMATCHED), value);
+        if (value < board.unmatched_low[part] || value > board.unmatched_high[part]) begin
+            bench_log::fail($sformatf("partition %0d UNMATCHED reads %0d, expected %0d to %0d",
+                                      part, value, board.unmatched_low[part], board.unmatched_high[part]));
+        end
+    endtask
+
+    task automatic check_masked(bit [14:0] address, bit [15:0] mask, bit [15:0] expected, string what);
+        bit [15:0] value;
+        spi.read(address, value);
+        if ((value & mask) != (expected & mask)) begin
+            bench_log::fail($sformatf("%s: register %04h reads %04h, expected %04h under mask %04h", what, address, value, expected, mask));
+        end
+    endtask
+
+    task automatic check_status(bit [7:0] mask, bit [7:0] expected, string what);
+        bit [15:0] value;
+        spi.read(ADDR_STATUS, value);
+        if ((value[7:0] & mask) != (expected & mask)) begin
+            bench_log::fail($sformatf("%s: STATUS %02h, expected %02h under mask %02h", what, value[7:0], expected, mask));
+        end
+    endtask
+
+    // pulses
+    task automatic restart_probe(int part);
+        longint lead = spi.rise_hc + RUN_WINDOW + 1;
+        for (int tube = part * 16; tube < part * 16 + 16; tube++) begin
+            longint placed = generator.add(tube, lead, generator.random_width());
+            if (placed != lead) bench_log::note($sformatf("restart probe on tube %0d moved to %0d", tube, placed));
+        end
+    endtask
+
+    task automatic fill_rounds(int rounds, bit [63:0] mask);
+        longint start = clock.half_count + 10;
+        for (int round = 0; round < rounds; round++) begin
+            for (int tube = 0; tube < TUBES; tube++) begin
+                if (mask[tube]) void'(generator.add(tube, start + round * 320 + $urandom_range(0, 250), generator.random_width()));
+            end
+        end
+    endtask
+
+    task automatic drain(real quiet_ns = 3000.0, bit all_edges = 1);
+        int seen;
+        realtime quiet_from;
+        while (all_edges && generator.busy()) wait_hc(16);
+        seen = receiver.accepted;
+        quiet_from = $realtime;
+        while ($realtime - quiet_from < quiet_ns) begin
+            #100;
+            if (receiver.accepted != seen) begin
+                seen = receiver.accepted;
+                quiet_from = $realtime;
+            end
+        end
+        board.settle();
+    endtask
+
+    task automatic setup(int widths[$], bit [3:0] run = 4'hf);
+        bit [15:0] value;
+        generator.widths = widths;
+        spi.read(ADDR_ID, value);
+        if (value != 16'h1dc0) bench_log::fail($sformatf("ID reads %04h", value));
+        for (int part = 0; part < PARTS; part++) begin
+            foreach (widths[i]) write_walk(part, widths[i], 16'($urandom_range(0, walk_max)));
+        end
+        if (run != 0) begin
+            write_control(run, 0);
+            wait_hc(RUN_WINDOW + 2);
+        end
+    endtask
+
+    // sustained load at the rated 195 kHz per tube
+    task automatic test_workload();
+        longint span = hc_of_ns(100000.0);
+        int pulses;
+        int words_before;
+        realtime from_ns;
+        real rate_khz = 195.0;
+        if ($value$plusargs("rate_khz=%f", rate_khz)) ;
+        setup('{4, 7, 12, 30, 255});
+        for (int part = 0; part < PARTS; part++) write_t0(part * 16 + $urandom_range(0, 15), 16'($urandom_range(1, 4000)));
+        from_ns = $realtime;
+        $display("FIGURE sustained_from_ns %0.0f", from_ns);
+        words_before = receiver.accepted;
+        pulses = generator.traffic('1, rate_khz, span);
+        for (longint at = clock.half_count + 100; at < clock.half_count + span; at += 900 + $urandom_range(0, 200)) begin
+            void'(generator.add(TRIGGER_LINE, at, 8));
+        end
+        bench_log::note($sformatf("%0d pulses scheduled over %0d half cycles", pulses, span));
+        wait_hc(span);
+        $display("FIGURE sustained_to_ns %0.0f", $realtime);
+        $display("FIGURE workload_mhits_per_s %0.3f", (receiver.accepted - words_before) * 1000.0 / ($realtime - from_ns));
+        drain();
+        check_status(8'h1f, 8'h1f, "after the workload");
+    endtask
+
+    // half the rated load with link stops inside the loss envelope and a stop and restart of each partition
+    task automatic test_envelope();
+        longint span;
+        setup('{4, 9, 20, 255});
+        span = hc_of_ns(265000.0);
+        void'(generator.traffic('1, 97.5, span));
+        for (longint at = clock.half_count + 100; at < clock.half_count + span; at += 3000 + $urandom_range(0, 500)) begin
+            void'(generator.add(TRIGGER_LINE, at, 10));
+        end
+        #(5000.0 + $urandom_range(0, 1000));
+        link_stop(40000.0);
+        for (int part = 0; part < 2; part++) begin
+            #(15000.0);
+            write_control(run_bits & ~(4'b1 << part), 0);
+            #(2000.0);
+            write_control(4'hf, 0);
+            restart_probe(part);
+        end
+        #(60000.0);
+        link_stop(40000.0);
+        for (int part = 2; part < 4; part++) begin
+            #(15000.0);
+            write_control(run_bits & ~(4'b1 << part), 0);
+            #(2000.0);
+            write_control(4'hf, 0);
+            restart_probe(part);
+        end
+        drain();
+        check_status(8'h5f, 8'h5f, "after the envelope run");
+    endtask
+
+    // link rate from a full readout buffer, a stall with pulses held in the partitions and a stop with words waiting
+    task automatic test_link_rate();
+        int expected;
+        real rate;
+        bit [15:0] value;
+        setup('{5, 8, 13});
+        link_hold = 1;
+        fill_rounds(8, '1);
+        while (generator.busy()) wait_hc(16);
+        #2000;
+        check_status(8'h3f, 8'h2f, "readout buffer filled behind a stopped link");
+
+        fill_rounds(1, '1);
+        #5000;
+        check_status(8'h3f, 8'h20, "stall with words held in the partitions");
+
+        spi.read(part_address(1, REG_PSTATUS), value);
+        write_control(4'h0, 0);
+        fill_rounds(1, 64'h0000_0000_ffff_0000);
+        #2000;
+        check_masked(part_address(1, REG_PSTATUS), 16'h0005, {15'd0, ~value[0]}, "stopped partition with a word waiting");
+
+        expected = receiver.accepted + 576;
+        receiver.record_times = 1;
+        link_release();
+        for (int wait_us = 0; wait_us < 80 && receiver.accepted < expected; wait_us++) #1000;
+        receiver.record_times = 0;
+        if (receiver.accept_times.size() < 576) begin
+            bench_log::fail($sformatf("only %0d of 576 held words arrived", receiver.accept_times.size()));
+        end
+        if (receiver.accept_times.size() > 1) begin
+            int last = receiver.accept_times.size() - 1;
+            rate = last * 1000.0 / (receiver.accept_times[last] - receiver.accept_times[0]);
+            $display("FIGURE link_mhits_per_s %0.3f", rate);
+        end
+
+        write_control(4'hf, 0);
+        for (int part = 0; part < PARTS; part++) restart_probe(part);
+        drain();
+        link_stop(1000.0);
+        #1000;
+        check_status(8'h5f, 8'h5f, "link stop seen");
+        check_status(8'h5f, 8'h1f, "link stop flag cleared by the read");
+    endtask
+
+    // no hits, calibration paused, link idle
+    task automatic test_idle();
+        int seen;
+        setup('{6}, 4'hf);
+        check_status(8'hff, 8'h1f, "idle before the window");
+        seen = receiver.accepted;
+        $display("FIGURE idle_from_ns %0.0f", $realtime);
+        #20000;
+        $display("FIGURE idle_to_ns %0.0f", $realtime);
+        if (receiver.accepted != seen) bench_log::fail("words on an idle link");
+        check_status(8'hff, 8'h1f, "idle after the window");
+    endtask
+
+    // each reset alone in mid-traffic, then all together at their minimum lengths
+    task automatic test_resets();
+        int cut_lengths[$] = '{1, 8, 16, 31, 33};
+        setup('{5, 11, 255});
+        void'(generator.traffic('1, 97.5, hc_of_ns(60000.0)));
+
+        for (int part = 0; part < PARTS; part++) begin
+            #(2000.0 + $urandom_range(0, 2000));
+            part_reset(part);
+            check_masked(part_address(part, REG_PSTATUS), 16'h0004, 16'h0004, "run bit kept across a partition reset");
+            spi.check(part_address(part, REG_DROPPED + 3), 16'h0000, "DROPPED after a partition reset");
+        end
+
+        spi.gap_ns = 20.0;
+        foreach (cut_lengths[i]) begin
+            int bits = cut_lengths[i];
+            spi.cut({1'b1, part_address(0, REG_T0 + 3), 16'h1234}, bits);
+            spi.check(part_address(0, REG_T0 + 3), board.t0[3], $sformatf("T0 after a transfer of %0d bits", bits));
+        end
+
+        spi.gap_ns = 1000.0;
+
+        for (int stop = 0; stop < 4; stop++) begin
+            #(3000.0 + $urandom_range(0, 3000));
+            link_stop(8.0 * period_ns + 1.5);
+        end
+        drain();
+
+        spi.gap_ns = 20.0;
+        for (int part = 0; part < PARTS; part++) write_t0(part * 16 + 9, 16'h0200 + 16'(part));
+        spi.gap_ns = 1000.0;
+        for (int part = 0; part < PARTS; part++) begin
+            spi.check(part_address(part, REG_T0 + 9), 16'h0200 + 16'(part), "T0 written 20 ns after the previous select rose");
+        end
+
+        void'(generator.traffic('1, 97.5, hc_of_ns(25000.0)));
+        #(6000.0 + $urandom_range(0, 3000));
+        chip_reset(40.0);
+        spi.check(ADDR_CONTROL, 16'h0000, "first transfer after a chip reset");
+        spi.check(ADDR_ID, 16'h1dc0, "ID after a chip reset");
+        write_control(4'hf, 0);
+        for (int part = 0; part < PARTS; part++) restart_probe(part);
+        drain();
+
+        void'(generator.traffic('1, 97.5, hc_of_ns(25000.0)));
+        #(5000.0);
+        part_reset(1);
+        fork
+            spi.cut({1'b1, ADDR_FIT_MIN, 16'h0077}, 12);
+            chip_reset(40.0);
+            link_stop(8.0 * period_ns + 1.5);
+        join
+        spi.check(ADDR_FIT_MIN, 16'd1024, "first transfer after all resets together");
+        check_status(8'h3f, 8'h1f, "status after all resets together");
+        write_control(4'hf, 0);
+        for (int part = 0; part < PARTS; part++) restart_probe(part);
+        drain();
+        check_status(8'h1f, 8'h1f, "after the reset test");
+    endtask
+
+    // a chip reset swept across the SPI to core handshake and across a word on its way to the link, and select cuts across a transfer
+    task automatic test_reset_sweep();
+        int cut_lengths[8] = '{1, 2, 7, 15, 16, 24, 31, 33};
+        setup('{6});
+        for (int step = 0; step < 16; step++) begin
+            int tube = (step * 5) % TUBES;
+            spi.write(part_address(tube / 16, REG_T0 + tube % 16), 16'h0100 + 16'(step));
+            #(step * period_ns + $urandom_range(0, 600) / 100.0);
+            chip_reset(40.0);
+            spi.check(part_address(tube / 16, REG_T0 + tube % 16), 16'h0000, $sformatf("T0 after a reset %0d cycles into the write", step));
+        end
+        write_control(4'hf, 0);
+        wait_hc(RUN_WINDOW + 2);
+        for (int step = 0; step < 16; step++) begin
+            int tube = (step * 7 + 3) % TUBES;
+            longint lead = generator.add(tube, clock.half_count + 10, 6);
+            wait_hc(lead + 6 - clock.half_count);
+            #(step * 16.0 + $urandom_range(0, 900) / 100.0);
+            chip_reset(40.0);
+            write_control(4'hf, 0);
+            void'(generator.add((tube + 17) % TUBES, spi.rise_hc + RUN_WINDOW + 1, 6));
+            #1000;
+        end
+        for (int step = 0; step < 8; step++) begin
+            int bits = cut_lengths[step];
+            spi.cut({1'b1, part_address(2, REG_T0 + 1), 16'hbeef}, bits);
+            spi.check(part_address(2, REG_T0 + 1), 16'h0000, $sformatf("T0 after select rose at bit %0d", bits));
+        end
+        drain();
+    endtask
+
+    // link stops placed in each beat of a word, on both sides of its sampling
+    task automatic test_link_stops();
+        setup('{5, 9, 17});
+        void'(generator.traffic('1, 150.0, hc_of_ns(85000.0)));
+        for (int position = 0; position < 16; position++) begin
+            int beat = position / 2 + 1;
+            bit sampled = position % 2;
+            real length_ns = (position % 3 == 0) ? 8.0 * period_ns + 1.5 : 100.0 + $urandom_range(0, 2000);
+            #(1000.0 + $urandom_range(0, 500));
+            link_stop(1500.0);
+            link_stop_at_beat(beat, sampled, length_ns);
+        end
+        for (int stop = 0; stop < 4; stop++) begin
+            #(1000.0 + $urandom_range(0, 500));
+            link_stop_at_beat(stop * 2 + 1, stop % 2, 25.0);
+        end
+        drain();
+        check_status(8'h40, 8'h40, "link stop seen");
+    endtask
+
+    // registers before the first run and while stopped, and stops and restarts inside pulses on every tube
+    task automatic test_restart();
+        bit [14:0] addresses[$];
+        bit [15:0] values[$];
+        bit [15:0] expected[$];
+        bit [15:0] status_before;
+        setup('{6, 20, 40, 120, 200, 255}, 4'h0);
+
+        addresses = '{ADDR_ID, ADDR_CONTROL, ADDR_FIT_MIN, ADDR_FIT_COUNT, ADDR_FIT_TUBE, 15'h0006, 15'h3fff};
+        expected = '{16'h1dc0, 16'h0000, 16'd1024, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+        spi.write(ADDR_ID, 16'h0000);
+        spi.write(15'h3fff, 16'h5555);
+        spi.read_many(addresses, values);
+        foreach (addresses[i]) begin
+            if (values[i] != expected[i]) bench_log::fail($sformatf("top register %04h reads %04h, expected %04h", addresses[i], values[i], expected[i]));
+        end
+        check_status(8'hbf, 8'h1f, "status before the first run");
+
+        for (int part = 0; part < PARTS; part++) begin
+            write_t0(part * 16 + 2, 16'(1000 + part));
+            write_offset(part, 16'(50 + part));
+            addresses = '{part_address(part, 6), part_address(part, 255), part_address(part, REG_T0 + 2), part_address(part, REG_T0 + 5),
+                          part_address(part, REG_OFFSET), part_address(part, REG_UNMATCHED), part_address(part, REG_DROPPED + 9),
+                          part_address(part, REG_CLEAR), part_address(part, 12'h115), part_address(part, 12'h130), part_address(part, 12'h7ff)};
+            expected = '{board.walk[part][6], board.walk[part][255], 16'(1000 + part), 16'h0000, 16'(50 + part), 16'h0000, 16'h0000,
+                         16'h0000, 16'h0000, 16'h0000, 16'h0000};
+            spi.read_many(addresses, values);
+            foreach (addresses[i]) begin
+                if (values[i] != expected[i]) bench_log::fail($sformatf("partition register %04h before the first run reads %04h, expected %04h", addresses[i], values[i], expected[i]));
+            end
+            check_masked(part_address(part, REG_PSTATUS), 16'h0004, 16'h0000, "run bit before the first run");
+        end
+
+        for (int tube = 0; tube < TUBES; tube++) void'(generator.add(tube, clock.half_count + 10 + tube * 3, 20));
+        #1000;
+        write_control(4'hf, 0);
+        for (int part = 0; part < PARTS; part++) restart_probe(part);
+        #3000;
+
+        for (int part = 0; part < PARTS; part++) begin
+            longint rise;
+            bit [3:0] others = 4'hf & ~(4'b1 << part);
+            spi.read(part_address(part, REG_PSTATUS), status_before);
+            void'(generator.traffic(64'hffff << (((part + 1) % 4) * 16), 150.0, hc_of_ns(12000.0)));
+
+            rise = clock.half_count + hc_of_ns(1650.0);
+            for (int tube = part * 16; tube < part * 16 + 16; tube++) begin
+                longint lead = rise - 150 + $urandom_range(0, 200);
+                void'(generator.add(tube, lead, (tube % 2) ? 120 : 200));
+            end
+            write_control(others, 0);
+
+            check_masked(part_address(part, REG_PSTATUS), 16'h0005, {15'd0, ~status_before[0]}, "epoch and run bit while stopped");
+            write_t0(part * 16 + 7, 16'(300 + part));
+            write_walk(part, 40, 16'($urandom_range(0, walk_max)));
+            spi.check(part_address(part, REG_T0 + 7), 16'(300 + part), "T0 while stopped");
+            spi.check(part_address(part, 40), board.walk[part][40], "WALK while stopped");
+
+            rise = clock.half_count + hc_of_ns(1650.0);
+            for (int tube = part * 16; tube < part * 16 + 16; tube++) begin
+                longint lead = rise - 400 + $urandom_range(0, 380);
+                void'(generator.add(tube, lead, (tube % 4 == 0) ? 400 + $urandom_range(0, 300) : generator.random_width()));
+            end
+            write_control(4'hf, 0);
+            restart_probe(part);
+            #2000;
+        end
+        drain();
+    endtask
+
+    // bursts behind a full readout buffer overflow the tube buffers; words and drops add up to the pulses sent
+    task automatic test_burst();
+        int burst_tubes[$] = '{0, 7, 21, 42, 63};
+        bit [14:0] addresses[$];
+        bit [15:0] values[$];
+        setup('{5, 7});
+        link_hold = 1;
+        fill_rounds(8, '1);
+        while (generator.busy()) wait_hc(16);
+        #2000;
+        foreach (burst_tubes[i]) begin
+            longint at = clock.half_count + 10;
+            for (int n = 0; n < 20; n++) at = generator.add(burst_tubes[i], at, 5, 1) + 13;
+        end
+        fill_rounds(1, ~64'h8000_0400_0020_0081);
+        while (generator.busy()) wait_hc(16);
+        #3000;
+        link_release();
+        drain(5000.0);
+
+        foreach (burst_tubes[i]) addresses.push_back(part_address(burst_tubes[i] / 16, REG_DROPPED + burst_tubes[i] % 16));
+        addresses.push_back(part_address(0, REG_DROPPED + 1));
+        addresses.push_back(part_address(3, REG_DROPPED + 14));
+        spi.read_many(addresses, values);
+        foreach (burst_tubes[i]) begin
+            int tube = burst_tubes[i];
+            bench_log::note($sformatf("tube %0d: %0d pulses sent, %0d words, %0d dropped", tube, board.sent[tube], board.received[tube], values[i]));
+            if (board.received[tube] + values[i] != board.sent[tube]) begin
+                bench_log::fail($sformatf("tube %0d: %0d words and %0d drops for %0d pulses", tube, board.received[tube], values[i], board.sent[tube]));
+            end
+            if (values[i] == 0) bench_log::note($sformatf("tube %0d dropped nothing in a burst of 20", tube));
+        end
+        if (values[5] != 0 || values[6] != 0) bench_log::fail("drops on a tube without a burst");
+    endtask
+
+    // spectra: no binning before a trigger, a flat input, late hits, codes at the window's end and a clear with increments in flight
+    task automatic test_spectrum();
+        int codes[$];
+        int late_codes[$];
+        longint trigger;
+        bit clear_done = 0;
+        walk_max = 40;
+        setup('{4, 6, 255});
+        write_offset(0, 16'd37);
+
+        spi.check(part_address(0, REG_BIN + 5 * 128 + 0), 16'h0000, "bin after chip reset");
+        spi.check(part_address(1, REG_BIN + 9 * 128 + 127), 16'h0000, "bin after chip reset");
+        for (int tube = 0; tube < 4; tube++) clear_tube(tube);
+        wait_clear(0);
+
+        for (int tube = 0; tube < 4; tube++) begin
+            longint at = clock.half_count + 20;
+            for (int n = 0; n < 5; n++) at = generator.add(tube, at, 6) + 30;
+        end
+        drain(2000.0);
+        check_unmatched(0);
+        check_bins(0, '{0, 40, 127});
+
+        for (int code = 0; code < WINDOW_CODES; code++) codes.push_back(code);
+        for (int round = 0; round < 12; round++) begin
+            trigger = generator.add(TRIGGER_LINE, clock.half_count + 20, 10);
+            for (int code = round; code < WINDOW_CODES; code += 12) begin
+                void'(generator.add(2, trigger + board.walk[0][4] + 37 + code, 4));
+            end
+            for (int code = 240 + round * 2; code < 270; code += 24) begin
+                void'(generator.add(3, trigger + board.walk[0][6] + 37 + code, 6));
+            end
+            if (round == 0) void'(generator.add(1, trigger + board.walk[0][255] + 37 + 253, 300));
+            if (round == 6) void'(generator.add(1, trigger + board.walk[0][255] + 37 + 250, 600));
+            wait_hc(trigger + 260 + 37 + 45 + 60 - clock.half_count);
+        end
+        while (generator.busy()) wait_hc(16);
+        drain(2000.0);
+        check_bins(2, '{0, 1, 2, 61, 62, 63, 64, 100, 123, 124, 125, 126, 127});
+        check_bins(3, '{119, 120, 125, 126, 127});
+        check_bins(1, '{125, 126, 127});
+        check_unmatched(0);
+
+        for (int round = 0; round < 8; round++) begin
+            trigger = generator.add(TRIGGER_LINE, clock.half_count + 20, 10);
+            void'(generator.add(0, trigger + board.walk[0][4] + 37 + 16, 4));
+            void'(generator.add(0, trigger + board.walk[0][4] + 37 + 22, 4));
+            if (round == 3) begin
+                fork
+                    begin
+                        clear_tube(0);
+                        clear_done = 1;
+                    end
+                join_none
+            end
+            wait_hc(trigger + 300 - clock.half_count);
+        end
+        wait (clear_done);
+        drain(2000.0);
+        wait_clear(0);
+        check_bins(0, '{8, 9, 10, 11});
+        bench_log::note("saturation at 65535 is not driven: it needs 65535 hits on one bin");
+    endtask
+
+    // the fitter on spectra with their leading edges in bin 62 and in a two-code bin
+    task automatic test_fitter();
+        int hits[2][WINDOW_CODES];
+        int fitted[2];
+        bit fit_ok[2];
+        bit [15:0] value;
+        walk_max = 30;
+        setup('{4});
+        write_offset(0, 16'd20);
+        spi.write(ADDR_FIT_MIN, 16'd150);
+        clear_tube(0);
+        clear_tube(1);
+        wait_clear(0);
+
+        for (int code = 0; code < WINDOW_CODES; code++) begin
+            hits[0][code] = (code >= 125) ? 2 : 0;
+            hits[1][code] = (code >= 82) ? 2 : 0;
+        end
+        hits[0][124] = 1;
+        hits[0][10] = 1;
+        hits[0][50] = 1;
+        hits[1][80] = 2;
+        hits[1][78] = 1;
+
+        forever begin
+            longint trigger;
+            longint next_free[2] = '{0, 0};
+            int placed = 0;
+            trigger = generator.add(TRIGGER_LINE, clock.half_count + 20, 10);
+            for (int code = 0; code < WINDOW_CODES; code++) begin
+                for (int tube = 0; tube < 2; tube++) begin
+                    longint lead = trigger + board.walk[0][4] + 20 + code;
+                    if (hits[tube][code] > 0 && lead >= next_free[tube]) begin
+                        void'(generator.add(tube, lead, 4));
+                        next_free[tube] = lead + 12;
+                        hits[tube][code]--;
+                        placed++;
+                    end
+                end
+            end
+            if (placed == 0) break;
+            wait_hc(trigger + 330 - clock.half_count);
+        end
+        drain(2000.0);
+        check_bins(0, '{5, 25, 61, 62, 63, 124});
+        check_bins(1, '{39, 40, 41});
+        for (int tube = 0; tube < 2; tube++) begin
+            fit_ok[tube] = board.fit(tube, 150, fitted[tube]);
+            bench_log::note($sformatf("tube %0d: expected t0 %0d", tube, fitted[tube]));
+        end
+
+        for (int tube = 2; tube < TUBES; tube++) board.t0_known[tube] = 0;
+        write_control(4'hf, 1);
+        for (int poll = 0; poll < 40; poll++) begin
+            spi.read(ADDR_FIT_TUBE, value);
+            if (value[5:0] >= 2) break;
+        end
+        write_control(4'hf, 0);
+        if (!fit_ok[0] || !fit_ok[1]) bench_log::fail("testbench: a fitter spectrum is below FIT_MIN");
+        spi.check(part_address(0, REG_T0 + 0), 16'(fitted[0]), "t0 fitted on a leading edge in bin 62");
+        spi.check(part_address(0, REG_T0 + 1), 16'(fitted[1]), "t0 fitted on a leading edge in bin 40");
+        spi.check(ADDR_FIT_COUNT, 16'd2, "fits counted");
+        board.t0[0] = 16'(fitted[0]);
+        board.t0[1] = 16'(fitted[1]);
+        board.clear_spectrum(0, 0);
+        check_bins(0, '{62, 63, 100});
+
+        void'(generator.add(0, clock.half_count + 20, 4));
+        void'(generator.add(1, clock.half_count + 20, 4));
+        drain(2000.0);
+    endtask
+
+    // a tube quiet and a pulse held for longer than a count period, and a hit one count period after a trigger
+    task automatic test_quiet();
+        longint trigger;
+        longint start;
+        walk_max = 200;
+        setup('{6, 255});
+        clear_tube(1);
+        wait_clear(0);
+
+        start = generator.add(0, clock.half_count + 20, 6);
+        void'(generator.add(3, clock.half_count + 30, 6));
+        void'(generator.add(2, clock.half_count + 40, int'(COUNT_MODULUS) + 500));
+        trigger = generator.add(TRIGGER_LINE, clock.half_count + 200, 10);
+        void'(generator.add(1, trigger + board.walk[0][6] + 10, 6));
+        wait_hc(trigger + 300 - clock.half_count);
+        drain(1000.0, 0);
+
+        wait_hc(trigger + TRIGGER_LIFE - 400 - clock.half_count);
+        void'(generator.add(1, trigger + TRIGGER_LIFE - 300, 6));
+        void'(generator.add(1, trigger + TRIGGER_LIFE + 300, 6));
+        wait_hc(700);
+        drain(1000.0, 0);
+
+        wait_hc(trigger + COUNT_MODULUS - 100 - clock.half_count);
+        void'(generator.add(1, trigger + COUNT_MODULUS + board.walk[0][6] + 10, 6));
+        void'(generator.add(3, clock.half_count + 300, 6));
+        drain(2000.0);
+        wait_hc(start + COUNT_MODULUS + 1000 - clock.half_count);
+        void'(generator.add(0, clock.half_count + 10, 6));
+        drain(2000.0);
+        check_bins(1, '{5, 6, 100});
+        check_unmatched(0);
+    endtask
+
+    initial begin
+        static real watchdog_us = 1000.0;
+        static real first_reset_ns = 40.0;
+        if ($value$plusargs("period_ns=%f", period_ns)) ;
+        if ($value$plusargs("test=%s", test_name)) ;
+        if ($value$plusargs("seed=%d", seed)) ;
+        if ($value$plusargs("watchdog_us=%f", watchdog_us)) ;
+        if ($value$plusargs("reset_ns=%f", first_reset_ns)) ;
+        void'($urandom(seed));
+
+        clock = new();
+        clock.half_ns = period_ns / 2.0;
+        board = new(clock);
+        generator = new(pins, clock, board);
+        spi = new(pins, clock);
+        receiver = new();
+        receiving = 1;
+        board.debug = $test$plusargs("debug");
+
+        if (test_name == "quiet") watchdog_us = 1400.0;
+        fork
+            core_clock();
+            link_clock();
+            generator.run();
+            begin
+                #(watchdog_us * 1000.0);
+                bench_log::fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+                $display("BENCH FAIL");
+                $finish;
+            end
+        join_none
+
+        bench_log::note($sformatf("test %s seed %0d clk_core period %0.3f ns", test_name, seed, period_ns));
+        #(first_reset_ns);
+        pins.rst_n_i = 1;
+        board.chip_reset_released();
+        #3;
+
+        case (test_name)
+            "workload": test_workload();
+            "envelope": test_envelope();
+            "link_rate": test_link_rate();
+            "idle": test_idle();
+            "resets": test_resets();
+            "reset_sweep": test_reset_sweep();
+            "link_stops": test_link_stops();
+            "restart": test_restart();
+            "burst": test_burst();
+            "spectrum": test_spectrum();
+            "fitter": test_fitter();
+            "quiet": test_quiet();
+            default: bench_log::fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        board.settle();
+        bench_log::note($sformatf("%0d words checked, %0d SPI transfers, %0d pulses outstanding, %0d link beats with the frame bit high",
+                                  board.words, spi.transfers, board.outstanding(), frame_beats));
+        $display("FIGURE cycles %0d", clock.half_count / 2);
+        if (bench_log::errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL (%0d errors)", bench_log::errors);
+        $finish;
+    end
+
+endmodule
