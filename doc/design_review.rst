@@ -1,0 +1,231 @@
+Design review
+=============
+
+Each row is a fault found in the plan of Ixora-TDC, with the case that shows
+it, its severity, the fix now in Plan and Interface or the reason for leaving
+it, and the test or run that covers it. Tests are the testbench runs of
+Testbench runs, selected by a plusarg such as ``+test=restart``. A check that no
+run carries yet is marked "to be named", and one that the testbench cannot make
+is marked "not covered". Rows R1 to R14 were found against the requirements and
+the plan as first drawn, and rows R15 to R19 in the plan after its first fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 26 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1. Root gate held by the run bit
+     - The gate opened only with ``run_i`` set and work present. A walk-table
+       write before the first run, an SPI read of a stopped partition or a
+       fitter access got no ``reg_ack_o``, so the register file hung holding
+       the very write that would restart the partition. A stop with
+       ``hit_valid_o`` high froze the branch with valid still high, and the
+       merge took the same word at every grant.
+     - serious
+     - The gate is opened by work alone and never closes while
+       ``hit_valid_o`` is high. ``run_i`` controls only acceptance in capture.
+     - ``+test=restart`` (registers before the first run, T0 and WALK while
+       stopped). ``+test=link_rate`` (partitions stopped with words waiting
+       behind a full readout buffer, every word once).
+   * - R2. Pairing across a stop
+     - A leading edge queued just before a stop stayed in its buffer. After the
+       restart, the first edge accepted was the trailing edge of a pulse that
+       began during the stop, and the two made a wrong word in a running
+       partition.
+     - serious
+     - Every edge carries the run epoch, which toggles at each stop, and only
+       edges of one epoch are paired. The leading-accepted flag of R15 also
+       keeps such a trailing edge out of the buffer.
+     - ``+test=restart`` (stops and restarts inside pulses on all tubes of
+       each partition). ``+test=envelope``.
+   * - R3. Full buffers and late trailing edges
+     - A leading edge took the last free entry, so its trailing edge and the
+       next leading edge were dropped, and the next trailing edge was paired
+       with it. A leading edge held on a quiet tube for more than a count
+       period (845.6 us) was paired modulo the count.
+     - serious
+     - A leading edge needs two free entries, a trailing edge is dropped only
+       with its leading edge, and dropped pulses are counted. Pulses longer
+       than a count period are marked by the age counter and get width 255,
+       which replaces the expiry (R15).
+     - ``+test=burst`` at the built depth. ``+test=quiet`` (a quiet tube and
+       a pulse longer than a count period). Bursts at ``TUBE_DEPTH`` 3 are not
+       covered, because the testbench overrides no parameter.
+   * - R4. Link rate, stops and the commit point
+     - The rated load (12.48 M hits/s) equals the link capacity
+       (12.5 M words/s), so a backlog from a link stop does not drain at full
+       load, and the buffers hold about 74 us of it. A gap between words would
+       miss the rate. A commit half a link cycle after the receiver sampled the
+       last beat left a window in which a stop made one word be sent twice.
+     - serious
+     - The next word is read while the current one is sent. The read pointer
+       is committed on the edge at which the receiver samples beat 8. The
+       specification states the load and the longest stop for which no word is
+       lost, and the link rate is measured in its own run.
+     - ``+test=link_rate`` (``FIGURE link_mhits_per_s`` from a full readout
+       buffer). ``+test=link_stops`` (stops in each beat, after its sampling
+       and between its launch and sampling). ``+test=envelope``. The runs of
+       Link model.
+   * - R5. Spectra never cleared
+     - A plateau bin at about 20 counts/s saturates at 65535 within an hour.
+       The half-plateau level then stays fixed while the edge and background
+       bins grow, and t0 walks to the window's start.
+     - serious
+     - A clear command passes through the increment pipeline, so the bypass
+       covers increments in flight. The fitter issues it after each fit (R19).
+     - ``+test=spectrum`` (a clear with increments to the same word in
+       flight). A bin driven to saturation is not covered, because 65535 hits
+       on one bin do not fit the simulation time.
+   * - R6. Stale triggers after the count wraps
+     - With a 500 Hz trigger, a hit 845.6 us plus the window offset after a
+       trigger was binned as if in the window. After reset the four empty
+       entries acted as triggers at count 0.
+     - serious
+     - Each stored trigger has a valid bit, cleared at reset and once the
+       trigger has aged (2^17 half cycles since R18).
+     - ``+test=spectrum`` (no binning before the first trigger).
+       ``+test=quiet`` (hits 2^17 and 2^18 half cycles after a trigger are not
+       binned).
+   * - R7. Unequal bins
+     - 254 half-cycle codes fall into 128 bins of 6.4 ns, so bins 62 and 124
+       get one code each and read half the plateau. A leading edge in such a
+       bin gave t0 one bin late.
+     - minor
+     - The fitter weights every bin by its width in codes, and Interface,
+       Spectra and Fitter give the mapping.
+     - ``+test=spectrum`` (a flat input over all 254 codes).
+       ``+test=fitter`` (leading edge in bin 62).
+   * - R8. SPI reset released by a stopped clock
+     - A synchronizer on ``spi_sck`` released the SPI reset only after two
+       clock edges, which are the first two bits of the first transfer after
+       reset, so that transfer was misframed.
+     - serious
+     - The shift register and bit counter are reset while select is high or
+       the chip reset is asserted, and released by the falling edge of select,
+       timed as recovery against ``spi_sck``.
+     - Every run's first transfer after the chip reset. ``+test=resets``
+       (transfers cut by select, the next one 20 ns later, and a transfer in
+       the first core cycle after a chip reset).
+   * - R9. Idle power
+     - Only the partition root gates were planned. In idle the whole top, the
+       trunks and the capture branches kept clocking, about 30,000 of 88,000
+       clocked cells, against a sustained load with the root gates open about
+       half the time. Idle came to 35 to 50% of sustained power.
+     - serious
+     - Every top unit has a clock gate opened by its work, and only the
+       synchronizers, coarse counters, trigger valid bits, link monitor and
+       trunks run in idle.
+     - The idle estimate from clocked sinks at the first synthesis (Plan,
+       Idle power), then the project's power comparison of the windows that
+       ``+test=idle`` and ``+test=workload`` print.
+   * - R10. Partition SRAMs in one row
+     - The two 256x64 and the 256x16 need 1,806 um in a row, and a partition
+       is about 1.3 mm wide.
+     - serious
+     - Two rows face each other across a pin corridor that holds the spectra
+       logic, and the top column is about 740 um wide.
+     - The trial placement, and the floorplan check on the placed partition.
+   * - R11. A die target conceded in advance
+     - The plan concluded, before any count, that either 7 mm2 or 62% would be
+       missed.
+     - serious
+     - The die is derived from the outline, ``TUBE_DEPTH`` is set from the
+       first synthesis to come nearest the planned cells, and the trial
+       floorplan is drawn at 62% with its die area reported against 7 mm2.
+     - The first synthesis at depths 8, 12 and 16 and the trial floorplan,
+       recorded in the runs table.
+   * - R12. Cell ceiling
+     - ``cells`` is locked at twice the planned count, and the size check
+       allows 1.5 times that.
+     - serious as raised, no change
+     - Synthesis settings alone move the count by half, so the ceiling is set
+       wide. The count is held near the plan by ``TUBE_DEPTH``, and the area by
+       the die-area goal that joins the limits at RTL freeze.
+     - The first synthesis count, recorded in the runs table.
+   * - R13. Top routing layers
+     - The top's limits set no routing layers.
+     - minor
+     - The top locks TopMetal2 as its highest supply layer. It sets no signal
+       layer limit, because the chip's ports are the pads' bond pads on
+       TopMetal2, and the floorplan check holds its signals to Metal1 to
+       Metal5.
+     - The floorplan check on the routed top.
+   * - R14. Orientation of the south-east partition
+     - ``u_part3`` needs both mirrors, which is DEF orientation S.
+     - minor
+     - The plan states it. No partition is turned by 90 degrees.
+     - The floorplan check, which accepts only N, FN, FS and S for partitions.
+   * - R15. Held leading edges expiring while the readout is stalled
+     - With the link stopped and the readout buffer full, ``hit_ready_i``
+       stayed low and correction stalled with a leading edge held in pairing
+       and its trailing edge still in the tube buffer. After 255 half cycles
+       (0.8 us) the held edge expired, the trailing edge then found no leading
+       edge and was dropped, and an accepted pulse gave no word.
+     - serious
+     - The expiry is removed. Capture keeps a leading-accepted flag per tube,
+       cleared at a stop or partition reset, and writes a trailing edge only
+       behind it. An 8-bit saturating age counter marks pulses of 255 half
+       cycles or more, which get width 255.
+     - ``+test=link_rate`` (64 pulses held in the partitions for 5 us behind
+       a full readout buffer, every word once). ``+test=burst``.
+       ``+test=quiet`` (a pulse longer than a count period gets width 255).
+   * - R16. A word cut by a stop looks complete
+     - With the frame bit high on beat 1 only, data beats and idle beats both
+       had the frame low. A word cut by a stop after beat 5 and followed by
+       idle beats, or by the beats sent while the restart was on its way, was
+       completed from them, and the receiver took a corrupt word.
+     - serious
+     - The frame bit is low on beat 1 and high on beats 2 to 8, and idle beats
+       are low. The receiver keeps its state over a stop and accepts a word
+       only after seven high beats that follow a low one.
+     - ``+test=link_stops`` (stops in each beat of a word, with the
+       testbench receiver built to Interface, Link). Link model, in which a
+       receiver that resets at a stop gives the counterexample
+       (``message_receiver_resets``, ``cycle_receiver_resets``).
+   * - R17. Asynchronous serializer reset against the returning link clock
+     - The monitor reset the serializer asynchronously from ``clk_core``. Its
+       release fell anywhere against the returning ``clk_link``, so flops left
+       reset on different edges, and a release at the commit edge both
+       committed the word and sent it again, or left the read pointer between
+       two values.
+     - serious
+     - The stop flag is held until acknowledged and is synchronized into
+       ``clk_link``, where the serializer restarts the word synchronously, a
+       commit first. Only the chip reset clears the serializer asynchronously.
+     - ``+test=link_stops`` (stops between the launch and the sampling of
+       each beat, beat 8 included). ``+test=resets`` (link stops of the
+       minimum length). Link model, in which a restart ahead of the commit
+       gives the counterexample
+       (``message_restart_first``, ``cycle_restart_first``). The crossing
+       check, and recovery and removal at the serializer, in sign-off.
+   * - R18. Triggers expiring before late hits reach binning
+     - A trigger's valid bit was cleared once the count passed the trigger
+       time plus the window. A hit whose leading edge fell in the window but
+       waited in its tube buffer behind a burst or a stalled readout reached
+       binning after that, found no valid trigger and was counted as
+       unmatched. The expiry also did not run while the gated branch was
+       stopped.
+     - serious
+     - Valid bits are cleared 2^17 half cycles (65,536 core cycles) after the
+       trigger, on the ungated clock.
+     - ``+test=spectrum`` (late hits from pulses longer than 255 half
+       cycles, whose words reach binning after the window's end).
+       ``+test=quiet`` (hits 2^17 half cycles after a trigger are not binned).
+       A check of a trigger that expires while its partition is stopped is
+       to be named.
+   * - R19. Spectra never cleared during calibration
+     - The fitter of the architecture set t0 but never cleared a spectrum.
+       During calibration the bins saturated, the plateau stayed at 65535
+       while the background grew, and the half-plateau crossing moved into the
+       background ahead of the true edge, so t0 moved early.
+     - serious
+     - The fitter clears a tube's spectrum after each successful fit, and
+       ``FIT_MIN`` is set so that a fit comes well before any bin saturates
+       (Plan, Fitter and spectrum saturation).
+     - ``+test=fitter`` (fitted T0, ``FIT_COUNT``, the clear after the fit).
+       A calibration over several fits of each tube with no bin reaching
+       65535 is to be named.

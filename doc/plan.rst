@@ -1,0 +1,683 @@
+Plan
+====
+
+Ixora-TDC reads out 64 drift tubes on IHP SG13G2 at 155 MHz. Every tube edge is
+time-stamped in half cycles of the core clock, the edges of a tube are paired
+into pulses, and each pulse is corrected for walk and for the tube's t0 and
+leaves the chip as a 32-bit hit word over a four-bit link. The hits that follow
+a reference trigger also fill a drift-time spectrum for each tube, and a fitter
+sets each tube's t0 from the leading edge of its spectrum. The chip is built as
+four copies of one hardened partition under a top level that holds the readout
+path, the fitter, the SPI registers, clock and reset control and the pad ring.
+
+The behaviour at the ports and registers is specified in Interface and is not
+repeated here. This page gives the structure behind it, the clocks, resets and
+floorplan, and the sizes and margins derived from them. Names are those of the
+Ixora-TDC architecture. Where this page and that architecture differ, this page
+holds (see Changes from the architecture).
+
+Data flow
+---------
+
+============= ==================================================================
+Level         Contents
+============= ==================================================================
+``tdc_part``  16 tubes, hardened once and placed four times (``u_part0`` to
+              ``u_part3``): capture, correction, spectra, out and control
+``ixora_tdc`` the chip: pad ring, the four partitions as macros, merge, readout
+              buffer, link, link monitor, fitter, SPI slave, register file and
+              the clock and reset controller
+============= ==================================================================
+
+A tube edge enters at the pad above or below its partition, is sampled and
+time-stamped by capture and waits in the tube's edge buffer. Correction takes
+one edge per cycle, pairs it into a pulse, reads the walk table and subtracts
+walk and t0. The word goes to out and, when it falls in a trigger window, to
+spectra. The merge collects the four hit streams into the readout buffer, which
+crosses to the link clock, and the link serializer sends each word as eight
+beats. The fitter reads the spectra over the partitions' register ports and
+writes the t0 registers back through the same ports.
+
+Every SRAM, clock gate, clock multiplexer and synchronizer is behind a wrapper
+(``sram_256x64``, ``sram_256x16``, ``sram_2p_256x32``, ``clock_gate``,
+``clock_mux``, ``sync_2ff``, ``sync_2ff_neg``).
+
+Partition
+---------
+
+Capture
+^^^^^^^
+
+Capture runs on the ungated branch of ``clk``. Each tube and the trigger are
+sampled on both clock edges, and each of the two samplings has its own two-flop
+synchronizer.
+The falling-edge samplers have no reset and feed only a rising-edge flop, so
+the only half-cycle paths are flop to flop and each sampler is placed beside
+its rising-edge flop. An edge gets the 18-bit timestamp of Interface, Edge
+capture: the 17-bit coarse count and one bit for the half cycle in which the
+new level was first seen. The coarse counter is cleared only by the chip reset
+and runs while the partition is stopped.
+
+Each tube has an edge buffer of ``TUBE_DEPTH`` entries (12 planned, 3 to 16
+accepted), written only when an edge arrives and clock-gated per tube. An entry
+holds the timestamp, the polarity, the run epoch and the long-pulse mark, 21
+bits in all. Acceptance follows these rules.
+
+- A leading edge is accepted only while ``run_i`` is high and two entries are
+  free. A leading edge that finds fewer than two free entries while the
+  partition runs adds one to the tube's dropped-pulse counter. Edges that
+  arrive while the partition is stopped are ignored and not counted.
+- Each tube has a leading-accepted flag. It is set when a leading edge is
+  accepted, and cleared when the trailing edge is written, at every stop and by
+  a partition reset. A trailing edge is written only while the flag is set.
+- Each tube has an 8-bit saturating age counter, started at an accepted leading
+  edge and counting half cycles. When it has saturated before the trailing
+  edge, the trailing entry carries the long-pulse mark, and pairing gives that
+  pulse width 255. The counter never runs ahead of the true width, so a marked
+  pulse is at least 255 half cycles long. The mark is what keeps the width of a
+  pulse longer than the count period (2^18 half cycles, 845.6 us) from wrapping.
+- Clearing ``run_i`` toggles the epoch bit and clears every leading-accepted
+  flag, so a pulse cut by a stop leaves no trailing entry.
+
+The flag and the age counter sit behind the tube's own clock gate, which is
+opened for a write, while the flag is set and at a stop, so a quiet tube clocks
+only its samplers.
+
+The partition keeps the timestamps of its last four triggers with a valid bit
+each, on the ungated clock. A valid bit is set when its trigger is stored and
+cleared 2^17 half cycles (65,536 core cycles) after the trigger, and by the
+chip reset. The expiry runs on the ungated clock because it must happen while
+the partition's branch is stopped.
+
+Correction, spectra and out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Correction runs on the gated branch and keeps the stages of the architecture,
+with every SRAM read in a stage of its own. The wrappers register each SRAM's
+output at its pins, so a read stage holds the macro access and nothing else.
+
+===== =============== ===========================================================
+Stage Unit            Work
+===== =============== ===========================================================
+C1    correction      round-robin arbitration over the non-empty tube buffers,
+                      buffer read
+C2    pairing         hold a leading edge per tube, pair it with the trailing edge
+                      of its epoch, width ``trail - lead`` saturated at 255, or 255
+                      for a marked pulse
+C3    walk read       ``sram_256x16`` access at the width
+C4    correction      ``lead - walk - t0``, match against the four stored triggers
+C5    window and bin  window test and bin, word to out and to the spectra queue
+O1    out             hit register, held until taken
+===== =============== ===========================================================
+
+In C2 a held leading edge waits for its trailing edge as long as it takes, and
+is dropped without a word when the next edge of its tube has another epoch. A
+trailing edge always finds its leading edge, because capture writes it only
+behind the flag. Held leading edges never expire.
+
+In C5 the bin is ``floor(d * 125 / 248)`` for ``d`` below 254, computed as
+``(d * 16517) >> 15``, which is exact over that range. The bin mapping, the
+trigger match and the half-width bins 62 and 124 are given in Interface,
+Spectra.
+
+Spectra keeps 16 tubes of 128 bins of 16 bits in two ``sram_256x64``, banked by
+tube parity, four bins to a word, at address ``(tube >> 1) * 32 + (bin >> 2)``.
+An increment is a read, a saturating add and a write, so each bank takes one
+increment every two cycles. A bypass from the add and write stages serves
+back-to-back increments of one word. Bin reads and clear commands from the
+register port enter the same pipeline, so the bypass also covers increments in
+flight. A full spectra queue holds C5, so no increment is lost.
+
+===== ========== ==============================================================
+Stage Unit       Work
+===== ========== ==============================================================
+S1    queue      spectra queue, bank select by tube parity
+S2    read       ``sram_256x64`` read of the word
+S3    add        add one, saturate at 65535, bypass from S3 and S4
+S4    write      write the word back
+===== ========== ==============================================================
+
+Control
+^^^^^^^
+
+Control holds the register port, the t0 registers, the run control and the
+root clock gate at the partition's clock pin. The gate is opened by work alone:
+a tube buffer not empty, a valid pipeline stage, ``hit_valid_o`` high, a
+register request or a pending clear. It never closes while ``hit_valid_o`` is
+high. The enable is one flop placed beside the gate, on the ungated clock, so a
+captured edge opens the gate within two cycles (the buffer write in one cycle,
+the enable flop in the next). ``run_i`` decides only whether capture accepts
+edges, and ``idle_o`` is high when the gate's enable terms are all low.
+
+The partition ports are listed in Interface, Partition ports. Their budgets at
+the partition boundary count from the mean clock arrival at the partition's
+registers.
+
+================================ ======== ========= ==========================
+Ports                            Input    Output    Note
+================================ ======== ========= ==========================
+hit, register, run, identity     2.0 ns   2.0 ns    min 0.1 ns in, 0.0 ns out
+``tube_i``, ``trig_i``           none     none      asynchronous, to samplers
+``rst_n``                        none     none      asynchronous, resynchronized
+================================ ======== ========= ==========================
+
+Top
+---
+
+The merge takes the four hit streams round-robin and writes one word per cycle
+into the readout buffer, a 512-word asynchronous FIFO of two
+``sram_2p_256x32``, written on ``clk_core`` and read on ``clk_link``. Its
+Gray-coded pointers cross through two-flop synchronizers.
+
+The link serializer reads the next word while the current one is sent, so
+words follow each other without a gap. Data and frame leave on the falling edge
+of ``clk_link``. The frame bit is low on beat 1 and high on beats 2 to 8, and
+data and frame are low while no word is queued. The read pointer is committed
+on the rising edge of ``clk_link`` at which the receiver samples beat 8. Every
+internal edge of ``clk_link`` reaches ``link_clk_o`` once, so that edge is also
+the one the receiver sees.
+
+The link monitor on ``clk_core`` watches a toggle flop on ``clk_link`` and sets
+its stop flag when the toggle has not moved for 8 core cycles. It raises the
+flag only while the flag and the synchronized acknowledge are both low, so a
+stop that falls inside a handshake is merged into it. The flag is held until
+the link domain acknowledges it. It is synchronized into ``clk_link``, and on
+the edge at which it arrives the serializer raises the acknowledge and sets its
+beat counter back to beat 1, synchronously. The word register, the next word
+and the read in flight are kept. When that edge is also the commit edge, the
+commit is made and the next word starts, so a committed word is never sent
+again. The acknowledge returns to the core domain and clears the flag, and the
+serializer lowers it once the synchronized flag is low. Only the chip reset
+clears the serializer asynchronously. The restart lands on the third to fifth
+link edge after the clock returns. Because the receiver keeps its state over a
+stop (Interface, Link), the beats sent before it are harmless. They either
+complete the word, which is then committed, or are followed by a frame-low beat
+that starts the word again. These rules are model-checked as given in Link
+model.
+
+The fitter works through tubes 0 to 63 while calibration is enabled, over the
+register ports, as given in Interface, Fitter. After each successful fit it
+writes the tube's t0 and then a clear command for the tube, which passes
+through the increment pipeline.
+
+The SPI slave shifts on ``spi_sck``. Its shift register and bit counter are
+held in reset while ``spi_cs_n_i`` is high or the chip reset is asserted, and
+are released by the falling edge of select, timed as recovery against
+``spi_sck``. On the 32nd rising edge of SCK the transfer is written into a
+holding register and a toggle flag flips. The toggle is synchronized into the
+core domain, where the register file takes the command from the holding
+register, which stays still until the next transfer's 32nd edge. No further
+SCK edge is needed. The reply of a read is built in the core domain and shifted
+out in the next transfer.
+
+The register file holds the top registers and forwards partition addresses to
+the partition register ports, one access at a time, the SPI access first when
+the fitter also waits. The clock and reset controller holds the reset
+synchronizers of the core and link domains, the test multiplexers on the link
+and SPI clock roots and the reset bypass of ``shift``.
+
+Each top unit has its own clock gate, opened by its work: the fitter while
+calibration runs, the register file during an access, the merge and the write
+side while a word is offered, and the serializer while a word is queued or in
+flight. Only the synchronizers, the coarse counters, the trigger valid bits,
+the link monitor and the clock trunks run in idle.
+
+======== ============ ========= ===============================================
+Stage    Unit         Clock     Work
+======== ============ ========= ===============================================
+M1       merge        core      round-robin grant, take the word
+M2       write side   core      SRAM write, write pointer, Gray code
+L1       read side    link      read address, SRAM read (own stage)
+L2       serializer   link      word register, beat count, commit
+L3       serializer   link      output flops on the falling edge
+======== ============ ========= ===============================================
+
+Clocks and modes
+----------------
+
+=============== ===================== ========= =========== =====================
+SDC clock       Source                Period    Setup unc.  Reaches
+=============== ===================== ========= =========== =====================
+``clk_core``    pad ``clk_core_i``    6.451 ns  0.2 ns      partitions, merge,
+                                                            write side, monitor,
+                                                            fitter, register file
+``clk_link``    pad ``clk_link_i``    10 ns     0.3 ns      read side, serializer
+``link_fwd``    port ``link_clk_o``   10 ns     0.3 ns      the receiver
+``spi_sck``     pad ``spi_sck_i``     50 ns     1 ns        SPI slave
+=============== ===================== ========= =========== =====================
+
+Hold uncertainty is 50 ps on every clock. A generated clock is named with its
+master's name as a prefix, because the specification's clock limits are matched
+by name. Inside a partition the only clock is ``clk``.
+
+======== ================ ============== ======================================
+Mode     ``test_mode_i``  ``scan_en_i``  Clocking
+======== ================ ============== ======================================
+func     0                0              every clock from its own pad
+shift    1                1              ``clk_core_i`` at 25 MHz on every
+                                         register
+======== ================ ============== ======================================
+
+In ``shift`` the test multiplexers put ``clk_core`` on the link and SPI roots,
+every clock gate is held open by its test enable (driven by ``test_mode_i``),
+and the asynchronous resets are driven from ``rst_n_i`` past their
+synchronizers.
+
+Core clock
+^^^^^^^^^^
+
+``clk_core_i`` enters mid-west and runs as a trunk along the horizontal channel
+to the clock root at the middle of the top column, where the four partition
+corners meet. From the root, short branches reach the four partition clock pins
+and the top's own tree. Inside each partition the clock splits at the pin into
+the ungated branch (samplers, coarse counter, trigger store, per-tube gates and
+the root gate's enable flop) and the root gate, behind which the gated branch
+serves correction, spectra, out and control. The per-tube gates are on the
+ungated branch.
+
+Link and SPI clocks
+^^^^^^^^^^^^^^^^^^^
+
+``clk_link_i`` enters on the east edge and passes its test multiplexer at the
+east end of the horizontal channel. From there one branch drives the output pad
+of ``link_clk_o`` and the output flops of data and frame, which sit together at
+the east end of the channel so that clock and data leave by matched paths. The
+other branch runs west to the read side and the serializer in the column.
+``link_fwd`` is a generated clock on ``link_clk_o`` with ``clk_link_i`` as its
+source, and data and frame are timed against its falling edge at the pins.
+``link_clk_o`` runs whenever ``clk_link_i`` runs, reset included.
+
+``spi_sck_i`` enters on the east edge and passes its own test multiplexer. The
+slave samples MOSI on the rising edge and launches MISO on the falling edge.
+The clock is present only during transfers, which is why the slave's reset is
+released by select and its handoff needs no further SCK edge.
+
+Resets
+------
+
+The chip reset ``rst_n_i`` asserts asynchronously everywhere. It is released
+through a two-flop synchronizer for each clock domain in the clock and reset
+controller (``clk_core`` and ``clk_link``). The core-domain release reaches each
+partition as a timed core-domain signal and is resynchronized at the partition's
+pin by the same two flops in every copy, so the four coarse counters leave reset
+in the same cycle and keep equal time. Inside a partition the release runs
+through a buffered tree from the resynchronizer on the ungated clock to every
+asynchronously reset flop, and recovery and removal are timed at each of them
+in both modes. The SPI slave is reset as given under Top. In ``shift`` a
+multiplexer in front of every reset tree takes ``rst_n_i`` directly.
+
+A partition reset is the ``COMMAND[0]`` write, carried out by control in the
+core domain. A link restart is the monitor's stop flag acting on the serializer
+in its own domain. The minimum lengths and effects of every reset are in
+Interface, Resets.
+
+Floorplan
+---------
+
+Die and pad ring
+^^^^^^^^^^^^^^^^
+
+The ring uses the kit's 80 um by 180 um pads and 180 um corners. The core edge
+lies 200 um inside the die edge: 180 um of pads and a 20 um band for the core
+ring. The die width is set by the pads on the north and south edges, which
+carry 16 tube pads above each partition and the supply pads above the column.
+
+============ ======== ========================================================
+Edge         Sites    Pads, in order along the edge
+============ ======== ========================================================
+north        41       ``tube_i[0:15]`` west to east, 3 VDD, 3 VSS, IOVDD and
+                      IOVSS over the column, ``tube_i[31:16]`` west to east
+south        41       ``tube_i[32:47]``, the same supply pads over the column,
+                      ``tube_i[63:48]``
+west         19       ``clk_core_i``, ``trig_i``, ``rst_n_i`` at the middle, then
+                      ``test_mode_i``, ``scan_en_i``, ``scan_in_i[3:0]``,
+                      2 VDD, 2 VSS, IOVDD and IOVSS
+east         19       ``link_clk_o``, ``link_data_o[3:0]``, ``link_frame_o`` and
+                      ``clk_link_i`` at the middle between IOVDD and IOVSS, then
+                      the SPI pads, ``scan_out_o[3:0]``, VDD and VSS
+============ ======== ========================================================
+
+The tube pads follow the mirrored pin order of each partition, so no tube wire
+crosses another. The 88 signal pads and 26 supply pads take 114 of the 120
+sites. Tubes, clocks, trigger, reset, SPI inputs and test inputs use
+``sg13g2_IOPadIn``. The six link outputs use ``sg13g2_IOPadOut30mA``, whose
+transition into 10 pF is about 2.5 ns at the slow corner against 3.7 ns for the
+16 mA pad, and they all use the same pad so that clock and data delays track.
+``spi_miso_o`` and ``scan_out_o`` use ``sg13g2_IOPadOut16mA``.
+
+Core, partitions and channels
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The partitions sit in a 2 x 2 array with the top column between the west and
+east pairs. Each partition is 10 um from the column, and the horizontal channel
+between the north and south pairs is 30 um wide.
+
+============ ========== ============= ==========================================
+Instance     Place      Orientation   Tube pins
+============ ========== ============= ==========================================
+``u_part0``  north-west N             north edge, ``tube_i[15:0]``
+``u_part1``  north-east FN            north edge, ``tube_i[31:16]``
+``u_part2``  south-west FS            south edge, ``tube_i[47:32]``
+``u_part3``  south-east S             south edge, ``tube_i[63:48]``
+============ ========== ============= ==========================================
+
+As drawn (``u_part0``), the tube pins are on the north edge in order, and every
+other pin sits on the lowest 300 um of the east edge, at the corner that faces
+the middle of the die. The mirrors bring that corner to the middle in every
+copy. No partition is turned by 90 degrees, so every copy keeps its layers'
+routing directions, and the floorplan check accepts only N, FN, FS and S for
+partitions.
+
+The horizontal channel carries the clock, trigger, reset and scan inputs from
+the west pads to the middle, and the link, SPI and scan outputs from the middle
+to the east pads. Top signals do not cross the partitions, which block Metal1
+to TopMetal1.
+
+Inside a partition
+^^^^^^^^^^^^^^^^^^
+
+Capture lies along the tube edge. The even-tube ``sram_256x64`` and the
+``sram_256x16`` form a row along the channel edge (784 + 237 = 1,021 um, with
+10 um halos), with their pin edges facing up. The odd-tube ``sram_256x64``
+faces them upside down across an 80 um pin corridor that holds the spectra
+logic. The macros' pins all lie on one edge on Metal2, so each faces the logic
+it serves. A strip of 200 um east of the row holds control, out and the corner
+pins. Correction fills the area between the second row and capture.
+
+Top column
+^^^^^^^^^^
+
+The column is 740 um wide. The two ``sram_2p_256x32`` (703 by 137 um) are
+stacked on either side of the channel with their pin edges facing it, and the
+merge and the write side lie between them, next to the four partition corners
+and the clock root. The fitter, the register file and the SPI slave fill the
+rest of the column. The link output flops and the link clock multiplexer sit at
+the east end of the channel, next to their pads.
+
+Layers
+^^^^^^
+
+============ ================================= =================================
+Level        Signals                           Power
+============ ================================= =================================
+partition    Metal1 to Metal5 (routed on       Metal1 rails, Metal5 over SRAMs,
+             Metal2 to Metal5), pins on Metal2 TopMetal1 straps and pins
+             and Metal3
+top          Metal1 to Metal5                  Metal1 rails, TopMetal1,
+                                               TopMetal2 straps and core ring
+============ ================================= =================================
+
+The top's limit names TopMetal2 as its highest supply layer and sets no signal
+layer, because the chip's ports are the pads' bond pads on TopMetal2. The
+floorplan check holds the top's signal routing to Metal1 to Metal5.
+
+Power grid
+^^^^^^^^^^
+
+Inside a partition, Metal1 rails (0.44 um) join TopMetal1 straps (2.2 um at
+50.4 um pitch), which are also the partition's supply pins. Over each SRAM,
+Metal5 straps (2 um at 12 um pitch) cross the macro's Metal4 supply pins and
+join the TopMetal1 straps above. At the top, TopMetal2 straps 10 um wide run
+east to west over the whole core at 100 um pitch for each net, VDD and VSS
+50 um apart, and join the partitions' TopMetal1 pins wherever they cross. The
+column and channels have the same rails and TopMetal1 straps as a partition. A core
+ring on TopMetal1 and TopMetal2, 4 um per net with 4 um spacing, lies in the
+20 um band and joins the supply pads and the strap ends. Every TopMetal2 line
+wider than 5 um keeps 5 um from any TopMetal2 line that runs beside it for more
+than 50 um (the kit's TM2.bR), in straps and ring alike, and this is measured
+on the final layout.
+
+The static drop limit of 3% per rail is split as 1% inside a partition
+(12 mV of 1.2 V) and 2% at the top (24 mV), because the two drops add.
+
+Sizes and margins
+-----------------
+
+Figures here are derived from the architecture, the kit's views and the
+assumptions stated with them. Figures that rest on the kit's SRAM timing views
+are marked as estimates, because those views give zero leakage and access times
+that hardly change with the macro's size, which marks them as an abstract model
+rather than a characterization of the layout.
+
+Die, core and partition outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The architecture's arithmetic starts from a 3.74 x 1.87 mm die. Its core is
+3.34 x 1.47 mm, which leaves each partition 1.29 x 0.72 mm (0.93 mm2) beside
+the 740 um column. At 23,000 cells of 18 um2 (0.414 mm2) and 0.2145 mm2 of SRAM
+(two 256x64 of 0.0932 mm2 and one 256x16 of 0.0281 mm2, from the kit's LEF),
+a partition fills 0.6285 mm2, or 68% of that outline.
+
+The plan draws the partition from its contents instead. Its width is the SRAM
+row, two halos and the corner strip, 1,241 um of core and 1,251 um of outline.
+Its height is set by 62% of its cells and macros.
+
+============================================ =========== ==========================
+Item                                          Figure      Derivation
+============================================ =========== ==========================
+die width                                     3.66 mm     2 x 180 + 32 x 80 + 740 um
+                                                          of pads, equal to the core
+                                                          2 x 1,251 + 2 x 10 + 740
+                                                          plus 2 x 200 um
+partition height at 62%, 23,000 x 18 um2      0.82 mm     0.6285 / 0.62 / 1.241 mm,
+                                                          plus two rows
+die height at that size                       2.08 mm     2 x 0.82 + 0.03 + 0.40 mm
+die area at that size                         7.6 mm2     over the 7 mm2 limit
+largest die height within 7 mm2               1.91 mm     7.0 / 3.66
+largest partition outline within 7 mm2        0.74 mm     (1.91 - 0.43) / 2
+partition contents at 62% within 7 mm2        0.564 mm2   0.733 x 1.241 x 0.62 mm2
+cells within 7 mm2 at 18 um2                  19,400      (0.564 - 0.2145) / 18 um2
+one entry of ``TUBE_DEPTH``                   0.023 mm2   16 tubes x 21 scan flops of
+                                                          69 um2, logic aside
+``TUBE_DEPTH`` within 7 mm2 at 18 um2         about 9     (0.414 - 0.350) / 0.023 = 2.8
+                                                          entries fewer than 12
+============================================ =========== ==========================
+
+``TUBE_DEPTH`` is set from the first synthesis, at depths 8, 12 and 16, to come
+nearest the planned cell count, and the trial floorplan is then drawn at 62% at
+each level and its die area reported against 7 mm2. At a die height of 1.91 mm
+each of the west and east edges has 19 pad sites, which the pad table fills.
+
+The top's own area is the core less the four partition outlines: the column
+(0.74 x 1.51 mm at the 7 mm2 die), the channel and the gaps, about 1.2 mm2. It
+holds 24,000 cells of 18 um2 (0.432 mm2) and two readout SRAMs of 0.0963 mm2,
+0.625 mm2 in all, which is about 51%. The column's width is set by the readout
+SRAMs, so the top stays under 62%.
+
+SRAM read
+^^^^^^^^^
+
+At the slow corner the kit's Liberty gives a clock-to-output time of 5.07 ns
+for the 256x16, 5.23 ns for the 256x64 and 5.33 ns for the two-port 256x32, at
+a clock slew of 0.19 ns and 5 fF of load (estimates). The read registers sit at
+the macro pins, so the read stage holds the access, the derate and the
+register's setup.
+
+================================= ========== ========== =========================
+Figure (slow corner, estimates)   256x16     256x64     2P 256x32 on ``clk_link``
+================================= ========== ========== =========================
+period less setup uncertainty     6.251 ns   6.251 ns   9.700 ns
+access with 5% derate             5.32 ns    5.49 ns    5.60 ns
+register setup and wire           0.20 ns    0.20 ns    0.20 ns
+margin with equal clocks          0.73 ns    0.56 ns    3.90 ns
+================================= ========== ========== =========================
+
+The SRAM clock may lead its read registers by up to 0.4 ns, which adds to these
+margins. The same lead eases the 0.85 to 1.05 ns of hold that the macro inputs
+need at the slow corner, and costs the input side at most 0.4 ns of its 4 ns of
+slack. A lag of the SRAM clock behind its read registers is not allowed.
+
+Clock-gate enable
+^^^^^^^^^^^^^^^^^
+
+The enable is launched by the latest partition flops, behind the partition's
+tree, and captured by the enable flop at the clock pin, so its budget is one
+cycle less that tree's delay. With the tree after the gate at its budget of
+2.3 ns (see below), the OR of the work terms and its wires get
+6.451 - 0.2 - 2.3 - 0.4 (clock to output) - 0.15 (setup) = 3.4 ns, or 3.2 ns
+after the 5% derate. The terms are the 16 buffer flags, the stage valid bits,
+``hit_valid_o``, the register request and the pending clear, about 25 in all,
+which three levels of OR gates and the wire across a 1.25 mm partition take
+well within that. The enable flop drives only the gate beside it.
+
+Insertion delay and skew
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+============================================== ============
+Segment of the core clock (slow corner)         Budget
+============================================== ============
+``clk_core_i`` input pad                        0.4 ns
+trunk from the west pad to the clock root       1.3 ns
+root to the partition clock pins                0.8 ns
+root gate                                       0.3 ns
+partition tree after the gate                   2.3 ns
+margin                                          0.8 ns
+total, at most                                  5.9 ns
+============================================== ============
+
+Skew is 0.6 ns within a partition and 0.8 ns chip-wide over every sequential
+clock pin, SRAMs included. The four partitions are copies, so the chip-wide
+budget leaves 0.1 ns for the spread of the four partition clock pins and 0.1 ns
+for the top's own registers, which are balanced into the partitions' range. The
+half-cycle paths from the falling-edge samplers have 3.226 ns less uncertainty
+and the local skew of two adjacent flops. Every port register is within 2% of
+the period or 300 ps of the mean clock arrival (3% or 500 ps where macros are
+among them), because the port budgets count from that mean.
+
+Restart
+^^^^^^^
+
+The bound from the control write in the core domain to the first accepted edge
+is 16 core cycles. ``run_i`` is the ``CONTROL`` register's own output, capture
+registers it once, and the edge's path from the pin to the acceptance stage
+(sampling, two synchronizer flops, edge detection) overlaps that delay. In this
+structure an edge that reaches the partition pin two cycles after the write is
+accepted, which leaves 14 cycles of margin. At the chip pins the bound of
+Interface, Run, stop and restart is 24 core cycles after ``spi_cs_n_i`` rises,
+which gives the SPI handoff (toggle synchronizer and register write, about four
+cycles) eight cycles.
+
+Idle power
+^^^^^^^^^^
+
+Idle standard-cell power must be at most 15% of the sustained workload's. It is
+estimated from the clocked sinks of both states at the first synthesis, at the
+typical corner, with an equal energy for every sink and cycle (clock pin,
+internal energy and its share of the tree, about 25 fJ here) and the data
+switching taken as a third of the sustained total.
+
+================================================= ================= ===========
+Clocked sinks (estimate before synthesis)         Sustained         Idle
+================================================= ================= ===========
+partition registers, 4 x about 5,500              11,000 (gates     none
+                                                  open half the
+                                                  time)
+top units (fitter, merge, registers, serializer)  about 2,000       none
+samplers and synchronizers, 68 inputs x 5         340               340
+coarse counters, trigger valid bits               84                84
+clock gate cells                                  about 75          75
+link monitor and reset synchronizers              about 40          40
+trunk up to the gates, as sinks                   about 300         300
+data switching                                    a third           none
+ratio of idle to sustained                                          about 4%
+================================================= ================= ===========
+
+The first synthesis replaces the counts, and the power comparison of the idle
+and sustained workloads replaces the estimate. SRAM power is left out, because
+the target counts standard cells and the kit's SRAM views give no leakage. The
+same figures put the sustained standard-cell power at about 0.08 W
+(0.016 W/mm2 over the core). The grid is sized for 0.05 W/mm2, about three
+times that. At that density the top's TopMetal2 straps drop about 8 mV across
+the die's width (``J R L^2 / 8`` with a sheet of
+0.145 ohm/sq over 3.26 mm), a third of the top's 24 mV. The partition's drop is
+under 1 mV, because its supply pins are its own straps.
+
+Readout buffer and loss envelope
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The link sends 12.5 M words/s (100 MHz over 8 beats), and the rated load is
+64 x 195 kHz = 12.48 M hits/s. A backlog therefore drains only while the load
+is lower. At full load a 40 us stop leaves about 500 words, which drain at
+0.02 M words/s, in 25 ms.
+
+================================================ ==========================
+Figure at half the rated load (6.24 M hits/s)     Value
+================================================ ==========================
+backlog after a 40 us stop                        250 words of 512
+drain rate after the stop                         12.5 - 6.24 = 6.26 M words/s
+drain time                                        40 us, against 100 us of
+                                                  running clock in the envelope
+stop that fills the readout buffer                512 / 6.24 M/s = 82 us
+further time held by the tube buffers             ``TUBE_DEPTH``/2 pulses per
+                                                  tube, 6 / 97.5 kHz = 62 us at
+                                                  depth 12, spread evenly
+================================================ ==========================
+
+These figures give the envelope of Interface, Link, Loss envelope a margin of
+two on the readout buffer alone. The stop and restart simulation runs inside
+that envelope, and the link rate is measured in its own run from a full
+readout buffer. A word waits in a partition far less than the 2^17 half cycles
+(423 us) over which a trigger stays valid, so an in-window hit is always
+matched against its trigger inside the envelope. A hit held back longer than
+that beyond the envelope is counted as unmatched.
+
+Fitter and spectrum saturation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No bin can exceed the sum of its tube's counts, so a tube is fitted and cleared
+before any bin saturates while ``FIT_MIN`` plus the counts of one fitter round
+stay below 65535. A round reads 129 registers for each of 64 tubes. At about six
+core cycles an access it takes about 0.32 ms (an estimate until the register
+port's latency is fixed), in which a tube at the rated 195 kHz adds at most 63
+counts. At the reset value of 1024 a bin could saturate only if a round took
+(65535 - 1024) / 195 kHz = 0.33 s, a thousand times the estimate. A
+``FIT_MIN`` of at most 32768 leaves at least half of the count range for the
+counts that arrive between a tube passing ``FIT_MIN`` and its fit.
+
+Spectra keep filling while calibration is disabled, so a pause longer than
+about 0.33 s at the rated load can saturate bins before the next fit. Each
+tube's spectrum is cleared through ``CLEAR`` before calibration is enabled
+again after such a pause.
+
+Scan
+^^^^
+
+There are four chip chains. Chain i runs from ``scan_in_i[i]`` through chain i
+of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` and then the top's
+chain i to ``scan_out_o[i]``. Every partition chain ends in a lockup latch,
+because the next partition's clock may arrive earlier. In the top's chains the
+flops are ordered by clock root, and a lockup latch also sits where a chain
+passes from one root to another. No chain ends on a synchronizer's first stage.
+At about 5,500 flops a partition, a partition chain holds about 1,400 flops and
+a chip chain about 6,500 (an estimate), so one load takes about 0.26 ms at
+25 MHz.
+
+Changes from the architecture
+-----------------------------
+
+=== ======================= ====================================================
+    Subject                 Now
+=== ======================= ====================================================
+a   held leading edges      Held leading edges never expire. Capture keeps a
+                            leading-accepted flag per tube and writes a trailing
+                            edge only behind it, and an 8-bit saturating age
+                            counter marks pulses of 255 half cycles or more,
+                            which get width 255.
+b   link framing            The frame bit is low on beat 1 and high on beats 2
+                            to 8. The receiver keeps its state over a stop and
+                            accepts a word after seven high beats that follow a
+                            low one.
+c   link restart            The monitor's stop flag is held until acknowledged
+                            and is synchronized into ``clk_link``, where the
+                            serializer restarts the word synchronously, a commit
+                            first. Only the chip reset clears the serializer
+                            asynchronously.
+d   trigger valid bits      A valid bit is cleared 2^17 half cycles after its
+                            trigger, on the ungated clock.
+e   spectrum clearing       The fitter clears a tube after each successful fit,
+                            and ``FIT_MIN`` keeps that fit well before any bin
+                            saturates.
+f   SPI handoff             A holding register is written on the 32nd rising SCK
+                            edge and a toggle flag is synchronized into the core
+                            domain. A read's reply comes in the next transfer.
+=== ======================= ====================================================
