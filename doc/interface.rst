@@ -33,7 +33,9 @@ Port                Dir    Function
 ``scan_out_o[3:0]`` out    scan chain outputs
 =================== ====== ============================================================
 
-Tube ``n`` belongs to partition ``n / 16`` as local tube ``n % 16``. Pulses are
+Tube ``n`` belongs to partition ``n / 16`` as local tube ``n % 16``.
+``clk_core_i`` and ``clk_link_i`` have a duty cycle of 45 to 55%; the
+half-cycle timestamps are exact for 50%. Pulses are
 at least 8 ns long and at least 20 ns apart, on every tube and on the trigger.
 
 Edge capture
@@ -49,8 +51,10 @@ origin is left to the implementation.
 A rising tube edge is a leading edge and a falling one a trailing edge. While a
 partition runs, a leading edge is accepted only when its tube buffer has two
 free entries, and a trailing edge only when the leading edge of its pulse was
-accepted in the same run. A pulse whose leading edge is refused is counted in
-the tube's dropped-pulse counter and never produces a word. A pulse that is
+accepted in the same run. A pulse whose leading edge is refused for want of
+free entries is counted in the tube's dropped-pulse counter and never produces
+a word. Edges that arrive while the partition is stopped are neither accepted
+nor counted. A pulse that is
 cut by a stop (leading edge accepted before the stop, trailing edge after it)
 produces no word and is not counted.
 
@@ -76,12 +80,15 @@ register, both in half cycles and unsigned.
 Spectra
 -------
 
-Each partition keeps the timestamps of its last four triggers. A trigger stays
+Each partition keeps the timestamps of its last four triggers, whether it
+runs or not; a partition reset keeps them. A trigger stays
 valid for 2^17 half cycles (65,536 core cycles) after it was seen, and all four
 are invalid after reset, so a trigger is never matched again after the count
 wraps and no hit is binned after reset until a trigger arrives.
 
-Each word is matched against the latest valid trigger whose timestamp is at or
+The match is made against the store as it stands when the pulse reaches
+correction, so a pulse held back behind four newer triggers, or for longer than
+2^17 half cycles, is unmatched. Each word is matched against the latest valid trigger whose timestamp is at or
 before the pulse's leading edge, that is, the one with the least
 ``(lead - trig) mod 2^18`` below 2^17. A pulse with no such trigger adds one to
 the partition's unmatched counter and is not binned. Otherwise
@@ -97,16 +104,23 @@ spectra queue holds back the corrector when it is full.
 
 A clear command for a tube sets its 128 bins to zero. Increments of that tube
 that were issued before the command are lost, and those issued after it count
-from zero, however close they come.
+from zero, however close they come. An increment counts as issued when it
+enters the spectra queue. A clear written while another is pending waits for
+acknowledge until the first one ends (at most 64 core cycles). After a chip
+reset both spectra SRAMs are cleared, which takes 512 core cycles; meanwhile
+``idle_o`` is low, BIN reads and CLEAR writes wait, and binned hits queue.
+Spectra keep filling while calibration is disabled, so a tube's spectrum
+should be cleared before calibration is enabled again after a long pause.
 
 Link
 ----
 
 Each hit word is sent as eight four-bit beats, most significant nibble first.
-Data and frame change within 1.5 ns after the falling edge of ``link_clk_o``
+Data and frame change within 1.5 ns of the falling edge of ``link_clk_o``
 and are sampled by the receiver on its rising edge. ``link_frame_o`` is low on
 the first beat of a word and high on the other seven. When there is no word to
-send, data and frame are low. Words follow each other with no idle beat while
+send, and while ``clk_link_i`` has not yet run after a chip reset, data and
+frame are low. Words follow each other with no idle beat while
 the readout buffer holds words, which gives 12.5 M words/s.
 
 The receiver keeps its beat count across a stop of the link clock. It starts a
@@ -122,7 +136,13 @@ domain flags the stop. Once the clock returns, the flag is synchronized into
 the link domain, and the serializer abandons the word in flight unless its
 last beat has been committed, and starts it again from beat 1 (frame low). So
 the receiver above sees every word exactly once, whatever the length of the
-stop and wherever it falls in a word.
+stop and wherever it falls in a word. A restart only sets the beat count back
+to beat 1: the word, the next word already read and a read in flight are kept.
+A commit and a restart on the same edge give the commit, and the next word then
+starts at beat 1. A stop that falls while the previous flag is still being
+acknowledged is merged into it, which is safe because the receiver keeps its
+state. A stop shorter than the monitor's threshold may or may not restart the
+word; either way the receiver sees it once.
 
 Loss envelope
 ^^^^^^^^^^^^^
@@ -165,8 +185,12 @@ MISO bits   Field
 15:0        read data of the previous read, or the data of the previous write
 =========== ==================================================================
 
-An access completes within 1 us of select rising, so a reply is valid when
-select stays high for 1 us after a transfer. A transfer that ends while the
+The core acts on a transfer once it sees select high, so a 33rd SCK edge marks
+a transfer too long. Bit 31 of the reply is on MISO from the fall of select.
+A top-register access completes about 7 core cycles after select rises, and a
+partition access within 1 us, so a reply is valid when select stays high for
+1 us after a transfer. A write of ``CONTROL`` reaches the partitions' ``run_i``
+within 5 core cycles of select rising. A transfer that ends while the
 previous one is still in progress is ignored and its reply shows bit 31 low.
 The first transfer after reset gets a reply of all zeros.
 
@@ -205,14 +229,15 @@ Address       Name           Type  Reset   Function
 0x111         ``CLEAR``      RW    --      write: clear the spectrum of tube [3:0];
                                            read: [0] a clear is pending
 0x112         ``OFFSET``     RW    0       window offset, half cycles
-0x113         ``PSTATUS``    RO    --      [0] epoch, [1] idle, [2] run
+0x113         ``PSTATUS``    RO    --      [0] epoch, [1] idle (the register port
+                                           itself left out), [2] run
 0x114         ``UNMATCHED``  RO    0       binned-pulse misses for want of a trigger,
                                            saturating
 0x120-0x12F   ``DROPPED[t]`` RO    0       pulses dropped at tube ``t``, saturating
 0x800-0xFFF   ``BIN``        RO    0       spectrum count, tube [10:7], bin [6:0]
 ============= ============== ===== ======= =========================================
 
-The walk table is an SRAM and is not reset. Register accesses work whether the
+The walk table is an SRAM and is not reset. A write returns read data 0. Register accesses work whether the
 partition runs or not, before its first run too.
 
 Requests that meet
@@ -266,10 +291,12 @@ of the partition.
 Run, stop and restart
 ---------------------
 
-``run_i`` decides only whether capture accepts edges. Clearing it stops
+``run_i`` of partition ``p`` is bit ``p`` of ``CONTROL``. It decides only
+whether capture accepts edges. Clearing it stops
 acceptance and toggles the partition's epoch, and the edges already accepted
 drain to words. An edge that reaches the partition's pins 16 core cycles or
-more after ``run_i`` rises is accepted under the rules above. At the chip pins,
+more after the core-domain write of ``CONTROL`` that sets the run bit is
+accepted under the rules above. At the chip pins,
 a pulse whose leading edge comes 24 core cycles or more after ``spi_cs_n_i``
 rises at the end of the write that sets the run bit is accepted, and one whose
 leading edge comes 24 core cycles or more after the write that clears it is not.
@@ -286,10 +313,11 @@ chip (``rst_n_i``) 40 ns, and 3 cycles of ``clk_link_i``  every register of ever
                   when it runs                          stopped, counters and registers at reset
                                                         values, readout buffer empty
 partition         one register write                    that partition's tube buffers, pipelines,
-(``COMMAND[0]``)                                        pairing state, spectra queue and counters
+(``COMMAND[0]``)                                        pairing state, leading-accepted flags,
+                                                        age counters, spectra queue and counters
                                                         of dropped and unmatched pulses; the
-                                                        coarse count, t0, offset, walk table and
-                                                        spectra are kept
+                                                        coarse count, t0, offset, walk table,
+                                                        trigger store and spectra are kept
 link restart      a stop of ``clk_link_i`` longer       the serializer's beat state only; the
                   than 8 core cycles                    readout buffer and its pointers are kept
 SPI (``spi_cs_n_i`` 20 ns                               the slave's shift register and bit count;
@@ -319,5 +347,10 @@ largest ``n``, and ``b`` is the first bin with ``2n >= P``. The fitter writes
 where ``first_code(b)`` is the least ``d`` that falls into bin ``b``, and ``f``
 is 1 when bin ``b`` has two codes, ``b > 0`` and
 ``2 (P/2 - n[b-1]) >= n[b] - n[b-1]`` (with ``P/2`` rounded down), else 0.
-It then clears the tube's spectrum and counts the fit. ``FIT_MIN`` is to be set
+It then clears the tube's spectrum and counts the fit. The fitter reads
+``OFFSET`` and the 128 bins, and for a fit reads bins 0 to ``b`` a second time;
+counts that changed between the passes are taken as read in the second pass,
+and a tube with no bin at half the plateau in that pass is left as it is.
+Disabling calibration abandons the tube at its next read (a started ``T0``
+write still goes on to its clear), and enabling it again resumes at that tube. ``FIT_MIN`` is to be set
 so that a fit comes well before any bin can reach 65535.
