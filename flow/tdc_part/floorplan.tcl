@@ -1,0 +1,93 @@
+# outline
+# The core is sized for 62% of the synthesized cells and macros. Its width is the row of the 256x64 and the
+# 256x16 along the channel edge, with their halos, and a strip for the corner logic east of them.
+set block [ord::get_db_block]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
+set row_height [expr {[$site getHeight] / 1000.0}]
+set site_width [expr {[$site getWidth] / 1000.0}]
+
+set cell_area 0.0
+set sram_wide {}
+set sram_narrow {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        if {[string match *256x64* [$master getName]]} { lappend sram_wide $inst } else { lappend sram_narrow $inst }
+    }
+}
+set sram_wide [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sram_wide]
+set wide_master [[lindex $sram_wide 0] getMaster]
+set narrow_master [[lindex $sram_narrow 0] getMaster]
+set wide_width [expr {[$wide_master getWidth] / 1000.0}]
+set narrow_width [expr {[$narrow_master getWidth] / 1000.0}]
+set sram_height [expr {[$wide_master getHeight] / 1000.0}]
+
+set core_width [expr {$wide_width + $narrow_width + 3 * $macro_halo + $corner_strip}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {$cell_area / $utilization / $core_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $row_height}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $row_height [expr {$core_margin + $core_width}] [expr {$row_height + $core_height}]]
+puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, core [format %.2f $core_width] x [format %.2f $core_height] um, cells and macros [format %.0f $cell_area] um2"
+
+# tracks
+# The kit's own pitches miss the cells' grid. Tracks at 0.48 um across and 0.42 um along the rows fit it.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+set_routing_layers -signal Metal2-Metal5
+
+# macros
+# The 256x64 of even tubes and the walk 256x16 form a row along the channel edge (south, as drawn), with
+# their pins facing up. The 256x64 of odd tubes faces them upside down across the spectra corridor.
+set core_x $core_margin
+set core_y $row_height
+set narrow_x [expr {$core_x + $wide_width + 2 * $macro_halo}]
+set narrow_x [expr {round($narrow_x / $site_width) * $site_width}]
+set upper_y [expr {$core_y + $sram_height + $corridor_height}]
+set upper_y [expr {round(($upper_y - $core_y) / $row_height) * $row_height + $core_y}]
+place_macro -macro_name [[lindex $sram_wide 0] getName] -location [list $core_x $core_y] -orientation MX -exact
+place_macro -macro_name [[lindex $sram_narrow 0] getName] -location [list $narrow_x $core_y] -orientation MX -exact
+place_macro -macro_name [[lindex $sram_wide 1] getName] -location [list $core_x $upper_y] -orientation R0 -exact
+foreach inst [concat $sram_wide $sram_narrow] { $inst setPlacementStatus FIRM }
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+# Tubes enter along the north edge, in order. Every other port sits on the south-east corner, which faces the
+# middle of the die in u_part0 and, through the mirrors, in every other copy.
+set tube_count [llength [get_ports tube_i*]]
+set tube_pitch [expr {$core_width / $tube_count}]
+for {set tube 0} {$tube < $tube_count} {incr tube} {
+    set x [expr {$core_x + ($tube + 0.5) * $tube_pitch}]
+    place_pin -pin_name "tube_i\[$tube\]" -layer Metal2 -location [list $x $die_height] -force_to_die_boundary
+}
+set corner_pins [lmap port [get_ports *] { set name [get_name $port]; if {[string match tube_i* $name]} continue; set name }]
+set_io_pin_constraint -pin_names $corner_pins -region [format "right:0-%.2f" $pin_corner_length]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# power grid
+# Rails on Metal1 join straps on TopMetal1, which are also the supply pins. Over the SRAMs, Metal5 straps cross
+# their Metal4 supply pins and join the TopMetal1 straps above.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6 -extend_to_boundary
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_.*} -halo 2.0 -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 12.0 -offset 6.0
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+pdngen
