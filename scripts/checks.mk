@@ -1,0 +1,38 @@
+# layout checks, run after a level's stage; CHECK_STAGE picks the database, or CHECK_DATABASE names one
+.PHONY: test-checks
+
+CHECK_STAGE ?= place
+CHECK_LEVELS := tdc_part ixora_tdc
+CHECK_PENDING ?= signoff/pending
+CHECK_THREADS ?= 4
+
+# the top reads the pad cells, the bond pad and the partition's views beside the kit
+check_views_ixora_tdc = PARTITION_VIEWS=$(PARTITION_VIEWS) IO_LEF=$(IO_LEF) IO_LIB_SLOW=$(IO_LIB_SLOW) \
+	IO_LIB_FAST=$(IO_LIB_FAST) IO_LIB_TYP=$(IO_LIB_TYP) BONDPAD_LEF=$(BONDPAD_LEF)
+check_database = $(or $(CHECK_DATABASE),$(BUILD)/$(1)/$(CHECK_STAGE).odb)
+check_work = $(or $(CHECK_WORK),$(BUILD)/checks/$(1))
+check_env = $(call layout_env,$(1)) FLOW_THREADS=$(CHECK_THREADS) $(check_views_$(1)) \
+	CHECK_DATABASE=$(call check_database,$(1)) CHECK_STAGE=$(CHECK_STAGE) CHECK_WORK=$(call check_work,$(1)) \
+	CHECK_PENDING=$(CHECK_PENDING)
+
+# The log keeps the tool's messages, the console only the items.
+check_log = $(call check_work,$(1))/$(2)_$(basename $(notdir $(call check_database,$(1)))).log
+check_run = mkdir -p $(call check_work,$(1)) && \
+	$(call check_env,$(1)) $(3) $(LAYOUT) scripts/check_$(2).tcl > $(call check_log,$(1),$(2)) 2>&1; \
+	status=$$$$?; grep -E '^(PASS|FAIL|----|     |check_|not judged)' $(call check_log,$(1),$(2)); \
+	[ $$$$status -eq 0 ] || { grep -E '^Error' $(call check_log,$(1),$(2)); exit 1; }
+
+define check_targets
+.PHONY: check-floorplan-$(1) check-flow-$(1)
+check-floorplan-$(1): $(if $(CHECK_DATABASE),,$(BUILD)/$(1)/$(CHECK_STAGE).odb)
+	@$(call check_run,$(1),floorplan)
+
+check-flow-$(1): $(if $(CHECK_DATABASE),,$(BUILD)/$(1)/$(CHECK_STAGE).odb)
+	@$(call check_run,$(1),flow,CHECK_SDC="$(or $(CHECK_SDC),$($(1)_SDC))")
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_targets,$(level))))
+
+# each check on the clean databases and on copies damaged one way each
+test-checks:
+	MAKE="$(MAKE)" LAYOUT="$(LAYOUT)" BUILD=$(BUILD) FAULT_WORK=$(BUILD)/checks/faults \
+		SDC_tdc_part=$(tdc_part_SDC) SDC_ixora_tdc=$(ixora_tdc_SDC) scripts/test_checks.sh

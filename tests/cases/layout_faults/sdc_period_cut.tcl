@@ -1,0 +1,10 @@
+# the core clock at 2 ns, far beyond what the layout meets
+set handle [open $::env(FAULT_INPUT)]
+set text [read $handle]
+close $handle
+if {![regsub {create_clock -name clk -period [0-9.]+} $text {create_clock -name clk -period 2.0} text]} {
+    error "sdc_period_cut: no core clock in $::env(FAULT_INPUT)"
+}
+set handle [open $::env(FAULT_OUTPUT) w]
+puts -nonewline $handle $text
+close $handle
