@@ -85,13 +85,14 @@ module tdc_part #(
 
     assign reset_n = test_mode_i ? rst_n : reset_sync_n;
 
-    // root gate, opened by work alone
+    // root gate, opened by work and held open in reset; the gated registers then also take their
+    // reset at a clock edge, which a reset that was low from power-up never gives them otherwise
     assign quiet = ~(|not_empty) & ~corrector_busy & ~out_busy & ~spectra_busy;
     assign work = ~quiet | control_busy | reg_req_i | hit_valid_o;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            gate_enable <= 1'b0;
+            gate_enable <= 1'b1;
             idle_o <= 1'b1;
         end else begin
             gate_enable <= work;
@@ -230,10 +231,11 @@ module tdc_part #(
     // scan chains are stitched by the flow
     assign scan_out_o = 4'd0;
 
-    gate_opens: assert property (@(posedge clk) disable iff (!reset_n)
+    // rst_n also disables them, since from power-up the synchronizer shows the reset only after a clock edge
+    gate_opens: assert property (@(posedge clk) disable iff (!reset_n || !rst_n)
         $past(|accepted, 2) |-> gate_enable);
 
-    hit_held: assert property (@(posedge clk) disable iff (!reset_n)
+    hit_held: assert property (@(posedge clk) disable iff (!reset_n || !rst_n)
         (hit_valid_o && !hit_ready_i) |=> (hit_valid_o && $stable(hit_data_o)) || flush);
 
 endmodule

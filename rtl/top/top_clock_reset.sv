@@ -19,6 +19,8 @@ module top_clock_reset (
     logic link_sync_n;
     logic part_release_q;
     logic select_rst_n;
+    logic pin_release_q;
+    logic spi_window;
 
     assign clk_core = clk_core_pad;
 
@@ -52,8 +54,10 @@ module top_clock_reset (
         .q     (link_sync_n)
     );
 
-    assign core_rst_n = test_mode ? rst_n_pad : core_sync_n;
-    assign link_rst_n = test_mode ? rst_n_pad : link_sync_n;
+    // the pin enters each reset at once and the synchronizer times only the release, so a reset
+    // that is low from power-up holds before any clock edge has loaded the synchronizer
+    assign core_rst_n = test_mode ? rst_n_pad : rst_n_pad & core_sync_n;
+    assign link_rst_n = test_mode ? rst_n_pad : rst_n_pad & link_sync_n;
 
     // one flop drives all four partitions, so their coarse counters leave reset in the same cycle
     always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -64,12 +68,26 @@ module top_clock_reset (
         end
     end
 
-    assign part_rst_n = test_mode ? rst_n_pad : part_release_q;
+    assign part_rst_n = test_mode ? rst_n_pad : core_rst_n & part_release_q;
+
+    // the spi slave has no clock in a chip reset, so its registers take the reset from a falling
+    // edge alone, which a pin that is low from power-up never gives; the released pin therefore
+    // lifts both slave resets until the next core edge, they fall again there, and they end with
+    // the core reset one cycle later
+    always_ff @(posedge clk_core or negedge rst_n_pad) begin
+        if (!rst_n_pad) begin
+            pin_release_q <= 1'b0;
+        end else begin
+            pin_release_q <= 1'b1;
+        end
+    end
+
+    assign spi_window = rst_n_pad & ~pin_release_q;
 
     // the spi slave is held in reset while select is high; its release by the falling edge of
     // select is timed as recovery against spi_sck, which has no edge to clock a synchronizer
-    assign select_rst_n = rst_n_pad & ~spi_cs_n_pad;
+    assign select_rst_n = spi_window | (core_rst_n & ~spi_cs_n_pad);
     assign spi_rst_n = test_mode ? rst_n_pad : select_rst_n;
-    assign spi_chip_rst_n = rst_n_pad;
+    assign spi_chip_rst_n = test_mode ? rst_n_pad : spi_window | core_rst_n;
 
 endmodule

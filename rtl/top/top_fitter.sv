@@ -62,7 +62,7 @@ module top_fitter (
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (cal_enable | (state_q != IDLE)),
+        .enable      (!rst_n | cal_enable | (state_q != IDLE)),
         .test_enable (test_mode),
         .gated_clk   (gated_clk)
     );

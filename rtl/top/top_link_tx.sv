@@ -37,7 +37,7 @@ module top_link_tx (
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (word_available | fetch_wait_q | next_valid_q | beat_valid_q | (request_sync != ack_q)),
+        .enable      (!rst_n | word_available | fetch_wait_q | next_valid_q | beat_valid_q | (request_sync != ack_q)),
         .test_enable (test_mode),
         .gated_clk   (gated_clk)
     );

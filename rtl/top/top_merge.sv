@@ -24,7 +24,7 @@ module top_merge (
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (offered | write_valid),
+        .enable      (!rst_n | offered | write_valid),
         .test_enable (test_mode),
         .gated_clk   (gated_clk)
     );

@@ -40,7 +40,7 @@ module top_readout_fifo (
     // write side
     clock_gate u_write_gate (
         .clk         (core_clk),
-        .enable      (write_valid | offered),
+        .enable      (!core_rst_n | write_valid | offered),
         .test_enable (test_mode),
         .gated_clk   (write_clk)
     );
@@ -111,7 +111,7 @@ module top_readout_fifo (
 
     clock_gate u_read_gate (
         .clk         (link_clk),
-        .enable      (fetch | fetch_pending_q | read_valid_q | commit),
+        .enable      (!link_rst_n | fetch | fetch_pending_q | read_valid_q | commit),
         .test_enable (test_mode),
         .gated_clk   (read_clk)
     );

@@ -85,7 +85,7 @@ module top_regfile (
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (new_transfer | busy_q | start_q | done_q | finish_q | stop_clear_q | fit_request | (reg_req != 4'd0) | (spi_done != 4'd0) | (fit_done != 4'd0)),
+        .enable      (!rst_n | new_transfer | busy_q | start_q | done_q | finish_q | stop_clear_q | fit_request | (reg_req != 4'd0) | (spi_done != 4'd0) | (fit_done != 4'd0)),
         .test_enable (test_mode),
         .gated_clk   (gated_clk)
     );
