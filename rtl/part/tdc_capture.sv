@@ -1,5 +1,5 @@
 module tdc_capture #(
-    parameter int TUBE_DEPTH = 12
+    parameter int TUBE_DEPTH = 8
 ) (
     input  logic              clk,
     input  logic              core_clk,
@@ -72,6 +72,7 @@ module tdc_capture #(
     tdc_trigger u_trigger (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_mode     (test_mode),
         .trig          (trig_i),
         .count         (count),
         .trigger_time  (trigger_time),

@@ -1,5 +1,5 @@
 module tdc_part #(
-    parameter int TUBE_DEPTH = 12
+    parameter int TUBE_DEPTH = 8
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,6 +1,7 @@
 module tdc_trigger (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic             trig,
     input  logic [16:0]      count,
     output logic [3:0][17:0] trigger_time,
@@ -13,6 +14,7 @@ module tdc_trigger (
     logic       rising;
     logic [1:0] slot;
     logic [3:0] expired;
+    logic       store_clk;
 
     tdc_edge_sampler u_sampler (
         .clk       (clk),
@@ -50,7 +52,14 @@ module tdc_trigger (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (rising),
+        .test_enable (test_mode),
+        .gated_clk   (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
         if (rising) begin
             trigger_time[slot] <= {count, half};
         end

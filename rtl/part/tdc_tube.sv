@@ -1,5 +1,5 @@
 module tdc_tube #(
-    parameter int TUBE_DEPTH = 12
+    parameter int TUBE_DEPTH = 8
 ) (
     input  logic        clk,
     input  logic        core_clk,
@@ -35,6 +35,9 @@ module tdc_tube #(
     logic        read_wrap;
     logic [4:0]  used;
     logic        store_clk;
+    logic        store_enable;
+    logic        pulse_clk;
+    logic        pulse_enable;
     logic [20:0] entry [TUBE_DEPTH];
 
     tdc_edge_sampler u_sampler (
@@ -68,8 +71,18 @@ module tdc_tube #(
     // entry: epoch, leading, long, timestamp
     assign new_entry = {epoch, level, ~level & (age == 8'hff), count, half};
 
-    // pulse state
-    always_ff @(posedge clk or negedge rst_n) begin
+    // pulse state and drop count, clocked only around an edge, an open pulse or a clear, so that an idle tube
+    // costs its samplers alone; the gate stays open in reset so that any start state is cleared
+    assign pulse_enable = ~rst_n | flush | stop | edge_seen | leading_held;
+
+    clock_gate u_pulse_gate (
+        .clk         (clk),
+        .enable      (pulse_enable),
+        .test_enable (test_mode),
+        .gated_clk   (pulse_clk)
+    );
+
+    always_ff @(posedge pulse_clk or negedge rst_n) begin
         if (!rst_n) begin
             leading_held <= 1'b0;
             age <= 8'd0;
@@ -92,7 +105,7 @@ module tdc_tube #(
     end
 
     // dropped pulses
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pulse_clk or negedge rst_n) begin
         if (!rst_n) begin
             dropped <= 16'd0;
         end else if (flush) begin
@@ -102,8 +115,8 @@ module tdc_tube #(
         end
     end
 
-    // write side
-    always_ff @(posedge clk or negedge rst_n) begin
+    // write side, on the storage branch
+    always_ff @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_index <= 4'd0;
             write_wrap <= 1'b0;
@@ -135,9 +148,11 @@ module tdc_tube #(
     end
 
     // storage
+    assign store_enable = ~rst_n | flush | write;
+
     clock_gate u_store_gate (
         .clk         (clk),
-        .enable      (write),
+        .enable      (store_enable),
         .test_enable (test_mode),
         .gated_clk   (store_clk)
     );
