@@ -6,6 +6,22 @@ synth = "build/tdc_part/synth.v"
 def = "build/tdc_part/final.def"
 gds = "build/tdc_part/final.gds"
 
+# the bench runs the whole chip around this partition, so the top's own SRAMs and pads need their models too
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -30,6 +46,15 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# in shift the same ports keep the same budgets, against the 40 ns shift clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["tube_i", "trig_i"]
@@ -45,3 +70,8 @@ hold = { scan_en_i = 0, test_mode_i = 0 }
 ports = ["scan_in_i*", "scan_out_o*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, open while the clock of its last flop is low, so that the next chain in the chip takes the bit half a cycle later"

@@ -221,10 +221,19 @@ module tdc_spectra (
         end else begin
             s3_base = bank_data[s3_bank];
         end
-        s3_count = s3_base[{s3_lane, 4'd0} +: 16];
+        case (s3_lane)
+            2'd0: s3_count = s3_base[15:0];
+            2'd1: s3_count = s3_base[31:16];
+            2'd2: s3_count = s3_base[47:32];
+            default: s3_count = s3_base[63:48];
+        endcase
         s3_next = (s3_count == 16'hffff) ? s3_count : s3_count + 16'd1;
-        s3_word = s3_base;
-        s3_word[{s3_lane, 4'd0} +: 16] = s3_next;
+        case (s3_lane)
+            2'd0: s3_word = {s3_base[63:16], s3_next};
+            2'd1: s3_word = {s3_base[63:32], s3_next, s3_base[15:0]};
+            2'd2: s3_word = {s3_base[63:48], s3_next, s3_base[31:0]};
+            default: s3_word = {s3_next, s3_base[47:0]};
+        endcase
         if (s3_kind == KIND_CLEAR) begin
             s3_word = 64'd0;
         end
