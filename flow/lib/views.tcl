@@ -7,7 +7,11 @@ set corner $::env(VIEW_CORNER)
 set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 load_stage $stage $corner $::env(VIEW_SDC)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
-estimate_parasitics -placement
+if {[file exists $results/$stage.spef]} {
+    read_spef $results/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 
 file mkdir $results/views
 write_timing_model -library_name ${top}_$corner $results/views/${top}_$corner.lib
