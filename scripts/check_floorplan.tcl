@@ -3,6 +3,7 @@
 # that what this stage cannot have yet (chains, routing) is left out and listed instead of failed.
 source [file join [file dirname [file normalize [info script]]] .. flow lib common.tcl]
 source flow/$level/setup.tcl
+source [file join [file dirname [file normalize [info script]]] pending.tcl]
 
 set failures 0
 set unjudged {}
@@ -410,7 +411,17 @@ if {$level eq "ixora_tdc"} {
     # die area, a goal
     set die_area [expr {[um [$die dx]] * [um [$die dy]] / 1e6}]
     note die_area [format "%.3f mm2, %.2f x %.2f mm" $die_area [expr {[um [$die dx]] / 1e3}] [expr {[um [$die dy]] / 1e3}]]
-    judge [expr {$die_area <= 7.0}] die_area_limit [format "%.3f mm2, at most 7 mm2" $die_area]
+    set figure [format "%.3f mm2, at most 7 mm2" $die_area]
+    set row [pending_row $level.floorplan.die_area_limit]
+    if {$die_area <= 7.0 && $row ne ""} {
+        item FAIL die_area_limit "$figure, met, so the pending row [lindex $row 0] must go"
+    } elseif {$die_area <= 7.0} {
+        item PASS die_area_limit $figure
+    } elseif {$row ne ""} {
+        item PASS die_area_limit "$figure, pending as [lindex $row 0]: [lindex $row 1]"
+    } else {
+        item FAIL die_area_limit "$figure, not listed as $level.floorplan.die_area_limit in $pending_file"
+    }
 }
 
 if {[llength $unjudged]} { puts "not judged at stage $stage: [join $unjudged {, }]" }

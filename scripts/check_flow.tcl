@@ -21,25 +21,7 @@ proc before {first} {
     expr {$::stage ne "" && [lsearch $::stages $::stage] < [lsearch $::stages $first]}
 }
 
-# pending rows, NAME:CHECK:ITEM and a reason; a missing list has no rows
-set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
-set pending {}
-if {[file exists $pending_file]} {
-    set handle [open $pending_file]
-    foreach line [split [read $handle] \n] {
-        set line [string trim $line]
-        if {$line eq "" || [string match #* $line]} continue
-        set key [lindex [split $line] 0]
-        lappend pending $key [string trim [string range $line [string length $key] end]]
-    }
-    close $handle
-}
-proc pending_row {key} {
-    foreach {pattern reason} $::pending {
-        if {[string match $pattern $key]} { return [list $pattern $reason] }
-    }
-    return ""
-}
+source [file join [file dirname [file normalize [info script]]] pending.tcl]
 
 read_libraries
 set database $::env(CHECK_DATABASE)
@@ -171,7 +153,7 @@ foreach {check corner delay} {setup slow max setup fast max hold slow min hold f
         continue
     }
     set figure [format "%.3f ns, %s" $slack $parasitics]
-    set key $level:flow:$name
+    set key $level.flow.$name
     set row [pending_row $key]
     if {$check eq "hold" && [before cts]} {
         note $name "$figure, not judged at stage $stage, repaired from stage cts"
