@@ -153,3 +153,6 @@ FORCE:
 
 include flow/ixora_tdc/ixora_tdc.mk
 include tools/equiv.mk
+include scripts/checks.mk
+include ci.mk
+include scripts/timing.mk
