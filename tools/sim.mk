@@ -1,0 +1,151 @@
+# simulation checks beyond sign-off: scan shift, four-state reset, idle against sustained power
+.PHONY: sim-checks sim-scan sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop sim-xprop-rtl sim-xprop-netlist \
+	sim-power test-sim-checks
+
+SIM_WORK ?= $(BUILD)/simchecks
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 1200
+
+# simulator options, four states throughout
+SIM_RUN = timeout $(SIM_TIMEOUT) $(SIMULATOR) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -DFUNCTIONAL
+SIM_NETLIST_OPTIONS := -nospecify
+
+# netlists: the partition after routing, the chip at its latest stage
+SIM_PART_NETLIST ?= $(BUILD)/tdc_part/final.v
+SIM_CHIP_STAGES := final route grt cts place floorplan
+SIM_CHIP_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(SIM_CHIP_STAGES),$(BUILD)/ixora_tdc/$(stage).v)))
+
+# kit models
+SIM_SRAMS := $(addprefix $(SRAM)/verilog/,RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+SIM_CELLS := $(SIM_WORK)/cells/cells.v
+SIM_TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SIM_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+sim-checks: sim-scan sim-xprop sim-power
+
+# Cell models come from the typical Liberty, less the cells that tb/cells models itself (the clock gate,
+# which Liberty leaves out, and the pads). Flop and latch outputs get 50 ps, so that no result hangs on the
+# order in which a simulator updates a flop and the next one on a longer clock path.
+$(SIM_CELLS): $(SC_LIB_TYP) tb/cells/kit_cells.sv
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(SC_LIB_TYP); write_verilog -noattr $(@D)/liberty.v" \
+		> $(@D)/yosys.log 2>&1 || { cat $(@D)/yosys.log; exit 1; }
+	{ echo '`timescale 1ns/1ps'; \
+	  awk -v own=" $$(sed -nE 's/^module (\w+).*/\1/p' tb/cells/kit_cells.sv | tr '\n' ' ') " \
+		'/^module /{name = $$2; sub(/\(.*/, "", name); skip = index(own, " " name " ") > 0} !skip {print} /^endmodule/ {skip = 0}' \
+		$(@D)/liberty.v | sed -E 's/^(\s*)assign (Q|Q_N) = (IQ|IQN);/\1assign #0.05 \2 = \3;/'; } > $@.part
+	grep -q 'assign #0.05 Q = IQ' $@.part
+	mv $@.part $@
+
+sim_netlist_models = $(SIM_CELLS) tb/cells/kit_cells.sv $(SIM_SRAMS)
+
+# a run passes on exit 0 and its pass line; the console gets the result lines
+# $(1) log, $(2) result prefix, $(3) pass line
+sim_verdict = status=$$?; grep -E '^($(2))' $(1); \
+	if [ $$status -ne 0 ] || ! grep -q '^$(3)$$' $(1); then \
+		grep -E 'ERROR|error' $(1) | head -5; echo "FAIL: no '$(3)' with exit 0 (exit $$status, log $(1))"; exit 1; fi
+
+# scan shift
+SCAN_WORK ?= $(SIM_WORK)/scan
+
+sim-scan: sim-scan-tdc_part sim-scan-ixora_tdc
+
+sim-scan-tdc_part: $(SIM_CELLS)
+	@mkdir -p $(SCAN_WORK)/tdc_part
+	@tests/scan/chains.py $(SIM_PART_NETLIST) --plusargs $(SCAN_WORK)/tdc_part/lengths.f
+	@$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(sim_netlist_models) $(SIM_PART_NETLIST) \
+		tests/scan/scan_shift.sv tests/scan/scan_part_tb.sv --top scan_part_tb -f $(SCAN_WORK)/tdc_part/lengths.f \
+		> $(SCAN_WORK)/tdc_part/sim.log 2>&1; $(call sim_verdict,$(SCAN_WORK)/tdc_part/sim.log,scan|SCAN,SCAN PASS)
+
+sim-scan-ixora_tdc: $(SIM_CELLS)
+	@mkdir -p $(SCAN_WORK)/ixora_tdc
+	@[ -n "$(SIM_CHIP_NETLIST)" ] || { echo "FAIL scan: no netlist of ixora_tdc"; exit 1; }
+	@echo "scan: $(SIM_CHIP_NETLIST) with $(SIM_PART_NETLIST) in every partition"
+	@tests/scan/chains.py $(SIM_CHIP_NETLIST) --block $(SIM_PART_NETLIST) --plusargs $(SCAN_WORK)/ixora_tdc/lengths.f
+	@$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(sim_netlist_models) tests/scan/ring_cells.sv $(SIM_PART_NETLIST) \
+		$(SIM_CHIP_NETLIST) tests/scan/scan_shift.sv tests/scan/scan_chip_tb.sv --top scan_chip_tb \
+		-f $(SCAN_WORK)/ixora_tdc/lengths.f \
+		> $(SCAN_WORK)/ixora_tdc/sim.log 2>&1; $(call sim_verdict,$(SCAN_WORK)/ixora_tdc/sim.log,scan|SCAN,SCAN PASS)
+
+# four-state reset, on the RTL and with the partition's netlist in all four instances
+XPROP_WORK ?= $(SIM_WORK)/xprop
+XPROP_RTL ?= $(SIM_RTL)
+XPROP_TOP_RTL ?= $(SIM_TOP_RTL)
+
+sim-xprop: sim-xprop-rtl sim-xprop-netlist
+
+sim-xprop-rtl:
+	@mkdir -p $(XPROP_WORK)
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(XPROP_RTL) tests/xprop/xprop_tb.sv --top xprop_tb \
+		> $(XPROP_WORK)/rtl.log 2>&1; $(call sim_verdict,$(XPROP_WORK)/rtl.log,xprop|XPROP,XPROP PASS)
+
+sim-xprop-netlist: $(SIM_CELLS)
+	@mkdir -p $(XPROP_WORK)
+	@$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(sim_netlist_models) $(XPROP_TOP_RTL) $(SIM_PART_NETLIST) \
+		tests/xprop/xprop_tb.sv --top xprop_tb \
+		> $(XPROP_WORK)/netlist.log 2>&1; $(call sim_verdict,$(XPROP_WORK)/netlist.log,xprop|XPROP,XPROP PASS)
+
+# idle against sustained power
+# The chip bench runs as it is, with the partition's final netlist in all four instances. A first run gives
+# the window from its FIGURE lines and must pass. A second, under a wrapper that ends it at the window's
+# end, records the activity of u_part0 from the window's start.
+POWER_WORK ?= $(SIM_WORK)/power
+POWER_LIMIT_PCT ?= 15
+POWER_PERIOD_NS := 6.451
+POWER_SCOPE := power_window_tb/bench/dut/u_part0
+POWER_RUN_sustained := +test=workload +seed=1
+POWER_RUN_idle := +test=idle +seed=1
+POWER_FIGURE_sustained := sustained
+POWER_FIGURE_idle := idle
+POWER_DATABASE ?= $(BUILD)/tdc_part/final.odb
+POWER_SPEF ?= $(BUILD)/tdc_part/final.spef
+power_sources = $(sim_netlist_models) $(SIM_TOP_RTL) $(SIM_PART_NETLIST) $(shell cat tb/files.f)
+
+$(POWER_WORK)/%.window: $(SIM_CELLS) $(SIM_PART_NETLIST) $(SIM_TOP_RTL) tb/files.f $(shell cat tb/files.f)
+	@mkdir -p $(@D)
+	@$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(power_sources) --top ixora_tdc_tb \
+		$(POWER_RUN_$*) +period_ns=$(POWER_PERIOD_NS) > $(@D)/$*_bench.log 2>&1; \
+		$(call sim_verdict,$(@D)/$*_bench.log,BENCH|FIGURE $(POWER_FIGURE_$*)_,BENCH PASS)
+	@from=$$(sed -nE 's/^FIGURE $(POWER_FIGURE_$*)_from_ns ([0-9.]+)$$/\1/p' $(@D)/$*_bench.log); \
+	to=$$(sed -nE 's/^FIGURE $(POWER_FIGURE_$*)_to_ns ([0-9.]+)$$/\1/p' $(@D)/$*_bench.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "FAIL power: no $(POWER_FIGURE_$*) window in $(@D)/$*_bench.log"; exit 1; }; \
+	echo "$$from $$to" > $@
+
+# the activity start is in the simulator's ticks of 1 ps
+$(POWER_WORK)/%.saif: $(POWER_WORK)/%.window tests/power/power_window_tb.sv
+	@read from to < $<; \
+	$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(power_sources) tests/power/power_window_tb.sv --top power_window_tb \
+		--activity $@.part --activity-scope $(subst /,.,$(POWER_SCOPE)) --activity-from $$(( $${from%.*} * 1000 )) \
+		$(POWER_RUN_$*) +window_to_ns=$$to +period_ns=$(POWER_PERIOD_NS) > $(@D)/$*_activity.log 2>&1; \
+		status=$$?; [ $$status -eq 0 ] && [ -s $@.part ] || { tail -5 $(@D)/$*_activity.log; \
+		echo "FAIL power: no activity for $* (exit $$status)"; exit 1; }
+	@mv $@.part $@
+
+# The top's clocked sinks for the chip estimate are counted afresh in its synthesized netlist, which is
+# read as it stands and never rebuilt from here.
+POWER_TOP_NETLIST ?= $(BUILD)/ixora_tdc/synth.v
+power_sink_libs = $(SC_LIB_SLOW) $(IO_LIB_SLOW) $(foreach m,$(ixora_tdc_MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib) \
+	$(PARTITION_VIEWS)/tdc_part_slow.lib
+
+sim-power: $(POWER_WORK)/sustained.saif $(POWER_WORK)/idle.saif
+	@[ -f $(POWER_TOP_NETLIST) ] || { echo "FAIL power: no netlist $(POWER_TOP_NETLIST) for the top's clocked sinks"; exit 1; }
+	@SINKS_NETLIST=$(POWER_TOP_NETLIST) SINKS_TOP=ixora_tdc SINKS_OUT=$(POWER_WORK)/ixora_tdc.sinks SINKS_LIBS="$(power_sink_libs)" \
+		$(LAYOUT) scripts/clocked_sinks.tcl > $(POWER_WORK)/sinks.log 2>&1 || { tail -5 $(POWER_WORK)/sinks.log; exit 1; }
+	@read sustained_from sustained_to < $(POWER_WORK)/sustained.window; read idle_from idle_to < $(POWER_WORK)/idle.window; \
+	POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) POWER_SCOPE=$(POWER_SCOPE) POWER_MACROS="$(tdc_part_MACROS)" \
+	POWER_DATABASE=$(POWER_DATABASE) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(tdc_part_SDC) \
+	POWER_SUSTAINED_SAIF=$(POWER_WORK)/sustained.saif POWER_SUSTAINED_FROM_NS=$$sustained_from POWER_SUSTAINED_TO_NS=$$sustained_to \
+	POWER_IDLE_SAIF=$(POWER_WORK)/idle.saif POWER_IDLE_FROM_NS=$$idle_from POWER_IDLE_TO_NS=$$idle_to \
+	POWER_TOP_SINKS=$(POWER_WORK)/ixora_tdc.sinks POWER_REPORT=$(POWER_WORK)/power_$(POWER_LIMIT_PCT).rpt \
+		$(LAYOUT) scripts/power_compare.tcl > $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log 2>&1; \
+	status=$$?; grep -E '^(sustained|idle|partition|chip|FAIL|power)' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; \
+	if [ $$status -ne 0 ] || ! grep -q '^power PASS$$' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; then \
+		grep -E '^Error' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; exit 1; fi
+
+# each check on its clean input and on the bad inputs of tests/cases/sim_faults; SIM_MAKEFILES gives the
+# inner make its files where this one is not included from the Makefile
+SIM_MAKEFILES ?=
+test-sim-checks:
+	MAKE="$(MAKE) $(SIM_MAKEFILES)" BUILD=$(BUILD) SIM_WORK=$(SIM_WORK) SIM_PART_NETLIST=$(SIM_PART_NETLIST) \
+		FAULT_WORK=$(SIM_WORK)/faults scripts/test_sim_checks.sh
