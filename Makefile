@@ -156,3 +156,4 @@ include tools/equiv.mk
 include scripts/checks.mk
 include ci.mk
 include scripts/timing.mk
+include tools/sim.mk

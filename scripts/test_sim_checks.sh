@@ -1,0 +1,82 @@
+#!/bin/sh
+# Each simulation check on its clean input, then on a copy made bad one way for each case. A case passes
+# when its run fails with the expected line. A clean run that fails is a finding about the design, and a
+# clean run that gives no verdict fails this test.
+# MAKE comes from make, FAULT_WORK is a scratch folder.
+set -u
+build=${BUILD:-build}
+work=${FAULT_WORK:-$build/simchecks/faults}
+netlist=${SIM_PART_NETLIST:-$build/tdc_part/final.v}
+cases=tests/cases/sim_faults
+rm -rf "$work"
+mkdir -p "$work"
+
+run() {
+    log=$1
+    shift
+    start=$(date +%s)
+    $MAKE -s --no-print-directory "$@" > "$log" 2>&1
+    status=$?
+    echo "$(( $(date +%s) - start )) s" >> "$log"
+    return $status
+}
+
+failures=0
+
+# clean runs
+for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power; do
+    log=$work/clean_$check.log
+    if run "$log" $check; then
+        verdict=PASS
+    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FAIL .*chains not stitched)' "$log"; then
+        verdict="FAIL (finding)"
+    else
+        verdict="no verdict"
+        failures=$((failures + 1))
+    fi
+    echo "clean $check: $verdict, $(tail -n 1 "$log")"
+    grep -E '^FAIL' "$log" | sed 's/^/    /'
+done
+
+# fault cases
+grep -v '^#' $cases/cases.txt | while read -r fault check expect; do
+    [ -n "$fault" ] || continue
+    folder=$work/$fault
+    mkdir -p "$folder"
+    case $fault in
+    scan_*)
+        tests/scan/rewire.py "$netlist" $cases/$fault.txt "$folder/final.v" > "$folder/edit.log" 2>&1 || {
+            echo "fault $fault: FAIL, the netlist could not be edited"; cat "$folder/edit.log"; exit 1; }
+        set -- SIM_PART_NETLIST="$folder/final.v" SCAN_WORK="$folder" ;;
+    xprop_*)
+        mkdir -p "$folder/rtl"
+        cp -r rtl/lib rtl/part rtl/top "$folder/rtl/"
+        sed -i -f $cases/$fault.sed "$folder/rtl/part/tdc_part.sv"
+        if cmp -s rtl/part/tdc_part.sv "$folder/rtl/part/tdc_part.sv"; then
+            echo "fault $fault: FAIL, the edit changed nothing"; exit 1
+        fi
+        set -- XPROP_RTL="$(ls "$folder"/rtl/lib/*.sv "$folder"/rtl/part/*.sv "$folder"/rtl/top/*.sv | tr '\n' ' ')" \
+            XPROP_WORK="$folder" ;;
+    power_*)
+        set -- POWER_LIMIT_PCT="$(grep -v '^#' $cases/$fault.txt | head -n 1)" ;;
+    *)
+        echo "fault $fault: FAIL, no way to apply it"; exit 1 ;;
+    esac
+    log=$folder/run.log
+    if run "$log" $check "$@"; then
+        echo "fault $fault ($check): FAIL, the check passed on the bad input"
+        exit 1
+    elif grep -Eq -- "$expect" "$log"; then
+        echo "fault $fault ($check): caught, $(grep -E -m 1 -- "$expect" "$log")"
+    else
+        echo "fault $fault ($check): FAIL, the run failed without '$expect'"
+        tail -n 5 "$log" | sed 's/^/    /'
+        exit 1
+    fi
+done || failures=$((failures + 1))
+
+if [ $failures -ne 0 ]; then
+    echo "test_sim_checks: FAIL"
+    exit 1
+fi
+echo "test_sim_checks: PASS"

@@ -1,0 +1,1 @@
+s/idle_o <= ~work;/idle_o <= 1'bx;/
