@@ -41,6 +41,9 @@ module ixora_tdc_tb;
     bit calibrate = 0;
     int walk_max = 700;
     localparam int LINK_GRACE = 16;
+    localparam real LATENCY_BOUND_NS = 100000.0;
+    localparam real OVERLOAD_KHZ = 6000.0;
+    localparam real OVERLOAD_NS = 120000.0;
 
     // pins and clocks
     initial begin
@@ -211,6 +214,24 @@ module ixora_tdc_tb;
         end
     endtask
 
+    task automatic read_dropped(output bit [15:0] values[$]);
+        bit [14:0] addresses[$];
+        for (int tube = 0; tube < TUBES; tube++) addresses.push_back(part_address(tube / 16, REG_DROPPED + tube % 16));
+        spi.read_many(addresses, values);
+    endtask
+
+    // every DROPPED counter against the droppable pulses sent since it was last reset
+    task automatic check_dropped(string what);
+        bit [15:0] values[$];
+        read_dropped(values);
+        for (int tube = 0; tube < TUBES; tube++) begin
+            int bound = board.drop_bound(tube);
+            if (values[tube] > bound) begin
+                bench_log::fail($sformatf("%s: DROPPED of tube %0d reads %0d, expected at most %0d", what, tube, values[tube], bound));
+            end
+        end
+    endtask
+
     task automatic check_masked(bit [14:0] address, bit [15:0] mask, bit [15:0] expected, string what);
         bit [15:0] value;
         spi.read(address, value);
@@ -285,6 +306,7 @@ module ixora_tdc_tb;
         if ($value$plusargs("rate_khz=%f", rate_khz)) ;
         setup('{4, 7, 12, 30, 255});
         for (int part = 0; part < PARTS; part++) write_t0(part * 16 + $urandom_range(0, 15), 16'($urandom_range(1, 4000)));
+        board.latency_limit = hc_of_ns(LATENCY_BOUND_NS);
         from_ns = $realtime;
         $display("FIGURE sustained_from_ns %0.0f", from_ns);
         words_before = receiver.accepted;
@@ -297,7 +319,9 @@ module ixora_tdc_tb;
         $display("FIGURE sustained_to_ns %0.0f", $realtime);
         $display("FIGURE workload_mhits_per_s %0.3f", (receiver.accepted - words_before) * 1000.0 / ($realtime - from_ns));
         drain();
+        board.latency_limit = 0;
         check_status(8'h1f, 8'h1f, "after the workload");
+        check_dropped("after the workload");
     endtask
 
     // half the rated load with link stops inside the loss envelope and a stop and restart of each partition
@@ -329,6 +353,7 @@ module ixora_tdc_tb;
         end
         drain();
         check_status(8'h5f, 8'h5f, "after the envelope run");
+        check_dropped("after the envelope run");
     endtask
 
     // link rate from a full readout buffer, a stall with pulses held in the partitions and a stop with words waiting
@@ -336,6 +361,10 @@ module ixora_tdc_tb;
         int expected;
         real rate;
         bit [15:0] value;
+        bit [15:0] dropped[$];
+        int sent_before[TUBES];
+        int received_before[TUBES];
+        int pulses;
         setup('{5, 8, 13});
         link_hold = 1;
         fill_rounds(8, '1);
@@ -374,6 +403,24 @@ module ixora_tdc_tb;
         #1000;
         check_status(8'h5f, 8'h5f, "link stop seen");
         check_status(8'h5f, 8'h1f, "link stop flag cleared by the read");
+        check_dropped("before the overload");
+
+        // every tube far above its share of the link: drops add up and no tube is starved
+        sent_before = board.sent;
+        received_before = board.received;
+        board.latency_limit = hc_of_ns(LATENCY_BOUND_NS);
+        pulses = generator.traffic('1, OVERLOAD_KHZ, hc_of_ns(OVERLOAD_NS), 1);
+        bench_log::note($sformatf("overload: %0d pulses at %0.0f kHz per tube over %0.0f ns", pulses, OVERLOAD_KHZ, OVERLOAD_NS));
+        drain(5000.0);
+        board.latency_limit = 0;
+        read_dropped(dropped);
+        for (int tube = 0; tube < TUBES; tube++) begin
+            int words = board.received[tube] - received_before[tube];
+            int sent = board.sent[tube] - sent_before[tube];
+            if (words + dropped[tube] != sent) begin
+                bench_log::fail($sformatf("overload on tube %0d: %0d words and %0d drops for %0d pulses", tube, words, dropped[tube], sent));
+            end
+        end
     endtask
 
     // no hits, calibration paused, link idle
@@ -387,6 +434,7 @@ module ixora_tdc_tb;
         $display("FIGURE idle_to_ns %0.0f", $realtime);
         if (receiver.accepted != seen) bench_log::fail("words on an idle link");
         check_status(8'hff, 8'h1f, "idle after the window");
+        check_dropped("after the idle window");
     endtask
 
     // each reset alone in mid-traffic, then all together at their minimum lengths
@@ -447,6 +495,7 @@ module ixora_tdc_tb;
         for (int part = 0; part < PARTS; part++) restart_probe(part);
         drain();
         check_status(8'h1f, 8'h1f, "after the reset test");
+        check_dropped("after the reset test");
     endtask
 
     // a chip reset swept across the SPI to core handshake and across a word on its way to the link, and select cuts across a transfer
@@ -478,6 +527,7 @@ module ixora_tdc_tb;
             spi.check(part_address(2, REG_T0 + 1), 16'h0000, $sformatf("T0 after select rose at bit %0d", bits));
         end
         drain();
+        check_dropped("after the reset sweep");
     endtask
 
     // link stops placed in each beat of a word, on both sides of its sampling
@@ -498,6 +548,7 @@ module ixora_tdc_tb;
         end
         drain();
         check_status(8'h40, 8'h40, "link stop seen");
+        check_dropped("after the link stops");
     endtask
 
     // registers before the first run and while stopped, and stops and restarts inside pulses on every tube
@@ -568,6 +619,7 @@ module ixora_tdc_tb;
             #2000;
         end
         drain();
+        check_dropped("after the restarts");
     endtask
 
     // bursts behind a full readout buffer overflow the tube buffers; words and drops add up to the pulses sent
@@ -575,6 +627,8 @@ module ixora_tdc_tb;
         int burst_tubes[$] = '{0, 7, 21, 42, 63};
         bit [14:0] addresses[$];
         bit [15:0] values[$];
+        longint flush_from;
+        int drops_before[16];
         setup('{5, 7});
         link_hold = 1;
         fill_rounds(8, '1);
@@ -596,6 +650,7 @@ module ixora_tdc_tb;
         spi.read_many(addresses, values);
         foreach (burst_tubes[i]) begin
             int tube = burst_tubes[i];
+            if (tube < 16) drops_before[tube] = values[i];
             bench_log::note($sformatf("tube %0d: %0d pulses sent, %0d words, %0d dropped", tube, board.sent[tube], board.received[tube], values[i]));
             if (board.received[tube] + values[i] != board.sent[tube]) begin
                 bench_log::fail($sformatf("tube %0d: %0d words and %0d drops for %0d pulses", tube, board.received[tube], values[i], board.sent[tube]));
@@ -603,6 +658,44 @@ module ixora_tdc_tb;
             if (values[i] == 0) bench_log::note($sformatf("tube %0d dropped nothing in a burst of 20", tube));
         end
         if (values[5] != 0 || values[6] != 0) bench_log::fail("drops on a tube without a burst");
+        check_dropped("after the bursts");
+
+        // a partition reset while its tube buffers are full: the readout buffer and the merge are taken by the other partitions
+        link_hold = 1;
+        fill_rounds(12, 64'hffff_ffff_ffff_0000);
+        while (generator.busy()) wait_hc(16);
+        #2000;
+        check_status(8'h31, 8'h21, "readout buffer filled by partitions 1 to 3");
+        flush_from = clock.half_count;
+        for (int tube = 0; tube < 16; tube++) begin
+            longint at = clock.half_count + 10 + tube % 7;
+            for (int n = 0; n < 20; n++) at = generator.add(tube, at, 5, 1) + 13;
+        end
+        while (generator.busy()) wait_hc(16);
+        #1000;
+        addresses.delete();
+        for (int tube = 0; tube < 16; tube++) addresses.push_back(part_address(0, REG_DROPPED + tube));
+        spi.read_many(addresses, values);
+        foreach (values[tube]) begin
+            int earlier = (tube == 0 || tube == 7) ? drops_before[tube] : 0;
+            if (values[tube] <= earlier || values[tube] > earlier + 20) begin
+                bench_log::fail($sformatf("tube %0d dropped %0d of a burst of 20 behind a full readout buffer", tube, values[tube] - earlier));
+            end
+        end
+        part_reset(0);
+        board.flush(0, flush_from, clock.half_count);
+        check_dropped("after the partition reset");
+
+        for (int tube = 0; tube < 16; tube++) begin
+            longint at = generator.add(tube, clock.half_count + 10 + tube % 5, generator.random_width());
+            void'(generator.add(tube, at + 40, generator.random_width()));
+        end
+        while (generator.busy()) wait_hc(16);
+        #2000;
+        link_release();
+        drain(5000.0);
+        if (board.escaped > 0) bench_log::fail($sformatf("%0d words of pulses held in partition 0 at its reset were sent", board.escaped));
+        check_dropped("after the partition resets and the drain");
     endtask
 
     // spectra: no binning before a trigger, a flat input, late hits, codes at the window's end and a clear with increments in flight
@@ -666,6 +759,20 @@ module ixora_tdc_tb;
         drain(2000.0);
         wait_clear(0);
         check_bins(0, '{8, 9, 10, 11});
+
+        // a different spectrum on every local tube, read at its own bins and at those of the tube four away
+        for (int tube = 4; tube < 16; tube++) clear_tube(tube);
+        wait_clear(0);
+        for (int round = 0; round < 3; round++) begin
+            trigger = generator.add(TRIGGER_LINE, clock.half_count + 20, 10);
+            for (int tube = 0; tube < 16; tube++) begin
+                if (round <= tube % 3) void'(generator.add(tube, trigger + board.walk[0][4] + 37 + 6 + 15 * tube, 4));
+            end
+            wait_hc(trigger + 400 - clock.half_count);
+        end
+        drain(2000.0);
+        for (int tube = 0; tube < 16; tube++) check_bins(tube, '{bin_of_code(6 + 15 * tube), bin_of_code(6 + 15 * (tube ^ 4))});
+        check_dropped("after the spectra");
         bench_log::note("saturation at 65535 is not driven: it needs 65535 hits on one bin");
     endtask
 
@@ -724,9 +831,11 @@ module ixora_tdc_tb;
         write_control(4'hf, 1);
         for (int poll = 0; poll < 40; poll++) begin
             spi.read(ADDR_FIT_TUBE, value);
-            if (value[5:0] >= 2) break;
+            if (value[5:0] >= 4) break;
         end
         write_control(4'hf, 0);
+        spi.check(part_address(0, REG_T0 + 2), 16'h0000, "t0 of an empty spectrum left as it is");
+        spi.check(part_address(0, REG_T0 + 3), 16'h0000, "t0 of an empty spectrum left as it is");
         if (!fit_ok[0] || !fit_ok[1]) bench_log::fail("testbench: a fitter spectrum is below FIT_MIN");
         spi.check(part_address(0, REG_T0 + 0), 16'(fitted[0]), "t0 fitted on a leading edge in bin 62");
         spi.check(part_address(0, REG_T0 + 1), 16'(fitted[1]), "t0 fitted on a leading edge in bin 40");
@@ -739,6 +848,7 @@ module ixora_tdc_tb;
         void'(generator.add(0, clock.half_count + 20, 4));
         void'(generator.add(1, clock.half_count + 20, 4));
         drain(2000.0);
+        check_dropped("after the fits");
     endtask
 
     // a tube quiet and a pulse held for longer than a count period, and a hit one count period after a trigger
@@ -753,6 +863,7 @@ module ixora_tdc_tb;
         start = generator.add(0, clock.half_count + 20, 6);
         void'(generator.add(3, clock.half_count + 30, 6));
         void'(generator.add(2, clock.half_count + 40, int'(COUNT_MODULUS) + 500));
+        for (int tube = 4; tube < 16; tube++) void'(generator.add(tube, clock.half_count + 50 + tube, int'(COUNT_MODULUS) + 4 + tube * 16));
         trigger = generator.add(TRIGGER_LINE, clock.half_count + 200, 10);
         void'(generator.add(1, trigger + board.walk[0][6] + 10, 6));
         wait_hc(trigger + 300 - clock.half_count);
@@ -773,6 +884,7 @@ module ixora_tdc_tb;
         drain(2000.0);
         check_bins(1, '{5, 6, 100});
         check_unmatched(0);
+        check_dropped("after the quiet run");
     endtask
 
     initial begin
@@ -830,6 +942,7 @@ module ixora_tdc_tb;
         endcase
 
         board.settle();
+        bench_log::note($sformatf("longest wait of a word %0d half cycles (tube %0d)", board.latency_max, board.latency_tube));
         bench_log::note($sformatf("%0d words checked, %0d SPI transfers, %0d pulses outstanding, %0d link beats with the frame bit high",
                                   board.words, spi.transfers, board.outstanding(), frame_beats));
         $display("FIGURE cycles %0d", clock.half_count / 2);

@@ -12,6 +12,7 @@ package ixora_model_pkg;
     localparam int RUN_WINDOW = 50;
     localparam longint ACCESS_WINDOW = 320;
     localparam int MIN_GAP = 8;
+    localparam longint DROP_MARGIN = 32;
 
     localparam bit [14:0] ADDR_ID = 15'h0000;
     localparam bit [14:0] ADDR_CONTROL = 15'h0001;
@@ -81,6 +82,7 @@ package ixora_model_pkg;
         longint lead;
         longint trail;
         bit droppable;
+        bit flushed;
 
         function new(int tube, longint lead, longint trail, bit droppable);
             this.tube = tube;
@@ -142,6 +144,13 @@ package ixora_model_pkg;
         int skipped_droppable[TUBES];
         longint last_word_hc;
 
+        longint droppable_leads[TUBES][$];
+        longint drops_from[TUBES];
+        int escaped;
+        longint latency_limit;
+        longint latency_max;
+        int latency_tube;
+
         function new(core_time clock);
             this.clock = clock;
             foreach (walk_known[part, width]) walk_known[part][width] = 0;
@@ -158,6 +167,8 @@ package ixora_model_pkg;
                 t0_known[tube] = 1;
                 spectrum_known[tube] = 0;
                 clear_until[tube] = 0;
+                droppable_leads[tube].delete();
+                drops_from[tube] = clock.half_count;
             end
             for (int part = 0; part < PARTS; part++) begin
                 runs[part].delete();
@@ -180,6 +191,25 @@ package ixora_model_pkg;
         function void add_pulse(pulse p);
             pending[p.tube].push_back(p);
             sent[p.tube]++;
+            if (p.droppable) droppable_leads[p.tube].push_back(p.lead);
+        endfunction
+
+        // the most that DROPPED of a tube can read: every droppable pulse since its counter was last reset
+        function int drop_bound(int tube);
+            int count = 0;
+            foreach (droppable_leads[tube][i]) begin
+                if (droppable_leads[tube][i] >= drops_from[tube] - DROP_MARGIN) count++;
+            end
+            return saturate16(count);
+        endfunction
+
+        // pulses led in [from_hc, to_hc] that a partition reset found held inside the partition
+        function void flush(int part, longint from_hc, longint to_hc);
+            for (int tube = part * 16; tube < part * 16 + 16; tube++) begin
+                foreach (pending[tube][i]) begin
+                    if (pending[tube][i].lead >= from_hc && pending[tube][i].lead <= to_hc) pending[tube][i].flushed = 1;
+                end
+            end
         endfunction
 
         function void add_trigger(longint lead);
@@ -201,6 +231,7 @@ package ixora_model_pkg;
             part_reset_until[part] = until_hc;
             unmatched_low[part] = 0;
             unmatched_high[part] = 0;
+            for (int tube = part * 16; tube < part * 16 + 16; tube++) drops_from[tube] = clock.half_count;
         endfunction
 
         function void clear_spectrum(int tube, longint until_hc);
@@ -234,6 +265,7 @@ package ixora_model_pkg;
             int part = p.tube / 16;
             pulse_kind_e kind = run_kind(part, p.lead, p.trail);
             if (kind == REQUIRED && (p.droppable || p.lead <= part_reset_until[part])) kind = OPTIONAL;
+            if (p.flushed) kind = FORBIDDEN;
             return kind;
         endfunction
 
@@ -302,8 +334,23 @@ package ixora_model_pkg;
             end
             if (!origin_known) learn_origin(pending[tube][found], word);
             account_spectrum(pending[tube][found], now);
+            check_latency(pending[tube][found], now);
+            if (pending[tube][found].flushed) escaped++;
             received[tube]++;
             for (int i = 0; i <= found; i++) void'(pending[tube].pop_front());
+        endfunction
+
+        // from the trailing edge to the word's last beat at the receiver
+        function void check_latency(pulse p, longint now);
+            longint latency = now - p.trail;
+            if (latency > latency_max) begin
+                latency_max = latency;
+                latency_tube = p.tube;
+            end
+            if (latency_limit > 0 && latency > latency_limit) begin
+                bench_log::fail($sformatf("word of tube %0d pulse at %0d arrived %0d half cycles after its trailing edge, bound %0d",
+                                          p.tube, p.lead, latency, latency_limit));
+            end
         endfunction
 
         // the matching trigger of a pulse, or -1
