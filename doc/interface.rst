@@ -155,7 +155,11 @@ at least 100 us of running link clock. A 40 us stop at that load leaves about
 250 of the 512 words of the readout buffer in use. Beyond the envelope, words
 are held back in the tube buffers, and pulses are dropped and counted there
 once a tube buffer has fewer than two free entries. A word that has entered
-the readout buffer is never lost.
+the readout buffer is never lost. The merge grants a word only while at most
+508 words are in use, since up to three words can be in flight, so with
+arrivals spread out the buffer can stop at 509 to 511 words with
+``STATUS[5]`` low. A word waits at most 100 us from its trailing edge to its
+last beat while the load stays inside the envelope above.
 
 SPI
 ---
@@ -210,7 +214,7 @@ Address Name         Type  Reset   Function
 0x0000  ``ID``       RO    0x1DC0  design identifier
 0x0001  ``CONTROL``  RW    0       [3:0] run bit of each partition, [4] calibration enable
 0x0002  ``STATUS``   RO    --      [3:0] idle of each partition, [4] readout buffer empty,
-                                   [5] readout buffer full, [6] link stop seen since last read,
+                                   [5] readout buffer holds 512 words, [6] link stop seen since last read,
                                    [7] fitter busy
 0x0003  ``FIT_MIN``  RW    1024    least sum of a tube's bins for a fit
 0x0004  ``FIT_COUNT`` RO   0       successful fits, modulo 2^16
