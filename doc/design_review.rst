@@ -1,13 +1,13 @@
 Design review
 =============
 
-Each row is a fault found in the plan of Ixora-TDC, with the case that shows
-it, its severity, the fix now in Plan and Interface or the reason for leaving
-it, and the test or run that covers it. Tests are the testbench runs of
-Testbench runs, selected by a plusarg such as ``+test=restart``. A check that no
-run carries yet is marked "to be named", and one that the testbench cannot make
-is marked "not covered". Rows R1 to R14 were found against the requirements and
-the plan as first drawn, and rows R15 to R19 in the plan after its first fixes.
+Each row is a fault found in the plan of Ixora-TDC, with the case that shows it,
+its severity, the fix now in Plan and Interface or the reason for leaving it,
+and the test or run that covers it. Tests are the testbench runs of Testbench
+runs, selected by a plusarg such as ``+test=restart``, and a check that no run
+makes is marked "not covered". Rows R1 to R14 were found against the
+requirements and the plan as first drawn, and rows R15 to R19 in the plan after
+its first fixes.
 
 .. list-table::
    :header-rows: 1
@@ -109,19 +109,25 @@ the plan as first drawn, and rows R15 to R19 in the plan after its first fixes.
        timed as recovery against ``spi_sck``.
      - Every run's first transfer after the chip reset. ``+test=resets``
        (transfers cut by select, the next one 20 ns later, and a transfer in
-       the first core cycle after a chip reset).
+       the first core cycle after a chip reset). ``+test=reset_sweep``
+       (select rising after 1 to 33 bits of a write, and the first transfer
+       after each reset).
    * - R9. Idle power
      - Only the partition root gates were planned. In idle the whole top, the
        trunks and the capture branches kept clocking, about 30,000 of 88,000
        clocked cells, against a sustained load with the root gates open about
        half the time. Idle came to 35 to 50% of sustained power.
      - serious
-     - Every top unit has a clock gate opened by its work, and only the
-       synchronizers, coarse counters, trigger valid bits, link monitor and
-       trunks run in idle.
+     - Every top unit has a clock gate opened by its work. In each tube a
+       pulse gate clocks the leading-accepted flag, the age counter and the
+       dropped-pulse counter, the storage gate also clocks the write pointer,
+       and the trigger timestamps have a gate of their own. Only the
+       samplers, synchronizers, coarse counters, trigger valid bits, link
+       monitor and trunks run in idle.
      - The idle estimate from clocked sinks at the first synthesis (Plan,
-       Idle power), then the project's power comparison of the windows that
-       ``+test=idle`` and ``+test=workload`` print.
+       Idle power), then the power comparison of the windows that
+       ``+test=idle`` and ``+test=workload`` print. The measured ratio misses
+       the limit and stands as an open item.
    * - R10. Partition SRAMs in one row
      - The two 256x64 and the 256x16 need 1,806 um in a row, and a partition
        is about 1.3 mm wide.
@@ -136,8 +142,10 @@ the plan as first drawn, and rows R15 to R19 in the plan after its first fixes.
      - The die is derived from the outline, ``TUBE_DEPTH`` is set from the
        first synthesis to come nearest the planned cells, and the trial
        floorplan is drawn at 62% with its die area reported against 7 mm2.
-     - The first synthesis at depths 8, 12 and 16 and the trial floorplan,
-       recorded in the runs table.
+     - The first synthesis at depths 6, 7, 8 and 12, which set ``TUBE_DEPTH``
+       to 8, and the trial placement, both recorded with the runs. The die
+       misses the 7 mm2 goal (Plan, Die, core and partition outline), which
+       stands as an open item.
    * - R12. Cell ceiling
      - ``cells`` is locked at twice the planned count, and the size check
        allows 1.5 times that.
@@ -145,7 +153,8 @@ the plan as first drawn, and rows R15 to R19 in the plan after its first fixes.
      - Synthesis settings alone move the count by half, so the ceiling is set
        wide. The count is held near the plan by ``TUBE_DEPTH``, and the area by
        the die-area goal that joins the limits at RTL freeze.
-     - The first synthesis count, recorded in the runs table.
+     - The first synthesis count at ``TUBE_DEPTH`` 8, recorded with the
+       runs.
    * - R13. Top routing layers
      - The top's limits set no routing layers.
      - minor
@@ -215,8 +224,7 @@ the plan as first drawn, and rows R15 to R19 in the plan after its first fixes.
      - ``+test=spectrum`` (late hits from pulses longer than 255 half
        cycles, whose words reach binning after the window's end).
        ``+test=quiet`` (hits 2^17 half cycles after a trigger are not binned).
-       A check of a trigger that expires while its partition is stopped is
-       to be named.
+       A trigger that expires while its partition is stopped is not covered.
    * - R19. Spectra never cleared during calibration
      - The fitter of the architecture set t0 but never cleared a spectrum.
        During calibration the bins saturated, the plateau stayed at 65535
@@ -228,4 +236,4 @@ the plan as first drawn, and rows R15 to R19 in the plan after its first fixes.
        (Plan, Fitter and spectrum saturation).
      - ``+test=fitter`` (fitted T0, ``FIT_COUNT``, the clear after the fit).
        A calibration over several fits of each tube with no bin reaching
-       65535 is to be named.
+       65535 is not covered.

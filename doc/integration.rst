@@ -1,9 +1,9 @@
 Integration
 ===========
 
-Ixora-TDC is a 64-tube drift-chamber TDC on IHP SG13G2, planned as a die of
-3.66 mm by 1.91 mm in a ring of the kit's 80 by 180 um pads, and is the only
-chip on the chamber's readout mezzanine. It takes 64 tube inputs and a
+Ixora-TDC is a 64-tube drift-chamber TDC on IHP SG13G2, a die of 4093.44 by
+2358.72 um (9.655 mm2) in a ring of 113 of the kit's 80 by 180 um pads, and is
+the only chip on the chamber's readout mezzanine. It takes 64 tube inputs and a
 reference trigger, a 155 MHz core clock and a reset, sends hit words on a
 four-bit link with a forwarded clock, and is configured over an SPI slave. The
 behaviour at the pins is specified in Interface.
@@ -38,7 +38,8 @@ SDC         ``ixora_tdc.func.sdc``,           constraints of operation and of
 
 The partition's own LEF and Liberty, which the top is built from, stay in
 ``build/tdc_part/views/``. Flat timing of the chip reads both netlists, links
-the top and reads the partition's SPEF with ``-path`` for each instance.
+the top and reads the partition's parasitics once for each of its four
+instances.
 
 Pin timing
 ----------
@@ -147,12 +148,16 @@ Supplies and power grid
 ========== =============== ======================= ==========================
 Supply     Nominal         Range of the corners    Pads
 ========== =============== ======================= ==========================
-VDD, VSS   1.2 V           1.08 to 1.32 V          9 each: 3 on the north and
-                                                   3 on the south edge over
-                                                   the column, 2 west, 1 east
-IOVDD,     3.3 V           3.0 to 3.6 V            4 each, one on every edge,
-IOVSS                                              beside the link outputs on
-                                                   the east edge
+VDD, VSS   1.2 V           1.08 to 1.32 V          8 each: 3 on the north and
+                                                   3 on the south edge (one
+                                                   at each corner and one over
+                                                   the column), 2 west
+IOVDD,     3.3 V           3.0 to 3.6 V            4 IOVDD, one on every edge,
+IOVSS                                              and 5 IOVSS, one on the
+                                                   north, south and west
+                                                   edges and two on the east
+                                                   edge, where both supplies
+                                                   flank the link pads
 ========== =============== ======================= ==========================
 
 The grid has two levels, whose static drops add. Each partition is allowed 1%
@@ -164,10 +169,10 @@ Level       Grid
 partition   Metal1 rails, TopMetal1 straps (2.2 um at 50.4 um pitch) that are
             also its supply pins, Metal5 straps over the SRAMs joined to
             their Metal4 pins
-top         core ring on TopMetal1 and TopMetal2 joined to the supply pads,
-            TopMetal2 straps (10 um at 100 um pitch a net) across the whole
-            core and joined to every partition's TopMetal1 pins, Metal1 rails
-            and TopMetal1 straps in the column and channels
+top         core ring on TopMetal1 and TopMetal2 (10 um a net) joined to the
+            supply pads, TopMetal2 straps (10 um at 60 um pitch a net) across
+            the whole core and joined to every partition's TopMetal1 pins,
+            Metal1 rails out to the ring, TopMetal1 straps in the column
 =========== ================================================================
 
 Scan chains
@@ -179,8 +184,8 @@ enters at ``scan_in_i[i]`` on the west edge, passes through chain i of
 through the top's own chain i, and leaves at ``scan_out_o[i]`` on the east
 edge. Every partition chain ends in a lockup latch, and so does each part of a
 top chain that ends on one clock root and is followed by another. A chip chain
-is about 6,500 flops long (an estimate until the chains are stitched), so one
-load takes about 0.26 ms.
+is about 5,140 flops long (four partition chains of 1,230 and 222 top flops),
+so one load takes about 0.21 ms.
 
 Clocks and reset at the pins
 ----------------------------

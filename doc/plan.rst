@@ -58,10 +58,10 @@ capture: the 17-bit coarse count and one bit for the half cycle in which the
 new level was first seen. The coarse counter is cleared only by the chip reset
 and runs while the partition is stopped.
 
-Each tube has an edge buffer of ``TUBE_DEPTH`` entries (12 planned, 3 to 16
-accepted), written only when an edge arrives and clock-gated per tube. An entry
-holds the timestamp, the polarity, the run epoch and the long-pulse mark, 21
-bits in all. Acceptance follows these rules.
+Each tube has an edge buffer of ``TUBE_DEPTH`` entries (8 as built, 3 to 16
+accepted), written only when an edge arrives. An entry holds the timestamp, the
+polarity, the run epoch and the long-pulse mark, 21 bits in all. Acceptance
+follows these rules.
 
 - A leading edge is accepted only while ``run_i`` is high and two entries are
   free. A leading edge that finds fewer than two free entries while the
@@ -79,15 +79,20 @@ bits in all. Acceptance follows these rules.
 - Clearing ``run_i`` toggles the epoch bit and clears every leading-accepted
   flag, so a pulse cut by a stop leaves no trailing entry.
 
-The flag and the age counter sit behind the tube's own clock gate, which is
-opened for a write, while the flag is set and at a stop, so a quiet tube clocks
-only its samplers.
+Each tube has two clock gates on the ungated branch. The storage gate clocks the
+entries and the write pointer and is opened by a write and by a partition reset.
+The pulse gate clocks the leading-accepted flag, the age counter and the
+dropped-pulse counter and is opened by a sampled edge, while the flag is set, at
+a stop and by a partition reset. A quiet tube therefore clocks only its
+samplers. Both gates are held open while the partition is in reset, so that any
+start state is cleared.
 
 The partition keeps the timestamps of its last four triggers with a valid bit
-each, on the ungated clock. A valid bit is set when its trigger is stored and
-cleared 2^17 half cycles (65,536 core cycles) after the trigger, and by the
-chip reset. The expiry runs on the ungated clock because it must happen while
-the partition's branch is stopped.
+each. The timestamps sit behind a gate that a trigger opens. The valid bits and
+the slot pointer are on the ungated clock, because the expiry must happen while
+the partition's branch is stopped. A valid bit is set when its trigger is
+stored and cleared 2^17 half cycles (65,536 core cycles) after the trigger, and
+by the chip reset.
 
 Correction, spectra and out
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -167,7 +172,9 @@ Top
 The merge takes the four hit streams round-robin and writes one word per cycle
 into the readout buffer, a 512-word asynchronous FIFO of two
 ``sram_2p_256x32``, written on ``clk_core`` and read on ``clk_link``. Its
-Gray-coded pointers cross through two-flop synchronizers.
+Gray-coded pointers cross through two-flop synchronizers. Up to three words can
+be in flight between the grant and the write pointer, so the merge grants only
+while at most 508 words are in use (Interface, Link, Loss envelope).
 
 The link serializer reads the next word while the current one is sent, so
 words follow each other without a gap. Data and frame leave on the falling edge
@@ -219,8 +226,9 @@ and SPI clock roots and the reset bypass of ``shift``.
 Each top unit has its own clock gate, opened by its work: the fitter while
 calibration runs, the register file during an access, the merge and the write
 side while a word is offered, and the serializer while a word is queued or in
-flight. Only the synchronizers, the coarse counters, the trigger valid bits,
-the link monitor and the clock trunks run in idle.
+flight. In idle only the samplers and synchronizers, the coarse counters, the
+trigger valid bits, the root gates' enable flops, the link monitor and the
+clock trunks up to the gates are clocked.
 
 ======== ============ ========= ===============================================
 Stage    Unit         Clock     Work
@@ -303,7 +311,10 @@ pin by the same two flops in every copy, so the four coarse counters leave reset
 in the same cycle and keep equal time. Inside a partition the release runs
 through a buffered tree from the resynchronizer on the ungated clock to every
 asynchronously reset flop, and recovery and removal are timed at each of them
-in both modes. The SPI slave is reset as given under Top. In ``shift`` a
+in both modes. Each domain's reset is asserted from the pin at once, and only
+its release passes the synchronizers. Every clock gate is held open while its
+domain is in reset, so that the registers behind it see a clock edge from any
+start state. The SPI slave is reset as given under Top. In ``shift`` a
 multiplexer in front of every reset tree takes ``rst_n_i`` directly.
 
 A partition reset is the ``COMMAND[0]`` write, carried out by control in the
@@ -317,40 +328,50 @@ Floorplan
 Die and pad ring
 ^^^^^^^^^^^^^^^^
 
-The ring uses the kit's 80 um by 180 um pads and 180 um corners. The core edge
-lies 200 um inside the die edge: 180 um of pads and a 20 um band for the core
-ring. The die width is set by the pads on the north and south edges, which
-carry 16 tube pads above each partition and the supply pads above the column.
+The ring uses the kit's 80 um by 180 um pads and 180 um corners. The pad rows
+stand 140 um inside the die edge, and that band holds the 70 um bond pads
+outside the pads and the seal-ring space beyond them. A 35 um band between the
+pads and the core holds the core ring. Signal pads abut, and every supply pad
+keeps a 5 um I/O filler to its neighbours, because some supply pads break the
+kit's rules where they abut another pad. The ring holds 113 pads: 88 signal
+pads and 25 supply pads.
 
-============ ======== ========================================================
-Edge         Sites    Pads, in order along the edge
-============ ======== ========================================================
-north        41       ``tube_i[0:15]`` west to east, 3 VDD, 3 VSS, IOVDD and
-                      IOVSS over the column, ``tube_i[31:16]`` west to east
-south        41       ``tube_i[32:47]``, the same supply pads over the column,
-                      ``tube_i[63:48]``
-west         19       ``clk_core_i``, ``trig_i``, ``rst_n_i`` at the middle, then
-                      ``test_mode_i``, ``scan_en_i``, ``scan_in_i[3:0]``,
-                      2 VDD, 2 VSS, IOVDD and IOVSS
-east         19       ``link_clk_o``, ``link_data_o[3:0]``, ``link_frame_o`` and
-                      ``clk_link_i`` at the middle between IOVDD and IOVSS, then
-                      the SPI pads, ``scan_out_o[3:0]``, VDD and VSS
-============ ======== ========================================================
+============ ===== ===================================================================
+Edge         Pads  Order (west to east, or south to north)
+============ ===== ===================================================================
+north        40    VDD and VSS at the corner, ``tube_i[0:15]`` over ``u_part0``, IOVDD,
+                   VDD, VSS and IOVSS over the column, ``tube_i[31:16]`` over
+                   ``u_part1``, VDD and VSS at the corner
+south        40    the same, with ``tube_i[32:47]`` under ``u_part2`` and
+                   ``tube_i[63:48]`` under ``u_part3``
+west         15    VDD, VSS, ``scan_in_i[3]``, ``scan_in_i[2]``, IOVSS, ``rst_n_i``,
+                   ``clk_core_i``, ``trig_i``, IOVDD, ``scan_in_i[1]``,
+                   ``scan_in_i[0]``, ``scan_en_i``, ``test_mode_i``, VSS, VDD
+east         18    ``scan_out_o[3:0]``, IOVSS, ``clk_link_i``, IOVDD,
+                   ``link_data_o[0]``, ``link_data_o[1]``, ``link_clk_o``,
+                   ``link_frame_o``, ``link_data_o[2]``, ``link_data_o[3]``, IOVSS,
+                   ``spi_miso_o``, ``spi_mosi_i``, ``spi_cs_n_i``, ``spi_sck_i``
+============ ===== ===================================================================
 
-The tube pads follow the mirrored pin order of each partition, so no tube wire
-crosses another. The 88 signal pads and 26 supply pads take 114 of the 120
-sites. Tubes, clocks, trigger, reset, SPI inputs and test inputs use
-``sg13g2_IOPadIn``. The six link outputs use ``sg13g2_IOPadOut30mA``, whose
-transition into 10 pF is about 2.5 ns at the slow corner against 3.7 ns for the
-16 mA pad, and they all use the same pad so that clock and data delays track.
-``spi_miso_o`` and ``scan_out_o`` use ``sg13g2_IOPadOut16mA``.
+Each group of 16 tube pads is centred over its partition as far as the corner
+supply pads allow, in the mirrored pin order of that partition, so no tube wire
+crosses another. ``clk_core_i`` is centred on the horizontal channel, so that
+its wire enters the channel straight, and ``link_clk_o`` takes the same place
+on the east edge between the link data bits. Tubes, clocks, trigger, reset, SPI
+inputs and test inputs use ``sg13g2_IOPadIn``. The six link outputs use
+``sg13g2_IOPadOut30mA``, whose transition into 10 pF is about 2.5 ns at the
+slow corner against 3.7 ns for the 16 mA pad, and they all use the same pad so
+that clock and data delays track. ``spi_miso_o`` and ``scan_out_o`` use
+``sg13g2_IOPadOut16mA``.
 
 Core, partitions and channels
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The partitions sit in a 2 x 2 array with the top column between the west and
-east pairs. Each partition is 10 um from the column, and the horizontal channel
-between the north and south pairs is 30 um wide.
+The partitions sit in a 2 x 2 array. The 740 um top column lies between the
+west and east pairs, whose partitions abut it, and the horizontal channel
+between the north and south pairs is 29.82 um wide (71 tracks of 0.42 um). An
+inset of about 20 um (20.16 um across, 22.68 um along the rows) between the
+core edge and each partition carries the tube wires and the partition pins.
 
 ============ ========== ============= ==========================================
 Instance     Place      Orientation   Tube pins
@@ -361,12 +382,12 @@ Instance     Place      Orientation   Tube pins
 ``u_part3``  south-east S             south edge, ``tube_i[63:48]``
 ============ ========== ============= ==========================================
 
-As drawn (``u_part0``), the tube pins are on the north edge in order, and every
-other pin sits on the lowest 300 um of the east edge, at the corner that faces
-the middle of the die. The mirrors bring that corner to the middle in every
-copy. No partition is turned by 90 degrees, so every copy keeps its layers'
-routing directions, and the floorplan check accepts only N, FN, FS and S for
-partitions.
+As drawn (``u_part0``), the tube pins are on the north edge on Metal2, spread
+evenly over the core width in order, and every other pin sits on Metal3 on the
+lowest 300 um of the east edge, at the corner that faces the middle of the die.
+The mirrors bring that corner to the middle in every copy. No partition is
+turned by 90 degrees, so every copy keeps its layers' routing directions, and
+the floorplan check accepts only N, FN, FS and S for partitions.
 
 The horizontal channel carries the clock, trigger, reset and scan inputs from
 the west pads to the middle, and the link, SPI and scan outputs from the middle
@@ -376,23 +397,27 @@ to TopMetal1.
 Inside a partition
 ^^^^^^^^^^^^^^^^^^
 
-Capture lies along the tube edge. The even-tube ``sram_256x64`` and the
-``sram_256x16`` form a row along the channel edge (784 + 237 = 1,021 um, with
-10 um halos), with their pin edges facing up. The odd-tube ``sram_256x64``
-faces them upside down across an 80 um pin corridor that holds the spectra
-logic. The macros' pins all lie on one edge on Metal2, so each faces the logic
-it serves. A strip of 200 um east of the row holds control, out and the corner
-pins. Correction fills the area between the second row and capture.
+The even-tube ``sram_256x64`` (784.48 by 118.78 um) and the ``sram_256x16``
+(236.80 um wide) form a row along the channel edge (south, as drawn), flipped so
+that their pin edges face up, with 20 um between them. The odd-tube
+``sram_256x64`` is placed unflipped above them, its pin edge facing down across
+an 80 um pin corridor that holds the spectra logic. The macros' pins all lie on
+one edge on Metal2, so each faces the logic it serves. Every macro has a 10 um
+halo. A strip of 240 um east of the row holds control, out and the corner pins.
+Correction fills the area between the second row and capture, which lies along
+the tube edge.
 
 Top column
 ^^^^^^^^^^
 
-The column is 740 um wide. The two ``sram_2p_256x32`` (703 by 137 um) are
-stacked on either side of the channel with their pin edges facing it, and the
-merge and the write side lie between them, next to the four partition corners
-and the clock root. The fitter, the register file and the SPI slave fill the
-rest of the column. The link output flops and the link clock multiplexer sit at
-the east end of the channel, next to their pads.
+The two ``sram_2p_256x32`` (702.83 by 136.97 um) are centred in the column, one
+on each side of the channel and 335 um from its middle, so that they clear the
+partitions' pin corners, which reach 300 um from the channel. Their pin edges
+face the middle band, which holds the merge, the readout buffer's logic and the
+clock root next to the four partition corners. The fitter, the register file and
+the SPI slave fill the rest of the column. The readout SRAMs have a 4 um halo.
+The link output flops and the link clock multiplexer sit at the east end of the
+channel, next to their pads.
 
 Layers
 ^^^^^^
@@ -403,8 +428,10 @@ Level        Signals                           Power
 partition    Metal1 to Metal5 (routed on       Metal1 rails, Metal5 over SRAMs,
              Metal2 to Metal5), pins on Metal2 TopMetal1 straps and pins
              and Metal3
-top          Metal1 to Metal5                  Metal1 rails, TopMetal1,
-                                               TopMetal2 straps and core ring
+top          Metal1 to Metal5 (routed on       Metal1 rails, Metal5 over SRAMs,
+             Metal2 to Metal5)                 TopMetal1 in the column,
+                                               TopMetal2 straps, core ring on
+                                               TopMetal1 and TopMetal2
 ============ ================================= =================================
 
 The top's limit names TopMetal2 as its highest supply layer and sets no signal
@@ -414,15 +441,19 @@ floorplan check holds the top's signal routing to Metal1 to Metal5.
 Power grid
 ^^^^^^^^^^
 
-Inside a partition, Metal1 rails (0.44 um) join TopMetal1 straps (2.2 um at
-50.4 um pitch), which are also the partition's supply pins. Over each SRAM,
-Metal5 straps (2 um at 12 um pitch) cross the macro's Metal4 supply pins and
-join the TopMetal1 straps above. At the top, TopMetal2 straps 10 um wide run
-east to west over the whole core at 100 um pitch for each net, VDD and VSS
-50 um apart, and join the partitions' TopMetal1 pins wherever they cross. The
-column and channels have the same rails and TopMetal1 straps as a partition. A core
-ring on TopMetal1 and TopMetal2, 4 um per net with 4 um spacing, lies in the
-20 um band and joins the supply pads and the strap ends. Every TopMetal2 line
+Inside a partition, Metal1 rails (0.44 um) join vertical TopMetal1 straps
+(2.2 um at 50.4 um pitch), which are also the partition's supply pins. Over
+each SRAM, Metal5 straps (2 um at 12 um pitch) cross the macro's Metal4 supply
+pins and join the TopMetal1 straps above.
+
+At the top, a core ring on TopMetal2 and TopMetal1 (10 um per net, 5 um
+spacing, 5 um off the core) lies in the 35 um band and is fed by the supply
+pads. Horizontal TopMetal2 straps, 10 um wide at 60 um pitch for each net, run
+across the whole core to the ring and join the partitions' TopMetal1 pins
+wherever they cross. The Metal1 rails of the column, the channel and the inset
+run out to the ring. TopMetal1 straps (2.2 um at 50.4 um pitch) stay within
+the column, because the partitions own TopMetal1 elsewhere, and the readout
+SRAMs have the same Metal5 straps as the partition's. Every TopMetal2 line
 wider than 5 um keeps 5 um from any TopMetal2 line that runs beside it for more
 than 50 um (the kit's TM2.bR), in straps and ring alike, and this is measured
 on the final layout.
@@ -433,56 +464,57 @@ The static drop limit of 3% per rail is split as 1% inside a partition
 Sizes and margins
 -----------------
 
-Figures here are derived from the architecture, the kit's views and the
-assumptions stated with them. Figures that rest on the kit's SRAM timing views
-are marked as estimates, because those views give zero leakage and access times
-that hardly change with the macro's size, which marks them as an abstract model
-rather than a characterization of the layout.
+Figures here are derived from the architecture, the kit's views, the first
+synthesis and the assumptions stated with them. Figures that rest on the kit's
+SRAM timing views are marked as estimates, because those views give zero leakage
+and access times that hardly change with the macro's size, which marks them as
+an abstract model rather than a characterization of the layout.
 
 Die, core and partition outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The architecture's arithmetic starts from a 3.74 x 1.87 mm die. Its core is
-3.34 x 1.47 mm, which leaves each partition 1.29 x 0.72 mm (0.93 mm2) beside
-the 740 um column. At 23,000 cells of 18 um2 (0.414 mm2) and 0.2145 mm2 of SRAM
-(two 256x64 of 0.0932 mm2 and one 256x16 of 0.0281 mm2, from the kit's LEF),
-a partition fills 0.6285 mm2, or 68% of that outline.
+The die is built outwards from the partition. The partition's width is its
+SRAM row, its halos and the corner strip, and its height is set by 62% of its
+synthesized cells and macros at ``TUBE_DEPTH`` 8 (621,337 um2, of which
+214,488 um2 are SRAM). The chip's core is the 2 x 2 array with the column,
+the inset and the channel, and the die adds the core ring band, the pads and
+the seal-ring and bond-pad band. Every figure is rounded up to the site grid
+(0.48 um), the row grid (3.78 um) or the track grid (0.42 um).
 
-The plan draws the partition from its contents instead. Its width is the SRAM
-row, two halos and the corner strip, 1,241 um of core and 1,251 um of outline.
-Its height is set by 62% of its cells and macros.
+============================ ========================= ========================================
+Item                         Figure                    Derivation
+============================ ========================= ========================================
+partition core               1,291.68 x 778.68 um      784.48 + 236.80 + 3 x 10 + 240 um wide,
+                                                       621,337 um2 / 0.62 / 1,291.68 um high
+                                                       (206 rows)
+partition outline            1,301.28 x 786.24 um      4.8 um margins across, one row above
+                                                       and below
+chip core                    3,383.04 x 1,648.08 um    2 x (20.16 + 1,301.28) + 740 um wide,
+                                                       2 x (22.68 + 786.24) + 29.82 um high
+core origin                  (355.20, 355.32) um       140 + 180 + 35 um from the die edge
+die                          4,093.44 x 2,358.72 um    core plus the two bands, 1.74:1
+die area                     9.655 mm2                 2.66 mm2 over the 7 mm2 goal
+============================ ========================= ========================================
 
-============================================ =========== ==========================
-Item                                          Figure      Derivation
-============================================ =========== ==========================
-die width                                     3.66 mm     2 x 180 + 32 x 80 + 740 um
-                                                          of pads, equal to the core
-                                                          2 x 1,251 + 2 x 10 + 740
-                                                          plus 2 x 200 um
-partition height at 62%, 23,000 x 18 um2      0.82 mm     0.6285 / 0.62 / 1.241 mm,
-                                                          plus two rows
-die height at that size                       2.08 mm     2 x 0.82 + 0.03 + 0.40 mm
-die area at that size                         7.6 mm2     over the 7 mm2 limit
-largest die height within 7 mm2               1.91 mm     7.0 / 3.66
-largest partition outline within 7 mm2        0.74 mm     (1.91 - 0.43) / 2
-partition contents at 62% within 7 mm2        0.564 mm2   0.733 x 1.241 x 0.62 mm2
-cells within 7 mm2 at 18 um2                  19,400      (0.564 - 0.2145) / 18 um2
-one entry of ``TUBE_DEPTH``                   0.023 mm2   16 tubes x 21 scan flops of
-                                                          69 um2, logic aside
-``TUBE_DEPTH`` within 7 mm2 at 18 um2         about 9     (0.414 - 0.350) / 0.023 = 2.8
-                                                          entries fewer than 12
-============================================ =========== ==========================
+The die misses the 7 mm2 goal, and this stands as an open item. The four
+partition outlines alone take 4.09 mm2, against 3.72 mm2 in the architecture's
+arithmetic, because 62% of the synthesized contents needs 1.02 mm2 a partition.
+The ring then adds 355 um on every side, against the 200 um that arithmetic
+allowed, because the bond pads and seal ring sit outside the pads and the core
+ring needs its own band. Even with the pads at the die edge, without the 140 um
+band, the die would be 7.93 mm2. Meeting the goal needs a smaller partition (a
+lower ``TUBE_DEPTH`` or a denser placement) or another pad arrangement.
 
-``TUBE_DEPTH`` is set from the first synthesis, at depths 8, 12 and 16, to come
-nearest the planned cell count, and the trial floorplan is then drawn at 62% at
-each level and its die area reported against 7 mm2. At a die height of 1.91 mm
-each of the west and east edges has 19 pad sites, which the pad table fills.
+``TUBE_DEPTH`` was set from the first synthesis of the partition at depths 6,
+7, 8 and 12. Depth 8 gives 23,457 cells, the nearest to the planned 23,000,
+and depth 12 gives 29,931. A depth of 8 holds four pulses per tube behind a
+stopped readout, against six at 12.
 
-The top's own area is the core less the four partition outlines: the column
-(0.74 x 1.51 mm at the 7 mm2 die), the channel and the gaps, about 1.2 mm2. It
-holds 24,000 cells of 18 um2 (0.432 mm2) and two readout SRAMs of 0.0963 mm2,
-0.625 mm2 in all, which is about 51%. The column's width is set by the readout
-SRAMs, so the top stays under 62%.
+The top's own area is the core less the four partition outlines, about
+1.48 mm2 for the column, the channel and the inset. It holds about 4,000 cells
+and two readout SRAMs of 0.0963 mm2, so it lies far below 62%. Its size is set
+by the partitions' height and by the column's width, which the readout SRAMs
+set.
 
 SRAM read
 ^^^^^^^^^
@@ -517,7 +549,7 @@ cycle less that tree's delay. With the tree after the gate at its budget of
 6.451 - 0.2 - 2.3 - 0.4 (clock to output) - 0.15 (setup) = 3.4 ns, or 3.2 ns
 after the 5% derate. The terms are the 16 buffer flags, the stage valid bits,
 ``hit_valid_o``, the register request and the pending clear, about 25 in all,
-which three levels of OR gates and the wire across a 1.25 mm partition take
+which three levels of OR gates and the wire across a 1.3 mm partition take
 well within that. The enable flop drives only the gate beside it.
 
 Insertion delay and skew
@@ -566,31 +598,33 @@ typical corner, with an equal energy for every sink and cycle (clock pin,
 internal energy and its share of the tree, about 25 fJ here) and the data
 switching taken as a third of the sustained total.
 
-================================================= ================= ===========
-Clocked sinks (estimate before synthesis)         Sustained         Idle
-================================================= ================= ===========
-partition registers, 4 x about 5,500              11,000 (gates     none
-                                                  open half the
-                                                  time)
-top units (fitter, merge, registers, serializer)  about 2,000       none
-samplers and synchronizers, 68 inputs x 5         340               340
-coarse counters, trigger valid bits               84                84
-clock gate cells                                  about 75          75
-link monitor and reset synchronizers              about 40          40
-trunk up to the gates, as sinks                   about 300         300
-data switching                                    a third           none
-ratio of idle to sustained                                          about 4%
-================================================= ================= ===========
+================================================ ======================= =========
+Clocked sinks at the first synthesis             Sustained               Idle
+================================================ ======================= =========
+ungated partition sinks and gates, 4 x 182       728                     728
+ungated top sinks and top gates                  76                      76
+behind the partition root gates, 4 x 1,534       3,068 (open half the    none
+                                                 time)
+behind the tube and trigger gates, 4 x 3,240     about 400 (open 3% of   none
+                                                 the time)
+behind the seven top gates                       826                     none
+total                                            about 5,100             804
+ratio of idle to sustained clock load                                    about 16%
+ratio with the data switching                                            about 11%
+================================================ ======================= =========
 
-The first synthesis replaces the counts, and the power comparison of the idle
-and sustained workloads replaces the estimate. SRAM power is left out, because
-the target counts standard cells and the kit's SRAM views give no leakage. The
-same figures put the sustained standard-cell power at about 0.08 W
-(0.016 W/mm2 over the core). The grid is sized for 0.05 W/mm2, about three
-times that. At that density the top's TopMetal2 straps drop about 8 mV across
-the die's width (``J R L^2 / 8`` with a sheet of
-0.145 ohm/sq over 3.26 mm), a third of the top's 24 mV. The partition's drop is
-under 1 mV, because its supply pins are its own straps.
+The power comparison of the idle and workload windows replaces the estimate.
+That measurement is recorded with the runs, misses the limit and stands as an
+open item. SRAM power is left out, because the target counts standard cells and
+the kit's SRAM views give no leakage.
+
+The sustained standard-cell power was estimated before synthesis at about
+0.08 W (0.014 W/mm2 over the core). The grid is sized for 0.05 W/mm2, about
+three and a half times that. At that density each TopMetal2 strap carries the
+current of its 60 um pitch and drops about 5 mV across the core's width
+(``J R L^2 / 8`` with 10 um straps, a sheet of 0.0145 ohm/sq and 3.38 mm), a
+fifth of the top's 24 mV. The partition's drop is under 1 mV, because its
+supply pins are its own straps.
 
 Readout buffer and loss envelope
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -607,19 +641,24 @@ backlog after a 40 us stop                        250 words of 512
 drain rate after the stop                         12.5 - 6.24 = 6.26 M words/s
 drain time                                        40 us, against 100 us of
                                                   running clock in the envelope
-stop that fills the readout buffer                512 / 6.24 M/s = 82 us
+stop that fills the readout buffer                508 / 6.24 M/s = 81 us, since
+                                                  the merge grants only up to
+                                                  508 words in use
 further time held by the tube buffers             ``TUBE_DEPTH``/2 pulses per
-                                                  tube, 6 / 97.5 kHz = 62 us at
-                                                  depth 12, spread evenly
+                                                  tube, 4 / 97.5 kHz = 41 us at
+                                                  depth 8, spread evenly
 ================================================ ==========================
 
 These figures give the envelope of Interface, Link, Loss envelope a margin of
 two on the readout buffer alone. The stop and restart simulation runs inside
-that envelope, and the link rate is measured in its own run from a full
-readout buffer. A word waits in a partition far less than the 2^17 half cycles
-(423 us) over which a trigger stays valid, so an in-window hit is always
-matched against its trigger inside the envelope. A hit held back longer than
-that beyond the envelope is counted as unmatched.
+that envelope, and the link rate is measured in its own run from a full readout
+buffer. Inside the envelope a word waits behind at most the readout buffer
+(41 us at the link rate) and ``TUBE_DEPTH``/2 pulses of every tube of the four
+partitions (256 words, 20 us at depth 8), which with the pipelines stays within
+the 100 us wait of Interface, Link, Loss envelope. That is far less than the
+2^17 half cycles (423 us) over which a trigger stays valid, so an in-window hit
+is always matched against its trigger inside the envelope. A hit held back
+longer than that beyond the envelope is counted as unmatched.
 
 Fitter and spectrum saturation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -648,9 +687,9 @@ chain i to ``scan_out_o[i]``. Every partition chain ends in a lockup latch,
 because the next partition's clock may arrive earlier. In the top's chains the
 flops are ordered by clock root, and a lockup latch also sits where a chain
 passes from one root to another. No chain ends on a synchronizer's first stage.
-At about 5,500 flops a partition, a partition chain holds about 1,400 flops and
-a chip chain about 6,500 (an estimate), so one load takes about 0.26 ms at
-25 MHz.
+At ``TUBE_DEPTH`` 8 a partition chain holds 1,229 or 1,230 flops and a top
+chain 222, so a chip chain holds about 5,140 flops and one load takes about
+0.21 ms at 25 MHz.
 
 Changes from the architecture
 -----------------------------
@@ -680,4 +719,16 @@ e   spectrum clearing       The fitter clears a tube after each successful fit,
 f   SPI handoff             A holding register is written on the 32nd rising SCK
                             edge and a toggle flag is synchronized into the core
                             domain. A read's reply comes in the next transfer.
+g   tube buffer depth       ``TUBE_DEPTH`` is 8, the depth whose first synthesis
+                            came nearest the planned cell count.
+h   capture clock gating    Besides the storage gate, each tube has a pulse gate
+                            for its flag, age counter and dropped-pulse counter,
+                            and the trigger timestamps sit behind a gate of
+                            their own.
+i   die                     The die is 4.09 x 2.36 mm (9.655 mm2), derived from
+                            the partition outline at 62% and the pad ring, and
+                            misses the 7 mm2 goal.
+j   top cells               The top synthesizes to about 4,000 cells, because
+                            the fitter reads the spectra over the register
+                            ports and holds none of them.
 === ======================= ====================================================

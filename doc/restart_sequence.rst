@@ -23,12 +23,11 @@ Step Register access                              Wait, bound
      1, or ``PSTATUS[1]`` of the partition        words and the merge takes the
                                                   last one. While the readout
                                                   buffer has room this takes
-                                                  about 3 us at most (16 tubes
-                                                  of 12 entries, the merge
+                                                  about 2 us at most (16 tubes
+                                                  of 8 entries, the merge
                                                   serving four partitions),
-                                                  and behind a
-                                                  full buffer it waits for the
-                                                  link.
+                                                  and behind a full buffer it
+                                                  waits for the link.
 3    to change the partition's t0 by hand, also   ``STATUS[7]`` (fitter busy)
      clear ``CONTROL[4]`` and wait                reads 0.
 4    touch the stopped partition: ``COMMAND[0]``  A partition reset holds
@@ -77,8 +76,9 @@ Link
 Step Event                               What follows
 ==== =================================== =====================================
 1    ``clk_link_i`` stops                No beat is sent. The merge keeps
-                                         filling the readout buffer (512
-                                         words), then the tube buffers.
+                                         filling the readout buffer until
+                                         508 words are in use, and words
+                                         then wait in the tube buffers.
 2    the stop passes 8 core cycles       The link monitor flags it and sets
                                          ``STATUS[6]``.
 3    ``clk_link_i`` returns              On the first edges the word in flight
@@ -87,9 +87,11 @@ Step Event                               What follows
                                          (frame low). Words then follow with
                                          no gap until the backlog drains.
 4    read ``STATUS``                     Bit 6 shows that a stop was seen and
-                                         is cleared by the read. Bit 5 shows
-                                         whether the readout buffer is full
-                                         at that moment.
+                                         is cleared by the read. Bit 5 is 1
+                                         only while the readout buffer holds
+                                         512 words, so a buffer that the
+                                         merge has stopped filling at 509 to
+                                         511 words reads 0.
 ==== =================================== =====================================
 
 The receiver keeps its beat state over the stop and accepts a word after seven

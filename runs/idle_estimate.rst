@@ -23,9 +23,12 @@ control) and 826 behind the seven top gates.
 
 Idle clocks the ungated sinks and the gates alone: about 4 x 182 + 76 = 804
 sinks. Under the sustained load the partition root gates are open about half
-the time, as the plan assumes, the tube gates a few percent, and the fitter,
-readout and serializer gates all the time, about 4,300 sinks in all. The
+the time, as the plan assumes (767 sinks), a tube's storage and pulse gates
+about 0.3% and 2% of cycles at 195 kHz (about 15 sinks), and the fitter,
+readout and serializer gates all the time (365 sinks), with the merge and write
+side at about a tenth (8 sinks). That is 4 x (182 + 767 + 15) + 76 + 365 + 8,
+about 4,300 sinks in all. The
 estimate is therefore 15 to 19% of sustained clock load, depending on the root
 gates' duty, against the limit of 15%. It counts clock pins alone and no data
 activity, so it is an estimate; the measured comparison of the two workloads
-is still to be run.
+is recorded in ``power_comparison.rst``.
