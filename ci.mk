@@ -1,9 +1,10 @@
 # continuous integration: the test command that the README gives
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
-CI_FUNCTION := lock,design,bench
+CI_FUNCTION := lock,design,bench,mutants
+CI_STAGE := final
 
-.PHONY: ci ci-function ci-flow ci-checks ci-early ci-equiv
+.PHONY: ci ci-function ci-flow ci-checks ci-early ci-equiv signoff model
 
 ci: ci-function ci-flow ci-checks ci-early ci-equiv
 	@echo "ci: every step passed"
@@ -12,11 +13,14 @@ ci-function:
 	$(SIGNOFF) run signoff/tdc_part.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/tdc_part.function
 	$(SIGNOFF) run signoff/ixora_tdc.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/ixora_tdc.function
 
+# both levels at full size through detailed routing
 ci-flow:
-	$(MAKE) tdc_part-place tdc_part-views ixora_tdc-place
+	$(MAKE) tdc_part ixora_tdc
 
 ci-checks: ci-flow
-	$(MAKE) check-flow-tdc_part check-flow-ixora_tdc check-floorplan-tdc_part check-floorplan-ixora_tdc test-checks
+	$(MAKE) check-flow-tdc_part check-flow-ixora_tdc check-floorplan-tdc_part check-floorplan-ixora_tdc \
+		CHECK_STAGE=$(CI_STAGE)
+	$(MAKE) test-checks
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/tdc_part.toml --early $(BUILD)/tdc_part/place.def -j $(THREADS) --out $(CI_OUT)/tdc_part.early
@@ -24,3 +28,40 @@ ci-early: ci-flow
 
 ci-equiv: ci-flow
 	$(MAKE) equiv-tdc_part equiv-ixora_tdc
+
+# sign-off of every level from the RTL to GDS, then the project's own checks; every step runs, and the
+# target fails at the end if any did
+signoff:
+	@status=0; \
+	$(MAKE) tdc_part ixora_tdc || status=1; \
+	$(SIGNOFF) run signoff/tdc_part.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ixora_tdc.toml -j $(THREADS) || status=1; \
+	$(MAKE) check-flow-tdc_part check-flow-ixora_tdc CHECK_STAGE=final || status=1; \
+	$(MAKE) check-floorplan-tdc_part check-floorplan-ixora_tdc CHECK_STAGE=final || status=1; \
+	$(MAKE) timing-checks || status=1; \
+	$(MAKE) sim-checks || status=1; \
+	$(MAKE) equiv-tdc_part equiv-ixora_tdc || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some steps failed, see above"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# protocol models, outside CI
+model:
+	model/run.sh
+
+# hand-off views of both levels, collected from the final stages
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: tdc_part ixora_tdc
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tdc_part $(HANDOFF)/ixora_tdc
+	cp $(BUILD)/tdc_part/final.gds $(HANDOFF)/tdc_part/tdc_part.gds
+	cp $(BUILD)/tdc_part/views/tdc_part.lef $(HANDOFF)/tdc_part/tdc_part.lef
+	for corner in slow typ fast; do cp $(BUILD)/tdc_part/views/tdc_part_$$corner.lib $(HANDOFF)/tdc_part/; done
+	cp $(BUILD)/tdc_part/final.v $(HANDOFF)/tdc_part/tdc_part.v
+	cp $(BUILD)/tdc_part/final.spef $(HANDOFF)/tdc_part/tdc_part.spef
+	cp constraints/tdc_part.func.sdc constraints/tdc_part.shift.sdc $(HANDOFF)/tdc_part/
+	cp $(BUILD)/ixora_tdc/final.gds $(HANDOFF)/ixora_tdc/ixora_tdc.gds
+	cp $(BUILD)/ixora_tdc/final.v $(HANDOFF)/ixora_tdc/ixora_tdc.v
+	cp $(BUILD)/ixora_tdc/final.spef $(HANDOFF)/ixora_tdc/ixora_tdc.spef
+	cp constraints/ixora_tdc.func.sdc constraints/ixora_tdc.shift.sdc $(HANDOFF)/ixora_tdc/
+	ls -l $(HANDOFF)/*

@@ -6,8 +6,9 @@ its severity, the fix now in Plan and Interface or the reason for leaving it,
 and the test or run that covers it. Tests are the testbench runs of Testbench
 runs, selected by a plusarg such as ``+test=restart``, and a check that no run
 makes is marked "not covered". Rows R1 to R14 were found against the
-requirements and the plan as first drawn, and rows R15 to R19 in the plan after
-its first fixes.
+requirements and the plan as first drawn, rows R15 to R19 in the plan after
+its first fixes, and rows R20 to R29 in the plan as built, reviewed from the
+requirements, the plan and Interface alone.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,88 @@ its first fixes.
      - ``+test=fitter`` (fitted T0, ``FIT_COUNT``, the clear after the fit).
        A calibration over several fits of each tube with no bin reaching
        65535 is not covered.
+   * - R20. A held leading edge across two stops
+     - The epoch is one bit, so two stops bring it back. A leading edge held
+       from the first run, a quiet tube through a stopped and restarted run,
+       and a new pulse after the second stop would pair the old leading edge
+       with the new trailing edge, if only an edge of another epoch dropped a
+       held one.
+     - serious
+     - Any later leading edge of a tube replaces the held one, and a held
+       edge of an earlier run is dropped once its tube has nothing left of
+       that run. The RTL already works so; Interface, Edge capture now says it.
+     - ``+test=restart`` (stops placed inside pulses on every tube). The
+       exact sequence of two stops around a quiet tube is not covered.
+   * - R21. Partition reset release not timed to the four copies
+     - The partitions take a reset released by one flop of the top and
+       resynchronize it inside. If the path to one copy missed its recovery,
+       that copy's coarse count would start a cycle late and its timestamps
+       would differ from the others' by two half cycles.
+     - serious
+     - The release is bounded at both levels (6.451 ns from the pin at the top
+       and 3.0 ns inside the partition to its synchronizer), and recovery is
+       met in sign-off at both levels. A test that compares the four copies'
+       timestamps after a reset is still to be added.
+     - not covered by a test; recovery in sign-off
+   * - R22. Root-gate enable budget and skew
+     - The enable flop sits at the clock pin on the ungated branch, so its
+       clock could lead the gated sinks by the tree's delay, beyond the 0.6 ns
+       skew limit, and the plan's budget left out the gate's own delay.
+     - serious as raised; no change
+     - The clock tree balances the enable flop with the other sinks. Skew
+       measures 0.19 ns over every sequential pin of the partition at the slow
+       corner, and the enable path meets setup.
+     - project clock-tree check on the final layout; slack in sign-off
+   * - R23. A partition reset during a spectrum clear
+     - A partition reset written while the fitter's clear, or the clearing of
+       both spectra after a chip reset, was running could leave part of a
+       spectrum with old or power-up counts for the next fit.
+     - serious
+     - A partition reset stops neither; both run to their end (Interface,
+       Resets).
+     - not covered
+   * - R24. An SPI transfer of 33 edges
+     - If the core acted on the 32nd edge, or if select cleared the record of
+       a 33rd edge, an overlong write would be executed.
+     - serious
+     - The core acts only after select rises, and an overlong flag that select
+       does not reset marks a 33rd edge (Interface, SPI).
+     - ``+test=resets`` (31- and 33-bit transfers ignored)
+   * - R25. Idle power above its limit
+     - With the ungated samplers, coarse counts, trigger expiry and the
+       ungated clock trunk, idle reaches about 16% of the sustained clock load
+       by the plan's own count, and more with data switching.
+     - serious
+     - Gates were added for the pulse state, drop counters, write pointers and
+       trigger store. The measured ratio is 40.6% and stays an open item;
+       fewer gate pins and a shorter ungated trunk are the next attempts.
+     - project power comparison of the ``workload`` and ``idle`` windows
+   * - R26. The loss envelope's average without a window
+     - A burst of 1,000 pulses in 10 us averages inside the envelope over a
+       millisecond but overfills the tube buffers, and a 40 us stop plus the
+       buffers' drain exceeds the 100 us wait bound.
+     - minor
+     - The envelope is a burst bound of 6.24 M hits/s x T + 250 pulses in any
+       interval T (Interface, Loss envelope).
+     - ``+test=envelope``
+   * - R27. t0 noise at the reset FIT_MIN
+     - With a clear after every fit, a fit of 1,024 counts takes the plateau
+       as the largest of noisy bins, and t0 moves by about two half cycles
+       from fit to fit (a Monte Carlo of 2,000 fits).
+     - minor
+     - Not changed in this pass; ``FIT_MIN`` is a register, and a value of
+       16,384 or more keeps t0 within about half a half cycle while still
+       fitting well before saturation.
+     - not covered
+   * - R28. Pulses held past the trigger lifetime
+     - Interface said such a pulse is unmatched, while its matching rule could
+       match it against a later trigger.
+     - minor
+     - Interface, Spectra now gives the rule alone.
+     - not covered
+   * - R29. Channel width on the row grid
+     - With partitions on the row grid the channel would be 30.24 um, above
+       the 30 um limit.
+     - minor; no change
+     - The south pair sits off the row grid, and the channel measures 29.82 um.
+     - project floorplan check on the placed chip

@@ -11,35 +11,35 @@ behaviour at the pins is specified in Interface.
 Hand-off views
 --------------
 
-``make handoff`` builds the chip from a clean checkout and writes the views
-below into ``build/handoff/``. Corner names are those of the kit's Liberty
-files: ``slow`` is 1.08 V and 125 C with maximum RC, ``typ`` is 1.20 V and 25 C
-with nominal RC, and ``fast`` is 1.32 V and -40 C with minimum RC.
+``make handoff`` builds both levels from a clean checkout and writes the views
+below into ``build/handoff/tdc_part/`` and ``build/handoff/ixora_tdc/``. Corner
+names are those of the kit's Liberty files: ``slow`` is 1.08 V and 125 C with
+maximum RC, ``typ`` is 1.20 V and 25 C, and ``fast`` is 1.32 V and -40 C with
+minimum RC.
 
-=========== ================================= ===================================
-View        Files                             Content
-=========== ================================= ===================================
-GDS         ``ixora_tdc.gds``                 the die, pad ring, partitions and
-                                              SRAMs merged, as checked by DRC
-                                              and LVS
-LEF         ``ixora_tdc.lef``                 abstract of the die with its pad
-                                              pins
-Liberty     ``ixora_tdc_slow.lib``,           timing model at the pins, each
-            ``ixora_tdc_typ.lib``,            corner written in a session of its
-            ``ixora_tdc_fast.lib``            own
-netlist     ``ixora_tdc.v``, ``tdc_part.v``   routed netlists, the partitions as
-                                              instances of ``tdc_part``
-SPEF        ``ixora_tdc_CORNER.spef``,        parasitics of the top and of the
-            ``tdc_part_CORNER.spef``          partition, one file for each of
-                                              ``slow``, ``typ`` and ``fast``
-SDC         ``ixora_tdc.func.sdc``,           constraints of operation and of
-            ``ixora_tdc.shift.sdc``           scan shift
-=========== ================================= ===================================
+=========== ===================================== ================================
+View        Files                                 Content
+=========== ===================================== ================================
+GDS         ``tdc_part.gds``, ``ixora_tdc.gds``   the partition with its SRAMs, and
+                                                  the die with pad ring, partitions
+                                                  and SRAMs merged
+LEF         ``tdc_part.lef``                      abstract of the partition, from
+                                                  its final database
+Liberty     ``tdc_part_slow.lib``,                timing model of the partition at
+            ``tdc_part_typ.lib``,                 its pins, each corner written in
+            ``tdc_part_fast.lib``                 a session of its own
+netlist     ``tdc_part.v``, ``ixora_tdc.v``       routed netlists, the partitions
+                                                  as instances of ``tdc_part``
+SPEF        ``tdc_part.spef``, ``ixora_tdc.spef`` parasitics extracted from the
+                                                  final layouts with the kit's
+                                                  nominal rules
+SDC         ``*.func.sdc``, ``*.shift.sdc``       constraints of operation and of
+                                                  scan shift for each level
+=========== ===================================== ================================
 
-The partition's own LEF and Liberty, which the top is built from, stay in
-``build/tdc_part/views/``. Flat timing of the chip reads both netlists, links
-the top and reads the partition's parasitics once for each of its four
-instances.
+The chip itself has no abstract or timing model, because it is the top of the
+hierarchy. Flat timing of the chip reads both netlists, links the top and reads
+the partition's parasitics once for each of its four instances.
 
 Pin timing
 ----------

@@ -12,26 +12,26 @@ testbench needs at these ports. Times are in half cycles of ``clk_core``
 Chip ports
 ----------
 
-=================== ====== ============================================================
-Port                Dir    Function
-=================== ====== ============================================================
-``clk_core_i``      in     core clock, 155 MHz; scan clock at 25 MHz in shift mode
-``rst_n_i``         in     chip reset, active low, asserted asynchronously
-``tube_i[63:0]``    in     tube discriminator outputs, high during a pulse, asynchronous
-``trig_i``          in     reference trigger, a rising edge marks the trigger time
-``clk_link_i``      in     link clock, 100 MHz, asynchronous, may stop at any time
-``link_clk_o``      out    forwarded link clock
-``link_data_o[3:0]`` out   link data beat
-``link_frame_o``    out    link frame bit
-``spi_sck_i``       in     SPI clock, 20 MHz at most, present only during transfers
-``spi_cs_n_i``      in     SPI select, active low
-``spi_mosi_i``      in     SPI data in
-``spi_miso_o``      out    SPI data out
-``test_mode_i``     in     1 in scan shift mode, 0 in operation
-``scan_en_i``       in     scan enable
-``scan_in_i[3:0]``  in     scan chain inputs
-``scan_out_o[3:0]`` out    scan chain outputs
-=================== ====== ============================================================
+===================== ====== ============================================================
+Port                  Dir    Function
+===================== ====== ============================================================
+``clk_core_i``        in     core clock, 155 MHz; scan clock at 25 MHz in shift mode
+``rst_n_i``           in     chip reset, active low, asserted asynchronously
+``tube_i[63:0]``      in     tube discriminator outputs, high during a pulse, asynchronous
+``trig_i``            in     reference trigger, a rising edge marks the trigger time
+``clk_link_i``        in     link clock, 100 MHz, asynchronous, may stop at any time
+``link_clk_o``        out    forwarded link clock
+``link_data_o[3:0]``  out    link data beat
+``link_frame_o``      out    link frame bit
+``spi_sck_i``         in     SPI clock, 20 MHz at most, present only during transfers
+``spi_cs_n_i``        in     SPI select, active low
+``spi_mosi_i``        in     SPI data in
+``spi_miso_o``        out    SPI data out
+``test_mode_i``       in     1 in scan shift mode, 0 in operation
+``scan_en_i``         in     scan enable
+``scan_in_i[3:0]``    in     scan chain inputs
+``scan_out_o[3:0]``   out    scan chain outputs
+===================== ====== ============================================================
 
 Tube ``n`` belongs to partition ``n / 16`` as local tube ``n % 16``.
 ``clk_core_i`` and ``clk_link_i`` have a duty cycle of 45 to 55%; the
@@ -58,7 +58,11 @@ nor counted. A pulse that is
 cut by a stop (leading edge accepted before the stop, trailing edge after it)
 produces no word and is not counted.
 
-Each accepted pulse produces exactly one hit word. Words of one tube leave in
+In correction a leading edge is held per tube until its trailing edge
+arrives. Any later leading edge of the tube replaces a held one, and a held
+leading edge of an earlier run is dropped once its tube has no edge left to
+come from that run, so a pulse never pairs across a stop, however many stops
+pass. Each accepted pulse produces exactly one hit word. Words of one tube leave in
 the order of their leading edges. The order between tubes is free.
 
 Hit word
@@ -87,8 +91,9 @@ are invalid after reset, so a trigger is never matched again after the count
 wraps and no hit is binned after reset until a trigger arrives.
 
 The match is made against the store as it stands when the pulse reaches
-correction, so a pulse held back behind four newer triggers, or for longer than
-2^17 half cycles, is unmatched. Each word is matched against the latest valid trigger whose timestamp is at or
+correction, so a pulse held back behind four newer triggers can find no match,
+and one held for longer than 2^17 half cycles is matched by the rule below
+against whatever the store then holds. Each word is matched against the latest valid trigger whose timestamp is at or
 before the pulse's leading edge, that is, the one with the least
 ``(lead - trig) mod 2^18`` below 2^17. A pulse with no such trigger adds one to
 the partition's unmatched counter and is not binned. Otherwise
@@ -149,9 +154,10 @@ Loss envelope
 
 The link capacity (12.5 M words/s) equals the rated load (64 tubes at 195 kHz,
 12.48 M hits/s), so a backlog drains only while the load is lower. No word is
-lost while the average load is at most half the rated load (6.24 M hits/s, or
-97.5 kHz per tube) and each link stop lasts at most 40 us and is followed by
-at least 100 us of running link clock. A 40 us stop at that load leaves about
+lost while, in every interval T, the chip receives at most 6.24 M hits/s x T +
+250 pulses (half the rated load, or 97.5 kHz per tube, with bursts of up to 250
+pulses) and each link stop lasts at most 40 us and is followed by at least
+100 us of running link clock. A 40 us stop at that load leaves about
 250 of the 512 words of the readout buffer in use. Beyond the envelope, words
 are held back in the tube buffers, and pulses are dropped and counted there
 once a tube buffer has fewer than two free entries. A word that has entered
@@ -189,7 +195,9 @@ MISO bits   Field
 15:0        read data of the previous read, or the data of the previous write
 =========== ==================================================================
 
-The core acts on a transfer once it sees select high, so a 33rd SCK edge marks
+The core acts on a transfer once it sees select high. An overlong flag in the
+SCK domain, which select does not reset, is set by a 33rd edge and cleared when
+the 32nd edge of the next transfer writes the holding register, so a 33rd SCK edge marks
 a transfer too long. Bit 31 of the reply is on MISO from the fall of select.
 A top-register access completes about 7 core cycles after select rises, and a
 partition access within 1 us, so a reply is valid when select stays high for
@@ -208,18 +216,18 @@ Unlisted addresses read 0 and ignore writes.
 Top registers
 ^^^^^^^^^^^^^
 
-======= ============ ===== ======= ================================================
-Address Name         Type  Reset   Function
-======= ============ ===== ======= ================================================
-0x0000  ``ID``       RO    0x1DC0  design identifier
-0x0001  ``CONTROL``  RW    0       [3:0] run bit of each partition, [4] calibration enable
-0x0002  ``STATUS``   RO    --      [3:0] idle of each partition, [4] readout buffer empty,
-                                   [5] readout buffer holds 512 words, [6] link stop seen since last read,
-                                   [7] fitter busy
-0x0003  ``FIT_MIN``  RW    1024    least sum of a tube's bins for a fit
-0x0004  ``FIT_COUNT`` RO   0       successful fits, modulo 2^16
-0x0005  ``FIT_TUBE`` RO    0       [5:0] tube that the fitter works on
-======= ============ ===== ======= ================================================
+======= ============= ===== ======= ================================================
+Address Name          Type  Reset   Function
+======= ============= ===== ======= ================================================
+0x0000  ``ID``        RO    0x1DC0  design identifier
+0x0001  ``CONTROL``   RW    0       [3:0] run bit of each partition, [4] calibration enable
+0x0002  ``STATUS``    RO    --      [3:0] idle of each partition, [4] readout buffer empty,
+                                    [5] readout buffer holds 512 words, [6] link stop seen since last read,
+                                    [7] fitter busy
+0x0003  ``FIT_MIN``   RW    1024    least sum of a tube's bins for a fit
+0x0004  ``FIT_COUNT`` RO    0       successful fits, modulo 2^16
+0x0005  ``FIT_TUBE``  RO    0       [5:0] tube that the fitter works on
+======= ============= ===== ======= ================================================
 
 Partition registers
 ^^^^^^^^^^^^^^^^^^^
@@ -261,30 +269,30 @@ Requests that meet
 Partition ports
 ---------------
 
-================= ====== =====================================================
-Port              Dir    Function
-================= ====== =====================================================
-``clk``           in     core clock branch
-``rst_n``         in     reset, asserted asynchronously, resynchronized inside
-``tube_i[15:0]``  in     tubes, asynchronous
-``trig_i``        in     trigger, asynchronous
-``part_id_i[1:0]`` in    partition number, static
-``run_i``         in     capture accepts edges while high
-``idle_o``        out    high when no edge, word or access is in the partition
-``hit_valid_o``   out    a hit word is offered
-``hit_data_o``    out    [31:0] hit word
-``hit_ready_i``   in     the word is taken in a cycle with valid and ready high
-``reg_req_i``     in     register request, held until acknowledged
-``reg_we_i``      in     1 for a write
-``reg_addr_i``    in     [11:0] register address
-``reg_wdata_i``   in     [15:0] write data
-``reg_ack_o``     out    one-cycle acknowledge; read data is valid with it
-``reg_rdata_o``   out    [15:0] read data
-``test_mode_i``   in     test mode
-``scan_en_i``     in     scan enable
-``scan_in_i``     in     [3:0] scan inputs
-``scan_out_o``    out    [3:0] scan outputs
-================= ====== =====================================================
+==================== ====== =====================================================
+Port                 Dir    Function
+==================== ====== =====================================================
+``clk``              in     core clock branch
+``rst_n``            in     reset, asserted asynchronously, resynchronized inside
+``tube_i[15:0]``     in     tubes, asynchronous
+``trig_i``           in     trigger, asynchronous
+``part_id_i[1:0]``   in     partition number, static
+``run_i``            in     capture accepts edges while high
+``idle_o``           out    high when no edge, word or access is in the partition
+``hit_valid_o``      out    a hit word is offered
+``hit_data_o``       out    [31:0] hit word
+``hit_ready_i``      in     the word is taken in a cycle with valid and ready high
+``reg_req_i``        in     register request, held until acknowledged
+``reg_we_i``         in     1 for a write
+``reg_addr_i``       in     [11:0] register address
+``reg_wdata_i``      in     [15:0] write data
+``reg_ack_o``        out    one-cycle acknowledge; read data is valid with it
+``reg_rdata_o``      out    [15:0] read data
+``test_mode_i``      in     test mode
+``scan_en_i``        in     scan enable
+``scan_in_i``        in     [3:0] scan inputs
+``scan_out_o``       out    [3:0] scan outputs
+==================== ====== =====================================================
 
 A register request holds ``reg_req_i``, ``reg_we_i``, ``reg_addr_i`` and
 ``reg_wdata_i`` until the cycle in which ``reg_ack_o`` is high, and drops
@@ -310,29 +318,39 @@ produce a word, but never a wrong one.
 Resets
 ------
 
-================= ===================================== ========================================
-Reset             Minimum length                        Effect
-================= ===================================== ========================================
-chip (``rst_n_i``) 40 ns, and 3 cycles of ``clk_link_i``  every register of every domain; partitions
-                  when it runs                          stopped, counters and registers at reset
-                                                        values, readout buffer empty
-partition         one register write                    that partition's tube buffers, pipelines,
-(``COMMAND[0]``)                                        pairing state, leading-accepted flags,
-                                                        age counters, spectra queue and counters
-                                                        of dropped and unmatched pulses; the
-                                                        coarse count, t0, offset, walk table,
-                                                        trigger store and spectra are kept
-link restart      a stop of ``clk_link_i`` longer       the serializer's beat state only; the
-                  than 8 core cycles                    readout buffer and its pointers are kept
-SPI (``spi_cs_n_i`` 20 ns                               the slave's shift register and bit count;
-high)                                                   a transfer in progress is abandoned
-================= ===================================== ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - chip (``rst_n_i``)
+     - 40 ns, and 3 cycles of ``clk_link_i`` when it runs
+     - every register of every domain; partitions stopped, counters and
+       registers at reset values, readout buffer empty
+   * - partition (``COMMAND[0]``)
+     - one register write
+     - that partition's tube buffers, pipelines, pairing state,
+       leading-accepted flags, age counters, spectra queue and counters of
+       dropped and unmatched pulses; the coarse count, t0, offset, walk table,
+       trigger store and spectra are kept
+   * - link restart
+     - a stop of ``clk_link_i`` longer than 8 core cycles
+     - the serializer's beat state only; the readout buffer and its pointers
+       are kept
+   * - SPI (``spi_cs_n_i`` high)
+     - 20 ns
+     - the slave's shift register and bit count; a transfer in progress is
+       abandoned
 
 No port accepts a transfer while the logic behind it is in reset: during a
 chip reset the SPI slave ignores transfers and no partition accepts edges, and
 during a partition reset its ``hit_valid_o`` is low and register requests wait
 for acknowledge until the reset ends, four core cycles after the write. A
-transfer that starts in the first cycle after a reset ends is served normally.
+partition reset stops neither a spectrum clear in progress nor the clearing of
+both spectra after a chip reset; both run to their end. A transfer that starts
+in the first cycle after a reset ends is served normally.
 After a chip reset every partition is stopped, so no edge is accepted until a
 run bit is set.
 
