@@ -25,9 +25,12 @@ set_timing_derate -late -net_delay 1.05
 
 # test controls
 # Both are low in operation. This keeps the test multiplexers on the pad clocks and the resets behind their
-# synchronizers.
+# synchronizers. The flow leaves the scan enable free, so that the chains' short paths get hold repair and the
+# enable gets its buffer tree; sign-off holds it low.
 set_case_analysis 0 [get_ports test_mode_i]
-set_case_analysis 0 [get_ports scan_en_i]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en_i]
+}
 
 # board
 # Every input is driven as by a buffer of drive 4, and every output pad drives 10 pF of the mezzanine, the load

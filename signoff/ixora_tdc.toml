@@ -4,6 +4,7 @@ patience = 3
 
 [files]
 synth = "build/ixora_tdc/synth.v"
+odb = "build/ixora_tdc/final_open.odb"
 def = "build/ixora_tdc/final.def"
 gds = "build/ixora_tdc/final.gds"
 
@@ -25,6 +26,49 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
+
+# scan shift: the tester drives every synchronous input 10 to 15 ns after the rising edge of clk_core_i and
+# strobes every output 5 ns before the next one
+[[timing.port]]
+name = "scan_in_i*"
+modes = ["shift"]
+input_ns = [10.0, 15.0]
+
+[[timing.port]]
+name = "spi_*_i"
+modes = ["shift"]
+input_ns = [10.0, 15.0]
+
+[[timing.port]]
+name = "clk_link_i"
+modes = ["shift"]
+input_ns = [10.0, 15.0]
+
+[[timing.port]]
+name = "scan_out_o*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "spi_miso_o"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "link_*_o*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.macro_pin]]
+name = ["u_pad_link_clk_o/pad", "u_pad_link_frame_o/pad", "u_pad_link_data_o_0/pad", "u_pad_link_data_o_1/pad",
+    "u_pad_link_data_o_2/pad", "u_pad_link_data_o_3/pad", "u_pad_spi_miso_o/pad", "u_pad_scan_out_o_0/pad",
+    "u_pad_scan_out_o_1/pad", "u_pad_scan_out_o_2/pad", "u_pad_scan_out_o_3/pad"]
+reason = "each output pad drives the board's 10 pF, above its Liberty limits of 2.1 pF (16 mA) or 2.6 pF (30 mA) and 1.2 ns, and within the 10 to 30 pF of its tables"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, added by the layout flow where a chain changes clock root and at its end; each is open while the clock of the flop ahead of it is low, and its reset is tied high"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -51,14 +95,40 @@ name = "shift"
 sdc = ["constraints/ixora_tdc.shift.sdc"]
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["tube_i", "trig_i"]
-reason = "tube discriminators and the trigger are asynchronous to the core clock"
+reason = "tubes and trigger pass through their pads to the partitions, whose own samplers synchronize them; that crossing is signed off at the partition level"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n_i"]
-reason = "the chip reset asserts asynchronously and is released through one synchronizer per clock domain"
+reason = "the chip reset asserts every domain's reset and holds the clock gates open at once, and is released through one synchronizer per domain; release is timed by recovery and removal at every flop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave.hold_q"]
+reason = "the SPI holding register is written on the 32nd SCK edge and read by the core only after the transfer toggle has passed its two-flop synchronizer, and no SCK edge comes before the next transfer's 32nd"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regfile.reply_q"]
+reason = "the reply changes only between transfers, while select is high and SCK is stopped; the interface gives a reply as valid only after 1 us of select high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.pin_release_q", "u_clock_reset.u_core_sync.q", "u_spi_slave.overlong_q"]
+reason = "the SPI slave's reset window is released from the core domain while SCK is stopped during a chip reset, and the overlong flag is read by the core only after select has risen and passed its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n_i"]
+to = ["u_regfile.u_select_sync.stage1"]
+reason = "SPI select is asynchronous to the core clock and enters it through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_monitor.heartbeat_q", "u_link_monitor.request_q", "u_link_tx.ack_q", "u_readout_fifo.commit_gray_q", "u_readout_fifo.write_gray_q", "u_spi_slave.toggle_q"]
+reason = "Gray pointers of the readout buffer, the link heartbeat, the stop handshake and the SPI transfer toggle each cross between clk_core, clk_link and spi_sck through a two-flop synchronizer"
 
 [[inserted]]
 hold = { scan_en_i = 0, test_mode_i = 0 }

@@ -19,6 +19,10 @@ set strap_pitch 60.0
 # placement
 set place_density 0.60
 
+# routing
+# The ports are pads, which take no buffers.
+set port_buffers 0
+
 # pads and partitions
 # The library reads the kit's cells and SRAMs only. The chip also needs the pad cells, the bond pad and the
 # views of the hardened partition, so they are read after them.
@@ -36,8 +40,71 @@ proc read_libraries {{corners {slow fast}}} {
 }
 
 # scan
-# The chip's chains run through the four partitions before the top's own flops, and its scan ports sit behind
-# pads. The library's scan procedures take the chain ends straight from the ports, so this level keeps its
-# flops plain and its chains unstitched until they take the ends from the level.
-proc replace_scan_flops {} { puts "scan: the top's flops are left plain" }
-proc stitch_scan_chains {} { puts "scan: the top's chains are left unstitched" }
+source flow/ixora_tdc/scan.tcl
+
+# antennas at the partitions
+# The partition's abstract carries no gate area of its own inputs' real wiring, so the check passes wires into it
+# and from its outputs that break the rule in the merged GDS. A diode goes beside each of its input pins and
+# beside each gate that it drives, and the router joins it low on the net.
+proc before_global_route {} {
+    set block [ord::get_db_block]
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set count 0
+    foreach partition $::scan_partitions {
+        foreach iterm [[$block findInst $partition] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm isInputSignal]} {
+                set places [list [$iterm getBBox]]
+            } else {
+                set places {}
+                foreach load [$net getITerms] {
+                    if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] eq "CORE"} {
+                        lappend places [[$load getInst] getBBox]
+                    }
+                }
+            }
+            foreach box $places {
+                regsub -all {[^A-Za-z0-9]+} "${partition}_[[$iterm getMTerm] getName]" _ name
+                set inst [odb::dbInst_create $block $diode antenna_${name}_$count]
+                [$inst findITerm A] connect $net
+                $inst setLocation [$box xMin] [$box yMin]
+                $inst setPlacementStatus PLACED
+                incr count
+            }
+        }
+    }
+    global_connect
+    detailed_placement
+    check_placement
+    puts "antennas: $count diodes at the partitions' pins and the gates they drive"
+}
+
+# pad-side parasitics
+# The nets from the ports to the pads and bond pads have no routed wire. The extractor takes the pad's own pin
+# shapes for wire (1.5 pF a pad), which the pad's Liberty pin capacitance already holds, so these nets are left
+# out of the SPEF and are timed by their pins and the board's load.
+proc after_extraction {spef} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] { dict set ports [$bterm getName] 1 }
+    set in [open $spef]
+    set text [read $in]
+    close $in
+    set indices {}
+    foreach {line index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $text] {
+        if {[dict exists $ports [string map {\\ {}} $name]]} { dict set indices $index 1 }
+    }
+    set out [open $spef w]
+    set skip 0
+    set dropped 0
+    foreach line [split $text \n] {
+        if {[regexp {^\*D_NET \*(\d+) } $line -> index] && [dict exists $indices $index]} {
+            set skip 1
+            incr dropped
+        }
+        if {!$skip} { puts $out $line }
+        if {$skip && $line eq "*END"} { set skip 0 }
+    }
+    close $out
+    puts "spef: $dropped pad-side nets left out"
+}

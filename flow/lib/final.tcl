@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source flow/$level/setup.tcl
 
 set ::clock_tree_built 1
 load_stage route
@@ -22,5 +23,6 @@ save_stage final
 
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $results/final.spef
+if {[llength [info procs after_extraction]]} { after_extraction $results/final.spef }
 read_spef $results/final.spef
 report_stage final

@@ -1,5 +1,6 @@
 # klayout -zz -r gds.py -rd tech=LYT -rd design=DEF -rd lefs="LEF ..." -rd cells="GDS ..." -rd out=GDS
 import os
+import sys
 import klayout.db as db
 
 technology = db.Technology()
@@ -20,20 +21,27 @@ config.macro_layout_files = [os.path.abspath(path) for path in cells.split()]
 layout = db.Layout()
 layout.read(design, options)
 
+
+# klayout ends with status 0 on a SystemExit that carries a message, so each failure prints and exits with 1
+def fail(message):
+    print(message, flush=True)
+    sys.exit(1)
+
+
 tops = layout.top_cells()
 if len(tops) != 1:
-    raise SystemExit(f"gds: {len(tops)} top cells: {[cell.name for cell in tops]}")
+    fail(f"gds: {len(tops)} top cells: {[cell.name for cell in tops]}")
 top = tops[0]
 
-# every instantiated cell must have a drawn layout, apart from the SRAMs' empty placeholders
+# every instantiated cell must have a drawn layout, apart from the SRAMs' empty placeholders, one and two ports
 empty = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index():
         continue
-    if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT_16x2_"):
+    if cell.is_empty() and not cell.name.startswith(("RM_IHPSG13_1P_BITKIT_16x2_", "RM_IHPSG13_2P_BITKIT_16x2_")):
         empty.append(cell.name)
 if empty:
-    raise SystemExit(f"gds: cells without layout: {sorted(empty)[:20]}")
+    fail(f"gds: cells without layout: {sorted(empty)[:20]}")
 
 layout.write(out)
 print(f"gds: wrote {out}, top {top.name}, {layout.cells()} cells")

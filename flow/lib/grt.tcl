@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
+set port_buffers 1
+source flow/$level/setup.tcl
 
 set ::clock_tree_built 1
 load_stage cts
@@ -6,10 +8,13 @@ set_propagated_clock [all_clocks]
 
 # port buffers
 # Each switching port gets a buffer of its own beside the pin, so that the top sees one known driver and
-# load. Placement and the tree left them out, and the repairs after this keep them.
-buffer_ports -inputs -outputs
-detailed_placement
-check_placement
+# load. Placement and the tree left them out, and the repairs after this keep them. A level whose ports
+# are pads turns them off in its setup.
+if {$port_buffers} {
+    buffer_ports -inputs -outputs
+    detailed_placement
+    check_placement
+}
 
 # layers
 # Capacity is cut hardest on the lower layers, where the cells' pins and the rails take tracks away, so
@@ -18,6 +23,9 @@ set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# a level's own cells ahead of routing, such as antenna diodes at its macros' pins
+if {[llength [info procs before_global_route]]} { before_global_route }
 
 global_route -congestion_iterations 100 -congestion_report_file $results/reports/grt_congestion.rpt -verbose
 

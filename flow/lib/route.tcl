@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source flow/$level/setup.tcl
 
 set ::clock_tree_built 1
 load_stage grt

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source flow/$level/setup.tcl
 
 set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
