@@ -108,4 +108,7 @@ set_false_path -hold -from [get_ports rst_n_i]
 # the partitions and out to the scan pads are false here.
 set_input_delay -clock clk_core 0.0 [get_ports {scan_in_i[*]}]
 set_output_delay -clock clk_core 0.0 [get_ports {scan_out_o[*]}]
-set_false_path -to [concat [get_pins {u_part*/scan_in_i[*]}] [get_ports {scan_out_o[*]}]]
+set_false_path -to [get_ports {scan_out_o[*]}]
+# Through, not to, the partitions' scan inputs: at this level they are the pins of a macro, and in the flat
+# timing of the whole chip they are hierarchy pins inside which the chains run on.
+set_false_path -through [get_pins {u_part*/scan_in_i[*]}]

@@ -113,6 +113,12 @@ Sign-off cannot read the final DEF, since it loads no LEF of the bond pad, so
 ``make ixora_tdc-final`` also writes ``final_open.odb`` with the open OpenROAD,
 which the configuration names under ``[files]``.
 
+The stricter copy of the kit's antenna deck, which counts no driver that only
+a higher metal joins, found no marker in the final GDS (25 minutes, one core).
+On an earlier layout of this flow, whose GDS still had the turned seal ring,
+it flagged two nets in the top column at ratios of 396 and 329 (limit 200), so
+the copy does find faults.
+
 Sign-off results
 ----------------
 
@@ -121,8 +127,8 @@ Sign-off results
 slack,electrical,clocks`` passed all three, with +0.768 ns setup and +0.078 ns
 hold. The 11 output pad pins that drive the board's 10 pF are listed under
 ``[[timing.macro_pin]]`` and the lockup latches under ``[[allow]]``. A further
-run of parasitics, corners, constrained, exceptions and structure passed.
-Two checks failed there:
+run of parasitics, corners, constrained, exceptions and structure passed, and
+two checks failed there:
 
 .. code-block:: text
 
@@ -130,14 +136,11 @@ Two checks failed there:
         no [[timing.port]] gives input_ns
    fail unlisted/func: 294 crossings with no [[crossing]] entry
 
-The shift mode needs input and output budgets under ``[[timing.port]]``,
-which are limits of the specification and were left alone. Of the crossings, the
-select synchronizer and the six handshake and Gray synchronizers are now
-listed and pass. Still unlisted are the SPI command from ``u_spi_slave.hold_q``
-into the register file, the reply from ``u_regfile.reply_q`` to MISO, and the
-core-side reset flops and ``overlong_q`` into the other domain. The existing
-entries fail too, because the tubes and trigger reach the partitions' pins
-rather than flops, and the reset reaches clock gates.
+The select synchronizer and the six handshake and Gray synchronizers were
+then listed under ``[[crossing]]``. With the shift-mode port budgets and the
+remaining crossing entries that the configuration has since gained, a rerun
+of sdc, crossings, structure, constrained and exceptions on the same layout
+passed all five checks.
 
 Not checked
 -----------
