@@ -70,7 +70,8 @@ handoff: tdc_part ixora_tdc
 .PHONY: pictures
 pictures: tdc_part ixora_tdc
 	PICTURE_DEF=$(BUILD)/tdc_part/final.def PICTURE_PNG=doc/images/tdc_part.png PICTURE_WIDTH=800 \
-	PICTURE_MACROS="$(tdc_part_MACROS)" QT_QPA_PLATFORM=offscreen $(PICTURE) flow/lib/picture.tcl > $(BUILD)/pictures.log 2>&1
+	PICTURE_LEFS="$(foreach m,$(tdc_part_MACROS),$(SRAM)/lef/$(m).lef)" QT_QPA_PLATFORM=offscreen \
+	$(PICTURE) flow/ixora_tdc/picture.tcl > $(BUILD)/pictures.log 2>&1
 	PICTURE_DEF=$(BUILD)/ixora_tdc/final.def PICTURE_PNG=doc/images/ixora_tdc.png PICTURE_WIDTH=800 \
 	PICTURE_LEFS="$(IO_LEF) $(BONDPAD_LEF) $(PARTITION_VIEWS)/tdc_part.lef $(foreach m,$(ixora_tdc_MACROS),$(SRAM)/lef/$(m).lef)" \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/ixora_tdc/picture.tcl >> $(BUILD)/pictures.log 2>&1
