@@ -69,6 +69,7 @@ handoff: tdc_part ixora_tdc
 # the layout pictures that the README and the run records show, drawn small from the final layouts
 .PHONY: pictures
 pictures: tdc_part ixora_tdc
+	mkdir -p doc/images
 	PICTURE_DEF=$(BUILD)/tdc_part/final.def PICTURE_PNG=doc/images/tdc_part.png PICTURE_WIDTH=800 \
 	PICTURE_LEFS="$(foreach m,$(tdc_part_MACROS),$(SRAM)/lef/$(m).lef)" QT_QPA_PLATFORM=offscreen \
 	$(PICTURE) flow/ixora_tdc/picture.tcl > $(BUILD)/pictures.log 2>&1
