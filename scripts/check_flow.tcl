@@ -37,6 +37,8 @@ puts "check_flow: $level, $database[expr {$stage eq "" ? "" : ", stage $stage"}]
 # A name that matches nothing shows as a warning of read_sdc (an object not found, or a command that does
 # nothing because one of its lists is empty). Port budgets count from the mean arrival once the tree is built, as in the flow.
 set ::clock_tree_built [expr {$stage ni {"" floorplan place}}]
+# the constraints are read as sign-off reads its main mode, with the test controls held
+set ::env(SIGNOFF_MODE) func
 set sdc_files $::env(CHECK_SDC)
 if {![llength $sdc_files]} { error "check_flow: no constraints given" }
 set sdc_warnings {}
@@ -60,7 +62,22 @@ with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
 set unconstrained 0
 regexp {There (?:is|are) (\d+) unconstrained endpoint} $report -> unconstrained
 foreach line [lrange [split [string trim $report] \n] 0 5] { if {$line ne ""} { puts "     $line" } }
-judge [expr {$unconstrained == 0 && ![regexp -nocase {error} $report]}] unconstrained_endpoints "$unconstrained endpoints"
+
+# An endpoint that the timer lists but that a set_max_delay bounds (an asynchronous input into its sampler)
+# is timed all the same: it counts only if no path to it has a finite slack.
+set bounded 0
+foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match *unconstrained* $name] || [string match Warning* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} continue
+    set paths [find_timing_paths -to $pin -path_delay max]
+    if {[llength $paths] && abs([get_property [lindex $paths 0] slack]) < 1e29} { incr bounded }
+}
+set unbounded [expr {$unconstrained - $bounded}]
+judge [expr {$unbounded == 0 && ![regexp -nocase {error} $report]}] unconstrained_endpoints \
+    "$unbounded endpoints, beside $bounded that a maximum delay bounds"
 
 # macros
 set tech [[ord::get_db] getTech]
@@ -145,9 +162,37 @@ if {[before route]} {
     extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
     set parasitics "extracted"
 }
-foreach {check corner delay} {setup slow max setup fast max hold slow min hold fast min} {
-    set name ${check}_$corner
-    set slack [worst_slack -$delay -corner $corner]
+# On a routed level the flow has timed each mode and corner in a session of its own, as sign-off does, and
+# those reports give the slack; before that it comes from this session.
+set timed_reports [expr {![before route] && [file exists $results/reports/final_func_slow.rpt]}]
+proc report_slack {mode corner check} {
+    set file $::results/reports/final_${mode}_$corner.rpt
+    if {![file exists $file]} { return "" }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp "${check}_wns (\\S+)" $text -> slack]} { return "" }
+    return $slack
+}
+set slack_items {}
+if {$timed_reports} {
+    foreach mode $::env(CHECK_MODES) {
+        foreach {check corner} {setup slow setup fast hold slow hold fast} {
+            lappend slack_items ${mode}_${check}_$corner $check $corner $mode
+        }
+    }
+} else {
+    foreach {check corner} {setup slow setup fast hold slow hold fast} {
+        lappend slack_items ${check}_$corner $check $corner ""
+    }
+}
+foreach {name check corner mode} $slack_items {
+    if {$mode ne ""} {
+        set slack [report_slack $mode $corner $check]
+        set parasitics "extracted, the flow's $mode report at $corner"
+    } else {
+        set slack [worst_slack -[expr {$check eq "setup" ? "max" : "min"}] -corner $corner]
+    }
     if {![string is double -strict $slack] || abs($slack) > 1e29} {
         item FAIL $name "no timed path"
         continue

@@ -11,7 +11,7 @@ check_views_ixora_tdc = PARTITION_VIEWS=$(PARTITION_VIEWS) IO_LEF=$(IO_LEF) IO_L
 	IO_LIB_FAST=$(IO_LIB_FAST) IO_LIB_TYP=$(IO_LIB_TYP) BONDPAD_LEF=$(BONDPAD_LEF)
 check_database = $(or $(CHECK_DATABASE),$(BUILD)/$(1)/$(CHECK_STAGE).odb)
 check_work = $(or $(CHECK_WORK),$(BUILD)/checks/$(1))
-check_env = $(call layout_env,$(1)) FLOW_THREADS=$(CHECK_THREADS) $(check_views_$(1)) \
+check_env = $(call layout_env,$(1)) FLOW_THREADS=$(CHECK_THREADS) $(check_views_$(1)) CHECK_MODES="$($(1)_MODES)" \
 	CHECK_DATABASE=$(call check_database,$(1)) CHECK_STAGE=$(CHECK_STAGE) CHECK_WORK=$(call check_work,$(1)) \
 	CHECK_PENDING=$(CHECK_PENDING)
 
