@@ -91,6 +91,9 @@ if arguments.scan_cells:
             drivers[pins["X"]] = (pins["A"], 0)
         elif matches(match.group(2), arguments.inverters) and "A" in pins and "Y" in pins:
             drivers[pins["Y"]] = (pins["A"], 1)
+        elif "pad" in pins and "p2c" in pins and "c2p" not in pins:
+            # an input pad passes its bond pad to the core unchanged
+            drivers[pins["p2c"]] = (pins["pad"], 0)
 
     def held(net):
         seen, inversions = set(), 0
