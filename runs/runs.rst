@@ -111,3 +111,23 @@ explains each run is named in the last column.
      - 0 / 0
      - cells 514,901 um2, 72.9%
      - this table; the figures are in signoff.csv
+   * - release, clean checkout (6766b2d)
+     - tdc_part
+     - sign-off
+     - +0.305
+     - 0
+     - +0.280 / +0.072
+     - 0
+     - 0 / 0
+     - cells 514,901 um2, 72.9%
+     - signoff_tdc_part
+   * - release, clean checkout (6766b2d)
+     - ixora_tdc
+     - sign-off
+     - +0.797
+     - 0
+     - +0.276 / +0.078
+     - 0
+     - 0 / 73 (density)
+     - die 9.624 mm2, 78.7%
+     - signoff_ixora_tdc
