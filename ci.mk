@@ -1,7 +1,7 @@
 # continuous integration: the test command that the README gives
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,mutants,coverage
 CI_STAGE := final
 
 .PHONY: ci ci-function ci-flow ci-checks ci-early ci-equiv signoff model

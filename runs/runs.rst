@@ -7,6 +7,11 @@ corners; placement rows are before the clock tree, with ideal clocks. DRC is
 the router's count and, for sign-off rows, the kit's deck. The record that
 explains each run is named in the last column.
 
+The RTL is frozen at commit 9faad52, the last change that a failing run called
+for (the spectrum lane select that the mutation analysis read differently).
+From there on CI also runs coverage, and the flow goes through detailed
+routing at both levels.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 10 10 8 8 12 8 10 14 12
