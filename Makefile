@@ -9,7 +9,7 @@ THREADS := 8
 .PHONY: all FORCE tdc_part tdc_part-synth tdc_part-floorplan tdc_part-place tdc_part-cts tdc_part-check tdc_part-views depths
 .PHONY: tdc_part-grt tdc_part-route tdc_part-final
 
-all: tdc_part depths
+all: tdc_part ixora_tdc depths
 
 # kit
 # The layout takes the technology LEF of the OpenROAD platform, whose via rules are the ones that sign-off reads.
