@@ -1,25 +1,11 @@
 # The placed design against the floorplan and scan targets of its level. The level comes from FLOW_LEVEL, as
 # in the flow, the database from CHECK_DATABASE. CHECK_STAGE names the stage that the database comes from, so
 # that what this stage cannot have yet (chains, routing) is left out and listed instead of failed.
-source [file join [file dirname [file normalize [info script]]] .. flow lib common.tcl]
-source flow/$level/setup.tcl
-source [file join [file dirname [file normalize [info script]]] pending.tcl]
+set check_name check_floorplan
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
-set failures 0
-set unjudged {}
-proc item {verdict name figure} {
-    puts [format "%-4s %-28s %s" $verdict $name $figure]
-    if {$verdict ne "PASS"} { incr ::failures }
-}
-proc judge {ok name figure} { item [expr {$ok ? "PASS" : "FAIL"}] $name $figure }
-proc note {name figure} { puts [format "%-4s %-28s %s" ---- $name $figure] }
-
-# Stages in flow order. An item whose data a stage cannot have is judged only from its first stage on.
-set stages {floorplan place cts route final}
-set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
-if {$stage ne "" && $stage ni $stages} { error "check_floorplan: unknown stage $stage" }
 proc not_built {name first} {
-    if {$::stage ne "" && [lsearch $::stages $::stage] < [lsearch $::stages $first]} {
+    if {[before $first]} {
         note $name "not judged at stage $::stage, built from stage $first"
         lappend ::unjudged $name
     } else {

@@ -2,26 +2,8 @@
 # illegal macros, unconnected supply pins, unrouted nets once routed, and negative slack that the pending list
 # does not name. The level comes from FLOW_LEVEL, the database from CHECK_DATABASE, the constraints from
 # CHECK_SDC (read in order) and the stage from CHECK_STAGE.
-source [file join [file dirname [file normalize [info script]]] .. flow lib common.tcl]
-source flow/$level/setup.tcl
-
-set failures 0
-set unjudged {}
-proc item {verdict name figure} {
-    puts [format "%-4s %-28s %s" $verdict $name $figure]
-    if {$verdict ne "PASS"} { incr ::failures }
-}
-proc judge {ok name figure} { item [expr {$ok ? "PASS" : "FAIL"}] $name $figure }
-proc note {name figure} { puts [format "%-4s %-28s %s" ---- $name $figure] }
-
-set stages {floorplan place cts route final}
-set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
-if {$stage ne "" && $stage ni $stages} { error "check_flow: unknown stage $stage" }
-proc before {first} {
-    expr {$::stage ne "" && [lsearch $::stages $::stage] < [lsearch $::stages $first]}
-}
-
-source [file join [file dirname [file normalize [info script]]] pending.tcl]
+set check_name check_flow
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 read_libraries
 set database $::env(CHECK_DATABASE)
@@ -155,13 +137,7 @@ if {!$routed && [before route]} {
 
 # slack
 # Hold is repaired once the tree is built, so before that stage it is printed and not judged.
-if {[before route]} {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
-} else {
-    extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
-    set parasitics "extracted"
-}
+
 # On a routed level the flow has timed each mode and corner in a session of its own, as sign-off does, and
 # those reports give the slack; before that it comes from this session.
 set timed_reports [expr {![before route] && [file exists $results/reports/final_func_slow.rpt]}]
@@ -173,6 +149,13 @@ proc report_slack {mode corner check} {
     close $handle
     if {![regexp "${check}_wns (\\S+)" $text -> slack]} { return "" }
     return $slack
+}
+if {[before route]} {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+} elseif {!$timed_reports} {
+    extract_parasitics -ext_model_file $::env(PLATFORM)/IHP_rcx_patterns.rules
+    set parasitics "extracted"
 }
 set slack_items {}
 if {$timed_reports} {
