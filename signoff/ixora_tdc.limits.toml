@@ -1,7 +1,7 @@
 # Ixora-TDC chip: merge, readout buffer, link, fitter, SPI registers, clock and reset control and pad ring
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 48000                        # twice the planned 24,000, partitions and pads aside
+cells = 8000                         # twice the 4,000 that the complete top synthesizes to, partitions and pads aside
 
 [limits]
 ir_drop_pct = 2.0                    # the top's share of 3% per rail
@@ -87,3 +87,9 @@ against = "pin"
 [[goal]]
 figure = "bench_link_mhits_per_s"
 min = 12.5
+
+# the outline that 62% utilization gives at both levels inside the kit's pad ring
+# the specification's 7 mm2 is not reachable at that utilization and stays a listed miss
+[[goal]]
+figure = "die_area_um2"
+max = 9300000
