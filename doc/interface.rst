@@ -224,7 +224,7 @@ Address Name          Type  Reset   Function
 0x0002  ``STATUS``    RO    --      [3:0] idle of each partition, [4] readout buffer empty,
                                     [5] readout buffer holds 512 words, [6] link stop seen since last read,
                                     [7] fitter busy
-0x0003  ``FIT_MIN``   RW    1024    least sum of a tube's bins for a fit
+0x0003  ``FIT_MIN``   RW    16384   least sum of a tube's bins for a fit
 0x0004  ``FIT_COUNT`` RO    0       successful fits, modulo 2^16
 0x0005  ``FIT_TUBE``  RO    0       [5:0] tube that the fitter works on
 ======= ============= ===== ======= ================================================
@@ -376,3 +376,9 @@ and a tube with no bin at half the plateau in that pass is left as it is.
 Disabling calibration abandons the tube at its next read (a started ``T0``
 write still goes on to its clear), and enabling it again resumes at that tube. ``FIT_MIN`` is to be set
 so that a fit comes well before any bin can reach 65535.
+
+The t0 accuracy is stated for a steady drift spectrum: over successive fits of
+one tube, each of a spectrum of ``FIT_MIN`` counts, the fitted t0 has a
+standard deviation of at most half a half cycle (1.61 ns). The reset value of
+``FIT_MIN`` meets it. At 1024 counts the plateau is the largest of noisy bins,
+and t0 moves by about two half cycles from fit to fit.

@@ -668,8 +668,8 @@ before any bin saturates while ``FIT_MIN`` plus the counts of one fitter round
 stay below 65535. A round reads 129 registers for each of 64 tubes. At about six
 core cycles an access it takes about 0.32 ms (an estimate until the register
 port's latency is fixed), in which a tube at the rated 195 kHz adds at most 63
-counts. At the reset value of 1024 a bin could saturate only if a round took
-(65535 - 1024) / 195 kHz = 0.33 s, a thousand times the estimate. A
+counts. At the reset value of 16384 a bin could saturate only if a round took
+(65535 - 16384) / 195 kHz = 0.25 s, almost 800 times the estimate. A
 ``FIT_MIN`` of at most 32768 leaves at least half of the count range for the
 counts that arrive between a tube passing ``FIT_MIN`` and its fit.
 

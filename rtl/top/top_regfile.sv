@@ -125,7 +125,7 @@ module top_regfile (
             reply_q <= 32'd0;
             part_pending_q <= 4'd0;
             control_q <= 5'd0;
-            fit_min_q <= 16'd1024;
+            fit_min_q <= 16'd16384;
             stop_clear_q <= 1'b0;
         end else begin
             start_q <= 1'b0;
