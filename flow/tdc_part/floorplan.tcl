@@ -1,6 +1,6 @@
 # outline
-# The core is sized for 62% of the synthesized cells and macros. Its width is the row of the 256x64 and the
-# 256x16 along the channel edge, with their halos, and a strip for the corner logic east of them.
+# The core width comes from the chip. Its height gives the standard cells placement_growth times their
+# synthesized area at 62% of the rows that the SRAMs and their halos leave.
 set block [ord::get_db_block]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set row_height [expr {[$site getHeight] / 1000.0}]
@@ -11,9 +11,10 @@ set sram_wide {}
 set sram_narrow {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
     if {[$master isBlock]} {
         if {[string match *256x64* [$master getName]]} { lappend sram_wide $inst } else { lappend sram_narrow $inst }
+    } else {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
     }
 }
 set sram_wide [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sram_wide]
@@ -23,16 +24,24 @@ set wide_width [expr {[$wide_master getWidth] / 1000.0}]
 set narrow_width [expr {[$narrow_master getWidth] / 1000.0}]
 set sram_height [expr {[$wide_master getHeight] / 1000.0}]
 
-set core_width [expr {$wide_width + $narrow_width + 3 * $macro_halo + $corner_strip}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {$cell_area / $utilization / $core_width}]
+set sram_row_width [expr {$wide_width + $narrow_width + 3 * $macro_halo}]
+if {$sram_row_width > $core_width} { error "floorplan: the SRAM row needs $sram_row_width um, the core is $core_width um wide" }
+
+# The lower row and the upper SRAM sit on the core's south and west edges, so their halos stop there.
+# Rows are lost to a halo in whole rows.
+proc rows_over {height} { expr {ceil($height / $::row_height) * $::row_height} }
+set lower_blocked [expr {$sram_row_width * [rows_over [expr {$sram_height + $macro_halo}]]}]
+set upper_blocked [expr {($wide_width + $macro_halo) * [rows_over [expr {$sram_height + 2 * $macro_halo}]]}]
+set row_area [expr {$cell_area * $placement_growth / $utilization}]
+set core_height [expr {($row_area + $lower_blocked + $upper_blocked) / $core_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $row_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $row_height [expr {$core_margin + $core_width}] [expr {$row_height + $core_height}]]
-puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um, core [format %.2f $core_width] x [format %.2f $core_height] um, cells and macros [format %.0f $cell_area] um2"
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, synthesized cells %.0f um2, rows planned %.0f um2" \
+    $die_width $die_height $core_width $core_height $cell_area $row_area]
 
 # tracks
 # The kit's own pitches miss the cells' grid. Tracks at 0.48 um across and 0.42 um along the rows fit it.
