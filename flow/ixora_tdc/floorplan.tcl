@@ -23,7 +23,11 @@ set inset_x [snap $partition_inset $site_width]
 set inset_y [snap $partition_inset $row_height]
 set channel [expr {floor($channel_width / $track_pitch) * $track_pitch}]
 set core_width [snap [expr {2 * ($inset_x + $partition_width) + $column_width}] $site_width]
-set core_height [snap [expr {2 * ($inset_y + $partition_height) + $channel}] $row_height]
+
+# The column must also hold both SRAMs upright, each with its halos, and the rows between them.
+set column_height [expr {2 * ($sram_width + 2 * $macro_halo) + $sram_gap}]
+set core_height [snap [expr {max(2 * ($inset_y + $partition_height) + $channel, $column_height)}] $row_height]
+set inset_y [expr {floor(($core_height - $channel - 2 * $partition_height) / 2 / $track_pitch) * $track_pitch}]
 set die_width [expr {2 * $core_x + $core_width}]
 set die_height [expr {2 * $core_y + $core_height}]
 initialize_floorplan -site CoreSite \
@@ -42,13 +46,38 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5
 
-# partitions
-# u_part0 is placed as drawn in the north-west, and the others are its mirrors, so that every copy has its tube
-# pins on the die edge and its other pins on the corner that faces the middle of the die. None is rotated.
+# column
 set west_x [expr {$core_x + $inset_x}]
 set east_x [expr {$west_x + $partition_width + $column_width}]
 set south_y [expr {$core_y + $inset_y}]
 set north_y [expr {$south_y + $partition_height + $channel}]
+
+# readout SRAMs
+# Each stands upright at the outer end of its half of the column, centred across it, with its pins towards
+# the east lane, which leads to the link and SPI pads. The band between them holds the merge and the register
+# ports where the partitions' pin corners meet, and signals between those corners cross the SRAMs on Metal5.
+set column_x [expr {$west_x + $partition_width}]
+set middle_y [expr {$south_y + $partition_height + $channel / 2}]
+set srams [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [$sram_master getName]} continue
+    $inst getName
+}]]
+set sram_x [expr {round(($column_x + ($column_width - $sram_height) / 2) / $site_width) * $site_width}]
+set upper_y [expr {floor(($core_y + $core_height - $macro_halo - $sram_width) / $track_pitch) * $track_pitch}]
+set lower_y [snap [expr {$core_y + $macro_halo}] $track_pitch]
+
+# R90 turns the pin edge to the west; R270 turns it to the east.
+foreach name $srams y [list $upper_y $lower_y] {
+    place_macro -macro_name $name -location [list $sram_x $y] -orientation R270 -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# The SRAMs' rows are cut first, at their own halo, and the partitions' after them, at a narrower one.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# partitions
+# u_part0 is placed as drawn in the north-west, and the others are its mirrors, so that every copy has its tube
+# pins on the die edge and its other pins on the corner that faces the middle of the die. None is rotated.
 foreach {name x y orientation} [list \
         u_part0 $west_x $north_y R0 \
         u_part1 $east_x $north_y MY \
@@ -57,24 +86,8 @@ foreach {name x y orientation} [list \
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     [$block findInst $name] setPlacementStatus FIRM
 }
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
-# readout SRAMs
-# The two banks are stacked in the column, their pin edges facing the middle band that holds the merge, the
-# readout logic and the partitions' pin corners.
-set column_x [expr {$west_x + $partition_width}]
-set middle_y [expr {$south_y + $partition_height + $channel / 2}]
-set sram_x [expr {round(($column_x + ($column_width - $sram_width) / 2) / $site_width) * $site_width}]
-set srams [lsort -dictionary [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne [$sram_master getName]} continue
-    $inst getName
-}]]
-set upper_y [snap [expr {$middle_y + $sram_offset}] $track_pitch]
-set lower_y [expr {floor(($middle_y - $sram_offset - $sram_height) / $track_pitch) * $track_pitch}]
-place_macro -macro_name [lindex $srams 0] -location [list $sram_x $upper_y] -orientation R0 -exact
-place_macro -macro_name [lindex $srams 1] -location [list $sram_x $lower_y] -orientation MX -exact
-foreach name $srams { [$block findInst $name] setPlacementStatus FIRM }
-
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/ixora_tdc/pads.tcl
 source flow/ixora_tdc/pdn.tcl

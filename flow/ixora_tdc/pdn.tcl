@@ -16,7 +16,8 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
     -core_offsets $ring_spacing -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-set column_strap_pitch 50.4
+# The straps are close enough that every band of the upright SRAMs' supply pins is crossed by both nets.
+set column_strap_pitch 20.16
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch $column_strap_pitch \
     -offset [expr {$column_x - $core_x + $column_strap_pitch / 4}] \
     -number_of_straps [expr {int(($column_width - $column_strap_pitch / 2) / $column_strap_pitch)}] -extend_to_core_ring
@@ -31,10 +32,9 @@ define_pdn_grid -name partition_grid -macro -cells tdc_part -grid_over_boundary
 add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
 
 # readout SRAMs
-# Metal5 stripes cross their Metal4 supply pins and join the TopMetal1 straps of the column.
+# Turned upright, their Metal4 supply pins run across the column, so the column's TopMetal1 straps cross them
+# and join them through via stacks. Metal5 stays free for the signals that cross the SRAMs.
 define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist} -halo 2.0 -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 12.0 -offset 6.0
-add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
 
 pdngen

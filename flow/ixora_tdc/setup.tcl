@@ -4,10 +4,12 @@ set pad_depth 180.0
 set ring_space 35.0
 set partition_inset 20.0
 set channel_width 30.0
-set column_width 740.0
-# the SRAM banks clear the partitions' pin corners, which reach 300 um from the channel
-set sram_offset 335.0
-set macro_halo 4.0
+# The column holds the two readout SRAMs turned upright, with lanes of cells beside them, at 62% of its rows.
+set column_width 265.0
+# rows between the two SRAMs' halos, across the channel
+set sram_gap 58.0
+set macro_halo 10.0
+set partition_halo 4.0
 set supply_pad_gap 5.0
 
 # power grid
@@ -17,7 +19,7 @@ set strap_width 10.0
 set strap_pitch 60.0
 
 # placement
-set place_density 0.60
+set place_density 0.72
 
 # routing
 # The ports are pads, which take no buffers.

@@ -6,14 +6,14 @@ set core_margin 4.8
 
 # The chip's width is set by its north and south pad rows, and the partitions take what the top column and
 # the ring leave (plan, Floorplan). The height then follows from the placed area.
-set core_width 1526.4
+set core_width 1530.24
 
 # Scan flops, the clock tree and repair grow the synthesized cells by this factor before the final layout
 # (measured on the first full pass: 405,676 um2 synthesized, 514,901 um2 placed).
 set placement_growth 1.27
 
 # pins
-set pin_corner_length 300.0
+set pin_corner_length 150.0
 
 # placement
 set place_density 0.70
