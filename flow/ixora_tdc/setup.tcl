@@ -24,6 +24,9 @@ set place_density 0.72
 # routing
 # The ports are pads, which take no buffers.
 set port_buffers 0
+# Beside the upright SRAMs, which block Metal2 to Metal4, the lanes carry every vertical wire of the column
+# on Metal2 and Metal4, so Metal2 keeps more of its tracks than in the partition.
+set routing_adjustments {Metal2 0.45 Metal3 0.4 Metal4-Metal5 0.15}
 
 # pads and partitions
 # The library reads the kit's cells and SRAMs only. The chip also needs the pad cells, the bond pad and the

@@ -18,11 +18,9 @@ if {$port_buffers} {
 
 # layers
 # Capacity is cut hardest on the lower layers, where the cells' pins and the rails take tracks away, so
-# that the router finds room where the guides say.
+# that the router finds room where the guides say. Each level sets the cuts in its setup.
 set_routing_layers -signal Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+foreach {layers adjustment} $routing_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
 
 # a level's own cells ahead of routing, such as antenna diodes at its macros' pins
 if {[llength [info procs before_global_route]]} { before_global_route }

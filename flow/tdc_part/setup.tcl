@@ -17,3 +17,6 @@ set pin_corner_length 150.0
 
 # placement
 set place_density 0.70
+
+# routing
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
