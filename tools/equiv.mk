@@ -14,8 +14,9 @@ EQUIV_BUDGET := 300
 EQUIV_STAGE ?=
 
 # scan off at every level
-# The netlist copy also ties the scan data pins low where scan_en_i alone drives their enable, since a chain
-# that passes a register kept as its complement on its way into the reset synchronizer breaks the control rule.
+# The checker holds scan_en_i only up to the chip's input pad, which it compares as a box, so the netlist copy
+# ties the enable and data pins of every scan flop low. It refuses a flop whose enable is not scan_en_i through
+# buffers, inverter pairs and input pads alone.
 EQUIV_CONSTANTS := scan_en_i=0 test_mode_i=0
 EQUIV_REMOVED_PORTS := scan_out_o
 EQUIV_SCAN_ENABLE := scan_en_i

@@ -4,11 +4,13 @@
 Removed outputs become inner wires, and the pad cells on them go, since the reference loses the pad of a
 removed port and the checker refuses a wire that a bond pad may drive.
 
-Scan data pins are tied low, which the held scan enable leaves unseen. Left as they are, a chain that runs from
-a register kept as its complement into the reset synchronizer puts that register into the cone of a clear,
-where the control rule wants a partner of the same polarity, and the floorplan's unstitched pins are open,
-which the checker refuses. The tie is refused where an enable pin is not reached from the enable port through
-buffers and inverter pairs alone.
+Scan enable and data pins are tied low. The checker holds the enable port, but it compares an input pad as a
+box, so the constant stops at the pad and the pad's core pin is free in both designs. An enable left on that
+pin lets every scan flop of the chip top take its scan data, which the RTL has no path for. The data pins are
+tied as well, since the floorplan's unstitched pins are open, which the checker refuses, and a chain into the
+reset synchronizer would put its registers into the cone of a clear. The tie is refused where an enable pin
+is not reached from the enable port through buffers, inverter pairs and input pads alone, so a flop with any
+other enable still fails the proof.
 """
 import argparse
 import fnmatch
@@ -117,12 +119,12 @@ if arguments.scan_cells:
         tied += 1
         # an escaped name ends at a blank
         kept = [f".{pin}({net} )" if net.startswith("\\") else f".{pin}({net})"
-                for pin, net in pins.items() if pin != data_pin]
-        body = ",\n    ".join(kept + [f".{data_pin}(1'b0)"])
+                for pin, net in pins.items() if pin not in (data_pin, enable_pin)]
+        body = ",\n    ".join(kept + [f".{enable_pin}(1'b0)", f".{data_pin}(1'b0)"])
         return f"{match.group(1)}{match.group(2)} {match.group(3)} ({body});\n"
 
     text = instance.sub(tie, text)
-    notes.append(f"{data_pin} tied low on {tied} scan flops")
+    notes.append(f"{enable_pin} and {data_pin} tied low on {tied} scan flops")
 
 open(arguments.target, "w").write(text)
 print(f"  netlist copy: {', '.join(notes)}")
