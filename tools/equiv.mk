@@ -10,8 +10,11 @@ EQUIV_MEMORY := 16
 # CI gives the two levels some minutes each; the checker ends at its budget and that is a failure
 EQUIV_BUDGET := 300
 
-# make equiv-LEVEL EQUIV_STAGE=place proves that netlist even where it is not current
+# make equiv-LEVEL EQUIV_STAGE=place proves that netlist even where it is not current, and EQUIV_NETLIST=FILE
+# proves any netlist of the level, such as a damaged copy, in the folder EQUIV_FOLDER if given
 EQUIV_STAGE ?=
+EQUIV_NETLIST ?=
+EQUIV_FOLDER ?=
 
 # scan off at every level
 # The checker holds scan_en_i only up to the chip's input pad, which it compares as a box, so the netlist copy
@@ -48,8 +51,9 @@ equiv_words = =top=$($(1)_TOP) $(addprefix =parameter=,$($(1)_PARAMETERS)) $(add
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 
 $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%:
-	@EQUIV_LEVEL=$* EQUIV_TOP=$($*_TOP) EQUIV_RESULTS=$(BUILD)/$* EQUIV_WORK=$(BUILD)/equiv/$* \
-	EQUIV_STAGES="$(EQUIV_STAGES)" EQUIV_STAGE="$(EQUIV_STAGE)" EQUIV_WORDS="$(call equiv_words,$*)" \
+	@EQUIV_LEVEL=$* EQUIV_TOP=$($*_TOP) EQUIV_RESULTS=$(BUILD)/$* EQUIV_WORK=$(or $(EQUIV_FOLDER),$(BUILD)/equiv/$*) \
+	EQUIV_STAGES="$(EQUIV_STAGES)" EQUIV_STAGE="$(EQUIV_STAGE)" EQUIV_NETLIST="$(EQUIV_NETLIST)" \
+	EQUIV_WORDS="$(call equiv_words,$*)" \
 	EQUIV_SOURCES="$($*_EQUIV_SOURCES)" EQUIV_PARAMETERS="$($*_PARAMETERS)" EQUIV_LIBS="$($*_EQUIV_LIBS)" \
 	EQUIV_BLACKBOXES="$($*_EQUIV_BLACKBOXES)" EQUIV_CLOCKS="$($*_EQUIV_CLOCKS)" \
 	EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \

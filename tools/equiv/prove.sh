@@ -16,8 +16,14 @@ mkdir "$work/in"
 
 # netlist
 found=0
-netlist=$("$tools/latest_netlist.py" "$EQUIV_RESULTS" --stages $EQUIV_STAGES --stage "${EQUIV_STAGE:-}" \
-    --words $EQUIV_WORDS --parameters $EQUIV_PARAMETERS 2> "$work/result.txt") || found=$?
+if [ -n "${EQUIV_NETLIST:-}" ]; then
+    netlist=$EQUIV_NETLIST
+    [ -f "$netlist" ] || found=1
+    : > "$work/result.txt"
+else
+    netlist=$("$tools/latest_netlist.py" "$EQUIV_RESULTS" --stages $EQUIV_STAGES --stage "${EQUIV_STAGE:-}" \
+        --words $EQUIV_WORDS --parameters $EQUIV_PARAMETERS 2> "$work/result.txt") || found=$?
+fi
 cat "$work/result.txt"
 if [ "$found" -ne 0 ]; then
     echo "equiv-$level: FAIL, no netlist to prove" | tee -a "$work/result.txt"
