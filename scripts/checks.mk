@@ -1,5 +1,5 @@
 # layout checks, run after a level's stage; CHECK_STAGE picks the database, or CHECK_DATABASE names one
-.PHONY: test-checks
+.PHONY: test-checks test-equiv
 
 CHECK_STAGE ?= place
 CHECK_LEVELS := tdc_part ixora_tdc
@@ -36,3 +36,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_targets,$(level))))
 test-checks:
 	MAKE="$(MAKE)" LAYOUT="$(LAYOUT)" BUILD=$(BUILD) FAULT_WORK=$(BUILD)/checks/faults \
 		SDC_tdc_part=$(tdc_part_SDC) SDC_ixora_tdc=$(ixora_tdc_SDC) scripts/test_checks.sh
+
+# the equivalence proof of each level on its current netlist and on copies damaged one way each
+test-equiv:
+	MAKE="$(MAKE)" BUILD=$(BUILD) FAULT_WORK=$(BUILD)/equiv/faults scripts/test_equiv.sh
