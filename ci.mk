@@ -27,8 +27,8 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/ixora_tdc.toml --early $(BUILD)/ixora_tdc/place.def -j $(THREADS) --out $(CI_OUT)/ixora_tdc.early
 
 ci-equiv: ci-flow
-	$(MAKE) equiv-tdc_part
-	@status=0; $(MAKE) equiv-ixora_tdc || status=$$?; scripts/pending_allows ixora_tdc.equiv.proof $$status
+	$(MAKE) equiv-tdc_part equiv-ixora_tdc
+	$(MAKE) test-equiv
 
 # sign-off of every level from the RTL to GDS, then the project's own checks; every step runs, and the
 # target fails at the end if any did
