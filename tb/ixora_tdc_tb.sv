@@ -489,7 +489,7 @@ module ixora_tdc_tb;
             chip_reset(40.0);
             link_stop(8.0 * period_ns + 1.5);
         join
-        spi.check(ADDR_FIT_MIN, 16'd1024, "first transfer after all resets together");
+        spi.check(ADDR_FIT_MIN, 16'd16384, "first transfer after all resets together");
         check_status(8'h3f, 8'h1f, "status after all resets together");
         write_control(4'hf, 0);
         for (int part = 0; part < PARTS; part++) restart_probe(part);
@@ -560,7 +560,7 @@ module ixora_tdc_tb;
         setup('{6, 20, 40, 120, 200, 255}, 4'h0);
 
         addresses = '{ADDR_ID, ADDR_CONTROL, ADDR_FIT_MIN, ADDR_FIT_COUNT, ADDR_FIT_TUBE, 15'h0006, 15'h3fff};
-        expected = '{16'h1dc0, 16'h0000, 16'd1024, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
+        expected = '{16'h1dc0, 16'h0000, 16'd16384, 16'h0000, 16'h0000, 16'h0000, 16'h0000};
         spi.write(ADDR_ID, 16'h0000);
         spi.write(15'h3fff, 16'h5555);
         spi.read_many(addresses, values);
