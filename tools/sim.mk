@@ -1,6 +1,6 @@
 # simulation checks beyond sign-off: scan shift, four-state reset, idle against sustained power
 .PHONY: sim-checks sim-scan sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop sim-xprop-rtl sim-xprop-netlist \
-	sim-power test-sim-checks
+	sim-power sim-units sim-fitter sim-spectra sim-bench test-sim-checks
 
 SIM_WORK ?= $(BUILD)/simchecks
 SIM_THREADS ?= 4
@@ -22,7 +22,7 @@ SIM_CELLS := $(SIM_WORK)/cells/cells.v
 SIM_TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SIM_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-sim-checks: sim-scan sim-xprop sim-power
+sim-checks: sim-scan sim-xprop sim-power sim-units
 
 # Cell models come from the typical Liberty, less the cells that tb/cells models itself (the clock gate,
 # which Liberty leaves out, and the pads). Flop and latch outputs get 50 ps, so that no result hangs on the
@@ -142,6 +142,38 @@ sim-power: $(POWER_WORK)/sustained.saif $(POWER_WORK)/idle.saif
 	status=$$?; grep -E '^(sustained|idle|partition|chip|FAIL|power)' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; \
 	if [ $$status -ne 0 ] || ! grep -q '^power PASS$$' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; then \
 		grep -E '^Error' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; exit 1; fi
+
+# unit benches: the fitter's t0 spread on a steady spectrum, and a spectrum bin driven to saturation
+UNITS_WORK ?= $(SIM_WORK)/units
+FITTER_TB ?= tests/fitter/fitter_tb.sv
+FITTER_FIT_MIN ?= 16384
+FITTER_FITS ?= 48
+SPECTRA_TB ?= tests/spectra/spectra_tb.sv
+
+sim-units: sim-fitter sim-spectra
+
+sim-fitter:
+	@mkdir -p $(UNITS_WORK)
+	@$(SIM_RUN) tb/cells/kit_cells.sv rtl/lib/clock_gate.sv rtl/top/top_fitter.sv tb/ixora_pins.sv tb/model/ixora_model_pkg.sv \
+		$(FITTER_TB) --top fitter_tb +fit_min=$(FITTER_FIT_MIN) +fits=$(FITTER_FITS) +seed=1 \
+		> $(UNITS_WORK)/fitter.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/fitter.log,FITTER|FIGURE fitter,FITTER PASS)
+
+sim-spectra:
+	@mkdir -p $(UNITS_WORK)
+	@$(SIM_RUN) $(filter %/RM_IHPSG13_1P_256x64_c2_bm_bist.v %/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(SIM_SRAMS)) \
+		rtl/lib/sram_256x64.sv rtl/part/tdc_spectra.sv $(SPECTRA_TB) --top spectra_tb \
+		> $(UNITS_WORK)/spectra.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/spectra.log,SPECTRA,SPECTRA PASS)
+
+# one run of the chip bench on the RTL, for the bench's fault cases; BENCH_DIR may name a changed copy of tb/
+BENCH_WORK ?= $(SIM_WORK)/bench
+BENCH_DIR ?= tb
+BENCH_RUN ?= +test=workload +seed=1
+
+sim-bench:
+	@mkdir -p $(BENCH_WORK)
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(SIM_RTL) $(addprefix $(BENCH_DIR)/,$(patsubst tb/%,%,$(shell cat tb/files.f))) \
+		--top ixora_tdc_tb $(BENCH_RUN) +period_ns=$(POWER_PERIOD_NS) \
+		> $(BENCH_WORK)/sim.log 2>&1; $(call sim_verdict,$(BENCH_WORK)/sim.log,BENCH,BENCH PASS)
 
 # each check on its clean input and on the bad inputs of tests/cases/sim_faults; SIM_MAKEFILES gives the
 # inner make its files where this one is not included from the Makefile
