@@ -82,6 +82,7 @@ module ixora_tdc_tb;
 
     // link receiver
     int frame_beats;
+    bit [31:0] last_word[TUBES];
     always @(posedge pins.link_clk_o) begin
         bit [31:0] word;
         if (pins.link_frame_o === 1'b1) frame_beats++;
@@ -89,6 +90,7 @@ module ixora_tdc_tb;
             if ($isunknown({pins.link_frame_o, pins.link_data_o})) begin
                 bench_log::fail("link data or frame unknown after reset");
             end else if (receiver.sample(pins.link_frame_o, pins.link_data_o, word)) begin
+                last_word[word[31:26]] = word;
                 board.check_word(word);
             end
         end
@@ -296,6 +298,31 @@ module ixora_tdc_tb;
         end
     endtask
 
+    // one pulse on tube 6 of every partition at the same instant; the four words must carry the same time
+    task automatic check_aligned(string what, int width);
+        int earlier[PARTS];
+        bit [17:0] times[PARTS];
+        longint lead = clock.half_count + 20;
+        for (int part = 0; part < PARTS; part++) begin
+            earlier[part] = board.received[part * 16 + 6];
+            if (generator.add(part * 16 + 6, lead, width) != lead) bench_log::fail("testbench: aligned pulses not placed together");
+        end
+        drain(2000.0);
+        for (int part = 0; part < PARTS; part++) begin
+            times[part] = last_word[part * 16 + 6][25:8];
+            if (board.received[part * 16 + 6] != earlier[part] + 1) begin
+                bench_log::fail($sformatf("%s: no word of the aligned pulse on tube %0d", what, part * 16 + 6));
+            end
+        end
+        for (int part = 1; part < PARTS; part++) begin
+            bit [17:0] expected = times[0];
+            if (times[part] != expected) begin
+                bench_log::fail($sformatf("%s: partition %0d gives time %0d for the aligned pulse, expected %0d as in partition 0",
+                                          what, part, times[part], expected));
+            end
+        end
+    endtask
+
     // sustained load at the rated 195 kHz per tube
     task automatic test_workload();
         longint span = hc_of_ns(100000.0);
@@ -440,7 +467,9 @@ module ixora_tdc_tb;
     // each reset alone in mid-traffic, then all together at their minimum lengths
     task automatic test_resets();
         int cut_lengths[$] = '{1, 8, 16, 31, 33};
+        bit [15:0] walk_common = 16'($urandom_range(0, walk_max));
         setup('{5, 11, 255});
+        for (int part = 0; part < PARTS; part++) write_walk(part, 11, walk_common);
         void'(generator.traffic('1, 97.5, hc_of_ns(60000.0)));
 
         for (int part = 0; part < PARTS; part++) begin
@@ -480,6 +509,7 @@ module ixora_tdc_tb;
         write_control(4'hf, 0);
         for (int part = 0; part < PARTS; part++) restart_probe(part);
         drain();
+        check_aligned("after a chip reset", 11);
 
         void'(generator.traffic('1, 97.5, hc_of_ns(25000.0)));
         #(5000.0);
@@ -494,6 +524,7 @@ module ixora_tdc_tb;
         write_control(4'hf, 0);
         for (int part = 0; part < PARTS; part++) restart_probe(part);
         drain();
+        check_aligned("after all resets together", 11);
         check_status(8'h1f, 8'h1f, "after the reset test");
         check_dropped("after the reset test");
     endtask
@@ -620,6 +651,48 @@ module ixora_tdc_tb;
         end
         drain();
         check_dropped("after the restarts");
+        held_across_stops(2);
+    endtask
+
+    // A leading edge held from one run, its tube quiet through the next run, and a new pulse after the second
+    // stop. The epoch is one bit, so the third run has the first one's epoch again.
+    task automatic held_across_stops(int part);
+        int earlier[16];
+        longint held[16];
+        longint rise;
+        bit [3:0] others = 4'hf & ~(4'b1 << part);
+        for (int k = 0; k < 16; k++) earlier[k] = board.received[part * 16 + k];
+
+        // leading edges accepted, trailing edges after the first stop
+        #1000;
+        rise = clock.half_count + hc_of_ns(1650.0);
+        for (int k = 0; k < 16; k++) held[k] = generator.add(part * 16 + k, rise - 200 + 4 * (k % 4), 255);
+        write_control(others, 0);
+        foreach (held[k]) begin
+            if (held[k] >= spi.rise_hc || held[k] + 255 <= spi.rise_hc + RUN_WINDOW) begin
+                bench_log::fail($sformatf("testbench: the held pulse of tube %0d is not cut by the stop", part * 16 + k));
+            end
+        end
+
+        // a run with the partition's tubes quiet
+        #1000;
+        write_control(4'hf, 0);
+        #3000;
+        write_control(others, 0);
+
+        // half the tubes rise while stopped and fall after the restart, the others pulse after the restart
+        #300;
+        for (int k = 0; k < 8; k++) void'(generator.add(part * 16 + k, clock.half_count + 10 + k, 1000));
+        write_control(4'hf, 0);
+        restart_probe(part);
+        drain();
+        for (int k = 0; k < 16; k++) begin
+            int words = board.received[part * 16 + k] - earlier[k];
+            if (words != 1) begin
+                bench_log::fail($sformatf("tube %0d: %0d words after a leading edge held across two stops, expected 1",
+                                          part * 16 + k, words));
+            end
+        end
     endtask
 
     // bursts behind a full readout buffer overflow the tube buffers; words and drops add up to the pulses sent
@@ -702,14 +775,20 @@ module ixora_tdc_tb;
     task automatic test_spectrum();
         int codes[$];
         int late_codes[$];
+        int late_tubes[$] = '{8, 11, 13, 15};
         longint trigger;
         bit clear_done = 0;
         walk_max = 40;
+
+        // a partition reset while both spectra are cleared after power-up; the last word holds tube 15, bin 127
+        part_reset(1);
+        if (spi.rise_hc > 900) bench_log::fail("testbench: the partition reset came after the clear of the spectra");
         setup('{4, 6, 255});
         write_offset(0, 16'd37);
 
         spi.check(part_address(0, REG_BIN + 5 * 128 + 0), 16'h0000, "bin after chip reset");
         spi.check(part_address(1, REG_BIN + 9 * 128 + 127), 16'h0000, "bin after chip reset");
+        spi.check(part_address(1, REG_BIN + 15 * 128 + 127), 16'h0000, "bin after a partition reset during the clear after power-up");
         for (int tube = 0; tube < 4; tube++) clear_tube(tube);
         wait_clear(0);
 
@@ -773,7 +852,15 @@ module ixora_tdc_tb;
         drain(2000.0);
         for (int tube = 0; tube < 16; tube++) check_bins(tube, '{bin_of_code(6 + 15 * tube), bin_of_code(6 + 15 * (tube ^ 4))});
         check_dropped("after the spectra");
-        bench_log::note("saturation at 65535 is not driven: it needs 65535 hits on one bin");
+
+        // Tubes 8 to 15 hold counts in the words that the clear after a chip reset reaches last. A partition
+        // reset written as the first transfer lands about halfway through that clear.
+        chip_reset(40.0);
+        for (int tube = 0; tube < TUBES; tube++) board.clear_spectrum(tube, 0);
+        part_reset(0);
+        if (spi.rise_hc - board.released_hc > 900) bench_log::fail("testbench: the partition reset came after the clear of the spectra");
+        foreach (late_tubes[i]) check_bins(late_tubes[i], '{bin_of_code(6 + 15 * late_tubes[i]), 127});
+        bench_log::note("saturation at 65535 is left to the bench of the spectra block");
     endtask
 
     // the fitter on spectra with their leading edges in bin 62 and in a two-code bin
@@ -849,16 +936,64 @@ module ixora_tdc_tb;
         void'(generator.add(1, clock.half_count + 20, 4));
         drain(2000.0);
         check_dropped("after the fits");
+        reset_in_fit_clear();
+    endtask
+
+    // A fit of tube 15 ends in its clear while the fitter goes on to partition 1, so the register port of
+    // partition 0 is free and a partition reset can be written in the middle of the clear. The fitter passes
+    // every tube before it at a fixed pace, measured on the RTL, which places the reset about 60 half cycles
+    // into the clear of 128.
+    task automatic reset_in_fit_clear();
+        localparam longint FIRST_HC = 3019;
+        localparam longint EMPTY_HC = 2832;
+        int hit_codes[4] = '{12, 40, 64, 90};
+        int hit_bins[$];
+        int fitted;
+        int first;
+        longint trigger;
+        bit [15:0] value;
+        spi.read(ADDR_FIT_TUBE, value);
+        first = value[5:0];
+        if (first > 15) bench_log::fail($sformatf("testbench: the fitter stopped at tube %0d", first));
+        spi.write(ADDR_FIT_MIN, 16'd4);
+        clear_tube(15);
+        wait_clear(0);
+
+        trigger = generator.add(TRIGGER_LINE, clock.half_count + 20, 10);
+        foreach (hit_codes[n]) begin
+            void'(generator.add(15, trigger + board.walk[0][4] + 20 + hit_codes[n], 4));
+            hit_bins.push_back(bin_of_code(hit_codes[n]));
+        end
+        drain(2000.0);
+        if (!board.fit(15, 4, fitted)) bench_log::fail("testbench: the spectrum of tube 15 is below FIT_MIN");
+
+        write_control(4'hf, 1);
+        wait_hc(spi.rise_hc + FIRST_HC + (15 - first) * EMPTY_HC + 40 - hc_of_ns(1610.0) - clock.half_count);
+        part_reset(0);
+        for (int poll = 0; poll < 20; poll++) begin
+            spi.read(ADDR_FIT_COUNT, value);
+            if (value == 16'd3) break;
+        end
+        write_control(4'hf, 0);
+        if (value != 16'd3) bench_log::fail($sformatf("FIT_COUNT reads %0d after the fit of tube 15, expected 3", value));
+        spi.check(part_address(0, REG_T0 + 15), 16'(fitted), "t0 of tube 15, fitted with a partition reset in its clear");
+        board.t0[15] = 16'(fitted);
+        board.clear_spectrum(15, 0);
+        check_bins(15, hit_bins);
     endtask
 
     // a tube quiet and a pulse held for longer than a count period, and a hit one count period after a trigger
     task automatic test_quiet();
         longint trigger;
         longint start;
+        longint late_lead;
         walk_max = 200;
         setup('{6, 255});
         clear_tube(1);
         wait_clear(0);
+        clear_tube(17);
+        clear_tube(18);
+        wait_clear(1);
 
         start = generator.add(0, clock.half_count + 20, 6);
         void'(generator.add(3, clock.half_count + 30, 6));
@@ -866,6 +1001,13 @@ module ixora_tdc_tb;
         for (int tube = 4; tube < 16; tube++) void'(generator.add(tube, clock.half_count + 50 + tube, int'(COUNT_MODULUS) + 4 + tube * 16));
         trigger = generator.add(TRIGGER_LINE, clock.half_count + 200, 10);
         void'(generator.add(1, trigger + board.walk[0][6] + 10, 6));
+
+        // Pulses held past the trigger's lifetime. Tube 18 finds no valid trigger. Tube 17 ends after a trigger
+        // that came a count period later, 100 codes ahead of its leading edge modulo the count, and is binned
+        // against it.
+        late_lead = generator.add(17, trigger + 1000, int'(COUNT_MODULUS) + 300);
+        void'(generator.add(18, trigger + 1000, int'(TRIGGER_LIFE) + 3000));
+        void'(generator.add(TRIGGER_LINE, late_lead + COUNT_MODULUS - board.walk[1][255] - 100, 10));
         wait_hc(trigger + 300 - clock.half_count);
         drain(1000.0, 0);
 
@@ -884,6 +1026,9 @@ module ixora_tdc_tb;
         drain(2000.0);
         check_bins(1, '{5, 6, 100});
         check_unmatched(0);
+        check_bins(17, '{49, 50, 51});
+        check_bins(18, '{0, 50, 127});
+        check_unmatched(1);
         check_dropped("after the quiet run");
     endtask
 

@@ -123,6 +123,7 @@ package ixora_model_pkg;
         bit t0_known[TUBES];
         bit [15:0] offset[PARTS];
         longint origin;
+        longint released_hc;
         bit origin_known;
         longint triggers[$];
         run_change runs[PARTS][$];
@@ -183,6 +184,7 @@ package ixora_model_pkg;
         endfunction
 
         function void chip_reset_released();
+            released_hc = clock.half_count;
             while (triggers.size() > 0 && triggers[0] <= clock.half_count + 4) begin
                 void'(triggers.pop_front());
             end
@@ -353,17 +355,24 @@ package ixora_model_pkg;
             end
         endfunction
 
-        // the matching trigger of a pulse, or -1
+        // The matching trigger of a pulse, or -1. The last four triggers seen when the pulse reaches correction
+        // are matched by their timestamps modulo the count, so a pulse held past a trigger's lifetime can match
+        // one that came after its leading edge.
         function longint matching_trigger(pulse p, longint now);
             longint candidates[$];
             longint best = -1;
+            longint best_distance = TRIGGER_LIFE;
             longint seen_by = (p.trail + 40 < now) ? p.trail + 40 : now;
             foreach (triggers[i]) begin
                 if (triggers[i] <= seen_by) candidates.push_back(triggers[i]);
             end
             while (candidates.size() > 4) void'(candidates.pop_front());
             foreach (candidates[i]) begin
-                if (candidates[i] <= p.lead && p.lead - candidates[i] < TRIGGER_LIFE) best = candidates[i];
+                longint distance = ((p.lead - candidates[i]) % COUNT_MODULUS + COUNT_MODULUS) % COUNT_MODULUS;
+                if (seen_by - candidates[i] < TRIGGER_LIFE && distance < best_distance) begin
+                    best = candidates[i];
+                    best_distance = distance;
+                end
             end
             return best;
         endfunction
