@@ -2,12 +2,13 @@
 # Each simulation check on its clean input, then on a copy made bad one way for each case. A case passes
 # when its run fails with the expected line. A clean run that fails is a finding about the design, and a
 # clean run that gives no verdict fails this test.
-# MAKE comes from make, FAULT_WORK is a scratch folder.
+# MAKE comes from make, FAULT_WORK is a scratch folder, and SIM_CHECKS may name the checks to run.
 set -u
 build=${BUILD:-build}
 work=${FAULT_WORK:-$build/simchecks/faults}
 netlist=${SIM_PART_NETLIST:-$build/tdc_part/final.v}
 cases=tests/cases/sim_faults
+checks=${SIM_CHECKS:-sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-bench}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -23,24 +24,41 @@ run() {
 
 failures=0
 
-# clean runs
-for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power; do
-    log=$work/clean_$check.log
-    if run "$log" $check; then
+selected() {
+    case " $checks " in *" $1 "*) return 0 ;; esac
+    return 1
+}
+
+# clean runs; the chip bench runs once for each run that a fault case damages
+clean() {
+    log=$1
+    shift
+    if run "$log" "$@"; then
         verdict=PASS
-    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FAIL .*chains not stitched)' "$log"; then
+    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FITTER FAIL|SPECTRA FAIL|BENCH FAIL|FAIL .*chains not stitched)' "$log"; then
         verdict="FAIL (finding)"
     else
         verdict="no verdict"
         failures=$((failures + 1))
     fi
-    echo "clean $check: $verdict, $(tail -n 1 "$log")"
-    grep -E '^FAIL' "$log" | sed 's/^/    /'
+    echo "clean $*: $verdict, $(tail -n 1 "$log")"
+    grep -E '^(FAIL|.*ERROR)' "$log" | head -5 | sed 's/^/    /'
+}
+
+for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra; do
+    selected $check && clean "$work/clean_$check.log" $check
 done
+if selected sim-bench; then
+    for bench_run in $(cat $cases/bench_*.run | sort -u | tr ' ' ','); do
+        clean "$work/clean_bench_$bench_run.log" sim-bench BENCH_RUN="$(echo $bench_run | tr ',' ' ')" \
+            BENCH_WORK="$work/clean_bench_$bench_run"
+    done
+fi
 
 # fault cases
 grep -v '^#' $cases/cases.txt | while read -r fault check expect; do
     [ -n "$fault" ] || continue
+    selected $check || continue
     folder=$work/$fault
     mkdir -p "$folder"
     case $fault in
@@ -59,6 +77,22 @@ grep -v '^#' $cases/cases.txt | while read -r fault check expect; do
             XPROP_WORK="$folder" ;;
     power_*)
         set -- POWER_LIMIT_PCT="$(grep -v '^#' $cases/$fault.txt | head -n 1)" ;;
+    fitter_*)
+        set -- FITTER_FIT_MIN="$(grep -v '^#' $cases/$fault.txt | head -n 1)" UNITS_WORK="$folder" ;;
+    spectra_*)
+        cp tests/spectra/spectra_tb.sv "$folder/"
+        sed -i -f $cases/$fault.sed "$folder/spectra_tb.sv"
+        if cmp -s tests/spectra/spectra_tb.sv "$folder/spectra_tb.sv"; then
+            echo "fault $fault: FAIL, the edit changed nothing"; exit 1
+        fi
+        set -- SPECTRA_TB="$folder/spectra_tb.sv" UNITS_WORK="$folder" ;;
+    bench_*)
+        cp -r tb "$folder/"
+        for file in "$folder"/tb/ixora_tdc_tb.sv "$folder"/tb/model/ixora_model_pkg.sv; do sed -i -f $cases/$fault.sed "$file"; done
+        if diff -rq tb "$folder/tb" > /dev/null; then
+            echo "fault $fault: FAIL, the edit changed nothing"; exit 1
+        fi
+        set -- BENCH_DIR="$folder/tb" BENCH_RUN="$(cat $cases/$fault.run)" BENCH_WORK="$folder" ;;
     *)
         echo "fault $fault: FAIL, no way to apply it"; exit 1 ;;
     esac

@@ -1,0 +1,1 @@
+/board.clear_spectrum(15, 0);/d
