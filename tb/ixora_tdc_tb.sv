@@ -771,6 +771,12 @@ module ixora_tdc_tb;
         check_dropped("after the partition resets and the drain");
     endtask
 
+    // The clear after a chip reset takes 1024 half cycles and reaches the words of tubes 8 to 15 after about
+    // 512. A partition reset arrives about 20 half cycles after select rises.
+    task automatic check_reset_in_clear();
+        if (spi.rise_hc - board.released_hc > 540) bench_log::fail("testbench: the partition reset came too late in the clear of the spectra");
+    endtask
+
     // spectra: no binning before a trigger, a flat input, late hits, codes at the window's end and a clear with increments in flight
     task automatic test_spectrum();
         int codes[$];
@@ -782,7 +788,7 @@ module ixora_tdc_tb;
 
         // a partition reset while both spectra are cleared after power-up; the last word holds tube 15, bin 127
         part_reset(1);
-        if (spi.rise_hc > 900) bench_log::fail("testbench: the partition reset came after the clear of the spectra");
+        check_reset_in_clear();
         setup('{4, 6, 255});
         write_offset(0, 16'd37);
 
@@ -855,10 +861,11 @@ module ixora_tdc_tb;
 
         // Tubes 8 to 15 hold counts in the words that the clear after a chip reset reaches last. A partition
         // reset written as the first transfer lands about halfway through that clear.
+        #1000;
         chip_reset(40.0);
         for (int tube = 0; tube < TUBES; tube++) board.clear_spectrum(tube, 0);
         part_reset(0);
-        if (spi.rise_hc - board.released_hc > 900) bench_log::fail("testbench: the partition reset came after the clear of the spectra");
+        check_reset_in_clear();
         foreach (late_tubes[i]) check_bins(late_tubes[i], '{bin_of_code(6 + 15 * late_tubes[i]), 127});
         bench_log::note("saturation at 65535 is left to the bench of the spectra block");
     endtask
