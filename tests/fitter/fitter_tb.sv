@@ -9,7 +9,6 @@ module fitter_tb;
     import ixora_model_pkg::codes_in_bin;
 
     // the steady drift spectrum, in half cycles from the window's start
-    localparam real EDGE_HC = 40.75;
     localparam real DRIFT_HC = 180.0;
     localparam real SMEAR_HC = 0.5;
     localparam real BACKGROUND = 0.03;
@@ -56,6 +55,7 @@ module fitter_tb;
     int fit_tube = 37;
     int fits_wanted = 40;
     int seed = 1;
+    real edge_hc = 40.75;
     int errors = 0;
     int counts[64][128];
     int expected_t0[64];
@@ -89,7 +89,7 @@ module fitter_tb;
         forever begin
             real x = uniform();
             if (uniform() * 1.3 < 1.3 - 0.6 * x) begin
-                t = EDGE_HC + DRIFT_HC * x + SMEAR_HC * $sqrt(-2.0 * $ln(uniform())) * $cos(6.283185307 * uniform());
+                t = edge_hc + DRIFT_HC * x + SMEAR_HC * $sqrt(-2.0 * $ln(uniform())) * $cos(6.283185307 * uniform());
                 if (t >= 0.0 && t < WINDOW_CODES) return int'($floor(t));
             end
         end
@@ -172,9 +172,10 @@ module fitter_tb;
         if ($value$plusargs("fit_min=%d", fit_min)) ;
         if ($value$plusargs("fits=%d", fits_wanted)) ;
         if ($value$plusargs("seed=%d", seed)) ;
+        if ($value$plusargs("edge_hc=%f", edge_hc)) ;
         state = 64'h9e37_79b9_7f4a_7c15 * 64'(seed + 1);
         foreach (counts[t, b]) counts[t][b] = 0;
-        $display("fitter: FIT_MIN %0d, %0d fits of tube %0d, seed %0d", fit_min, fits_wanted, fit_tube, seed);
+        $display("fitter: FIT_MIN %0d, %0d fits of tube %0d, edge at %0.2f, seed %0d", fit_min, fits_wanted, fit_tube, edge_hc, seed);
 
         #20;
         rst_n = 1;
