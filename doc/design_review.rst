@@ -4,8 +4,9 @@ Design review
 Each row is a fault found in the plan of Ixora-TDC, with the case that shows it,
 its severity, the fix now in Plan and Interface or the reason for leaving it,
 and the test or run that covers it. Tests are the testbench runs of Testbench
-runs, selected by a plusarg such as ``+test=restart``, and a check that no run
-makes is marked "not covered". Rows R1 to R14 were found against the
+runs, selected by a plusarg such as ``+test=restart``, or the unit benches
+listed there under their make targets, and a check that no run makes is marked
+"not covered". Rows R1 to R14 were found against the
 requirements and the plan as first drawn, rows R15 to R19 in the plan after
 its first fixes, and rows R20 to R29 in the plan as built, reviewed from the
 requirements, the plan and Interface alone.
@@ -79,8 +80,9 @@ requirements, the plan and Interface alone.
      - A clear command passes through the increment pipeline, so the bypass
        covers increments in flight. The fitter issues it after each fit (R19).
      - ``+test=spectrum`` (a clear with increments to the same word in
-       flight). A bin driven to saturation is not covered, because 65535 hits
-       on one bin do not fit the simulation time.
+       flight). The spectra block's own bench (``make sim-spectra``), which
+       drives a bin 40 increments past 65535: it reads 65535, and the other
+       bins of its word and of the other bank keep their counts.
    * - R6. Stale triggers after the count wraps
      - With a 500 Hz trigger, a hit 845.6 us plus the window offset after a
        trigger was binned as if in the window. After reset the four empty
@@ -248,8 +250,10 @@ requirements, the plan and Interface alone.
      - Any later leading edge of a tube replaces the held one, and a held
        edge of an earlier run is dropped once its tube has nothing left of
        that run. The RTL already works so; Interface, Edge capture now says it.
-     - ``+test=restart`` (stops placed inside pulses on every tube). The
-       exact sequence of two stops around a quiet tube is not covered.
+     - ``+test=restart`` (stops placed inside pulses on every tube, then a
+       leading edge held on every tube of partition 2 across two stops, the
+       tubes quiet through the middle run and one word per tube after the
+       second stop).
    * - R21. Partition reset release not timed to the four copies
      - The partitions take a reset released by one flop of the top and
        resynchronize it inside. If the path to one copy missed its recovery,
@@ -260,7 +264,8 @@ requirements, the plan and Interface alone.
        and 3.0 ns inside the partition to its synchronizer), and recovery is
        met in sign-off at both levels. A test that compares the four copies'
        timestamps after a reset is still to be added.
-     - not covered by a test; recovery in sign-off
+     - ``+test=resets`` (after each chip reset, pulses at the same instant
+       on tube 6 of every partition give equal times); recovery in sign-off
    * - R22. Root-gate enable budget and skew
      - The enable flop sits at the clock pin on the ungated branch, so its
        clock could lead the gated sinks by the tree's delay, beyond the 0.6 ns
@@ -277,7 +282,10 @@ requirements, the plan and Interface alone.
      - serious
      - A partition reset stops neither; both run to their end (Interface,
        Resets).
-     - not covered
+     - ``+test=spectrum`` (partition resets during the clear after power-up
+       and after a chip reset, with counts in the words cleared last).
+       ``+test=fitter`` (a partition reset 60 half cycles into the clear
+       after a fit of tube 15).
    * - R24. An SPI transfer of 33 edges
      - If the core acted on the 32nd edge, or if select cleared the record of
        a 33rd edge, an overlong write would be executed.
@@ -310,13 +318,16 @@ requirements, the plan and Interface alone.
      - Not changed in this pass; ``FIT_MIN`` is a register, and a value of
        16,384 or more keeps t0 within about half a half cycle while still
        fitting well before saturation.
-     - not covered
+     - The fitter's own bench (``make sim-fitter``): over 48 fits of a
+       steady spectrum, t0 spreads by 0.28 half cycles at 16384 counts and
+       by 0.93 at 1024 (its fault case).
    * - R28. Pulses held past the trigger lifetime
      - Interface said such a pulse is unmatched, while its matching rule could
        match it against a later trigger.
      - minor
      - Interface, Spectra now gives the rule alone.
-     - not covered
+     - ``+test=quiet`` (a pulse binned against a trigger that came a count
+       period after its leading edge, and one with no valid trigger left)
    * - R29. Channel width on the row grid
      - With partitions on the row grid the channel would be 30.24 um, above
        the 30 um limit.
