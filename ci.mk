@@ -12,6 +12,7 @@ ci: ci-function ci-flow ci-checks ci-early ci-equiv
 ci-function:
 	$(SIGNOFF) run signoff/tdc_part.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/tdc_part.function
 	$(SIGNOFF) run signoff/ixora_tdc.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/ixora_tdc.function
+	$(MAKE) sim-units
 
 # both levels at full size through detailed routing
 ci-flow:
