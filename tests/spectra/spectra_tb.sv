@@ -50,9 +50,9 @@ module spectra_tb;
 
     always #3.2255 clk = ~clk;
 
-    // the corrector's credit for the spectra queue
+    // the corrector's credit for the spectra queue, taken by the increment and returned at release
     always @(posedge clk) begin
-        if (rst_n) credit = credit - int'(code_valid) + int'(code_released);
+        if (rst_n && code_released) credit++;
     end
 
     function automatic void fail(string message);
@@ -74,6 +74,7 @@ module spectra_tb;
 
     task automatic increment(int tube, int bin);
         while (credit == 0) @(posedge clk);
+        credit--;
         code_valid <= 1;
         code_tube <= 4'(tube);
         code <= 8'(code_of_bin(bin));
