@@ -61,9 +61,13 @@ after a chip reset, partition 0   1044            524 hc in, word 126    to word
 after the fit of tube 15          126             56 hc in, word 14      to word 31
 ================================= =============== ====================== ==============
 
-Tubes 8 to 15 lie in words 128 to 255, so every count that the checks read was
+The probe gave the same places at seeds 2 and 3 from a random start state
+(``+verilator+rand+reset+2``), where the five changed runs also pass in
+Verilator. Tubes 8 to 15 lie in words 128 to 255, so every count that the checks read was
 still to be cleared when the reset came. A fitter clear can be reached only at
-the last tube of a partition. For tubes 0 to 14 the fitter's next bin read
+the last tube of a partition. The reset's place rests on the fitter's pace,
+measured on the RTL, and a change of that pace could move it out of the clear
+with no run failing. For tubes 0 to 14 the fitter's next bin read
 waits for the clear and holds the partition's register port, so an SPI reset
 written during the clear is served after it ends, which the probe showed for
 resets written during such clears in a first placement of the check.
