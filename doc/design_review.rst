@@ -315,9 +315,9 @@ requirements, the plan and Interface alone.
        as the largest of noisy bins, and t0 moves by about two half cycles
        from fit to fit (a Monte Carlo of 2,000 fits).
      - minor
-     - Not changed in this pass; ``FIT_MIN`` is a register, and a value of
-       16,384 or more keeps t0 within about half a half cycle while still
-       fitting well before saturation.
+     - ``FIT_MIN`` resets to 16,384, which keeps the fit-to-fit standard
+       deviation of t0 under the half a half cycle that Interface, Fitter
+       now states, while still fitting well before saturation.
      - The fitter's own bench (``make sim-fitter``): over 48 fits of a
        steady spectrum, t0 spreads by 0.28 half cycles at 16384 counts and
        by 0.93 at 1024 (its fault case).

@@ -381,4 +381,4 @@ The t0 accuracy is stated for a steady drift spectrum: over successive fits of
 one tube, each of a spectrum of ``FIT_MIN`` counts, the fitted t0 has a
 standard deviation of at most half a half cycle (1.61 ns). The reset value of
 ``FIT_MIN`` meets it. At 1024 counts the plateau is the largest of noisy bins,
-and t0 moves by about two half cycles from fit to fit.
+and the standard deviation is about one half cycle.

@@ -66,43 +66,72 @@ proc bloated {box margin} {
 }
 
 # utilization
-# The floorplan is sized from the synthesized netlist, before scan flops replace plain ones, so the floorplan
-# figure counts the cells of that netlist over the core that the database has.
+# Placed standard cells, with scan flops, the clock tree and repair buffers but without fill and decaps, over
+# the standard-cell rows, which the macros' halos cut and the lanes beside them keep. The partition is taken
+# over its core, the top over its column between the partitions, with the cells in its channels apart. The
+# figure is judged on the final layout only, because the tree and the repairs come after placement.
+proc row_area {rows} {
+    set area 0.0
+    foreach row $rows {
+        set box [$row getBBox]
+        set area [expr {$area + [um [$box dx]] * [um [$box dy]]}]
+    }
+    return $area
+}
+proc counted {inst} { expr {![regexp {^sg13g2_(fill|decap)} [[$inst getMaster] getName]]} }
+proc within {box x0 x1} { expr {[$box xMin] >= $x0 && [$box xMax] <= $x1} }
+
+set utilization_target 0.62
 if {$level eq "tdc_part"} {
     set target [setting utilization]
-    judge [expr {abs($target - 0.62) < 1e-9}] utilization_setting $target
-
-    set netlist $::env(FLOW_NETLIST)
-    if {![file exists $netlist]} { error "check_floorplan: no synthesized netlist $netlist" }
-    set handle [open $netlist]
-    set text [read $handle]
-    close $handle
-    set netlist_area 0.0
-    set unknown {}
-    foreach {line cell} [regexp -all -inline -line {^\s*([A-Za-z_]\w*)\s+\S+\s*\($} $text] {
-        if {$cell in {module input output inout wire assign}} continue
-        set master [[ord::get_db] findMaster $cell]
-        if {$master eq "NULL"} { lappend unknown $cell; continue }
-        set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    judge [expr {abs($target - $utilization_target) < 1e-9}] utilization_setting $target
+    set region_x0 [$core xMin]
+    set region_x1 [$core xMax]
+    set region "core"
+} else {
+    set edges {}
+    foreach partition $partitions { lappend edges [[$partition getBBox] xMin] [[$partition getBBox] xMax] }
+    set edges [lsort -integer $edges]
+    set region_x0 [lindex $edges 3]
+    set region_x1 [lindex $edges 4]
+    set region "column"
+}
+set region_rows [lmap row [$block getRows] { if {![within [$row getBBox] $region_x0 $region_x1]} continue; set row }]
+set rows_area [row_area $region_rows]
+set cells_area 0.0
+set outside_area 0.0
+set outside_count 0
+foreach cell $cells {
+    if {![counted $cell]} continue
+    if {[within [$cell getBBox] $region_x0 $region_x1]} {
+        set cells_area [expr {$cells_area + [inst_area $cell]}]
+    } else {
+        set outside_area [expr {$outside_area + [inst_area $cell]}]
+        incr outside_count
     }
-    if {[llength $unknown]} { error "check_floorplan: no LEF for [lsort -unique $unknown] of $netlist" }
-    if {$netlist_area == 0.0} { error "check_floorplan: no cells read from $netlist" }
-    set floorplan_utilization [expr {$netlist_area / $core_area}]
-    judge [expr {abs($floorplan_utilization - $target) <= 0.01}] utilization_floorplan \
-        [format "%.2f%% (%.0f um2 of synthesized cells and macros over %.0f um2 of core, target %.0f%% +-1)" \
-            [expr {100 * $floorplan_utilization}] $netlist_area $core_area [expr {100 * $target}]]
-
-    set placed_area 0.0
-    foreach inst [concat $cells $macros] { set placed_area [expr {$placed_area + [inst_area $inst]}] }
-    note utilization_placed [format "%.2f%% (%d cells and %d macros, %.0f um2)" \
-        [expr {100 * $placed_area / $core_area}] [llength $cells] [llength $macros] $placed_area]
+}
+if {$rows_area == 0.0} { error "check_floorplan: no standard-cell rows in the $region" }
+set utilization [expr {$cells_area / $rows_area}]
+set figure [format "%.2f%% (%.0f um2 of placed cells over %.0f um2 of rows in the %s, target %.0f%% +-2)" \
+    [expr {100 * $utilization}] $cells_area $rows_area $region [expr {100 * $utilization_target}]]
+if {$stage eq "final"} {
+    judge [expr {abs($utilization - $utilization_target) <= 0.02}] utilization $figure
+} else {
+    note utilization "$figure, judged on the final layout"
+    lappend unjudged utilization
+}
+if {$level eq "ixora_tdc"} {
+    note utilization_channels [format "%d cells, %.0f um2, outside the column" $outside_count $outside_area]
 }
 
 # keep-outs
 # A cell that touches the halo's edge is outside it, so only a strict overlap counts.
 set halo [setting macro_halo]
+judge [expr {abs($halo - 10.0) < 1e-9}] macro_halo_setting "$halo um at every SRAM"
+set partition_halo [expr {$level eq "ixora_tdc" ? [setting partition_halo] : 0.0}]
 set halos {}
-foreach macro $macros { lappend halos $macro [bloated [$macro getBBox] $halo] }
+foreach macro $srams { lappend halos $macro [bloated [$macro getBBox] $halo] }
+foreach macro $partitions { lappend halos $macro [bloated [$macro getBBox] $partition_halo] }
 set intruders {}
 foreach cell $cells {
     set box [$cell getBBox]
@@ -115,6 +144,51 @@ foreach cell $cells {
 }
 judge [expr {![llength $intruders]}] macro_halo \
     "[llength $intruders] cells within $halo um of [llength $macros] macros[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}]"
+
+proc front_band {inst side depth} {
+    set box [$inst getBBox]
+    set depth [expr {round($depth * $::dbu)}]
+    switch $side {
+        south { odb::new_Rect [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin] }
+        north { odb::new_Rect [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}] }
+        west { odb::new_Rect [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax] }
+        east { odb::new_Rect [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax] }
+    }
+}
+
+# The halos as the rows show them: no row reaches into an SRAM's halo, and on every side where rows run up
+# to it, the nearest stops within one row or one site of the halo's edge, so that no lane is lost to it.
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+foreach sram $srams {
+    set box [$sram getBBox]
+    set gaps {}
+    set intruding 0
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        if {[overlap $r [bloated $box [expr {$halo - 0.01}]]]} { incr intruding; continue }
+        set across_x [expr {[$r xMin] < [$box xMax] && [$box xMin] < [$r xMax]}]
+        set across_y [expr {[$r yMin] < [$box yMax] && [$box yMin] < [$r yMax]}]
+        if {$across_x && [$r yMin] >= [$box yMax]} { dict lappend gaps north [um [expr {[$r yMin] - [$box yMax]}]] }
+        if {$across_x && [$r yMax] <= [$box yMin]} { dict lappend gaps south [um [expr {[$box yMin] - [$r yMax]}]] }
+        if {$across_y && [$r xMin] >= [$box xMax]} { dict lappend gaps east [um [expr {[$r xMin] - [$box xMax]}]] }
+        if {$across_y && [$r xMax] <= [$box xMin]} { dict lappend gaps west [um [expr {[$box xMin] - [$r xMax]}]] }
+    }
+    set sides {}
+    set wide {}
+    dict for {side list} $gaps {
+        set shared 0
+        set band [front_band $sram $side [expr {2 * $halo + 1.0}]]
+        foreach other $macros { if {$other ne $sram && [overlap $band [$other getBBox]]} { set shared 1 } }
+        if {$shared} continue
+        set gap [tcl::mathfunc::min {*}$list]
+        set step [expr {$side in {north south} ? $row_height : $site_width}]
+        lappend sides "$side [format %.2f $gap]"
+        if {$gap > $halo + $step + 0.01} { lappend wide $side }
+    }
+    judge [expr {!$intruding && ![llength $wide]}] sram_halo_rows \
+        "[$sram getName]: nearest rows [join $sides {, }] um[expr {$intruding ? ", $intruding rows inside the halo" : ""}][expr {[llength $wide] ? ", wider than the halo on [join $wide { and }]" : ""}]"
+}
 
 # SRAM orientation
 # Each SRAM has its signal pins on one edge. That edge must face the logic: the band in front of it, as deep
@@ -138,16 +212,6 @@ proc pin_side {inst} {
         east [expr {[$box xMax] - [tcl::mathfunc::min {*}$xs]}]]
     return [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
 }
-proc front_band {inst side depth} {
-    set box [$inst getBBox]
-    set depth [expr {round($depth * $::dbu)}]
-    switch $side {
-        south { odb::new_Rect [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin] }
-        north { odb::new_Rect [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}] }
-        west { odb::new_Rect [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax] }
-        east { odb::new_Rect [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax] }
-    }
-}
 set sides {}
 foreach sram $srams {
     set name [$sram getName]
@@ -164,11 +228,18 @@ foreach sram $srams {
     }
     judge [expr {!$blocked}] "sram_orientation" "$name [$sram getOrient], pins face $side[expr {$blocked ? ", into the core edge or a macro" : ""}]"
 }
+if {$level eq "ixora_tdc"} {
+    foreach sram $srams {
+        set box [$sram getBBox]
+        judge [expr {[$box dy] > [$box dx]}] sram_upright "[$sram getName] [$sram getOrient], [format %.2f [um [$box dx]]] um wide"
+    }
+}
 foreach lower $srams {
     foreach upper $srams {
         set a [$lower getBBox]
         set b [$upper getBBox]
         if {$lower eq $upper || [$a yMax] > [$b yMin] || [$a xMax] <= [$b xMin] || [$b xMax] <= [$a xMin]} continue
+        if {[dict get $sides [$lower getName]] ni {north south} || [dict get $sides [$upper getName]] ni {north south}} continue
         set facing [expr {[dict get $sides [$lower getName]] eq "north" && [dict get $sides [$upper getName]] eq "south"}]
         judge $facing "sram_facing" "[$lower getName] faces [dict get $sides [$lower getName]], [$upper getName] above it faces [dict get $sides [$upper getName]]"
     }

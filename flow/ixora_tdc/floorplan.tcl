@@ -53,9 +53,10 @@ set south_y [expr {$core_y + $inset_y}]
 set north_y [expr {$south_y + $partition_height + $channel}]
 
 # readout SRAMs
-# Each stands upright at the outer end of its half of the column, centred across it, with its pins towards
-# the east lane, which leads to the link and SPI pads. The band between them holds the merge and the register
-# ports where the partitions' pin corners meet, and signals between those corners cross the SRAMs on Metal5.
+# Each stands upright at the outer end of its half of the column, centred across it. The band between them
+# holds the merge and the register ports where the partitions' pin corners meet, and signals between those
+# corners cross the SRAMs on Metal5. Pins towards the west lane gave half the global-route overflow of pins
+# towards the east one.
 set column_x [expr {$west_x + $partition_width}]
 set middle_y [expr {$south_y + $partition_height + $channel / 2}]
 set srams [lsort -dictionary [lmap inst [$block getInsts] {
@@ -66,7 +67,7 @@ set sram_x [expr {round(($column_x + ($column_width - $sram_height) / 2) / $site
 set upper_y [expr {floor(($core_y + $core_height - $macro_halo - $sram_width) / $track_pitch) * $track_pitch}]
 set lower_y [snap [expr {$core_y + $macro_halo}] $track_pitch]
 
-# R90 turns the pin edge to the west; R270 turns it to the east.
+# R270 turns the pin edge to the west.
 foreach name $srams y [list $upper_y $lower_y] {
     place_macro -macro_name $name -location [list $sram_x $y] -orientation R270 -exact
     [$block findInst $name] setPlacementStatus FIRM
