@@ -334,24 +334,44 @@ module ixora_tdc_tb;
             void'(generator.add(TRIGGER_LINE, at, 10));
         end
         #(5000.0 + $urandom_range(0, 1000));
+        bench_log::note("link stop of 40000 ns");
         link_stop(40000.0);
+        bench_log::note("link clock running again");
         for (int part = 0; part < 2; part++) begin
             #(15000.0);
             write_control(run_bits & ~(4'b1 << part), 0);
+            bench_log::note($sformatf("partition %0d stopped, select rose at half cycle %0d", part, spi.rise_hc));
             #(2000.0);
             write_control(4'hf, 0);
+            bench_log::note($sformatf("partition %0d restarted, select rose at half cycle %0d", part, spi.rise_hc));
             restart_probe(part);
         end
         #(60000.0);
+        bench_log::note("link stop of 40000 ns");
         link_stop(40000.0);
+        bench_log::note("link clock running again");
         for (int part = 2; part < 4; part++) begin
             #(15000.0);
             write_control(run_bits & ~(4'b1 << part), 0);
+            bench_log::note($sformatf("partition %0d stopped, select rose at half cycle %0d", part, spi.rise_hc));
             #(2000.0);
             write_control(4'hf, 0);
+            bench_log::note($sformatf("partition %0d restarted, select rose at half cycle %0d", part, spi.rise_hc));
             restart_probe(part);
         end
         drain();
+        for (int part = 0; part < PARTS; part++) begin
+            int sent = 0;
+            int received = 0;
+            int skipped = 0;
+            for (int tube = part * 16; tube < part * 16 + 16; tube++) begin
+                sent += board.sent[tube];
+                received += board.received[tube];
+                skipped += board.skipped[tube];
+            end
+            bench_log::note($sformatf("partition %0d: %0d pulses sent, %0d words received, %0d optional pulses without a word",
+                                      part, sent, received, skipped));
+        end
         check_status(8'h5f, 8'h5f, "after the envelope run");
         check_dropped("after the envelope run");
     endtask
