@@ -1,6 +1,6 @@
 # simulation checks beyond sign-off: scan shift, four-state reset, idle against sustained power
 .PHONY: sim-checks sim-scan sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop sim-xprop-rtl sim-xprop-netlist \
-	sim-power test-sim-checks
+	sim-power sim-restart test-sim-checks
 
 SIM_WORK ?= $(BUILD)/simchecks
 SIM_THREADS ?= 4
@@ -142,6 +142,24 @@ sim-power: $(POWER_WORK)/sustained.saif $(POWER_WORK)/idle.saif
 	status=$$?; grep -E '^(sustained|idle|partition|chip|FAIL|power)' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; \
 	if [ $$status -ne 0 ] || ! grep -q '^power PASS$$' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; then \
 		grep -E '^Error' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; exit 1; fi
+
+# restart latency: the chip bench runs on the RTL with a monitor bound into every partition's capture, which
+# counts the core cycles from the run bit's arrival to capture accepting at every start and restart
+RESTART_WORK ?= $(SIM_WORK)/restart
+RESTART_RUNS ?= envelope restart
+RESTART_PERIOD_NS := 6.451
+RESTART_BOUND ?= 16
+
+sim-restart:
+	@mkdir -p $(RESTART_WORK)
+	@for run in $(RESTART_RUNS); do \
+		log=$(RESTART_WORK)/$$run.log; \
+		$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(SIM_RTL) $$(cat tb/files.f) tests/restart/restart_monitor.sv \
+			--top ixora_tdc_tb +test=$$run +seed=1 +restart_bound=$(RESTART_BOUND) +period_ns=$(RESTART_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		echo "restart: +test=$$run +seed=1"; grep -E '^(RESTART|BENCH)' $$log; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $$log || ! grep -q 'capture accepting' $$log \
+			|| grep -q '^RESTART FAIL' $$log; then echo "FAIL restart: see $$log"; exit 1; fi; \
+	done; echo "RESTART PASS"
 
 # each check on its clean input and on the bad inputs of tests/cases/sim_faults; SIM_MAKEFILES gives the
 # inner make its files where this one is not included from the Makefile
