@@ -91,6 +91,31 @@ $(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call layout,final)
 
+# parasitics at each RC corner, from the final extraction
+RC_CORNERS := slow typ fast
+RC_FACTOR_slow := 1.12
+RC_FACTOR_typ := 1.0
+RC_FACTOR_fast := 0.88
+
+define rc_corner_rule
+$$(BUILD)/%/final_$(1).spef: $$(BUILD)/%/final.odb flow/lib/rc_corner.py
+	flow/lib/rc_corner.py $$(BUILD)/$$*/final.spef $$@ $$(RC_FACTOR_$(1))
+endef
+$(foreach corner,$(RC_CORNERS),$(eval $(call rc_corner_rule,$(corner))))
+
+# netlist with supply pins, and the constraints of each mode as the final layout reads them
+$(BUILD)/%/final_power.v: $(BUILD)/%/final.odb flow/handoff/netlist.tcl
+	$(call layout_env,$*) $(LAYOUT) flow/handoff/netlist.tcl > $(BUILD)/$*/netlist.log 2>&1 \
+		|| { tail -30 $(BUILD)/$*/netlist.log; exit 1; }
+
+$(BUILD)/%/final_func.sdc: $(BUILD)/%/final_slow.spef flow/handoff/sdc.tcl constraints/%.func.sdc
+	SDC_MODE=func $(call layout_env,$*) $(LAYOUT) flow/handoff/sdc.tcl > $(BUILD)/$*/sdc_func.log 2>&1 \
+		|| { tail -30 $(BUILD)/$*/sdc_func.log; exit 1; }
+
+$(BUILD)/%/final_shift.sdc: $(BUILD)/%/final_slow.spef flow/handoff/sdc.tcl constraints/%.shift.sdc
+	SDC_MODE=shift $(call layout_env,$*) $(LAYOUT) flow/handoff/sdc.tcl > $(BUILD)/$*/sdc_shift.log 2>&1 \
+		|| { tail -30 $(BUILD)/$*/sdc_shift.log; exit 1; }
+
 # GDS, with the cells' and SRAMs' layouts from the kit
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/lib/gds.py
 	klayout -zz -r flow/lib/gds.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd design=$(BUILD)/$*/final.def \
@@ -111,8 +136,12 @@ $(BUILD)/%/timing/done: $(BUILD)/%/final.odb flow/lib/timing.tcl $$(foreach mode
 $(BUILD)/%/views.sdc: $$($$*_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(BUILD)/%/views.stamp: $(BUILD)/%/$$($$*_VIEW_STAGE).odb $(BUILD)/%/views.sdc FORCE
-	@scripts/stamp $@ $(BUILD)/$*/$($*_VIEW_STAGE).odb $(BUILD)/$*/views.sdc flow/lib/views.tcl flow/lib/common.tcl
+# a final view reads the parasitics of its own corner
+view_spefs = $(if $(filter final,$($(1)_VIEW_STAGE)),$(foreach corner,$(RC_CORNERS),$(BUILD)/$(1)/final_$(corner).spef))
+
+$(BUILD)/%/views.stamp: $(BUILD)/%/$$($$*_VIEW_STAGE).odb $(BUILD)/%/views.sdc $$(call view_spefs,$$*) FORCE
+	@scripts/stamp $@ $(BUILD)/$*/$($*_VIEW_STAGE).odb $(BUILD)/$*/views.sdc $(call view_spefs,$*) \
+		flow/lib/views.tcl flow/lib/common.tcl
 
 $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	for corner in slow typ fast; do \

@@ -49,22 +49,25 @@ signoff:
 model:
 	model/run.sh
 
-# hand-off views of both levels, collected from the final stages
+# hand-off views of both levels, each from the stage that makes it: GDS from the final layouts (the chip's with
+# seal ring and fill), the partition's abstract and Liberty views, the final netlists with and without supply
+# pins, SPEF at each RC corner and the constraints of each mode as the final layout reads them
 HANDOFF := $(BUILD)/handoff
+handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_power.v \
+	$(foreach corner,$(RC_CORNERS),$(BUILD)/$(1)/final_$(corner).spef) \
+	$(foreach mode,$($(1)_MODES),$(BUILD)/$(1)/final_$(mode).sdc)
+handoff_copy = mkdir -p $(HANDOFF)/$(1) && cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && cp $(BUILD)/$(1)/final_power.v $(HANDOFF)/$(1)/$(1)_power.v && \
+	for corner in $(RC_CORNERS); do cp $(BUILD)/$(1)/final_$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done && \
+	for mode in $($(1)_MODES); do cp $(BUILD)/$(1)/final_$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$mode.sdc; done
+
 .PHONY: handoff
-handoff: tdc_part ixora_tdc
+handoff: tdc_part ixora_tdc $(call handoff_views,tdc_part) $(call handoff_views,ixora_tdc)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tdc_part $(HANDOFF)/ixora_tdc
-	cp $(BUILD)/tdc_part/final.gds $(HANDOFF)/tdc_part/tdc_part.gds
-	cp $(BUILD)/tdc_part/views/tdc_part.lef $(HANDOFF)/tdc_part/tdc_part.lef
-	for corner in slow typ fast; do cp $(BUILD)/tdc_part/views/tdc_part_$$corner.lib $(HANDOFF)/tdc_part/; done
-	cp $(BUILD)/tdc_part/final.v $(HANDOFF)/tdc_part/tdc_part.v
-	cp $(BUILD)/tdc_part/final.spef $(HANDOFF)/tdc_part/tdc_part.spef
-	cp constraints/tdc_part.func.sdc constraints/tdc_part.shift.sdc $(HANDOFF)/tdc_part/
-	cp $(BUILD)/ixora_tdc/final.gds $(HANDOFF)/ixora_tdc/ixora_tdc.gds
-	cp $(BUILD)/ixora_tdc/final.v $(HANDOFF)/ixora_tdc/ixora_tdc.v
-	cp $(BUILD)/ixora_tdc/final.spef $(HANDOFF)/ixora_tdc/ixora_tdc.spef
-	cp constraints/ixora_tdc.func.sdc constraints/ixora_tdc.shift.sdc $(HANDOFF)/ixora_tdc/
+	$(call handoff_copy,tdc_part)
+	cp $(BUILD)/tdc_part/views/tdc_part.lef $(HANDOFF)/tdc_part/
+	for corner in $(RC_CORNERS); do cp $(BUILD)/tdc_part/views/tdc_part_$$corner.lib $(HANDOFF)/tdc_part/; done
+	$(call handoff_copy,ixora_tdc)
 	ls -l $(HANDOFF)/*
 
 # the layout pictures that the README and the run records show, drawn small from the final layouts

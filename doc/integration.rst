@@ -11,136 +11,86 @@ behaviour at the pins is specified in Interface.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels from a clean checkout and writes the views
-below into ``build/handoff/tdc_part/`` and ``build/handoff/ixora_tdc/``. Corner
-names are those of the kit's Liberty files: ``slow`` is 1.08 V and 125 C with
-maximum RC, ``typ`` is 1.20 V and 25 C, and ``fast`` is 1.32 V and -40 C with
-minimum RC.
+``make handoff`` builds both levels and writes the views below into
+``build/handoff/tdc_part/`` and ``build/handoff/ixora_tdc/``. Each view is made
+by the stage or script named beside it from the final database of its level,
+and none is committed. Corner names are those of the kit's Liberty files, each
+with its own RC corner:
 
-=========== ===================================== ================================
-View        Files                                 Content
-=========== ===================================== ================================
-GDS         ``tdc_part.gds``, ``ixora_tdc.gds``   the partition with its SRAMs, and
-                                                  the die with pad ring, partitions
-                                                  and SRAMs merged
-LEF         ``tdc_part.lef``                      abstract of the partition, from
-                                                  its final database
-Liberty     ``tdc_part_slow.lib``,                timing model of the partition at
-            ``tdc_part_typ.lib``,                 its pins, each corner written in
-            ``tdc_part_fast.lib``                 a session of its own
-netlist     ``tdc_part.v``, ``ixora_tdc.v``       routed netlists, the partitions
-                                                  as instances of ``tdc_part``
-SPEF        ``tdc_part.spef``, ``ixora_tdc.spef`` parasitics extracted from the
-                                                  final layouts with the kit's
-                                                  nominal rules
-SDC         ``*.func.sdc``, ``*.shift.sdc``       constraints of operation and of
-                                                  scan shift for each level
-=========== ===================================== ================================
+======== ================= ============================================
+Corner   Cells             Parasitics
+======== ================= ============================================
+``slow`` 1.08 V, 125 C     1.12 times the nominal extraction
+``typ``  1.20 V, 25 C      the nominal extraction
+``fast`` 1.32 V, -40 C     0.88 times the nominal extraction
+======== ================= ============================================
 
-The chip itself has no abstract or timing model, because it is the top of the
+The kit's extraction rules for the layout tool are nominal only. Its maximum
+and minimum rule sets, written for another extractor, lie 12% above and 12%
+below that extractor's nominal set over the partition's nets, so the slow and
+fast parasitics are the nominal extraction scaled by those factors, which is
+also how sign-off sets this kit's RC corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - Files
+     - Made by
+   * - GDS
+     - ``tdc_part.gds``
+     - the GDS merge of the final DEF with the kit's cells and SRAMs
+       (``flow/lib/gds.py``)
+   * - GDS
+     - ``ixora_tdc.gds``
+     - the GDS merge of the final DEF with the kit's cells, pads, bond pads and
+       SRAMs and the partition's GDS, then the kit's seal ring and metal fill
+       (``flow/ixora_tdc/ixora_tdc.mk``, ``flow/lib/gds.py``)
+   * - LEF
+     - ``tdc_part.lef``
+     - the abstract of the partition's final database, written in the session
+       of its slow view (``flow/lib/views.tcl``)
+   * - Liberty
+     - ``tdc_part_slow.lib``, ``tdc_part_typ.lib``, ``tdc_part_fast.lib``
+     - the timing model at the pins, one session a corner, each with the
+       corner's libraries and parasitics (``flow/lib/views.tcl``)
+   * - netlist
+     - ``tdc_part.v``, ``ixora_tdc.v``
+     - the final stage, without supply pins (``flow/lib/final.tcl``); the chip
+       holds the partitions as instances of ``tdc_part``
+   * - netlist
+     - ``tdc_part_power.v``, ``ixora_tdc_power.v``
+     - the final database written with its supply connections
+       (``flow/handoff/netlist.tcl``)
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - the final stage's extraction with the kit's nominal rules
+       (``flow/lib/final.tcl``), scaled to each RC corner
+       (``flow/lib/rc_corner.py``)
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``constraints/LEVEL.MODE.sdc`` read on the final database with the scan
+       controls held as in sign-off and written out again, so that the port
+       budgets that count from the mean clock arrival name their reference pin
+       (``flow/handoff/sdc.tcl``)
+
+The chip's SPEF leaves out the nets between the ports and the pads, whose only
+metal is the pads' own pins, already counted in the pad cells' Liberty. The
+chip itself has no abstract or timing model, because it is the top of the
 hierarchy. Flat timing of the chip reads both netlists, links the top and reads
 the partition's parasitics once for each of its four instances.
 
 Pin timing
 ----------
 
-Every figure is at the pad's outside pin. Board loads are 10 pF on the link
-outputs, including ``link_clk_o``.
-
-Core clock and asynchronous inputs
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-================= ================================ ============================
-Pin               Figure                           Value
-================= ================================ ============================
-``clk_core_i``    frequency in operation           155 MHz (6.451 ns)
-                  frequency in scan shift          25 MHz at most (40 ns)
-                  jitter and duty-cycle error      within the 0.2 ns of setup
-                                                   uncertainty, timed at 50%
-                  insertion delay to any register  5.9 ns at most
-``tube_i[63:0]``  pulse length                     8 ns at least
-``trig_i``        spacing between pulses           20 ns at least
-                  pad to partition pin             3.0 ns at most, on chip
-                  timestamp resolution             3.2258 ns (half a cycle)
-``rst_n_i``       assertion                        asynchronous
-                  length                           40 ns, and 3 cycles of
-                                                   ``clk_link_i`` when it runs
-                  release                          asynchronous, synchronized
-                                                   in each clock domain
-================= ================================ ============================
-
-Tubes and trigger are sampled on both clock edges, so any phase between them
-and ``clk_core_i`` is allowed.
-
-Link
-^^^^
-
-==================== ================================= ========================
-Pin                  Figure                            Value
-==================== ================================= ========================
-``clk_link_i``       frequency                         100 MHz, asynchronous to
-                                                       ``clk_core_i``
-                     setup uncertainty                 0.3 ns
-                     stops                             at any time, without
-                                                       notice
-``link_clk_o``       waveform                          ``clk_link_i`` forwarded,
-                                                       not inverted
-                     driver and load                   30 mA pad, 10 pF
-``link_data_o[3:0]`` change against ``link_clk_o``     within 1.5 ns of its
-``link_frame_o``                                       falling edge, before or
-                                                       after
-                     driver and load                   30 mA pad, 10 pF
-receiver             sampling edge                     rising edge of
-                                                       ``link_clk_o``
-                     window at a 50% duty cycle        3.5 ns on each side of
-                                                       the sampling edge, less
-                                                       board skew
-==================== ================================= ========================
-
-The delay from ``clk_link_i`` to ``link_clk_o`` is not bounded and is not
-needed by the receiver. It is estimated at 5 to 6 ns at the slow corner, most
-of it in the output pad. The framing, the commit rule and the behaviour over a
-stop of ``clk_link_i`` are given in Interface, Link.
-
-SPI
-^^^
-
-=================== ================================= =========================
-Pin                 Figure                            Value
-=================== ================================= =========================
-``spi_sck_i``       mode                              0 (idles low)
-                    frequency                         20 MHz at most (50 ns)
-                    setup uncertainty                 1 ns
-``spi_mosi_i``      setup to SCK rising               10 ns
-``spi_cs_n_i``      hold after SCK rising             5 ns
-``spi_miso_o``      valid after SCK falling           20 ns at most
-                    change                            only after SCK falls
-``spi_cs_n_i``      high between transfers            20 ns at least
-                    high after a transfer, for its    1 us
-                    reply to be complete
-=================== ================================= =========================
-
-Transfers are 32 bits, most significant first, in the format of Interface,
-SPI. A read's reply is shifted out in the next transfer.
-
-Test
-^^^^
-
-=================== ================================= ========================
-Pin                 Figure                            Value
-=================== ================================= ========================
-``test_mode_i``     level                             static for the whole mode
-``scan_en_i``
-``scan_in_i[3:0]``  driven after ``clk_core_i`` rises 10 to 15 ns
-``scan_out_o[3:0]`` valid after ``clk_core_i`` rises  30 ns at most (strobe
-                                                      10 ns before the next
-                                                      rising edge)
-                    change                            only after
-                                                      ``clk_core_i`` rises
-=================== ================================= ========================
-
-In scan shift the other synchronous pins (SPI and link) are held to the same
-tester timing against ``clk_core_i``.
+The timing of every chip pin at the slow and fast corners, in operation and in
+scan shift, is given in Pin timing, which ``make pin-timing`` generates from
+the final routed chip. The budgets that it is held to are those of Interface
+and of the tester timing in the constraints. At a 50% duty cycle of
+``clk_link_i`` the link receiver has 3.5 ns on each side of its sampling edge,
+less board skew, because data and frame change within 1.5 ns of the falling
+edge of ``link_clk_o``.
 
 Supplies and power grid
 -----------------------

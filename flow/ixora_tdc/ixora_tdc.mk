@@ -43,7 +43,7 @@ $(BUILD)/ixora_tdc/synth.v: $(BUILD)/ixora_tdc/synth.stamp
 
 # layout
 ixora_tdc_stages := $(addprefix $(BUILD)/ixora_tdc/,floorplan.odb place.odb cts.odb grt.odb route.odb final.odb timing/done \
-	reports/cts_chains.rpt reports/final_chains.rpt)
+	reports/cts_chains.rpt reports/final_chains.rpt final_power.v final_func.sdc final_shift.sdc)
 $(ixora_tdc_stages): export PARTITION_VIEWS := $(PARTITION_VIEWS)
 $(ixora_tdc_stages): export IO_LEF := $(IO_LEF)
 $(ixora_tdc_stages): export IO_LIB_SLOW := $(IO_LIB_SLOW)

@@ -7,7 +7,9 @@ set corner $::env(VIEW_CORNER)
 set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 load_stage $stage $corner $::env(VIEW_SDC)
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
-if {[file exists $results/$stage.spef]} {
+if {[file exists $results/${stage}_$corner.spef]} {
+    read_spef $results/${stage}_$corner.spef
+} elseif {[file exists $results/$stage.spef]} {
     read_spef $results/$stage.spef
 } else {
     estimate_parasitics -placement
