@@ -88,3 +88,18 @@ test-timing-checks:
 	MAKE="$(MAKE)" LAYOUT="$(LAYOUT)" BUILD=$(BUILD) FAULT_WORK=$(BUILD)/timing/faults \
 		TIMING_PART_NETLIST=$(TIMING_PART_NETLIST) TIMING_SDC_DIR=$(TIMING_SDC_DIR) TM2_DEF=$(TM2_DEF) \
 		TM2_GDS=$(TM2_GDS) scripts/test_timing_checks.sh
+
+# the pin timing data sheet, from the final chip in each mode at the slow and fast corners
+PIN_TIMING_WORK ?= $(BUILD)/pin_timing
+PIN_TIMING_PAGE ?= doc/pin_timing.rst
+.PHONY: pin-timing
+
+pin-timing: $(BUILD)/ixora_tdc/final_slow.spef $(BUILD)/ixora_tdc/final_fast.spef
+	@mkdir -p $(PIN_TIMING_WORK)
+	@for mode in func shift; do for corner in slow fast; do \
+		log=$(PIN_TIMING_WORK)/$${mode}_$$corner.log; \
+		$(call layout_env,ixora_tdc) $(timing_views) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+		PIN_TIMING_TABLE=$(PIN_TIMING_WORK)/$${mode}_$$corner.tsv $(LAYOUT) scripts/pin_timing.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+	done; done
+	scripts/pin_timing_page.py --tables $(PIN_TIMING_WORK) --out $(PIN_TIMING_PAGE)
