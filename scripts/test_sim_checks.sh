@@ -24,11 +24,11 @@ run() {
 failures=0
 
 # clean runs
-for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power; do
+for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-restart; do
     log=$work/clean_$check.log
     if run "$log" $check; then
         verdict=PASS
-    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FAIL .*chains not stitched)' "$log"; then
+    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|RESTART FAIL|FAIL .*chains not stitched)' "$log"; then
         verdict="FAIL (finding)"
     else
         verdict="no verdict"
@@ -59,6 +59,8 @@ grep -v '^#' $cases/cases.txt | while read -r fault check expect; do
             XPROP_WORK="$folder" ;;
     power_*)
         set -- POWER_LIMIT_PCT="$(grep -v '^#' $cases/$fault.txt | head -n 1)" ;;
+    restart_*)
+        set -- RESTART_BOUND="$(grep -v '^#' $cases/$fault.txt | head -n 1)" RESTART_WORK="$folder" ;;
     *)
         echo "fault $fault: FAIL, no way to apply it"; exit 1 ;;
     esac
