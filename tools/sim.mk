@@ -22,7 +22,7 @@ SIM_CELLS := $(SIM_WORK)/cells/cells.v
 SIM_TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SIM_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-sim-checks: sim-scan sim-xprop sim-power
+sim-checks: sim-scan sim-xprop sim-power sim-restart
 
 # Cell models come from the typical Liberty, less the cells that tb/cells models itself (the clock gate,
 # which Liberty leaves out, and the pads). Flop and latch outputs get 50 ps, so that no result hangs on the
