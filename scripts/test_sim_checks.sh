@@ -8,7 +8,7 @@ build=${BUILD:-build}
 work=${FAULT_WORK:-$build/simchecks/faults}
 netlist=${SIM_PART_NETLIST:-$build/tdc_part/final.v}
 cases=tests/cases/sim_faults
-checks=${SIM_CHECKS:-sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-bench}
+checks=${SIM_CHECKS:-sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-bench sim-restart}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -35,7 +35,7 @@ clean() {
     shift
     if run "$log" "$@"; then
         verdict=PASS
-    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FITTER FAIL|SPECTRA FAIL|BENCH FAIL|FAIL .*chains not stitched)' "$log"; then
+    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FITTER FAIL|SPECTRA FAIL|BENCH FAIL|RESTART FAIL|FAIL .*chains not stitched)' "$log"; then
         verdict="FAIL (finding)"
     else
         verdict="no verdict"
@@ -45,7 +45,7 @@ clean() {
     grep -E '^(FAIL|.*ERROR)' "$log" | head -5 | sed 's/^/    /'
 }
 
-for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra; do
+for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-restart; do
     selected $check && clean "$work/clean_$check.log" $check
 done
 if selected sim-bench; then
@@ -93,6 +93,8 @@ grep -v '^#' $cases/cases.txt | while read -r fault check expect; do
             echo "fault $fault: FAIL, the edit changed nothing"; exit 1
         fi
         set -- BENCH_DIR="$folder/tb" BENCH_RUN="$(cat $cases/$fault.run)" BENCH_WORK="$folder" ;;
+    restart_*)
+        set -- RESTART_BOUND="$(grep -v '^#' $cases/$fault.txt | head -n 1)" RESTART_WORK="$folder" ;;
     *)
         echo "fault $fault: FAIL, no way to apply it"; exit 1 ;;
     esac

@@ -1,6 +1,6 @@
 # simulation checks beyond sign-off: scan shift, four-state reset, idle against sustained power
 .PHONY: sim-checks sim-scan sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop sim-xprop-rtl sim-xprop-netlist \
-	sim-power sim-units sim-fitter sim-spectra sim-bench test-sim-checks
+	sim-power sim-units sim-fitter sim-spectra sim-bench sim-restart test-sim-checks
 
 SIM_WORK ?= $(BUILD)/simchecks
 SIM_THREADS ?= 4
@@ -22,7 +22,7 @@ SIM_CELLS := $(SIM_WORK)/cells/cells.v
 SIM_TOP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SIM_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-sim-checks: sim-scan sim-xprop sim-power sim-units
+sim-checks: sim-scan sim-xprop sim-power sim-units sim-restart
 
 # Cell models come from the typical Liberty, less the cells that tb/cells models itself (the clock gate,
 # which Liberty leaves out, and the pads). Flop and latch outputs get 50 ps, so that no result hangs on the
@@ -174,6 +174,23 @@ sim-bench:
 	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(SIM_RTL) $(addprefix $(BENCH_DIR)/,$(patsubst tb/%,%,$(shell cat tb/files.f))) \
 		--top ixora_tdc_tb $(BENCH_RUN) +period_ns=$(POWER_PERIOD_NS) \
 		> $(BENCH_WORK)/sim.log 2>&1; $(call sim_verdict,$(BENCH_WORK)/sim.log,BENCH,BENCH PASS)
+# restart latency: the chip bench runs on the RTL with a monitor bound into every partition's capture, which
+# counts the core cycles from the run bit's arrival to capture accepting at every start and restart
+RESTART_WORK ?= $(SIM_WORK)/restart
+RESTART_RUNS ?= envelope restart
+RESTART_PERIOD_NS := 6.451
+RESTART_BOUND ?= 16
+
+sim-restart:
+	@mkdir -p $(RESTART_WORK)
+	@for run in $(RESTART_RUNS); do \
+		log=$(RESTART_WORK)/$$run.log; \
+		$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(SIM_RTL) $$(cat tb/files.f) tests/restart/restart_monitor.sv \
+			--top ixora_tdc_tb +test=$$run +seed=1 +restart_bound=$(RESTART_BOUND) +period_ns=$(RESTART_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		echo "restart: +test=$$run +seed=1"; grep -E '^(RESTART|BENCH)' $$log; \
+		if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $$log || ! grep -q 'capture accepting' $$log \
+			|| grep -q '^RESTART FAIL' $$log; then echo "FAIL restart: see $$log"; exit 1; fi; \
+	done; echo "RESTART PASS"
 
 # each check on its clean input and on the bad inputs of tests/cases/sim_faults; SIM_MAKEFILES gives the
 # inner make its files where this one is not included from the Makefile
