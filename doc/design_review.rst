@@ -8,8 +8,11 @@ runs, selected by a plusarg such as ``+test=restart``, or the unit benches
 listed there under their make targets, and a check that no run makes is marked
 "not covered". Rows R1 to R14 were found against the
 requirements and the plan as first drawn, rows R15 to R19 in the plan after
-its first fixes, and rows R20 to R29 in the plan as built, reviewed from the
-requirements, the plan and Interface alone.
+its first fixes, rows R20 to R29 in the plan as built, reviewed from the
+requirements, the plan and Interface alone, and rows R30 to R34 in the change
+of the floorplan after the first full pass (upright readout SRAMs in a narrow
+column, utilization on the placed design, a die goal of 9.3 mm2), reviewed once
+against the budgets from the requirements and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -334,3 +337,47 @@ requirements, the plan and Interface alone.
      - minor; no change
      - The south pair sits off the row grid, and the channel measures 29.82 um.
      - project floorplan check on the placed chip
+   * - R30. The pad rows set the die's width
+     - 43 pads on each of the north and south edges need 43 x 80 + 2 x 320 =
+       4,080 um. With partitions kept 1,301 um wide at 62% (838 um tall) and a
+       300 um column, the die would be 4,080 x 2,466 um, 10.06 mm2.
+     - serious
+     - The die is at least 4,080 um wide, and the partitions take the width
+       that the column leaves (1,539.84 um outline) and a height set by their
+       placed area (714.42 um). The rows as built hold 40 pads each, which
+       would allow about 3,900 um; the 4,080 um of the budget is kept.
+     - chip floorplan and sign-off's die figure (9.07 mm2); project floorplan
+       check
+   * - R31. The stated aspect range does not fit
+     - At 1.7 the die holds 41 pads per long edge; at 2.0 the column is
+       1,380 um tall against the 1,406 um of two upright SRAMs; at 2.2 the east
+       edge holds 17 of its 18 pads.
+     - serious
+     - The die is at least 4,080 um wide and 2,206 um tall, aspect about 1.85.
+       The floorplan takes the core's height as the larger of the partitions'
+       and the column's (two upright SRAMs with halos and the band between
+       them).
+     - chip floorplan, 4,095.84 x 2,215.08 um (1.85:1), every pad placed;
+       project floorplan check (pads by edge, SRAM halos)
+   * - R32. A 300 um column misses its own 62%
+     - With 10 um halos the rows of a 300 um column hold 101,600 um2 of the
+       top's cells at 47.5%.
+     - serious
+     - The column is 265 um wide, and signals cross the SRAMs on Metal5.
+     - project floorplan check, utilization over the column on the final
+       layout
+   * - R33. Channel rows dilute the top's utilization
+     - The channels hold about 179,000 um2 of rows, more than the 163,900 um2
+       that 62% allows for all the top's cells, so the top's figure could not
+       reach 62% however the column is drawn.
+     - serious
+     - The top's figure is taken over the column, and the cells in the
+       channels are reported apart.
+     - project floorplan check (``utilization`` and ``utilization_channels``)
+   * - R34. Utilization without fixed halos does not bound area
+     - The same 101,600 um2 reads 62% in a 265 um column with 10 um halos and
+       in a 350 um column with 53 um side halos.
+     - medium
+     - SRAM halos are 10 um at both levels, and lanes count as rows.
+     - project floorplan check (``macro_halo_setting``, and
+       ``sram_halo_rows``, which reads each halo from the rows beside it)
