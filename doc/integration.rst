@@ -1,8 +1,8 @@
 Integration
 ===========
 
-Ixora-TDC is a 64-tube drift-chamber TDC on IHP SG13G2, a die of 4093.44 by
-2358.72 um (9.655 mm2) in a ring of 113 of the kit's 80 by 180 um pads, and is
+Ixora-TDC is a 64-tube drift-chamber TDC on IHP SG13G2, a die of 4095.84 by
+2215.08 um (9.073 mm2) in a ring of 113 of the kit's 80 by 180 um pads, and is
 the only chip on the chamber's readout mezzanine. It takes 64 tube inputs and a
 reference trigger, a 155 MHz core clock and a reset, sends hit words on a
 four-bit link with a forwarded clock, and is configured over an SPI slave. The
@@ -123,6 +123,8 @@ top         core ring on TopMetal1 and TopMetal2 (10 um a net) joined to the
             supply pads, TopMetal2 straps (10 um at 60 um pitch a net) across
             the whole core and joined to every partition's TopMetal1 pins,
             Metal1 rails out to the ring, TopMetal1 straps in the column
+            and, closer, over the upright readout SRAMs, joined to their
+            Metal4 pins
 =========== ================================================================
 
 Scan chains

@@ -367,7 +367,7 @@ that clock and data delays track. ``spi_miso_o`` and ``scan_out_o`` use
 Core, partitions and channels
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The partitions sit in a 2 x 2 array. The 740 um top column lies between the
+The partitions sit in a 2 x 2 array. The 265 um top column lies between the
 west and east pairs, whose partitions abut it, and the horizontal channel
 between the north and south pairs is 29.82 um wide (71 tracks of 0.42 um). An
 inset of about 20 um (20.16 um across, 22.68 um along the rows) between the
@@ -384,7 +384,9 @@ Instance     Place      Orientation   Tube pins
 
 As drawn (``u_part0``), the tube pins are on the north edge on Metal2, spread
 evenly over the core width in order, and every other pin sits on Metal3 on the
-lowest 300 um of the east edge, at the corner that faces the middle of the die.
+lowest 150 um of the east edge, at the corner that faces the middle of the die.
+The corner is short so that the top's logic that serves the pins gathers in the
+band between the readout SRAMs, and fewer wires run along the column's lanes.
 The mirrors bring that corner to the middle in every copy. No partition is
 turned by 90 degrees, so every copy keeps its layers' routing directions, and
 the floorplan check accepts only N, FN, FS and S for partitions.
@@ -403,21 +405,29 @@ that their pin edges face up, with 20 um between them. The odd-tube
 ``sram_256x64`` is placed unflipped above them, its pin edge facing down across
 an 80 um pin corridor that holds the spectra logic. The macros' pins all lie on
 one edge on Metal2, so each faces the logic it serves. Every macro has a 10 um
-halo. A strip of 240 um east of the row holds control, out and the corner pins.
-Correction fills the area between the second row and capture, which lies along
-the tube edge.
+halo. The strip of about 490 um east of the row holds control, out and the
+corner pins. Correction fills the area between the second row and capture,
+which lies along the tube edge.
 
 Top column
 ^^^^^^^^^^
 
-The two ``sram_2p_256x32`` (702.83 by 136.97 um) are centred in the column, one
-on each side of the channel and 335 um from its middle, so that they clear the
-partitions' pin corners, which reach 300 um from the channel. Their pin edges
-face the middle band, which holds the merge, the readout buffer's logic and the
-clock root next to the four partition corners. The fitter, the register file and
-the SPI slave fill the rest of the column. The readout SRAMs have a 4 um halo.
+The two ``sram_2p_256x32`` (702.83 by 136.97 um) stand upright (R270, which
+their LEF allows), centred across the column, one at the outer end of each
+half, so that the band between them (58.4 um between their halos) holds the
+merge, the register ports and the clock root next to the four partition
+corners. Their Metal2 pins face the west lane, which gave half the global-route
+overflow of the east lane in the first routed floorplan. Lanes of cells about
+50 um wide run beside both SRAMs and hold the readout buffer's logic, the
+fitter, the register file and the SPI slave. Signals between the west and east
+pin corners cross the SRAMs on Metal5, because the SRAMs block Metal1 to
+Metal4. The readout SRAMs have a 10 um halo, and the partitions a 4 um one.
 The link output flops and the link clock multiplexer sit at the east end of the
 channel, next to their pads.
+
+Every vertical wire of the column runs in the lanes, on Metal2 and Metal4, so
+the top's global route derates Metal2 by 45% and Metal3 by 40%, against 65%
+and 50% in the partition.
 
 Layers
 ^^^^^^
@@ -452,8 +462,11 @@ pads. Horizontal TopMetal2 straps, 10 um wide at 60 um pitch for each net, run
 across the whole core to the ring and join the partitions' TopMetal1 pins
 wherever they cross. The Metal1 rails of the column, the channel and the inset
 run out to the ring. TopMetal1 straps (2.2 um at 50.4 um pitch) stay within
-the column, because the partitions own TopMetal1 elsewhere, and the readout
-SRAMs have the same Metal5 straps as the partition's. Every TopMetal2 line
+the column, because the partitions own TopMetal1 elsewhere. Over each upright
+readout SRAM, whose Metal4 supply pins now run across the column, TopMetal1
+stripes (2.2 um at 20.16 um pitch) cross every band of those pins with both
+nets, join them through via stacks and reach the TopMetal2 straps, which
+leaves Metal5 free for the signals that cross the SRAMs. Every TopMetal2 line
 wider than 5 um keeps 5 um from any TopMetal2 line that runs beside it for more
 than 50 um (the kit's TM2.bR), in straps and ring alike, and this is measured
 on the final layout.
@@ -473,48 +486,58 @@ an abstract model rather than a characterization of the layout.
 Die, core and partition outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The die is built outwards from the partition. The partition's width is its
-SRAM row, its halos and the corner strip, and its height is set by 62% of its
-synthesized cells and macros at ``TUBE_DEPTH`` 8 (621,337 um2, of which
-214,488 um2 are SRAM). The chip's core is the 2 x 2 array with the column,
-the inset and the channel, and the die adds the core ring band, the pads and
-the seal-ring and bond-pad band. Every figure is rounded up to the site grid
-(0.48 um), the row grid (3.78 um) or the track grid (0.42 um).
+The die's width is set by the north and south pad rows, and the partitions
+take the width that the top column and the ring leave. The partition's height
+follows from its placed area: the synthesized standard cells at ``TUBE_DEPTH``
+8 (405,676 um2) grow by 1.27 through scan flops, the clock tree and repair
+(405,676 to 514,901 um2 in the first full pass), and 62% of the rows must hold
+them after the SRAMs and their halos have cut them. The chip's core is the
+2 x 2 array with the column, the inset and the channel, as tall as the larger
+of the partitions and the column (two upright SRAMs with halos and the band
+between them), and the die adds the core ring band, the pads and the seal-ring
+and bond-pad band. Every figure is rounded up to the site grid (0.48 um), the
+row grid (3.78 um) or the track grid (0.42 um).
 
 ============================ ========================= ========================================
 Item                         Figure                    Derivation
 ============================ ========================= ========================================
-partition core               1,291.68 x 778.68 um      784.48 + 236.80 + 3 x 10 + 240 um wide,
-                                                       621,337 um2 / 0.62 / 1,291.68 um high
-                                                       (206 rows)
-partition outline            1,301.28 x 786.24 um      4.8 um margins across, one row above
+partition core               1,530.24 x 706.86 um      (4,080 - 2 x 355.2 - 265 - 2 x 20.16) / 2
+                                                       less 2 x 4.8 um wide; 405,676 x 1.27 /
+                                                       0.62 um2 of rows plus the SRAMs' cut
+                                                       rows, over that width (187 rows)
+partition outline            1,539.84 x 714.42 um      4.8 um margins across, one row above
                                                        and below
-chip core                    3,383.04 x 1,648.08 um    2 x (20.16 + 1,301.28) + 740 um wide,
-                                                       2 x (22.68 + 786.24) + 29.82 um high
+chip core                    3,385.44 x 1,504.44 um    2 x (20.16 + 1,539.84) + 265 um wide,
+                                                       2 x (22.68 + 714.42) + 29.82 um high
 core origin                  (355.20, 355.32) um       140 + 180 + 35 um from the die edge
-die                          4,093.44 x 2,358.72 um    core plus the two bands, 1.74:1
-die area                     9.655 mm2                 2.66 mm2 over the 7 mm2 goal
+die                          4,095.84 x 2,215.08 um    core plus the two bands, 1.85:1
+die area                     9.073 mm2                 under the 9.3 mm2 goal, 2.07 mm2 over
+                                                       the 7 mm2 of the requirements
 ============================ ========================= ========================================
 
-The die misses the 7 mm2 goal, and this stands as an open item. The four
-partition outlines alone take 4.09 mm2, against 3.72 mm2 in the architecture's
-arithmetic, because 62% of the synthesized contents needs 1.02 mm2 a partition.
-The ring then adds 355 um on every side, against the 200 um that arithmetic
-allowed, because the bond pads and seal ring sit outside the pads and the core
-ring needs its own band. Even with the pads at the die edge, without the 140 um
-band, the die would be 7.93 mm2. Meeting the goal needs a smaller partition (a
-lower ``TUBE_DEPTH`` or a denser placement) or another pad arrangement.
+The north and south rows as built hold 40 pads each (32 tubes and 8
+supplies), which would fit a die of about 3,900 um; the budget's 4,080 um is
+kept, and the partitions are that much wider. The column's height, two
+upright SRAMs with their halos and a 58 um band, is 1,504 um, the same as the
+partitions', so neither sets the die alone.
+
+The die misses the 7 mm2 goal, and this stands as an open item, because 62%
+cannot fit it. A 3.74 x 1.87 mm die inside this ring leaves a core of about
+3.4 mm2, while the placed cells and SRAMs alone cover 3.2 mm2, so 7 mm2 would
+need about 94% of the core. Three outlines are on record: the first full pass
+(9.655 mm2 drawn, 9.624 mm2 routed, with a 740 um column of flat SRAMs), this
+arithmetic, and the present redraw (9.073 mm2).
 
 ``TUBE_DEPTH`` was set from the first synthesis of the partition at depths 6,
 7, 8 and 12. Depth 8 gives 23,457 cells, the nearest to the planned 23,000,
 and depth 12 gives 29,931. A depth of 8 holds four pulses per tube behind a
 stopped readout, against six at 12.
 
-The top's own area is the core less the four partition outlines, about
-1.48 mm2 for the column, the channel and the inset. It holds about 4,000 cells
-and two readout SRAMs of 0.0963 mm2, so it lies far below 62%. Its size is set
-by the partitions' height and by the column's width, which the readout SRAMs
-set.
+The top's own cells are measured over the column's rows, which the SRAMs'
+halos and the partitions' halos cut: 149,851 um2 of rows for about 95,000 um2
+of placed cells, 63% on the final layout. The channels and the inset hold rows
+too, for the repeaters of the pad wires and a few cells of the top, which are
+reported apart.
 
 SRAM read
 ^^^^^^^^^
@@ -725,9 +748,10 @@ h   capture clock gating    Besides the storage gate, each tube has a pulse gate
                             for its flag, age counter and dropped-pulse counter,
                             and the trigger timestamps sit behind a gate of
                             their own.
-i   die                     The die is 4.09 x 2.36 mm (9.655 mm2), derived from
-                            the partition outline at 62% and the pad ring, and
-                            misses the 7 mm2 goal.
+i   die                     The die is 4.10 x 2.22 mm (9.073 mm2), derived from
+                            the pad rows, the partitions at 62% of their rows
+                            and the upright readout SRAMs, and misses the 7 mm2
+                            goal.
 j   top cells               The top synthesizes to about 4,000 cells, because
                             the fitter reads the spectra over the register
                             ports and holds none of them.
