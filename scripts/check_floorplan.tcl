@@ -156,8 +156,9 @@ proc front_band {inst side depth} {
     }
 }
 
-# The halos as the rows show them: no row reaches into an SRAM's halo, and on every side where rows run up
-# to it, the nearest stops within one row or one site of the halo's edge, so that no lane is lost to it.
+# The halos as the rows show them. No row reaches into an SRAM's halo, and on every side where the core
+# goes on past the halo and no other macro or its halo stands there, a row starts within one row or one
+# site of the halo's edge, so that no lane is lost to a wider keep-out.
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 foreach sram $srams {
@@ -176,15 +177,16 @@ foreach sram $srams {
     }
     set sides {}
     set wide {}
-    dict for {side list} $gaps {
-        set shared 0
-        set band [front_band $sram $side [expr {2 * $halo + 1.0}]]
-        foreach other $macros { if {$other ne $sram && [overlap $band [$other getBBox]]} { set shared 1 } }
-        if {$shared} continue
-        set gap [tcl::mathfunc::min {*}$list]
+    foreach side {south north west east} {
         set step [expr {$side in {north south} ? $row_height : $site_width}]
-        lappend sides "$side [format %.2f $gap]"
-        if {$gap > $halo + $step + 0.01} { lappend wide $side }
+        set reach [expr {$halo + $step + 0.01}]
+        set band [front_band $sram $side $reach]
+        set open [inside $band $core]
+        foreach {other rect} $halos { if {$other ne $sram && [overlap $band $rect]} { set open 0 } }
+        if {!$open} continue
+        set gap [expr {[dict exists $gaps $side] ? [tcl::mathfunc::min {*}[dict get $gaps $side]] : "none"}]
+        lappend sides "$side [expr {$gap eq "none" ? $gap : [format %.2f $gap]}]"
+        if {$gap eq "none" || $gap > $reach} { lappend wide $side }
     }
     judge [expr {!$intruding && ![llength $wide]}] sram_halo_rows \
         "[$sram getName]: nearest rows [join $sides {, }] um[expr {$intruding ? ", $intruding rows inside the halo" : ""}][expr {[llength $wide] ? ", wider than the halo on [join $wide { and }]" : ""}]"
