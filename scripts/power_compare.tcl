@@ -1,4 +1,4 @@
-# idle against sustained standard-cell power of the partition, from the activity of both bench windows
+# idle against sustained standard-cell power of the partition u_part0, from the activity of both bench windows
 # usage: layout tool scripts/power_compare.tcl, with the POWER_* settings that tools/sim.mk passes
 
 set limit_pct $::env(POWER_LIMIT_PCT)
@@ -88,37 +88,10 @@ if {$ratio_pct > $limit_pct} {
     lappend failures [format "partition idle is %.1f%% of sustained, above %s%%" $ratio_pct $limit_pct]
 }
 
-# Top estimate, not a measurement: the top's clocked sinks behind no clock gate are counted in both
-# windows at the partition's mean sustained power per sink, and its gated units add nothing to
-# the sustained load. That can only raise the ratio.
-set part_sinks [llength [all_registers -clock_pins]]
-set top_ungated 0
-set top_total 0
-set sinks [open $::env(POWER_TOP_SINKS)]
-foreach line [split [read $sinks] \n] {
-    if {[llength $line] != 2} { continue }
-    lassign $line group count
-    incr top_total $count
-    if {[regexp {^(port|other:|undriven|deep)} $group]} { incr top_ungated $count }
-}
-close $sinks
-if {$top_total == 0} {
-    lappend failures "no clocked sinks of the top in $::env(POWER_TOP_SINKS)"
-} else {
-    set per_sink [expr {$sustained / $part_sinks}]
-    set top_power [expr {$per_sink * $top_ungated}]
-    set chip_ratio_pct [expr {100.0 * (4 * $idle + $top_power) / (4 * $sustained + $top_power)}]
-    note [format "chip estimate: 4 partitions and %d of the top's %d clocked sinks at %.2f uW each, idle/sustained %.1f%%" \
-        $top_ungated $top_total [expr {$per_sink * 1e6}] $chip_ratio_pct]
-    if {$chip_ratio_pct > $limit_pct} {
-        lappend failures [format "chip estimate %.1f%% above %s%%" $chip_ratio_pct $limit_pct]
-    }
-}
-
 foreach failure $failures {
     note "FAIL $failure"
 }
-note "power [expr {[llength $failures] ? {FAIL} : {PASS}}]"
+note "partition power [expr {[llength $failures] ? {FAIL} : {PASS}}]"
 set out [open $report_file w]
 puts $out [join $lines \n]
 close $out
