@@ -87,22 +87,26 @@ sim-xprop-netlist: $(SIM_CELLS)
 		> $(XPROP_WORK)/netlist.log 2>&1; $(call sim_verdict,$(XPROP_WORK)/netlist.log,xprop|XPROP,XPROP PASS)
 
 # idle against sustained power
-# The chip bench runs as it is, with the partition's final netlist in all four instances. A first run gives
-# the window from its FIGURE lines and must pass. A second, under a wrapper that ends it at the window's
-# end, records the activity of u_part0 from the window's start.
+# The chip bench runs as it is, on the chip's final netlist with the partition's final netlist in all four
+# instances. A first run gives the window from its FIGURE lines and must pass. A second, under a wrapper that
+# ends it at the window's end, records the activity of the whole chip from the window's start. The partition's
+# own figure is read from u_part0 in the same activity.
 POWER_WORK ?= $(SIM_WORK)/power
 POWER_LIMIT_PCT ?= 15
 POWER_PERIOD_NS := 6.451
-POWER_SCOPE := power_window_tb/bench/dut/u_part0
+POWER_SCOPE := power_window_tb/bench/dut
 POWER_RUN_sustained := +test=workload +seed=1
 POWER_RUN_idle := +test=idle +seed=1
 POWER_FIGURE_sustained := sustained
 POWER_FIGURE_idle := idle
 POWER_DATABASE ?= $(BUILD)/tdc_part/final.odb
 POWER_SPEF ?= $(BUILD)/tdc_part/final.spef
-power_sources = $(sim_netlist_models) $(SIM_TOP_RTL) $(SIM_PART_NETLIST) $(shell cat tb/files.f)
+POWER_CHIP_NETLIST ?= $(BUILD)/ixora_tdc/final.v
+POWER_CHIP_SPEF ?= $(BUILD)/ixora_tdc/final.spef
+POWER_CLOCK_PADS := u_pad_clk_core_i u_pad_clk_link_i u_pad_spi_sck_i
+power_sources = $(sim_netlist_models) tests/scan/ring_cells.sv $(SIM_PART_NETLIST) $(POWER_CHIP_NETLIST) $(shell cat tb/files.f)
 
-$(POWER_WORK)/%.window: $(SIM_CELLS) $(SIM_PART_NETLIST) $(SIM_TOP_RTL) tb/files.f $(shell cat tb/files.f)
+$(POWER_WORK)/%.window: $(SIM_CELLS) $(SIM_PART_NETLIST) $(POWER_CHIP_NETLIST) tb/files.f $(shell cat tb/files.f)
 	@mkdir -p $(@D)
 	@$(SIM_RUN) $(SIM_NETLIST_OPTIONS) $(power_sources) --top ixora_tdc_tb \
 		$(POWER_RUN_$*) +period_ns=$(POWER_PERIOD_NS) > $(@D)/$*_bench.log 2>&1; \
@@ -122,26 +126,38 @@ $(POWER_WORK)/%.saif: $(POWER_WORK)/%.window tests/power/power_window_tb.sv
 		echo "FAIL power: no activity for $* (exit $$status)"; exit 1; }
 	@mv $@.part $@
 
-# The top's clocked sinks for the chip estimate are counted afresh in its synthesized netlist, which is
-# read as it stands and never rebuilt from here.
-POWER_TOP_NETLIST ?= $(BUILD)/ixora_tdc/synth.v
-power_sink_libs = $(SC_LIB_SLOW) $(IO_LIB_SLOW) $(foreach m,$(ixora_tdc_MACROS),$(SRAM)/lib/$(m)_slow_1p08V_125C.lib) \
-	$(PARTITION_VIEWS)/tdc_part_slow.lib
+# owner and clock branch of every cell of the chip
+$(POWER_WORK)/groups.txt: scripts/power_groups.py $(SIM_PART_NETLIST) $(POWER_CHIP_NETLIST)
+	@mkdir -p $(@D)
+	@scripts/power_groups.py --liberty $(SC_LIB_TYP) --part $(SIM_PART_NETLIST) --chip $(POWER_CHIP_NETLIST) \
+		--clock-pads $(POWER_CLOCK_PADS) --out $@.part > $(@D)/groups.log 2>&1 || { cat $(@D)/groups.log; exit 1; }
+	@mv $@.part $@
 
-sim-power: $(POWER_WORK)/sustained.saif $(POWER_WORK)/idle.saif
-	@[ -f $(POWER_TOP_NETLIST) ] || { echo "FAIL power: no netlist $(POWER_TOP_NETLIST) for the top's clocked sinks"; exit 1; }
-	@SINKS_NETLIST=$(POWER_TOP_NETLIST) SINKS_TOP=ixora_tdc SINKS_OUT=$(POWER_WORK)/ixora_tdc.sinks SINKS_LIBS="$(power_sink_libs)" \
-		$(LAYOUT) scripts/clocked_sinks.tcl > $(POWER_WORK)/sinks.log 2>&1 || { tail -5 $(POWER_WORK)/sinks.log; exit 1; }
-	@read sustained_from sustained_to < $(POWER_WORK)/sustained.window; read idle_from idle_to < $(POWER_WORK)/idle.window; \
-	POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) POWER_SCOPE=$(POWER_SCOPE) POWER_MACROS="$(tdc_part_MACROS)" \
-	POWER_DATABASE=$(POWER_DATABASE) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(tdc_part_SDC) \
+# Both figures are judged against the limit; the chip's decides, and the partition's is kept beside it.
+power_env = POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
 	POWER_SUSTAINED_SAIF=$(POWER_WORK)/sustained.saif POWER_SUSTAINED_FROM_NS=$$sustained_from POWER_SUSTAINED_TO_NS=$$sustained_to \
-	POWER_IDLE_SAIF=$(POWER_WORK)/idle.saif POWER_IDLE_FROM_NS=$$idle_from POWER_IDLE_TO_NS=$$idle_to \
-	POWER_TOP_SINKS=$(POWER_WORK)/ixora_tdc.sinks POWER_REPORT=$(POWER_WORK)/power_$(POWER_LIMIT_PCT).rpt \
-		$(LAYOUT) scripts/power_compare.tcl > $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log 2>&1; \
-	status=$$?; grep -E '^(sustained|idle|partition|chip|FAIL|power)' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; \
-	if [ $$status -ne 0 ] || ! grep -q '^power PASS$$' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; then \
-		grep -E '^Error' $(POWER_WORK)/power_$(POWER_LIMIT_PCT).log; exit 1; fi
+	POWER_IDLE_SAIF=$(POWER_WORK)/idle.saif POWER_IDLE_FROM_NS=$$idle_from POWER_IDLE_TO_NS=$$idle_to
+
+sim-power: $(POWER_WORK)/sustained.saif $(POWER_WORK)/idle.saif $(POWER_WORK)/groups.txt
+	@[ -f $(POWER_CHIP_SPEF) ] || { echo "FAIL power: no parasitics $(POWER_CHIP_SPEF) of the chip"; exit 1; }
+	@read sustained_from sustained_to < $(POWER_WORK)/sustained.window; read idle_from idle_to < $(POWER_WORK)/idle.window; \
+	$(power_env) POWER_SCOPE=$(POWER_SCOPE)/u_part0 POWER_MACROS="$(tdc_part_MACROS)" \
+	POWER_DATABASE=$(POWER_DATABASE) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(tdc_part_SDC) \
+	POWER_REPORT=$(POWER_WORK)/partition_$(POWER_LIMIT_PCT).rpt \
+		$(LAYOUT) scripts/power_compare.tcl > $(POWER_WORK)/partition_$(POWER_LIMIT_PCT).log 2>&1; \
+	part_status=$$?; \
+	$(power_env) POWER_SCOPE=$(POWER_SCOPE) POWER_MACROS="$(tdc_part_MACROS) $(ixora_tdc_MACROS)" \
+	POWER_PART_NETLIST=$(SIM_PART_NETLIST) POWER_PART_SPEF=$(POWER_SPEF) POWER_CHIP_NETLIST=$(POWER_CHIP_NETLIST) \
+	POWER_CHIP_SPEF=$(POWER_CHIP_SPEF) POWER_SDC=$(ixora_tdc_SDC) IO_LIB_TYP=$(IO_LIB_TYP) \
+	POWER_GROUPS=$(POWER_WORK)/groups.txt POWER_REPORT=$(POWER_WORK)/chip_$(POWER_LIMIT_PCT).rpt \
+		$(LAYOUT) scripts/chip_power.tcl > $(POWER_WORK)/chip_$(POWER_LIMIT_PCT).log 2>&1; \
+	chip_status=$$?; \
+	grep -E '^(sustained|idle|partition|FAIL|power)' $(POWER_WORK)/partition_$(POWER_LIMIT_PCT).log; \
+	sed -n '/^owner /,$$p' $(POWER_WORK)/chip_$(POWER_LIMIT_PCT).log; \
+	if [ $$part_status -ne 0 ] || [ $$chip_status -ne 0 ] || ! grep -q '^chip power PASS$$' $(POWER_WORK)/chip_$(POWER_LIMIT_PCT).log; then \
+		grep -E '^Error' $(POWER_WORK)/partition_$(POWER_LIMIT_PCT).log $(POWER_WORK)/chip_$(POWER_LIMIT_PCT).log; \
+		echo "power FAIL"; exit 1; fi; \
+	echo "power PASS"
 
 # each check on its clean input and on the bad inputs of tests/cases/sim_faults; SIM_MAKEFILES gives the
 # inner make its files where this one is not included from the Makefile
