@@ -16,7 +16,7 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 # branches, least gated first
-ORDER = ["trunk", "root", "tube", "top trunk", "top gate", "port", "constant"]
+ORDER = ["trunk", "capture", "root", "tube", "top trunk", "top gate", "port", "constant"]
 
 
 def read_liberty(path):
@@ -234,6 +234,8 @@ def main():
     def part_gate(name):
         if name.startswith("u_root_gate."):
             return "root"
+        if name.startswith("u_capture.u_capture_gate."):
+            return "capture"
         if name.startswith("u_capture."):
             return "tube"
         raise SystemExit(f"power_groups: clock gate {name} of the partition belongs to no branch")
