@@ -21,7 +21,12 @@ module tdc_capture #(
 );
 
     logic [16:0] count;
+    logic [16:0] stamp;
     logic        stop;
+    logic        capture_clk;
+    logic        capture_enable;
+    logic [15:0] tube_wake;
+    logic        trigger_wake;
 
     // coarse count, cleared by the chip reset alone
     always_ff @(posedge clk or negedge rst_n) begin
@@ -32,10 +37,27 @@ module tdc_capture #(
         end
     end
 
+    // capture branch
+    // It is opened in the same cycle by anything that changes a flop behind it: a sample that moves, an open
+    // pulse, a run change, a flush, an expiring trigger, or the reset, in which it stays open so that every
+    // start state is cleared. The samplers' first flops, the falling sample and the coarse count stay ungated.
+    assign capture_enable = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture_enable),
+        .test_enable (test_mode),
+        .gated_clk   (capture_clk)
+    );
+
+    // The count reaches the edge buffers only in a cycle that writes one, so that it does not switch their
+    // input logic while the tubes are quiet.
+    assign stamp = count & {17{|accepted}};
+
     // run and epoch
     assign stop = running & ~run_i;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             epoch <= 1'b0;
@@ -51,32 +73,36 @@ module tdc_capture #(
         tdc_tube #(
             .TUBE_DEPTH (TUBE_DEPTH)
         ) u_tube (
-            .clk       (clk),
-            .core_clk  (core_clk),
-            .rst_n     (rst_n),
-            .test_mode (test_mode),
-            .tube      (tube_i[t]),
-            .count     (count),
-            .running   (running),
-            .stop      (stop),
-            .epoch     (epoch),
-            .flush     (flush),
-            .pop       (pop[t]),
-            .head      (head[t]),
-            .not_empty (not_empty[t]),
-            .accepted  (accepted[t]),
-            .dropped   (dropped[t])
+            .clk         (clk),
+            .capture_clk (capture_clk),
+            .core_clk    (core_clk),
+            .rst_n       (rst_n),
+            .test_mode   (test_mode),
+            .tube        (tube_i[t]),
+            .count       (stamp),
+            .running     (running),
+            .stop        (stop),
+            .epoch       (epoch),
+            .flush       (flush),
+            .pop         (pop[t]),
+            .head        (head[t]),
+            .not_empty   (not_empty[t]),
+            .accepted    (accepted[t]),
+            .dropped     (dropped[t]),
+            .wake        (tube_wake[t])
         );
     end
 
     tdc_trigger u_trigger (
         .clk           (clk),
+        .capture_clk   (capture_clk),
         .rst_n         (rst_n),
         .test_mode     (test_mode),
         .trig          (trig_i),
         .count         (count),
         .trigger_time  (trigger_time),
-        .trigger_valid (trigger_valid)
+        .trigger_valid (trigger_valid),
+        .wake          (trigger_wake)
     );
 
     // acceptance opens one cycle after run_i rises, well inside the restart bound

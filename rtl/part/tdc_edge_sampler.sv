@@ -1,10 +1,12 @@
 module tdc_edge_sampler (
     input  logic clk,
+    input  logic sample_clk,
     input  logic rst_n,
     input  logic pin,
     output logic edge_seen,
     output logic level,
-    output logic half
+    output logic half,
+    output logic changing
 );
 
     logic rise_sample;
@@ -30,15 +32,25 @@ module tdc_edge_sampler (
     // and then the falling sample of the same clock period
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rise_delayed <= 1'b0;
             fall_held <= 1'b0;
+        end else begin
+            fall_held <= fall_sample;
+        end
+    end
+
+    // The other two follow on the capture branch, which is open whenever either would change. The falling
+    // sample stays on the ungated clock, so that its half-cycle path ends at a flop and not at a gate enable.
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rise_delayed <= 1'b0;
             level_q <= 1'b0;
         end else begin
             rise_delayed <= rise_sample;
-            fall_held <= fall_sample;
             level_q <= fall_held;
         end
     end
+
+    assign changing = (rise_sample ^ rise_delayed) | (fall_held ^ level_q);
 
     // edge detect
     assign edge_seen = fall_held ^ level_q;

@@ -2,6 +2,7 @@ module tdc_tube #(
     parameter int TUBE_DEPTH = 8
 ) (
     input  logic        clk,
+    input  logic        capture_clk,
     input  logic        core_clk,
     input  logic        rst_n,
     input  logic        test_mode,
@@ -15,12 +16,14 @@ module tdc_tube #(
     output logic [20:0] head,
     output logic        not_empty,
     output logic        accepted,
-    output logic [15:0] dropped
+    output logic [15:0] dropped,
+    output logic        wake
 );
 
     logic        edge_seen;
     logic        level;
     logic        half;
+    logic        changing;
     logic        leading_held;
     logic [7:0]  age;
     logic        room;
@@ -41,13 +44,18 @@ module tdc_tube #(
     logic [20:0] entry [TUBE_DEPTH];
 
     tdc_edge_sampler u_sampler (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .pin       (tube),
-        .edge_seen (edge_seen),
-        .level     (level),
-        .half      (half)
+        .clk        (clk),
+        .sample_clk (capture_clk),
+        .rst_n      (rst_n),
+        .pin        (tube),
+        .edge_seen  (edge_seen),
+        .level      (level),
+        .half       (half),
+        .changing   (changing)
     );
+
+    // the capture branch must be open for a changing sample and for an open pulse
+    assign wake = changing | leading_held;
 
     // occupancy
     always_comb begin
@@ -76,7 +84,7 @@ module tdc_tube #(
     assign pulse_enable = ~rst_n | flush | stop | edge_seen | leading_held;
 
     clock_gate u_pulse_gate (
-        .clk         (clk),
+        .clk         (capture_clk),
         .enable      (pulse_enable),
         .test_enable (test_mode),
         .gated_clk   (pulse_clk)
@@ -151,7 +159,7 @@ module tdc_tube #(
     assign store_enable = ~rst_n | flush | write;
 
     clock_gate u_store_gate (
-        .clk         (clk),
+        .clk         (capture_clk),
         .enable      (store_enable),
         .test_enable (test_mode),
         .gated_clk   (store_clk)
