@@ -61,7 +61,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call layout,floorplan)
 
 $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
-	@scripts/stamp $@ $< $(call level_files,$*)
+	@scripts/stamp $@ $< $(wildcard flow/$*/capture.tcl) $(call level_files,$*)
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	$(call layout,place)

@@ -6,6 +6,7 @@ load_stage floorplan
 
 # first placement, then chains by location
 global_placement -timing_driven -density $place_density
+if {[file exists flow/$level/capture.tcl]} { source flow/$level/capture.tcl }
 stitch_scan_chains
 global_placement -incremental -timing_driven -density $place_density
 
