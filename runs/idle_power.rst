@@ -1,0 +1,117 @@
+Idle against sustained power on the chip
+========================================
+
+``make sim-power`` runs the chip bench's ``idle`` and ``workload`` tests on the
+chip's final netlist with the partition's final netlist in all four copies,
+records the activity of the whole chip in the ``idle`` and ``sustained``
+windows that the bench prints, and reads it onto both netlists linked flat with
+the top's and the partition's final parasitics, at the typical corner. The
+specification's ratio counts standard cells alone, so SRAMs and pads are left
+out. The partition's own figure is read from ``u_part0`` in the same activity
+and judged against the same limit.
+
+Every cell is sorted by ``scripts/power_groups.py``. Its owner is its partition
+copy or the top unit in its name. Its branch comes from tracing each clock from
+its pad or port through buffers, inverters and gates:
+
+================== ==============================================================
+Branch             Cells
+================== ==============================================================
+ungated trunk      partition sinks on ``clk``, their tree, and the gates fed there
+capture            behind the capture gate (from the second attempt on)
+root               behind the partition's root gate
+tube               behind a tube's pulse or storage gate or the trigger store gate
+top ungated        top sinks on the pad clocks, their tree, the partitions' clock
+                   pins and the seven top gates
+top gates          behind the seven top gates
+================== ==============================================================
+
+A combinational cell counts with the least gated register, SRAM or port that it
+feeds. The script checks that the cells it lists add up to the tool's total
+within 1%.
+
+Windows are 22,533 to 42,533 ns (idle) and 69,513 to 169,516 ns (sustained,
+12.3 M hits/s) with seed 1, and activity covers 99.1% of the chip's pins in
+both.
+
+First measurement
+-----------------
+
+On the build of main at a2073e0 (the first attempt's gating, partition
+1,301 x 786 um), with the scripts of 9517026:
+
+.. code-block:: text
+
+   chip idle/sustained 43.6% (limit 15%), 9.221 mW against 21.130 mW
+   partition idle/sustained 40.6% (limit 15%)
+
+==================== ========= ========= ===========================================
+Chip, mW             Idle      Sustained Largest part in idle
+==================== ========= ========= ===========================================
+ungated trunk        6.949     7.054     tree 4.414, sinks 2.041, gates 0.316
+root                 0.032     10.291
+tube                 1.229     1.952     input logic of the edge buffers 1.220
+top ungated          1.005     1.028     tree 0.770, sinks 0.218
+top gates            0.006     0.779
+other logic          0.000     0.027
+four partitions      8.212     19.305    2.053 each
+top units and tree   1.009     1.825     tree 0.754, readout buffer 0.115
+total                9.221     21.130
+==================== ========= ========= ===========================================
+
+Three quarters of the idle figure is the partitions' ungated trunk, and most of
+that is its tree. Each partition had 58 tree buffers for 148 sinks and 34
+gates, spread over the whole partition, because every tube gate sat beside its
+tube's storage. The first stage of those buffers' input multiplexers switched
+with the coarse count in every cycle, which is the tube branch's 1.2 mW.
+
+Second attempt
+--------------
+
+The RTL change (6ced743) adds a capture gate at the partition's clock, opened
+in the same cycle by any sample that moves, an open pulse, a change of
+``run_i``, a flush, an expiring trigger or the reset. Behind it are the
+samplers' delayed rising sample and held level, the run state and epoch, the
+trigger slots and valid bits, and all 33 tube and trigger gates. Every flop
+behind it is clocked whenever its input differs from its state, so the
+behaviour is that of the ungated design. The samplers' synchronizers, the
+falling sample's first rising-edge flop and the coarse count stay ungated. The
+count reaches the edge buffers' input logic only in a cycle that writes, and
+each trigger's expiry comparison only while its slot is valid.
+
+The flow change (e715911) packs the cells on the clock port's net into rows
+along the tube edge after the first placement (``flow/tdc_part/capture.tcl``):
+109 cells in four rows at 40% fill. They stay fixed for the rest of the
+placement.
+
+.. code-block:: text
+
+   chip idle/sustained 27.4% (limit 15%), 5.251 mW against 19.169 mW
+   partition idle/sustained 23.2% (limit 15%), 1.083 mW against 4.657 mW
+
+==================== ========= ========= ===========================================
+Chip, mW             Idle      Sustained Largest part in idle
+==================== ========= ========= ===========================================
+ungated trunk        4.171     4.285     tree 2.455, sinks 1.507
+capture              0.000     1.779
+root                 0.010     10.073
+tube                 0.114     1.253
+top ungated          0.950     0.973     tree 0.715, sinks 0.218
+top gates            0.006     0.779
+other logic          0.000     0.027
+four partitions      4.296     17.397    1.074 each
+top units and tree   0.955     1.772
+total                5.251     19.169
+==================== ========= ========= ===========================================
+
+The chip bench passes on the RTL (``signoff run signoff/ixora_tdc.toml --only
+design,bench``: 14 and 17 items), and the bench passes on the netlists in both
+power runs. The partition closes timing: ``signoff run signoff/tdc_part.toml
+--only slack,clocks,electrical`` passes 39, 10 and 19 items with setup slack
++0.170 ns and hold +0.090 ns, against +0.305 ns and +0.072 ns before. The top
+was not rebuilt, since its netlist and the partition's pins are unchanged.
+
+The trunk's tree is still the largest idle item. A tree buffer costs about
+9 uW in idle even on a short net, and the tree builder gave the strip 44
+buffers, most of them leaves with three to five sinks, because its clusters
+are kept within a small diameter and the strip is 1.29 mm long.
