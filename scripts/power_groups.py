@@ -16,7 +16,7 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 # branches, least gated first
-ORDER = ["trunk", "capture", "root", "tube", "top trunk", "top gate", "port", "constant"]
+ORDER = ["trunk", "count", "capture", "root", "tube", "top trunk", "top gate", "port", "constant"]
 
 
 def read_liberty(path):
@@ -236,6 +236,8 @@ def main():
             return "root"
         if name.startswith("u_capture.u_capture_gate."):
             return "capture"
+        if name.startswith("u_capture.u_count_gate."):
+            return "count"
         if name.startswith("u_capture."):
             return "tube"
         raise SystemExit(f"power_groups: clock gate {name} of the partition belongs to no branch")

@@ -21,21 +21,44 @@ module tdc_capture #(
 );
 
     logic [16:0] count;
+    logic [3:0]  count_low;
+    logic [12:0] count_high;
+    logic        count_clk;
     logic [16:0] stamp;
+    logic [16:0] trigger_count;
     logic        stop;
     logic        capture_clk;
     logic        capture_enable;
     logic [15:0] tube_wake;
     logic        trigger_wake;
+    logic        trigger_active;
 
     // coarse count, cleared by the chip reset alone
+    // The upper bits step only when the low four carry, so they take the clock of a gate that opens then.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= 17'd0;
+            count_low <= 4'd0;
         end else begin
-            count <= count + 17'd1;
+            count_low <= count_low + 4'd1;
         end
     end
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (&count_low),
+        .test_enable (test_mode),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_high <= 13'd0;
+        end else begin
+            count_high <= count_high + 13'd1;
+        end
+    end
+
+    assign count = {count_high, count_low};
 
     // capture branch
     // It is opened in the same cycle by anything that changes a flop behind it: a sample that moves, an open
@@ -50,9 +73,11 @@ module tdc_capture #(
         .gated_clk   (capture_clk)
     );
 
-    // The count reaches the edge buffers only in a cycle that writes one, so that it does not switch their
-    // input logic while the tubes are quiet.
+    // The count leaves the capture block only in a cycle that writes an edge buffer, and to the trigger unit
+    // only while that needs it, so that its long wires and the logic behind them stay still in idle. Each
+    // copy has its own mask, so that no edge acceptance reaches the trigger expiry.
     assign stamp = count & {17{|accepted}};
+    assign trigger_count = count & {17{trigger_active}};
 
     // run and epoch
     assign stop = running & ~run_i;
@@ -99,10 +124,11 @@ module tdc_capture #(
         .rst_n         (rst_n),
         .test_mode     (test_mode),
         .trig          (trig_i),
-        .count         (count),
+        .count         (trigger_count),
         .trigger_time  (trigger_time),
         .trigger_valid (trigger_valid),
-        .wake          (trigger_wake)
+        .wake          (trigger_wake),
+        .active        (trigger_active)
     );
 
     // acceptance opens one cycle after run_i rises, well inside the restart bound

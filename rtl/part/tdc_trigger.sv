@@ -7,7 +7,8 @@ module tdc_trigger (
     input  logic [16:0]      count,
     output logic [3:0][17:0] trigger_time,
     output logic [3:0]       trigger_valid,
-    output logic             wake
+    output logic             wake,
+    output logic             active
 );
 
     logic       edge_seen;
@@ -33,14 +34,16 @@ module tdc_trigger (
 
     assign rising = edge_seen & level;
 
-    // A trigger expires once the count is 2^17 half cycles past it. The count reaches each comparison only
-    // while its slot is valid, so that an empty slot does not switch with the count.
+    // a trigger expires once the count is 2^17 half cycles past it
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            expired[i] = ({count & {17{trigger_valid[i]}}, 1'b0} - trigger_time[i]) >= 18'h20000;
+            expired[i] = ({count, 1'b0} - trigger_time[i]) >= 18'h20000;
             expiring[i] = expired[i] & trigger_valid[i];
         end
     end
+
+    // the count must reach this unit at a rising trigger and while any slot is valid
+    assign active = rising | (|trigger_valid);
 
     // slots and valid bits change only at a rising trigger or an expiry, when the capture branch is open
     assign wake = changing | (|expiring);
@@ -72,7 +75,7 @@ module tdc_trigger (
 
     always_ff @(posedge store_clk) begin
         if (rising) begin
-            trigger_time[slot] <= {count & {17{rising}}, half};
+            trigger_time[slot] <= {count, half};
         end
     end
 
