@@ -123,8 +123,8 @@ requirements, the plan and Interface alone.
        pulse gate clocks the leading-accepted flag, the age counter and the
        dropped-pulse counter, the storage gate also clocks the write pointer,
        and the trigger timestamps have a gate of their own. Only the
-       samplers, synchronizers, coarse counters, trigger valid bits, link
-       monitor and trunks run in idle.
+       synchronizers, the low count bits, the link monitor and the trunks run
+       in idle (R25).
      - The idle estimate from clocked sinks at the first synthesis (Plan,
        Idle power), then the power comparison of the windows that
        ``+test=idle`` and ``+test=workload`` print. The measured ratio misses
@@ -221,7 +221,7 @@ requirements, the plan and Interface alone.
        stopped.
      - serious
      - Valid bits are cleared 2^17 half cycles (65,536 core cycles) after the
-       trigger, on the ungated clock.
+       trigger, on the capture branch, which the expiry opens.
      - ``+test=spectrum`` (late hits from pulses longer than 255 half
        cycles, whose words reach binning after the window's end).
        ``+test=quiet`` (hits 2^17 half cycles after a trigger are not binned).
@@ -291,9 +291,15 @@ requirements, the plan and Interface alone.
        by the plan's own count, and more with data switching.
      - serious
      - Gates were added for the pulse state, drop counters, write pointers and
-       trigger store. The measured ratio is 40.6% and stays an open item;
-       fewer gate pins and a shorter ungated trunk are the next attempts.
+       trigger store, then a capture gate in front of all capture but the
+       synchronizers, a count gate for the upper count bits, masked copies of
+       the count, and one block at the tube edge for the ungated cells. The
+       chip's measured ratio fell from 43.6% to 22.1% and stays an open item.
+       The ungated tree, which the skew bound makes as deep as the gated
+       trees, the synchronizers and the top's clock distribution hold it
+       there.
      - project power comparison of the ``workload`` and ``idle`` windows
+       on the chip
    * - R26. The loss envelope's average without a window
      - A burst of 1,000 pulses in 10 us averages inside the envelope over a
        millisecond but overfills the tube buffers, and a 40 us stop plus the

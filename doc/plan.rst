@@ -56,7 +56,20 @@ the only half-cycle paths are flop to flop and each sampler is placed beside
 its rising-edge flop. An edge gets the 18-bit timestamp of Interface, Edge
 capture: the 17-bit coarse count and one bit for the half cycle in which the
 new level was first seen. The coarse counter is cleared only by the chip reset
-and runs while the partition is stopped.
+and runs while the partition is stopped. Its low four bits run on the ungated
+clock, and the upper thirteen behind a count gate that their carry opens.
+
+Only the synchronizers, the rising-edge flop that takes each falling sample,
+the low count bits, the reset synchronizer and the root gate's enable flops
+stay on the ungated clock. Everything else in capture sits behind a capture
+gate at the clock pin, which is opened in the same cycle by a sample that
+moves, a leading-accepted flag that is set, a change of ``run_i``, a flush, an
+expiring trigger and the reset. Since every flop behind it is clocked whenever
+its input differs from its state, capture behaves as if it were ungated. The
+count reaches the edge buffers only in a cycle that writes one, and the trigger
+unit only at a trigger and while a slot is valid. The layout packs the cells on
+the ungated clock into one block at the tube edge, so that their tree is
+short.
 
 Each tube has an edge buffer of ``TUBE_DEPTH`` entries (8 as built, 3 to 16
 accepted), written only when an edge arrives. An entry holds the timestamp, the
@@ -79,7 +92,7 @@ follows these rules.
 - Clearing ``run_i`` toggles the epoch bit and clears every leading-accepted
   flag, so a pulse cut by a stop leaves no trailing entry.
 
-Each tube has two clock gates on the ungated branch. The storage gate clocks the
+Each tube has two clock gates behind the capture gate. The storage gate clocks the
 entries and the write pointer and is opened by a write and by a partition reset.
 The pulse gate clocks the leading-accepted flag, the age counter and the
 dropped-pulse counter and is opened by a sampled edge, while the flag is set, at
@@ -89,8 +102,8 @@ start state is cleared.
 
 The partition keeps the timestamps of its last four triggers with a valid bit
 each. The timestamps sit behind a gate that a trigger opens. The valid bits and
-the slot pointer are on the ungated clock, because the expiry must happen while
-the partition's branch is stopped. A valid bit is set when its trigger is
+the slot pointer are on the capture branch, which an expiring trigger opens, so
+the expiry also happens while the root gate is closed. A valid bit is set when its trigger is
 stored and cleared 2^17 half cycles (65,536 core cycles) after the trigger, and
 by the chip reset.
 
@@ -226,9 +239,9 @@ and SPI clock roots and the reset bypass of ``shift``.
 Each top unit has its own clock gate, opened by its work: the fitter while
 calibration runs, the register file during an access, the merge and the write
 side while a word is offered, and the serializer while a word is queued or in
-flight. In idle only the samplers and synchronizers, the coarse counters, the
-trigger valid bits, the root gates' enable flops, the link monitor and the
-clock trunks up to the gates are clocked.
+flight. In idle only the synchronizers, the low count bits, the root gates'
+enable flops, the link monitor and the clock trunks up to the gates are
+clocked.
 
 ======== ============ ========= ===============================================
 Stage    Unit         Clock     Work
@@ -278,10 +291,10 @@ Core clock
 to the clock root at the middle of the top column, where the four partition
 corners meet. From the root, short branches reach the four partition clock pins
 and the top's own tree. Inside each partition the clock splits at the pin into
-the ungated branch (samplers, coarse counter, trigger store, per-tube gates and
-the root gate's enable flop) and the root gate, behind which the gated branch
-serves correction, spectra, out and control. The per-tube gates are on the
-ungated branch.
+the ungated branch (synchronizers, low count bits, the root gate's enable flop
+and the capture and count gates) and the root gate, behind which the gated
+branch serves correction, spectra, out and control. The per-tube gates, the
+trigger store gate and the rest of capture are behind the capture gate.
 
 Link and SPI clocks
 ^^^^^^^^^^^^^^^^^^^
@@ -613,9 +626,10 @@ ratio of idle to sustained clock load                                    about 1
 ratio with the data switching                                            about 11%
 ================================================ ======================= =========
 
-The power comparison of the idle and workload windows replaces the estimate.
-That measurement is recorded with the runs, misses the limit and stands as an
-open item. SRAM power is left out, because the target counts standard cells and
+The power comparison of the idle and workload windows on the whole chip, with
+both levels' final netlists and parasitics, replaces the estimate. That
+measurement is recorded with the runs, misses the limit and stands as an open
+item. SRAM power is left out, because the target counts standard cells and
 the kit's SRAM views give no leakage.
 
 The sustained standard-cell power was estimated before synthesis at about
@@ -712,7 +726,8 @@ c   link restart            The monitor's stop flag is held until acknowledged
                             first. Only the chip reset clears the serializer
                             asynchronously.
 d   trigger valid bits      A valid bit is cleared 2^17 half cycles after its
-                            trigger, on the ungated clock.
+                            trigger, on the capture branch that the expiry
+                            opens.
 e   spectrum clearing       The fitter clears a tube after each successful fit,
                             and ``FIT_MIN`` keeps that fit well before any bin
                             saturates.
