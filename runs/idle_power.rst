@@ -115,3 +115,91 @@ The trunk's tree is still the largest idle item. A tree buffer costs about
 9 uW in idle even on a short net, and the tree builder gave the strip 44
 buffers, most of them leaves with three to five sinks, because its clusters
 are kept within a small diameter and the strip is 1.29 mm long.
+
+Third attempt
+-------------
+
+The second attempt's report leaves three items in idle: the ungated tree, the
+ungated sinks and count wires that switch in every cycle. The RTL change
+(901ebf3) steps the count's upper thirteen bits behind a count gate that the
+low four bits' carry opens, and gives the edge buffers and the trigger unit
+each a masked copy of the count, which is the count whenever its user reads it
+and still otherwise. The flow change (98a249d) packs the cells on the clock
+port's net into one block about square (30 rows of 106.6 um) in the middle of
+the tube edge, because the strip's length, not its sink count, set the number
+of leaf buffers. The farthest tube is then about 600 um from its samplers, and
+the tubes' 1.5 ns bound holds with about 0.9 ns to spare.
+
+.. code-block:: text
+
+   chip idle/sustained 22.1% (limit 15%), 4.266 mW against 19.339 mW
+   partition idle/sustained 17.7% (limit 15%), 0.837 mW against 4.720 mW
+
+==================== ========= ========= ===========================================
+Chip, mW             Idle      Sustained Largest part in idle
+==================== ========= ========= ===========================================
+ungated trunk        3.233     3.396     tree 1.679, sinks 1.340, logic 0.183
+count                0.043     0.045
+capture              0.000     2.020
+root                 0.011     10.917
+tube                 0.032     1.189
+top ungated          0.940     0.963     tree 0.705, sinks 0.218
+top gates            0.006     0.779
+other logic          0.000     0.031
+four partitions      3.320     17.579    0.830 each
+top units and tree   0.946     1.760
+total                4.266     19.339
+==================== ========= ========= ===========================================
+
+The chip bench passes on the RTL (14 and 17 items) and on the netlists. The
+partition closes timing: slack, clocks and electrical pass with setup slack
++0.102 ns and hold +0.100 ns, and the flow's final stage reports +0.107 ns, no
+router DRC and 73% utilization. A first version of the masking, one copy for
+both users, put the edge acceptance into the trigger expiry's path to the
+capture gate and missed setup by 0.121 ns in the flow, so each user got its own
+copy.
+
+What limits it
+--------------
+
+The chip reaches 22.1% against the limit of 15%, and the partition alone
+17.7%. Of the 4.27 mW that stay in idle, 3.96 mW are three items that run the
+same in both windows:
+
+======================================= ========= =============================================
+Item                                    Idle mW   Why it runs
+======================================= ========= =============================================
+partitions' ungated tree                1.679     about 30 buffers a partition, most of them a
+                                                  chain that holds the 93 ungated flops at the
+                                                  gated trees' latency of 1.6 to 1.8 ns
+partitions' ungated sinks               1.340     the synchronizers of both edges of 16 tubes
+                                                  and the trigger (85 flops a partition), at
+                                                  about 3.4 uW each
+top ungated clock and sinks             0.940     the top's tree to the four partition clock
+                                                  pins (0.705) and the readout buffer's and
+                                                  link monitor's synchronizers (0.218)
+======================================= ========= =============================================
+
+Removing the whole ungated tree inside the partitions would take both windows
+down by 1.68 mW and give 2.59 mW against 17.66 mW, or 14.7%. The sinks and
+the top's distribution alone therefore hold the ratio near the limit, and a
+real tree keeps it above. The tree's depth comes from the skew bound: the
+ungated sinks share launch and capture paths with the root-gated and capture
+branches, whose trees are about 13 levels deep over 4,900 sinks, so the tree
+builder delays the ungated leaves by the same amount. Further steps are a
+tree for the ungated block with its own skew target and fewer, smaller delay
+cells, or a change to the target or to the architecture (fewer sampled edges
+in idle). Each costs timing margin or a change that the specification has to
+accept, so the item stays open.
+
+Not checked
+-----------
+
+The top was not rebuilt for either attempt, since its RTL and the partition's
+pins are unchanged. Its timing with the new partition views, the partition's
+other sign-off checks (equivalence, gate-level simulation, DRC, LVS, mutants,
+coverage) and the flow on the reshaped outline were not run. The capture block
+takes the rows, the tube edge and its position from the database, so it
+follows the new outline, but that was not tried. ``make sim-power`` fails as
+it should with a limit of 1% (``FAIL chip idle is 22.1% of sustained, above
+1%``).
