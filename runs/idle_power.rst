@@ -196,10 +196,18 @@ Not checked
 -----------
 
 The top was not rebuilt for either attempt, since its RTL and the partition's
-pins are unchanged. Its timing with the new partition views, the partition's
-other sign-off checks (equivalence, gate-level simulation, DRC, LVS, mutants,
-coverage) and the flow on the reshaped outline were not run. The capture block
-takes the rows, the tube edge and its position from the database, so it
-follows the new outline, but that was not tried. ``make sim-power`` fails as
-it should with a limit of 1% (``FAIL chip idle is 22.1% of sustained, above
-1%``).
+pins are unchanged. Its timing with the new partition views and the
+partition's sign-off checks beyond slack, clocks and electrical (gate-level
+simulation, DRC, LVS, mutants, coverage) were not run. On the third attempt's
+partition the four-state reset checks on the RTL and the netlist, the scan
+shift through all four chains and the equivalence of the final netlist with
+the RTL pass (``make sim-xprop sim-scan-tdc_part equiv-tdc_part``).
+
+The capture block takes the rows, the tube edge and its position from the
+database. Placement alone was tried on a copy of the flow with the outline
+widened to 1,521 x 733 um (utilization 0.57, corner strip 460 um), where the
+block came to 30 rows of 106.6 um from x 707 um. The rest of the flow was not
+run on that outline.
+
+``make sim-power`` fails as it should with a limit of 1% (``FAIL chip idle is
+22.1% of sustained, above 1%``).

@@ -1,14 +1,13 @@
 # capture block
-# Every cell on the ungated clock (samplers, falling samples, low count bits, reset synchronizer, the root,
-# capture and count gates and the root gate's enable) is packed into one block at the core edge that the tube
-# pins enter, in the middle of the pins, so that the ungated tree is a few leaves and not a tree over the whole
-# partition. A block about square needs fewer tree buffers than a strip along the edge. The cells keep the
-# order of the first placement along the edge and stay fixed, so that the later placement fills around them.
-# The block holds them at 50% of its rows, which leaves room for their own logic. The farthest tube is half
-# the core's width from its samplers, inside the bound on the tubes' delay.
+# The cells on the ungated clock (synchronizers, low count bits, reset synchronizer, the root, capture and count
+# gates and the root gate's enable) are packed into one block about square at the middle of the tube edge, so
+# that their tree is a few leaves and not a tree over the whole partition. They stay fixed, so that the second
+# placement fills around them, and take half the block's rows, which leaves room for their own logic. The
+# farthest tube is then half the core's width from its samplers, inside the bound on the tubes' delay.
 set block_fill 0.50
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
 
 # cells on the clock port's net, through the inverters of the falling-edge samplers
 set clock_cells {}
@@ -88,7 +87,7 @@ foreach row $block_rows cells $row_cells {
     lassign $row row_object row_y row_x0 row_x1
     set left 0
     foreach inst $cells { incr left [[$inst getMaster] getWidth] }
-    if {$left > $row_x1 - $row_x0} { error "capture: no room in the block's row at y [expr {$row_y / 1000.0}] um" }
+    if {$left > $row_x1 - $row_x0} { error "capture: no room in the block's row at y [expr {double($row_y) / $dbu}] um" }
     set cursor $row_x0
     foreach inst $cells {
         set want [expr {$block_x0 + ([lindex [$inst getLocation] 0] - [$core xMin]) * $block_width / ([$core xMax] - [$core xMin])}]
@@ -104,5 +103,5 @@ foreach row $block_rows cells $row_cells {
     }
 }
 puts [format "capture: %d cells in %d rows of %.1f um at the %s edge from x %.1f um, %.0f um of cells" \
-    [llength $clock_cells] [llength $block_ys] [expr {$block_width / 1000.0}] [expr {$north ? "north" : "south"}] \
-    [expr {$block_x0 / 1000.0}] [expr {$cell_width / 1000.0}]]
+    [llength $clock_cells] [llength $block_ys] [expr {double($block_width) / $dbu}] [expr {$north ? "north" : "south"}] \
+    [expr {double($block_x0) / $dbu}] [expr {double($cell_width) / $dbu}]]
