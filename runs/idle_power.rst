@@ -211,3 +211,13 @@ run on that outline.
 
 ``make sim-power`` fails as it should with a limit of 1% (``FAIL chip idle is
 22.1% of sustained, above 1%``).
+
+Pending row
+-----------
+
+The item stays in the pending list with the chip's measured figure in place
+of the partition's:
+
+.. code-block:: text
+
+   ixora_tdc.power.idle_ratio  idle standard-cell power is 22.1% of the sustained workload's on the chip (17.7% in the partition; limit 15%), measured with both levels' final netlists and parasitics: the partitions' ungated tree (1.68 mW of 4.27 mW), held at the gated trees' latency by the skew bound, their 85 synchronizer flops each (1.34 mW) and the top's clock tree and synchronizers (0.94 mW) run in both windows
