@@ -189,7 +189,10 @@ branches, whose trees are about 13 levels deep over 4,900 sinks, so the tree
 builder delays the ungated leaves by the same amount. Further steps are a
 tree for the ungated block with its own skew target and fewer, smaller delay
 cells, or a change to the target or to the architecture (fewer sampled edges
-in idle). Each costs timing margin or a change that the specification has to
+in idle). A bound for the whole tree does not do it: a trial on a copy of the
+third attempt with the tree builder's skew bound at 0.5 ns instead of 0.25 ns
+(not kept) cut the ungated tree to 1.468 mW, but the root-gated and capture
+trees by more, and gave 22.4% with setup slack +0.004 ns. Each costs timing margin or a change that the specification has to
 accept, so the item stays open.
 
 Not checked
