@@ -21,21 +21,68 @@ module tdc_capture #(
 );
 
     logic [16:0] count;
+    logic [3:0]  count_low;
+    logic [12:0] count_high;
+    logic        count_clk;
+    logic [16:0] stamp;
+    logic [16:0] trigger_count;
     logic        stop;
+    logic        capture_clk;
+    logic        capture_enable;
+    logic [15:0] tube_wake;
+    logic        trigger_wake;
+    logic        trigger_active;
 
     // coarse count, cleared by the chip reset alone
+    // The upper bits step only when the low four carry, so they take the clock of a gate that opens then.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= 17'd0;
+            count_low <= 4'd0;
         end else begin
-            count <= count + 17'd1;
+            count_low <= count_low + 4'd1;
         end
     end
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (&count_low),
+        .test_enable (test_mode),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_high <= 13'd0;
+        end else begin
+            count_high <= count_high + 13'd1;
+        end
+    end
+
+    assign count = {count_high, count_low};
+
+    // capture branch
+    // It is opened in the same cycle by anything that changes a flop behind it: a sample that moves, an open
+    // pulse, a run change, a flush, an expiring trigger, or the reset, in which it stays open so that every
+    // start state is cleared. The samplers' first flops, the falling sample and the coarse count stay ungated.
+    assign capture_enable = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake;
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture_enable),
+        .test_enable (test_mode),
+        .gated_clk   (capture_clk)
+    );
+
+    // The count leaves the capture block only in a cycle that writes an edge buffer, and to the trigger unit
+    // only while that needs it, so that its long wires and the logic behind them stay still in idle. Each
+    // copy has its own mask, so that no edge acceptance reaches the trigger expiry.
+    assign stamp = count & {17{|accepted}};
+    assign trigger_count = count & {17{trigger_active}};
 
     // run and epoch
     assign stop = running & ~run_i;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
             epoch <= 1'b0;
@@ -51,32 +98,37 @@ module tdc_capture #(
         tdc_tube #(
             .TUBE_DEPTH (TUBE_DEPTH)
         ) u_tube (
-            .clk       (clk),
-            .core_clk  (core_clk),
-            .rst_n     (rst_n),
-            .test_mode (test_mode),
-            .tube      (tube_i[t]),
-            .count     (count),
-            .running   (running),
-            .stop      (stop),
-            .epoch     (epoch),
-            .flush     (flush),
-            .pop       (pop[t]),
-            .head      (head[t]),
-            .not_empty (not_empty[t]),
-            .accepted  (accepted[t]),
-            .dropped   (dropped[t])
+            .clk         (clk),
+            .capture_clk (capture_clk),
+            .core_clk    (core_clk),
+            .rst_n       (rst_n),
+            .test_mode   (test_mode),
+            .tube        (tube_i[t]),
+            .count       (stamp),
+            .running     (running),
+            .stop        (stop),
+            .epoch       (epoch),
+            .flush       (flush),
+            .pop         (pop[t]),
+            .head        (head[t]),
+            .not_empty   (not_empty[t]),
+            .accepted    (accepted[t]),
+            .dropped     (dropped[t]),
+            .wake        (tube_wake[t])
         );
     end
 
     tdc_trigger u_trigger (
         .clk           (clk),
+        .capture_clk   (capture_clk),
         .rst_n         (rst_n),
         .test_mode     (test_mode),
         .trig          (trig_i),
-        .count         (count),
+        .count         (trigger_count),
         .trigger_time  (trigger_time),
-        .trigger_valid (trigger_valid)
+        .trigger_valid (trigger_valid),
+        .wake          (trigger_wake),
+        .active        (trigger_active)
     );
 
     // acceptance opens one cycle after run_i rises, well inside the restart bound
