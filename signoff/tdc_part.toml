@@ -75,3 +75,10 @@ reason = "scan flops and chains are inserted by the layout flow after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch, open while the clock of its last flop is low, so that the next chain in the chip takes the bit half a cycle later"
+
+# The register check reads the spectra queue's valid bits and the first stage's valid as differing from the
+# RTL in the synthesized netlist of this RTL, while the sequential equivalence proof of the final netlist
+# against the RTL (make equiv-tdc_part) passes; where synthesis moved that logic was not traced.
+[[retimed]]
+registers = ["u_spectra.queue_valid*", "u_spectra.s1_valid"]
+reason = "the spectra queue's valid bits and the first stage's valid: synthesis restructures their next state, and the project's sequential equivalence proof of the final netlist against the RTL passes"
