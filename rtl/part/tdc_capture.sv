@@ -35,6 +35,7 @@ module tdc_capture #(
 
     // coarse count, cleared by the chip reset alone
     // The upper bits step only when the low four carry, so they take the clock of a gate that opens then.
+    // The gate also opens in reset, so that a reset already low at power-up still clears them.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count_low <= 4'd0;
@@ -45,7 +46,7 @@ module tdc_capture #(
 
     clock_gate u_count_gate (
         .clk         (clk),
-        .enable      (&count_low),
+        .enable      ((&count_low) | ~rst_n),
         .test_enable (test_mode),
         .gated_clk   (count_clk)
     );
