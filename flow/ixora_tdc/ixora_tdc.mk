@@ -73,16 +73,18 @@ $(BUILD)/ixora_tdc/final_open.odb: $(BUILD)/ixora_tdc/final.odb flow/ixora_tdc/e
 
 # GDS
 # The kit's cells, pads, bond pads and SRAMs and the partition's own GDS are merged under the routed DEF. The
-# seal ring is then drawn in the top cell around the whole die, and the metal fill inside it. The seal ring
-# script's width runs along y, so it is given the die's height as width. Activ and poly are left unfilled,
-# because that step of the kit's filler does not end in reasonable time on a die of this size.
+# seal ring is then drawn in the top cell around the whole die, and the fill inside it. The seal ring
+# script's width runs along y, so it is given the die's height as width. The fill is the flow's own
+# (flow/lib/fill.py), on every layer that the kit's density rules count, because the Activ and poly step of
+# the kit's filler does not end in reasonable time on a die of this size.
 ixora_tdc_layouts := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
 	$(PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(ixora_tdc_MACROS),$(SRAM)/gds/$(m).gds) \
 	$(PARTITION_GDS)
+FILL_LAYERS ?= activ poly metal top
 klayout_kit = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 klayout_scripts := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
-$(BUILD)/ixora_tdc/final.gds: $(BUILD)/ixora_tdc/final.odb flow/lib/gds.py
+$(BUILD)/ixora_tdc/final.gds: $(BUILD)/ixora_tdc/final.odb flow/lib/gds.py flow/lib/fill.py
 	klayout -zz -r flow/lib/gds.py -rd tech=$(PLATFORM)/sg13g2.lyt -rd design=$(BUILD)/ixora_tdc/final.def \
 		-rd lefs="$(TECH_LEF) $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(PARTITION_VIEWS)/tdc_part.lef \
 			$(foreach m,$(ixora_tdc_MACROS),$(SRAM)/lef/$(m).lef)" \
@@ -90,8 +92,8 @@ $(BUILD)/ixora_tdc/final.gds: $(BUILD)/ixora_tdc/final.odb flow/lib/gds.py
 	$(klayout_kit) -r $(klayout_scripts)/sealring.py -rd input=$(@D)/merged.gds -rd output=$(@D)/sealed.gds \
 		$$(awk '/^DIEAREA/ { printf "-rd width=%s -rd height=%s", $$8 / 1000, $$7 / 1000; exit }' $(@D)/final.def) \
 		>> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	$(klayout_kit) -r $(klayout_scripts)/filler.py -rd output_file=$@ -rd no_activ $(@D)/sealed.gds \
-		>> $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	klayout -zz -r flow/lib/fill.py -rd input=$(@D)/sealed.gds -rd output=$@ -rd layers="$(FILL_LAYERS)" \
+		> $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
 	rm -f $(@D)/merged.gds $(@D)/sealed.gds
 
 # picture
