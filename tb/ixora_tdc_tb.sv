@@ -58,6 +58,11 @@ module ixora_tdc_tb;
         pins.test_mode_i = 0;
         pins.scan_en_i = 0;
         pins.scan_in_i = '0;
+
+        // The delay keeps this block a timed process. Verilator 5.046 otherwise takes these pins as set once,
+        // since all later writes come through a virtual interface, and never updates logic that joins a pin with
+        // a variable set at elaboration.
+        #0;
     end
 
     task automatic core_clock();
