@@ -501,6 +501,31 @@ module ixora_tdc_tb;
         drain();
         check_status(8'h1f, 8'h1f, "after the reset test");
         check_dropped("after the reset test");
+        check_test_clock();
+    endtask
+
+    // in test mode the link clock is clk_core_i; checked inside a chip reset with the link clock held
+    task automatic check_test_clock();
+        receiving = 0;
+        link_hold = 1;
+        fork
+            chip_reset(200.0);
+            begin
+                #20;
+                pins.test_mode_i = 1;
+                repeat (4) begin
+                    @(posedge pins.clk_core_i);
+                    #0.5;
+                    if (pins.link_clk_o !== 1'b1) bench_log::fail("link clock low after a rising clk_core_i in test mode");
+                    @(negedge pins.clk_core_i);
+                    #0.5;
+                    if (pins.link_clk_o !== 1'b0) bench_log::fail("link clock high after a falling clk_core_i in test mode");
+                end
+                pins.test_mode_i = 0;
+            end
+        join
+        link_release();
+        receiving = 1;
     endtask
 
     // a chip reset swept across the SPI to core handshake and across a word on its way to the link, and select cuts across a transfer
@@ -715,6 +740,7 @@ module ixora_tdc_tb;
 
         spi.check(part_address(0, REG_BIN + 5 * 128 + 0), 16'h0000, "bin after chip reset");
         spi.check(part_address(1, REG_BIN + 9 * 128 + 127), 16'h0000, "bin after chip reset");
+        spi.check(part_address(3, REG_BIN + 14 * 128 + 127), 16'h0000, "bin after chip reset");
         for (int tube = 0; tube < 4; tube++) clear_tube(tube);
         wait_clear(0);
 
@@ -765,19 +791,51 @@ module ixora_tdc_tb;
         wait_clear(0);
         check_bins(0, '{8, 9, 10, 11});
 
-        // a different spectrum on every local tube, read at its own bins and at those of the tube four away
+        // a different spectrum on every local tube, read at its own bins and at those of the tube four away,
+        // and one tube in each of partitions 2 and 3 on all four trigger slots
         for (int tube = 4; tube < 16; tube++) clear_tube(tube);
+        clear_tube(45);
+        clear_tube(50);
         wait_clear(0);
-        for (int round = 0; round < 3; round++) begin
+        wait_clear(2);
+        wait_clear(3);
+        for (int round = 0; round < 4; round++) begin
             trigger = generator.add(TRIGGER_LINE, clock.half_count + 20, 10);
             for (int tube = 0; tube < 16; tube++) begin
                 if (round <= tube % 3) void'(generator.add(tube, trigger + board.walk[0][4] + 37 + 6 + 15 * tube, 4));
             end
+            void'(generator.add(45, trigger + board.walk[2][4] + 40 + 20 * round, 4));
+            void'(generator.add(50, trigger + board.walk[3][4] + 200 + 10 * round, 4));
             wait_hc(trigger + 400 - clock.half_count);
         end
         drain(2000.0);
         for (int tube = 0; tube < 16; tube++) check_bins(tube, '{bin_of_code(6 + 15 * tube), bin_of_code(6 + 15 * (tube ^ 4))});
+        check_bins(45, '{bin_of_code(40), bin_of_code(60), bin_of_code(80), bin_of_code(100)});
+        check_bins(50, '{bin_of_code(200), bin_of_code(210), bin_of_code(220), bin_of_code(230)});
+        check_unmatched(2);
+        check_unmatched(3);
         check_dropped("after the spectra");
+
+        // a bin in lane 1 of its word counted past 1023, one hit to each trigger; the last hit goes to another
+        // word of the same bank, so that the bin is read from the memory and not from the word last written
+        write_offset(0, 16'd0);
+        write_walk(0, 4, 16'd0);
+        clear_tube(1);
+        wait_clear(0);
+        for (int n = 0; n < 1025; n++) begin
+            trigger = generator.add(TRIGGER_LINE, clock.half_count + 4, 4);
+            void'(generator.add((n < 1024) ? 1 : 3, trigger + 10, 4));
+            wait_hc(trigger + 20 - clock.half_count);
+        end
+        drain(2000.0);
+        check_bins(1, '{bin_of_code(10)});
+
+        // the chip reset clears every word of both banks, the last ones too
+        chip_reset(40.0);
+        wait_hc(1200);
+        spi.check(part_address(0, REG_BIN + 14 * 128 + bin_of_code(6 + 15 * 14)), 16'h0000, "bin after a second chip reset");
+        spi.check(part_address(0, REG_BIN + 15 * 128 + bin_of_code(6 + 15 * 15)), 16'h0000, "bin after a second chip reset");
+        spi.check(part_address(3, REG_BIN + 2 * 128 + bin_of_code(230)), 16'h0000, "bin after a second chip reset");
         bench_log::note("saturation at 65535 is not driven: it needs 65535 hits on one bin");
     endtask
 
