@@ -792,28 +792,28 @@ module ixora_tdc_tb;
         check_bins(0, '{8, 9, 10, 11});
 
         // a different spectrum on every local tube, read at its own bins and at those of the tube four away,
-        // and one tube in each of partitions 2 and 3 on all four trigger slots
+        // and one tube in each of partitions 1 to 3 on all four trigger slots
         for (int tube = 4; tube < 16; tube++) clear_tube(tube);
+        clear_tube(27);
         clear_tube(45);
         clear_tube(50);
-        wait_clear(0);
-        wait_clear(2);
-        wait_clear(3);
+        for (int part = 0; part < PARTS; part++) wait_clear(part);
         for (int round = 0; round < 4; round++) begin
             trigger = generator.add(TRIGGER_LINE, clock.half_count + 20, 10);
             for (int tube = 0; tube < 16; tube++) begin
                 if (round <= tube % 3) void'(generator.add(tube, trigger + board.walk[0][4] + 37 + 6 + 15 * tube, 4));
             end
+            void'(generator.add(27, trigger + board.walk[1][4] + 120 + 10 * round, 4));
             void'(generator.add(45, trigger + board.walk[2][4] + 40 + 20 * round, 4));
             void'(generator.add(50, trigger + board.walk[3][4] + 200 + 10 * round, 4));
             wait_hc(trigger + 400 - clock.half_count);
         end
         drain(2000.0);
         for (int tube = 0; tube < 16; tube++) check_bins(tube, '{bin_of_code(6 + 15 * tube), bin_of_code(6 + 15 * (tube ^ 4))});
+        check_bins(27, '{bin_of_code(120), bin_of_code(130), bin_of_code(140), bin_of_code(150)});
         check_bins(45, '{bin_of_code(40), bin_of_code(60), bin_of_code(80), bin_of_code(100)});
         check_bins(50, '{bin_of_code(200), bin_of_code(210), bin_of_code(220), bin_of_code(230)});
-        check_unmatched(2);
-        check_unmatched(3);
+        for (int part = 1; part < PARTS; part++) check_unmatched(part);
         check_dropped("after the spectra");
 
         // a bin in lane 1 of its word counted past 1023, one hit to each trigger; the last hit goes to another
