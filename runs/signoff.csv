@@ -27,16 +27,16 @@ tdc_part,bench_link_mhits_per_s,12.5
 tdc_part,bench_sustained_from_ns,69513
 tdc_part,bench_sustained_to_ns,169516
 tdc_part,bench_workload_mhits_per_s,11.96
-tdc_part,cell_area_um2,514901
-tdc_part,core_area_um2,1.00092e+06
-tdc_part,die_area_um2,1.0182e+06
-tdc_part,excepted_endpoints,2438
+tdc_part,cell_area_um2,521252
+tdc_part,core_area_um2,1.08745e+06
+tdc_part,die_area_um2,1.10591e+06
+tdc_part,excepted_endpoints,2442
 tdc_part,exceptions,12
-tdc_part,hold_slack_ns,0.071538
+tdc_part,hold_slack_ns,0.101301
 tdc_part,max_delays_ns,14.5
 tdc_part,period_ns,6.451
-tdc_part,power_mw,3.86277
-tdc_part,setup_slack_ns,0.305043
-tdc_part,synth_cells,23378
-tdc_part,timed_endpoints,22447
-tdc_part,wire_length_um,1.3506e+06
+tdc_part,power_mw,2.65023
+tdc_part,setup_slack_ns,0.239469
+tdc_part,synth_cells,23439
+tdc_part,timed_endpoints,22451
+tdc_part,wire_length_um,1.38479e+06
