@@ -224,3 +224,33 @@ of the partition's:
 .. code-block:: text
 
    ixora_tdc.power.idle_ratio  idle standard-cell power is 22.1% of the sustained workload's on the chip (17.7% in the partition; limit 15%), measured with both levels' final netlists and parasitics: the partitions' ungated tree (1.68 mW of 4.27 mW), held at the gated trees' latency by the skew bound, their 85 synchronizer flops each (1.34 mW) and the top's clock tree and synchronizers (0.94 mW) run in both windows
+
+On the redrawn outline
+----------------------
+
+The attempts were made on the first outline. After they were merged with the
+redrawn partition (1,530 x 707 um of core, capture block at the middle of the
+1,530 um tube edge) and with the count gate opened in reset as well (commit
+aaba17e, for the chip's netlist runs from random starts), ``make sim-power``
+on the final layouts of both levels gave, by clock branch of the chip:
+
+==================== ========= =========
+Chip, mW             Idle      Sustained
+==================== ========= =========
+ungated trunk tree   1.459     1.459
+ungated trunk sinks  1.349     1.362
+ungated trunk logic  0.131     0.274
+capture branch       0.000     1.822
+count branch         0.039     0.039
+root branch          0.010     10.346
+tube gates           0.124     1.232
+top trunk            1.051     1.073
+top gates            0.006     0.827
+top units' logic     0.024     0.225
+total                4.167     18.455
+==================== ========= =========
+
+The chip reads 22.6% and the partition 17.7%, against 22.1% and 17.7% on
+the first outline. The ungated trunk and its sinks still make up two thirds
+of the idle figure, and the top's trunk most of the rest, so the limits named
+above stand.
