@@ -246,7 +246,7 @@ root branch          0.010     10.346
 tube gates           0.124     1.232
 top trunk            1.051     1.073
 top gates            0.006     0.827
-top units' logic     0.024     0.225
+constant, port logic 0.000     0.021
 total                4.167     18.455
 ==================== ========= =========
 
