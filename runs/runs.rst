@@ -136,3 +136,103 @@ routing at both levels.
      - 0 / 73 (density)
      - die 9.624 mm2, 78.7%
      - signoff_ixora_tdc
+   * - redraw (94adef0)
+     - tdc_part
+     - route
+     - +0.22
+     - 0
+     - +0.21 / +0.08
+     - 0
+     - 0
+     - rows 61.86%
+     - floorplan_redraw
+   * - redraw, first routed column (f7b77f5)
+     - ixora_tdc
+     - route
+     - +0.73
+     - 0
+     - -- / --
+     - 158 tracks
+     - 0
+     - die 9.073 mm2, column 61.17%
+     - floorplan_redraw
+   * - redraw, lane cuts (17e697b)
+     - ixora_tdc
+     - route
+     - +0.58
+     - 0
+     - +0.28 / +0.10
+     - 478 tracks
+     - 0
+     - column 63.31%
+     - floorplan_redraw
+   * - equivalence (a60f0af)
+     - ixora_tdc
+     - floorplan to final
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 964 points proved, 5 fault cases
+     - chip_equivalence
+   * - review tests (20a9dd5)
+     - ixora_tdc
+     - RTL bench, unit benches
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 12 of 12 runs; t0 spread 0.28 half cycles
+     - review_tests
+   * - idle power, attempt two (6ced743)
+     - tdc_part
+     - final
+     - +0.093
+     - 0
+     - +0.254 / +0.094
+     - --
+     - 0
+     - chip idle 27.4% of sustained
+     - idle_power
+   * - idle power, attempt three (901ebf3)
+     - tdc_part
+     - final
+     - +0.107
+     - 0
+     - +0.305 / +0.100
+     - 17 edges
+     - 0
+     - chip idle 22.1%
+     - idle_power
+   * - mutants (937c595)
+     - ixora_tdc
+     - mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 25 of 30 all, 17 of 20 control
+     - chip_mutants
+   * - netlist runs (c018aa6)
+     - ixora_tdc
+     - gatesim
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 8 of 24 runs pass from random starts
+     - chip_gatesim
+   * - sign-off (cc90fd8)
+     - tdc_part
+     - sign-off
+     - +0.239
+     - 0
+     - +0.287 / +0.101
+     - 6 tracks
+     - 0 / 0
+     - rows 62.88%
+     - this table; signoff.csv
