@@ -85,8 +85,27 @@ partition only on an earlier passing run on the same GDS, the partition's
 decks ran first on it (``signoff run signoff/tdc_part.toml --only drc,lvs -j 1``):
 drc 3 of 3 items passed (density not checked there), lvs 11 of 11.
 
-The chip's own drc check (``signoff run signoff/ixora_tdc.toml --only drc -j 2``)
-had not ended when this record was written.
+The chip's own drc check then ran on the filled GDS
+(``signoff run signoff/ixora_tdc.toml --only drc -j 2 --out build/signoff-drc``,
+46 minutes, against 21 at 8 threads on the unfilled chip). It ran 863 of the
+kit's rules with density, and the extra rules too, since the top has 6,186
+cells. The GDS still matches the database, and no marker is counted. Its only
+failures are the two pending rows of the density rules, which it asks to
+remove because nothing fails under them any more:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 2737 s
+           fail pending/rule/*Fil.*: nothing fails under the pending row ixora_tdc:drc:rule/*Fil.*: remove the row
+           fail pending/rule/M2.j: nothing fails under the pending row ixora_tdc:drc:rule/M2.j: remove the row
+           note: black boxes, not checked inside: tdc_part (passed in build/signoff/tdc_part/report.json)
+           note: not counted: 1256 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+With both rows removed, drc passes with 0 markers (``drc_violations`` 0).
+The extra rules' report also holds 2,808 minimum-area markers (M2.d, M3.d,
+M4.d) on drawn metal inside the four partitions. They lie inside the
+partition's black box and are not counted, they are on datatype 0 and not on
+fill, and the partition's own run of the same rules finds none.
 
 Not run or not checked
 ----------------------
@@ -95,6 +114,7 @@ Not run or not checked
   2,210 um) does not exist yet, so the fill has run on the present die only.
   The redraw removes mainly free area of the column, where the fill adds Activ
   and GatPoly, so GatPoly (2.1 points above its bound) is the figure to watch.
-- The chip's whole sign-off, ``lvs`` included, was not run on the filled GDS.
+- The chip's whole sign-off was not run on the filled GDS, only its drc check
+  (and lvs, below, where it ended in time).
 - The fill was not run from a clean build: its inputs came from the snapshot
   of the routed chip.
