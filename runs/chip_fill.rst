@@ -101,11 +101,17 @@ remove because nothing fails under them any more:
            note: black boxes, not checked inside: tdc_part (passed in build/signoff/tdc_part/report.json)
            note: not counted: 1256 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
 
-With both rows removed, drc passes with 0 markers (``drc_violations`` 0).
+The deck counts 0 markers (``drc_violations``), so with both rows removed no
+item of drc is left to fail. That run was not made, since the rows are not
+removed yet.
 The extra rules' report also holds 2,808 minimum-area markers (M2.d, M3.d,
 M4.d) on drawn metal inside the four partitions. They lie inside the
 partition's black box and are not counted, they are on datatype 0 and not on
 fill, and the partition's own run of the same rules finds none.
+
+The chip's lvs check on the same GDS
+(``signoff run signoff/ixora_tdc.toml --only lvs -j 2 --out build/signoff-lvs``)
+passes, 26 of 26 items in 359 s, so the fill adds no short, open or device.
 
 Not run or not checked
 ----------------------
@@ -114,7 +120,7 @@ Not run or not checked
   2,210 um) does not exist yet, so the fill has run on the present die only.
   The redraw removes mainly free area of the column, where the fill adds Activ
   and GatPoly, so GatPoly (2.1 points above its bound) is the figure to watch.
-- The chip's whole sign-off was not run on the filled GDS, only its drc check
-  (and lvs, below, where it ended in time).
+- The chip's whole sign-off was not run on the filled GDS, only its drc and
+  lvs checks.
 - The fill was not run from a clean build: its inputs came from the snapshot
   of the routed chip.
