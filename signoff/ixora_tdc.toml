@@ -9,10 +9,6 @@ def = "build/ixora_tdc/final.def"
 gds = "build/ixora_tdc/final.gds"
 
 # the pad cells' own views at each corner
-# the chip is over 10,000 cells, so its decks run the main rules as a release does
-[decks]
-extra_rules = false
-
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
