@@ -19,6 +19,13 @@ and restart notes and the per-partition totals, lines 337, 339, 343, 346, 350,
 352, 356, 359 and 363 to 374 of ``tb/ixora_tdc_tb.sv``), and change nothing
 that the run checks.
 
+The run was repeated on the final design, in the chip's sign-off run of
+commit 893a8b6 (the idle-power changes to capture and the count gate opened in
+reset included). Its envelope log gives the same stops, restarts, pulses and
+words as the lines below, and ``make sim-restart`` on that commit again gave
+1 of 16 core cycles from the run bit to capture accepting at every start and
+restart.
+
 Words
 -----
 
