@@ -6,20 +6,20 @@ ixora_tdc,bench_link_mhits_per_s,12.5
 ixora_tdc,bench_sustained_from_ns,69513
 ixora_tdc,bench_sustained_to_ns,169516
 ixora_tdc,bench_workload_mhits_per_s,11.96
-ixora_tdc,cell_area_um2,101605
-ixora_tdc,core_area_um2,5.54994e+06
-ixora_tdc,die_area_um2,9.62433e+06
+ixora_tdc,cell_area_um2,101772
+ixora_tdc,core_area_um2,5.11879e+06
+ixora_tdc,die_area_um2,9.10358e+06
 ixora_tdc,excepted_endpoints,4259
 ixora_tdc,exceptions,31
-ixora_tdc,hold_slack_ns,0.077993
+ixora_tdc,hold_slack_ns,0.07572
 ixora_tdc,max_delays_ns,87.353
 ixora_tdc,multicycles,2
 ixora_tdc,period_ns,6.451
-ixora_tdc,power_mw,38.0701
-ixora_tdc,setup_slack_ns,0.768254
-ixora_tdc,synth_cells,3991
-ixora_tdc,timed_endpoints,5896
-ixora_tdc,wire_length_um,503757
+ixora_tdc,power_mw,33.2728
+ixora_tdc,setup_slack_ns,0.469056
+ixora_tdc,synth_cells,3996
+ixora_tdc,timed_endpoints,5894
+ixora_tdc,wire_length_um,497769
 tdc_part,bench_cycles,53852
 tdc_part,bench_idle_from_ns,22533
 tdc_part,bench_idle_to_ns,42533
