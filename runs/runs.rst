@@ -235,4 +235,14 @@ routing at both levels.
      - 6 tracks
      - 0 / 0
      - rows 62.88%
-     - this table; signoff.csv
+     - signoff_tdc_part
+   * - sign-off (893a8b6)
+     - ixora_tdc
+     - sign-off
+     - +0.469
+     - 0
+     - +0.318 / +0.076
+     - 335 tracks
+     - 0 / 0
+     - die 9.104 mm2, column 63.20%
+     - signoff_ixora_tdc
