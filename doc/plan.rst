@@ -625,6 +625,42 @@ Interface, Run, stop and restart is 24 core cycles after ``spi_cs_n_i`` rises,
 which gives the SPI handoff (toggle synchronizer and register write, about four
 cycles) eight cycles.
 
+Timing exceptions inside one clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The chip's operating constraints hold three exceptions between a clock and
+itself or its own forwarded copy. Each is shown here to time what the
+hardware does.
+
+Link data and frame are launched on the falling edge of ``clk_link``, and
+``link_fwd`` is that clock forwarded through ``link_clk_o``, so launch and
+capture start from the same edge of the same source. Interface, Link asks
+that data change within 1.5 ns of the forwarded clock's falling edge, which is
+a bound on the skew between the two paths at that one edge. A setup
+multiplier of 0 moves the setup check onto the launching edge and a hold
+multiplier of -1 moves the hold check with it, so both bounds of the window
+apply to the same edge. The pair is stricter than the default check, which
+would allow a whole cycle.
+
+``spi_cs_n_i`` resets the flops that launch MISO on the falling edge of
+``spi_sck``. In mode 0 the clock is low while select falls and its first edge
+after that is rising, at least the 10 ns setup later, so the first falling
+edge at which the reset's release can be sampled comes half a period after the
+first rising edge. The setup multiplier of 2 on the falling edge places the
+recovery check there, and the hold multiplier of 1 keeps removal at the edge
+before it. The bench's SPI master keeps mode 0 in every transfer, including
+the first after a chip reset and one that starts 20 ns after select rises
+(``+test=resets``), and checks every reply.
+
+In operation ``scan_en_i`` and ``test_mode_i`` are held at 0 by case
+analysis, so no scan flop takes its scan data and the scan outputs carry
+nothing that the function uses. The false paths to ``scan_out_o`` and through
+the partitions' ``scan_in_i`` pins rest on this, and the equivalence proof of
+every netlist against the RTL, made with ``scan_en_i`` at 0 and the scan
+ports left out (``make equiv-ixora_tdc``), shows that no scan input reaches a
+functional output or register. Shift mode times the chains with its own
+constraints.
+
 Idle power
 ^^^^^^^^^^
 
