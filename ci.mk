@@ -41,7 +41,7 @@ signoff:
 	$(MAKE) check-flow-tdc_part check-flow-ixora_tdc CHECK_STAGE=final || status=1; \
 	$(MAKE) check-floorplan-tdc_part check-floorplan-ixora_tdc CHECK_STAGE=final || status=1; \
 	$(MAKE) timing-checks || status=1; \
-	$(MAKE) sim-checks || status=1; \
+	$(MAKE) -k sim-checks || status=1; \
 	$(MAKE) equiv-tdc_part equiv-ixora_tdc || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed, see above"; exit 1; fi; \
 	echo "signoff: every step passed"

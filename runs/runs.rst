@@ -246,3 +246,23 @@ routing at both levels.
      - 0 / 0
      - die 9.104 mm2, column 63.20%
      - signoff_ixora_tdc
+   * - release, clean checkout (ff4a74b)
+     - tdc_part
+     - sign-off, release
+     - +0.239
+     - 0
+     - +0.287 / +0.101
+     - 6 tracks
+     - 0 / 0
+     - rows 62.88%
+     - release
+   * - release, clean checkout (ff4a74b)
+     - ixora_tdc
+     - sign-off, release
+     - +0.469
+     - 0
+     - +0.318 / +0.076
+     - 335 tracks
+     - 0 / 0
+     - die 9.104 mm2, column 63.20%
+     - release
