@@ -8,8 +8,8 @@ timing, simulation and equivalence checks. It took 79 minutes. Beside it,
 once the partition's run had passed, ``signoff run --release`` ran on both
 levels with folders of their own, at 4 threads each. The commits after
 ff4a74b change documents, run records, two fault cases of the project's own
-checks and the pending list's wording, and no file that a build or a sign-off
-check reads.
+checks, the pending list's wording and the ``signoff`` target's handling of a
+failing simulation check, and no file that a build or a sign-off check reads.
 
 Sign-off
 --------
