@@ -31,23 +31,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-set failures {}
-set lines {}
-proc note {text} {
-    puts $text
-    lappend ::lines $text
-}
-
-proc saif_duration_ns {path} {
-    set file [open $path]
-    set head [read $file 4096]
-    close $file
-    if {![regexp {\(TIMESCALE\s+(\d+)\s*(\w+)\)} $head -> count unit] || ![regexp {\(DURATION\s+(\d+)\)} $head -> ticks]} {
-        return -1
-    }
-    set scale [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]
-    return [expr {$ticks * $count * $scale}]
-}
+source [file join [file dirname [file normalize [info script]]] power_window.tcl]
 
 proc add {window table key value} {
     set old 0.0
@@ -60,24 +44,7 @@ set sums {}
 set totals {}
 foreach window {sustained idle} {
     set name [string toupper $window]
-    set saif $::env(POWER_${name}_SAIF)
-    set length_ns [expr {$::env(POWER_${name}_TO_NS) - $::env(POWER_${name}_FROM_NS)}]
-    set duration_ns [saif_duration_ns $saif]
-    if {abs($duration_ns - $length_ns) > 1.0} {
-        lappend failures "$window: activity covers $duration_ns ns, the window $length_ns ns"
-    }
-
-    read_saif -scope $scope $saif
-    with_output_to_variable annotation { report_activity_annotation }
-    if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
-        lappend failures "$window: no annotation count"
-        set annotated 0
-        set missing 1
-    }
-    set annotated_pct [expr {100.0 * $annotated / ($annotated + $missing)}]
-    if {$annotated_pct < 95.0} {
-        lappend failures "$window: activity on [format %.1f $annotated_pct]% of the pins, below 95%"
-    }
+    set annotated_pct [read_window $window $scope]
 
     # groups of design_power: total, sequential, combinational, clock, macro, pad; four values each
     set power [sta::design_power [sta::cmd_corner]]
