@@ -552,7 +552,66 @@ module ixora_tdc_tb;
         check_aligned("after all resets together", 11);
         check_status(8'h1f, 8'h1f, "after the reset test");
         check_dropped("after the reset test");
+        check_test_mode_hold();
         check_test_clock();
+    endtask
+
+    // In test mode every reset follows the reset pin alone, so test mode entered with the pin high keeps the
+    // core's registers. The link and SPI roots change clock twice here, so the link is not read again until
+    // the chip reset that follows.
+    task automatic check_test_mode_hold();
+        spi.write(ADDR_FIT_MIN, 16'h0123);
+        receiving = 0;
+        link_hold = 1;
+        #20;
+        pins.test_mode_i = 1;
+        repeat (8) @(posedge pins.clk_core_i);
+        #1;
+        pins.test_mode_i = 0;
+        repeat (8) @(posedge pins.clk_core_i);
+        spi.check(ADDR_FIT_MIN, 16'h0123, "FIT_MIN after test mode with the reset pin high");
+        spi.check(ADDR_CONTROL, {11'd0, calibrate, run_bits}, "CONTROL after test mode with the reset pin high");
+        check_test_mode_reset();
+    endtask
+
+    // In test mode a reset pulse that falls between two clock edges still clears every register with a reset,
+    // the synchronizers' first stages too, because the pin drives them past the synchronizers. Two words after
+    // a chip reset leave bits 0 and 1 of the readout buffer's Gray write pointer high. After the pulse the
+    // buffer must read empty, and the link, clocked from clk_core_i in test mode, must send no word. The
+    // partitions are stopped first, so that no cycle-to-cycle property of the RTL spans the pulse.
+    task automatic check_test_mode_reset();
+        int sent;
+        pins.test_mode_i = 0;
+        chip_reset(40.0);
+        link_release();
+        receiving = 1;
+        write_control(4'hf, 0);
+        wait_hc(RUN_WINDOW + 2);
+        sent = receiver.accepted;
+        void'(generator.add(6, clock.half_count + 10, 11));
+        void'(generator.add(23, clock.half_count + 40, 11));
+        drain(2000.0);
+        if (receiver.accepted != sent + 2) begin
+            bench_log::fail($sformatf("testbench: %0d words before the reset in test mode, expected 2", receiver.accepted - sent));
+        end
+        write_control(4'h0, 0);
+        wait_hc(RUN_WINDOW + 2);
+        receiving = 0;
+        link_hold = 1;
+        #20;
+        pins.test_mode_i = 1;
+        repeat (4) @(posedge pins.clk_core_i);
+        #1;
+        chip_reset(1.0);
+        repeat (64) begin
+            @(posedge pins.clk_core_i);
+            #0.5;
+            if (pins.link_frame_o !== 1'b0) begin
+                bench_log::fail("a word on the link after a reset pulse in test mode, with nothing sent since");
+                break;
+            end
+        end
+        pins.test_mode_i = 0;
     endtask
 
     // in test mode the link clock is clk_core_i; checked inside a chip reset with the link clock held
@@ -932,16 +991,23 @@ module ixora_tdc_tb;
         bench_log::note("saturation at 65535 is left to the bench of the spectra block");
         // a bin in lane 1 of its word counted past 1023, one hit to each trigger; the last hit goes to another
         // word of the same bank, so that the bin is read from the memory and not from the word last written
+        // the chip reset stopped every partition, so partition 0 is started again first
         write_offset(0, 16'd0);
         write_walk(0, 4, 16'd0);
         clear_tube(1);
         wait_clear(0);
+        write_control(4'h1, 0);
+        wait_hc(RUN_WINDOW + 2);
         for (int n = 0; n < 1025; n++) begin
             trigger = generator.add(TRIGGER_LINE, clock.half_count + 4, 4);
             void'(generator.add((n < 1024) ? 1 : 3, trigger + 10, 4));
             wait_hc(trigger + 20 - clock.half_count);
         end
         drain(2000.0);
+        if (board.bin_low[1][bin_of_code(10)] < 1024) begin
+            bench_log::fail($sformatf("testbench: bin %0d of tube 1 expected at %0d, not past 1023",
+                                      bin_of_code(10), board.bin_low[1][bin_of_code(10)]));
+        end
         check_bins(1, '{bin_of_code(10)});
 
         // the chip reset clears every word of both banks, the last ones too
