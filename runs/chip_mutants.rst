@@ -189,8 +189,8 @@ The last run took 1347 s at two threads, and its twelve control runs took
 checks pass (17 of 17 items), and the project's simulator passes the
 ``spectrum`` and ``resets`` runs on the RTL.
 
-Open and unchecked
-------------------
+Open and unchecked at 937c595
+-----------------------------
 
 The check still fails over all modules, 25 of 30 against a bar of 26. The five
 survivors left need a test through scan or a change of the design, and neither
@@ -200,3 +200,69 @@ present length of the run, and a change that moves the phase by 2^15 half
 cycles (106 us) loses it. Only the default draw was run to the end. Gate-level runs of the changed
 testbench were not made, because this worktree holds no netlist, and neither
 coverage nor a whole sign-off was run.
+
+After the redraw
+----------------
+
+The RTL changes after 937c595 (the reset value of ``FIT_MIN`` and the idle
+power attempts) moved the draw, so the numbers below are those of the present
+draw, whose survivors the pending list named: 5, 11, 18, 23, 24 and 28 over all
+modules (24 or 25 of 30 caught, as the time-limited proof step set mutant 28
+aside or not). Each survivor was repeated with the analysis's own netlist and
+build command against a changed copy of the bench, with and without the
+mutant, before the whole check ran again.
+
+====== ============================================== ========================================
+Mutant Change                                         Finding and check
+====== ============================================== ========================================
+23     bit 26 of partition 0's odd-tube bank read     the bin counted past 1023 counted
+       data stuck at 0 (count bit 10 of lane 1)       nothing: the chip reset before it stops
+                                                      every partition, so the bench expected 0
+                                                      and read 0. Partition 0 now runs first;
+                                                      the bin reads 1024, 0 with the mutant,
+                                                      and the bench fails itself unless it
+                                                      expects more than 1023 (``spectrum``)
+18     the core reset stuck low in test mode          ``resets``: test mode entered with the
+                                                      reset pin high keeps ``CONTROL`` (reads
+                                                      0 with the mutant) and ``FIT_MIN``
+5      first stage of the write-pointer synchronizer  ``resets``: two words after a chip reset
+       (bit 1) never reset                            leave Gray bits 0 and 1 of the write
+                                                      pointer high; a 1 ns reset pulse between
+                                                      two clock edges in test mode must leave
+                                                      the buffer empty, and with the mutant the
+                                                      link sends a word within 64 cycles
+====== ============================================== ========================================
+
+Both test-mode checks follow from the architecture's description of shift
+mode, in which the asynchronous resets are driven from ``rst_n_i`` past their
+synchronizers. The partitions are stopped before the short pulse: with them
+running, Verilator failed the capture's restart assertion (``run_i |=>
+running``, disabled in reset) across the pulse, because it read the disable
+condition at clock edges only. The project's simulator passed that version.
+
+The three survivors left over all modules are 11 (every word of partition 3
+takes its output queue, one cycle later and in the same order), 24 (the walk
+table's read enable held high during writes, so that the macro writes through
+to an output register that every use reads again first) and 28 (an expiry
+that the tube's leading-edge rule makes redundant). None changes a word, a
+register or the order of words at the pins, and none was answered.
+
+================================= ============== ==================== ====================
+Run                               Control runs   All modules (85%)    Control logic (70%)
+================================= ============== ==================== ====================
+release checkout ff4a74b          12 of 12 pass  25 of 30, 83.3%      17 of 20, 85%
+first version of the new checks   12 of 12 pass  26 of 30, 86.7%      17 of 20, 85%
+aecf8a4                           12 of 12 pass  27 of 30, 90%        17 of 20, 85%
+================================= ============== ==================== ====================
+
+The first version, without the test-mode pulse, caught 23 and 18, and mutant
+28 was a survivor in that run; aecf8a4 also catches 5, and 28 was again a
+survivor, so the figure does not rest on the proof step setting it aside.
+Each run was ``signoff run signoff/ixora_tdc.toml --only mutants -j 6`` on
+the build of main, 9 minutes each. The bench of the last run differed from
+aecf8a4's in one comment only. Beside them, ``--only
+design,bench,gatesim,coverage`` passed on aecf8a4 (17, 24 and 3 items; the
+twelve runs on the RTL took 38.7 s together while the analysis ran beside
+them, against sign-off's guide of 40 s, and 25 s one after another in the
+analysis's build with little else running), and the project's simulator passed the
+``resets`` and ``spectrum`` runs on the RTL. Only the default draw was run.

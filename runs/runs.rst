@@ -266,3 +266,13 @@ routing at both levels.
      - 0 / 0
      - die 9.104 mm2, column 63.20%
      - release
+   * - mutants (aecf8a4)
+     - ixora_tdc
+     - mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 27 of 30 all, 17 of 20 control
+     - chip_mutants
