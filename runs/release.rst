@@ -46,7 +46,7 @@ Check                            Verdict  Figure
 flow check, both levels          PASS     no unconstrained endpoint, unrouted net or
                                           illegal macro; setup +0.302 ns, hold +0.099 ns
                                           (partition, flow's timing)
-floorplan check, both levels     PASS     partition 62.88% of its rows, column 63.20%
+floorplan check, both levels     PASS     partition 62.49% of its rows, column 62.16%
 flat timing, chip                PASS     setup +0.463 ns, hold +0.095 ns
 clock tree, both levels          PASS     insertion 3.48 ns, skew 0.297 ns chip-wide
 TopMetal2 spacing                PASS     0 pairs under 5 um
@@ -55,6 +55,9 @@ four-state reset, RTL, netlist   PASS     17 control outputs
 idle against sustained power     FAIL     22.6% chip, 17.7% partition (listed)
 equivalence, both levels         PASS     813 and 964 points
 ================================ ======== ==============================================
+
+The floorplan figures were corrected from this run's log after release 1.1:
+this record first gave 62.88% and 63.20%, which the log does not show.
 
 ``make signoff`` ran ``sim-checks`` without ``-k``, so the failing power check
 stopped the fitter and spectra benches and the restart monitor that follow it.

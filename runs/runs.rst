@@ -234,7 +234,7 @@ routing at both levels.
      - +0.287 / +0.101
      - 6 tracks
      - 0 / 0
-     - rows 62.88%
+     - rows 62.49%
      - signoff_tdc_part
    * - sign-off (893a8b6)
      - ixora_tdc
@@ -244,7 +244,7 @@ routing at both levels.
      - +0.318 / +0.076
      - 335 tracks
      - 0 / 0
-     - die 9.104 mm2, column 63.20%
+     - die 9.104 mm2, column 62.16%
      - signoff_ixora_tdc
    * - release, clean checkout (ff4a74b)
      - tdc_part
@@ -254,7 +254,7 @@ routing at both levels.
      - +0.287 / +0.101
      - 6 tracks
      - 0 / 0
-     - rows 62.88%
+     - rows 62.49%
      - release
    * - release, clean checkout (ff4a74b)
      - ixora_tdc
@@ -264,7 +264,7 @@ routing at both levels.
      - +0.318 / +0.076
      - 335 tracks
      - 0 / 0
-     - die 9.104 mm2, column 63.20%
+     - die 9.104 mm2, column 62.16%
      - release
    * - mutants (aecf8a4)
      - ixora_tdc
@@ -276,3 +276,33 @@ routing at both levels.
      - --
      - 27 of 30 all, 17 of 20 control
      - chip_mutants
+   * - release 1.1, clean checkout (94e1b7d)
+     - tdc_part
+     - sign-off, release
+     - +0.239
+     - 0
+     - +0.287 / +0.101
+     - 6 tracks
+     - 0 / 0
+     - rows 62.49%
+     - release_1_1
+   * - release 1.1, clean checkout (94e1b7d)
+     - ixora_tdc
+     - sign-off, release
+     - +0.469
+     - 0
+     - +0.318 / +0.076
+     - 335 tracks
+     - 0 / 0
+     - die 9.104 mm2, column 62.16%
+     - release_1_1
+   * - mutants, second draw (94e1b7d)
+     - ixora_tdc
+     - mutants, seed 2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 26 of 30 all, 15 of 20 control
+     - release_1_1
