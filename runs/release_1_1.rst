@@ -74,6 +74,16 @@ release 1.0's record, the README and the table of runs gave 62.88% and
 show. The floorplan check in release 1.0's clean checkout printed 62.49% and
 62.16%, as here and on main's build.
 
+CI
+--
+
+``make ci`` ran in the same checkout after ``make signoff``, with the flow
+already built, and ended with ``ci: every step passed`` in 15 minutes: both
+levels' function checks (lock, design, bench, mutants, coverage) and the unit
+benches, the flow's stamps, the layout and flow checks with their fault
+cases, the early constraint runs and the equivalence proofs with their fault
+cases. It was not run from an empty build.
+
 Other runs on this draw
 -----------------------
 
