@@ -80,9 +80,10 @@ CI
 ``make ci`` ran in the same checkout after ``make signoff``, with the flow
 already built, and ended with ``ci: every step passed`` in 15 minutes: both
 levels' function checks (lock, design, bench, mutants, coverage) and the unit
-benches, the flow's stamps, the layout and flow checks with their fault
-cases, the early constraint runs and the equivalence proofs with their fault
-cases. It was not run from an empty build.
+benches, both levels' flow targets, which found every stage up to date, the
+layout and flow checks with their fault cases, the early constraint runs and
+the equivalence proofs with their fault cases. It was not run from an empty
+build.
 
 Other runs on this draw
 -----------------------
