@@ -253,6 +253,7 @@ Run                               Control runs   All modules (85%)    Control lo
 release checkout ff4a74b          12 of 12 pass  25 of 30, 83.3%      17 of 20, 85%
 first version of the new checks   12 of 12 pass  26 of 30, 86.7%      17 of 20, 85%
 aecf8a4                           12 of 12 pass  27 of 30, 90%        17 of 20, 85%
+clean checkout 94e1b7d            12 of 12 pass  27 of 30, 90%        17 of 20, 85%
 ================================= ============== ==================== ====================
 
 The first version, without the test-mode pulse, caught 23 and 18, and mutant
@@ -264,5 +265,7 @@ aecf8a4's in one comment only. Beside them, ``--only
 design,bench,gatesim,coverage`` passed on aecf8a4 (17, 24 and 3 items; the
 twelve runs on the RTL took 38.7 s together while the analysis ran beside
 them, against sign-off's guide of 40 s, and 25 s one after another in the
-analysis's build with little else running), and the project's simulator passed the
-``resets`` and ``spectrum`` runs on the RTL. Only the default draw was run.
+analysis's build with little else running), and the project's simulator
+passed the ``resets`` and ``spectrum`` runs on the RTL. The clean checkout's row is the
+whole sign-off of release 1.1, and a second draw (``--seed 2``) is recorded
+there too (``runs/release_1_1.rst``).
