@@ -7,8 +7,9 @@ the RTL to GDS, ``signoff run`` on each level, then the project's own layout,
 timing, simulation and equivalence checks. It took 83 minutes. Once each
 level's plain run had passed, ``signoff run --release`` ran on it with a
 folder of its own, the partition at 3 threads and the chip at 4, beside the
-rest of the target. Commit 94e1b7d differs from release 1.0 (ff4a74b) in the chip
-bench (three new checks, ``runs/chip_mutants.rst``), the pending list, the
+rest of the target. Commit 94e1b7d differs from release 1.0 (ff4a74b) in
+the chip bench (three new checks, ``runs/chip_mutants.rst``), the pending
+list, the
 power comparisons' shared file, the ``signoff`` target's handling of a
 failing simulation check, two fault cases of the project's own checks,
 documents and run records; the RTL, the constraints and the flow are those of
@@ -33,15 +34,16 @@ Sign-off
 
 Both levels are signed off. Coverage reads 100% of lines and 99.5% of
 branches in the partition (one branch of the spectra unreached) and 99.1% and
-98.2% in the chip; mutants 27 of 30 and 17 of 20 at both levels. The chip's run passed all 31 checks that apply,
-``mutants`` among them, with the survivors 11, 24 and 28 over all modules and
-97, 99 and 100 in control logic. The ``record`` checks passed at both levels,
-so every recorded figure agrees within 2% with ``runs/signoff.csv``, which
-came from the runs on the build of main; the mutation figures are not
-recorded figures. The partition's release run left out the kit's extra DRC
-rules and density, as a release of over 10,000 cells does; the chip's own
-6,204 cells kept them. On the RTL the bench's twelve runs took 39.2 s
-together, against sign-off's guide of 40 s.
+98.2% in the chip; mutants 27 of 30 and 17 of 20 at both levels. The chip's
+run passed all 31 checks that apply, ``mutants`` among them, with the
+survivors 11, 24 and 28 over all modules and 97, 99 and 100 in control logic.
+The ``record`` checks passed at both levels, so every recorded figure agrees
+within 2% with ``runs/signoff.csv``, which came from the runs on the build of
+main; the mutation figures are not recorded figures. The partition's release
+run left out the kit's extra DRC rules, as a release of over 10,000 cells
+does, and neither of the partition's runs checked density (sign-off's note);
+the chip's runs ran the extra rules. On the RTL the bench's twelve runs took
+39.2 s together, against sign-off's guide of 40 s.
 
 Project checks
 --------------
