@@ -9,11 +9,10 @@ level's plain run had passed, ``signoff run --release`` ran on it with a
 folder of its own, the partition at 3 threads and the chip at 4, beside the
 rest of the target. Commit 94e1b7d differs from release 1.0 (ff4a74b) in
 the chip bench (three new checks, ``runs/chip_mutants.rst``), the pending
-list, the
-power comparisons' shared file, the ``signoff`` target's handling of a
-failing simulation check, two fault cases of the project's own checks,
-documents and run records; the RTL, the constraints and the flow are those of
-release 1.0, and both levels' layouts came out with the same figures.
+list, the power comparisons' shared file, the ``signoff`` target's handling
+of a failing simulation check, two fault cases of the project's own checks,
+documents and run records; the RTL, the constraints and the flow are those
+of release 1.0, and both levels' layouts came out with the same figures.
 
 Sign-off
 --------
