@@ -42,7 +42,8 @@ main; the mutation figures are not recorded figures. The partition's release
 run left out the kit's extra DRC rules, as a release of over 10,000 cells
 does, and neither of the partition's runs checked density (sign-off's note);
 the chip's runs ran the extra rules. On the RTL the bench's twelve runs took
-39.2 s together, against sign-off's guide of 40 s.
+39.2 s together, against sign-off's guide of 40 s, and the link-rate run gave
+12.5 M words/s (``bench_link_mhits_per_s``).
 
 Project checks
 --------------
@@ -53,9 +54,11 @@ Check                            Verdict  Figure
 flow check, both levels          PASS     no unconstrained endpoint, unrouted net or
                                           illegal macro; setup +0.302 ns, hold +0.099 ns
                                           (partition, flow's timing)
-floorplan check, both levels     PASS     partition 62.49% of its rows, column 62.16%
+floorplan check, both levels     PASS     partition 62.49% of its rows, column 62.16%,
+                                          channels 29.82 um, die 9.104 mm2
 flat timing, chip                PASS     setup +0.463 ns, hold +0.095 ns
-clock tree, both levels          PASS     insertion 3.48 ns, skew 0.297 ns chip-wide
+clock tree, both levels          PASS     insertion 3.48 ns, skew 0.297 ns chip-wide and
+                                          0.294 ns in each partition, SRAM lead 0.199 ns
 TopMetal2 spacing                PASS     0 pairs under 5 um
 scan shift, both levels          PASS     4 chains, 20,572 bits at the chip
 four-state reset, RTL, netlist   PASS     17 control outputs
