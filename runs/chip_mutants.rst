@@ -254,6 +254,7 @@ release checkout ff4a74b          12 of 12 pass  25 of 30, 83.3%      17 of 20, 
 first version of the new checks   12 of 12 pass  26 of 30, 86.7%      17 of 20, 85%
 aecf8a4                           12 of 12 pass  27 of 30, 90%        17 of 20, 85%
 clean checkout 94e1b7d            12 of 12 pass  27 of 30, 90%        17 of 20, 85%
+test-mode helper (build of main)  12 of 12 pass  28 of 30, 93.3%      17 of 20, 85%
 ================================= ============== ==================== ====================
 
 The first version, without the test-mode pulse, caught 23 and 18, and mutant
@@ -269,3 +270,10 @@ analysis's build with little else running), and the project's simulator
 passed the ``resets`` and ``spectrum`` runs on the RTL. The clean checkout's row is the
 whole sign-off of release 1.1, and a second draw (``--seed 2``) is recorded
 there too (``runs/release_1_1.rst``).
+
+The last row is the bench after its two test-mode checks were made to share
+one task that enters test mode, with the same pins, edges and delays: both
+checks fail at the same instants as before on mutants 5 and 18, the twelve
+control runs pass, and sign-off's ``design``, ``bench``, ``gatesim`` and
+``coverage`` pass (the runs on the RTL took 30.5 s together). In that run the
+proof step set mutant 28 aside and its replacement was caught, so 28 of 30.

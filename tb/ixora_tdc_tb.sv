@@ -152,8 +152,12 @@ module ixora_tdc_tb;
     endtask
 
     // register access helpers
+    function automatic bit [15:0] control_value(bit [3:0] run, bit enable_fit);
+        return {11'd0, enable_fit, run};
+    endfunction
+
     task automatic write_control(bit [3:0] run, bit enable_fit);
-        spi.write(ADDR_CONTROL, {11'd0, enable_fit, run});
+        spi.write(ADDR_CONTROL, control_value(run, enable_fit));
         for (int part = 0; part < PARTS; part++) begin
             board.run_write(part, run[part], spi.rise_hc, spi.rise_hc + RUN_WINDOW);
         end
@@ -553,7 +557,18 @@ module ixora_tdc_tb;
         check_status(8'h1f, 8'h1f, "after the reset test");
         check_dropped("after the reset test");
         check_test_mode_hold();
+        check_test_mode_reset();
         check_test_clock();
+    endtask
+
+    // test mode with the link unread and its clock pin held, `cycles` rising edges of clk_core_i after it rises
+    task automatic enter_test_mode(int cycles);
+        receiving = 0;
+        link_hold = 1;
+        #20;
+        pins.test_mode_i = 1;
+        repeat (cycles) @(posedge pins.clk_core_i);
+        #1;
     endtask
 
     // In test mode every reset follows the reset pin alone, so test mode entered with the pin high keeps the
@@ -561,17 +576,11 @@ module ixora_tdc_tb;
     // the chip reset that follows.
     task automatic check_test_mode_hold();
         spi.write(ADDR_FIT_MIN, 16'h0123);
-        receiving = 0;
-        link_hold = 1;
-        #20;
-        pins.test_mode_i = 1;
-        repeat (8) @(posedge pins.clk_core_i);
-        #1;
+        enter_test_mode(8);
         pins.test_mode_i = 0;
         repeat (8) @(posedge pins.clk_core_i);
         spi.check(ADDR_FIT_MIN, 16'h0123, "FIT_MIN after test mode with the reset pin high");
-        spi.check(ADDR_CONTROL, {11'd0, calibrate, run_bits}, "CONTROL after test mode with the reset pin high");
-        check_test_mode_reset();
+        spi.check(ADDR_CONTROL, control_value(run_bits, calibrate), "CONTROL after test mode with the reset pin high");
     endtask
 
     // In test mode a reset pulse that falls between two clock edges still clears every register with a reset,
@@ -596,12 +605,7 @@ module ixora_tdc_tb;
         end
         write_control(4'h0, 0);
         wait_hc(RUN_WINDOW + 2);
-        receiving = 0;
-        link_hold = 1;
-        #20;
-        pins.test_mode_i = 1;
-        repeat (4) @(posedge pins.clk_core_i);
-        #1;
+        enter_test_mode(4);
         chip_reset(1.0);
         repeat (64) begin
             @(posedge pins.clk_core_i);
