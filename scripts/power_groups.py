@@ -16,7 +16,12 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 # branches, least gated first
-ORDER = ["trunk", "count", "capture", "root", "tube", "top trunk", "top gate", "port", "constant"]
+ORDER = ["trunk", "count", "capture", "root", "tube", "top trunk", "link trunk", "spi trunk", "top gate", "link gate",
+         "spi gate", "port", "constant"]
+
+# the chip's clock pads, by the domain that each one's pin names, and the branch behind each domain's gates
+DOMAINS = [("clk_link", "link trunk"), ("spi_sck", "spi trunk"), ("clk_core", "top trunk")]
+GATE_BRANCH = {"top trunk": "top gate", "link trunk": "link gate", "spi trunk": "spi gate"}
 
 
 def read_liberty(path):
@@ -131,8 +136,11 @@ def read_netlist(path):
     return module, instances, ports
 
 
-def classify(instances, ports, library, sources, gate_branch, source_branch):
-    """Instance -> (branch, kind), with kind one of sink, tree, gate, logic, macro, pad, other."""
+def classify(instances, ports, library, sources, gate_branch):
+    """Instance -> (branch, kind), with kind one of sink, tree, gate, logic, macro, pad, other.
+
+    sources is a list of (net, branch), traced one after the other: a cell that two sources reach, such as a
+    clock multiplexer, takes the branch of the first."""
     loads = defaultdict(list)
     driver = {}
     for name, (cell, pins) in instances.items():
@@ -146,23 +154,26 @@ def classify(instances, ports, library, sources, gate_branch, source_branch):
 
     result = {}
     through = re.compile(r"sg13g2_(buf|inv|mux2|dlygate)")
-    work = [(net, source_branch) for net in sources]
-    while work:
-        net, branch = work.pop()
-        for name, pin in loads.get(net, []):
-            cell, pins = instances[name]
-            info = library.get(cell)
-            if "lgcp" in cell and pin == "CLK":
-                result[name] = (branch, "gate")
-                work.extend((out, gate_branch(name)) for out in pins.get("GCLK", []))
-            elif info and pin in info["clocks"]:
-                result.setdefault(name, (branch, "sink"))
-            elif info is None:
-                result.setdefault(name, (branch, "sink"))
-            elif through.match(cell) and pin in ("A", "A0", "A1") and name not in result:
-                result[name] = (branch, "tree")
-                for out in info["outputs"]:
-                    work.extend((out_net, branch) for out_net in pins.get(out, []))
+    for source in sources:
+        work = [source]
+        while work:
+            net, branch = work.pop()
+            for name, pin in loads.get(net, []):
+                cell, pins = instances[name]
+                info = library.get(cell)
+                if "lgcp" in cell and pin == "CLK":
+                    if name in result:
+                        continue
+                    result[name] = (branch, "gate")
+                    work.extend((out, gate_branch(name, branch)) for out in pins.get("GCLK", []))
+                elif info and pin in info["clocks"]:
+                    result.setdefault(name, (branch, "sink"))
+                elif info is None:
+                    result.setdefault(name, (branch, "sink"))
+                elif through.match(cell) and pin in ("A", "A0", "A1") and name not in result:
+                    result[name] = (branch, "tree")
+                    for out in info["outputs"]:
+                        work.extend((out_net, branch) for out_net in pins.get(out, []))
 
     # data logic, by the least gated register, port or macro that it feeds
     rank = {branch: position for position, branch in enumerate(ORDER)}
@@ -231,7 +242,7 @@ def main():
 
     _, part_instances, part_ports = read_netlist(arguments.part)
 
-    def part_gate(name):
+    def part_gate(name, branch):
         if name.startswith("u_root_gate."):
             return "root"
         if name.startswith("u_capture.u_capture_gate."):
@@ -242,18 +253,21 @@ def main():
             return "tube"
         raise SystemExit(f"power_groups: clock gate {name} of the partition belongs to no branch")
 
-    part = classify(part_instances, part_ports, library, ["clk"], part_gate, "trunk")
+    part = classify(part_instances, part_ports, library, [("clk", "trunk")], part_gate)
 
     chip_module, chip_instances, chip_ports = read_netlist(arguments.chip)
     sources = []
-    for pad in arguments.clock_pads:
-        if pad not in chip_instances:
-            raise SystemExit(f"power_groups: no clock pad {pad} in {arguments.chip}")
-        sources.extend(chip_instances[pad][1].get("p2c", []))
+    for domain, branch in DOMAINS:
+        pads = [pad for pad in arguments.clock_pads if domain in pad]
+        if len(pads) != 1:
+            raise SystemExit(f"power_groups: {len(pads)} clock pads of {domain} among {arguments.clock_pads}")
+        if pads[0] not in chip_instances:
+            raise SystemExit(f"power_groups: no clock pad {pads[0]} in {arguments.chip}")
+        sources.extend((net, branch) for net in chip_instances[pads[0]][1].get("p2c", []))
     for name, (cell, pins) in chip_instances.items():
         if cell.startswith("sg13g2_IOPad"):
             library.setdefault(cell, {"outputs": {"p2c"}, "clocks": set(), "sequential": False})
-    chip = classify(chip_instances, chip_ports, library, sources, lambda name: "top gate", "top trunk")
+    chip = classify(chip_instances, chip_ports, library, sources, lambda name, branch: GATE_BRANCH[branch])
 
     partitions = [name for name, (cell, pins) in chip_instances.items() if cell == part_module_name(arguments.part)]
     if len(partitions) != 4:
