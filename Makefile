@@ -66,8 +66,10 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb FORCE
 $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 	$(call layout,place)
 
+CLOCK_LIB := $(sort $(wildcard flow/lib/clock/*.tcl))
+
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
-	@scripts/stamp $@ $< flow/$*/clock.tcl $(call level_files,$*)
+	@scripts/stamp $@ $< flow/$*/clock.tcl $(CLOCK_LIB) $(call level_files,$*)
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	$(call layout,cts)
@@ -151,6 +153,11 @@ $(BUILD)/%/views/done: $(BUILD)/%/views.stamp
 	done
 	touch $@
 
+# clock branches of the final layout at the slow corner
+$(BUILD)/%/reports/final_branches.rpt: $(BUILD)/%/final_slow.spef flow/lib/clock/report.tcl flow/lib/clock/branches.tcl flow/$$*/setup.tcl
+	$(call layout_env,$*) $(LAYOUT) flow/lib/clock/report.tcl > $(BUILD)/$*/branches.log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/branches.log; exit 1; }
+
 # pictures
 $(BUILD)/%.png: $(BUILD)/%.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_MACROS="$(tdc_part_MACROS)" QT_QPA_PLATFORM=offscreen \
@@ -164,7 +171,8 @@ tdc_part-check: $(BUILD)/tdc_part/cts.odb
 	scripts/check_chains $(BUILD)/tdc_part/cts.v 4
 tdc_part-grt: $(BUILD)/tdc_part/grt.odb
 tdc_part-route: $(BUILD)/tdc_part/route.odb
-tdc_part-final: $(BUILD)/tdc_part/final.odb $(BUILD)/tdc_part/final.gds $(BUILD)/tdc_part/final.png $(BUILD)/tdc_part/timing/done
+tdc_part-final: $(BUILD)/tdc_part/final.odb $(BUILD)/tdc_part/final.gds $(BUILD)/tdc_part/final.png $(BUILD)/tdc_part/timing/done \
+	$(BUILD)/tdc_part/reports/final_branches.rpt
 	scripts/check_chains $(BUILD)/tdc_part/final.v 4
 tdc_part-views: $(BUILD)/tdc_part/views/done
 tdc_part: tdc_part-place tdc_part-cts tdc_part-check tdc_part-final tdc_part-views

@@ -5,6 +5,92 @@
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.4 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# ungated branch of the core clock
+# The builder brings the top's gates and its ungated sinks (the readout buffer's and link monitor's
+# synchronizers, the reset synchronizers and a scan lockup) to the partitions' latency through a chain of
+# buffers that switch in every idle cycle. Only its trunk to the partitions' clock pins stays, in small
+# buffers, since each drives a few loads once the rest is gone. Each gate moves to a hub off that trunk,
+# and a delay chain behind the gate takes its registers back to where the builder had them, so that the
+# delay that balances them with the partitions is gated. The ungated sinks hang on a few leaves behind one
+# delay chain off the trunk, which keeps them at the builder's latency relative to the partitions, inside
+# the chip-wide skew, so that the reset they release still meets removal at the gated flops. Every chain
+# starts beside the trunk cell that drives the tap and ends in a buffer that drives the long wire.
+source $flow_lib/clock/branches.tcl
+source $flow_lib/clock/ungated.tcl
+set block [ord::get_db_block]
+set core_net [[[$block findInst u_pad_clk_core_i] findITerm p2c] getNet]
+estimate_parasitics -placement
+
+# the builder's latencies: partition pins, each gate's registers, the ungated sinks
+proc pin_arrivals {pins} { lmap pin $pins { get_property [get_pins $pin] arrival_max_rise } }
+proc least {values} { tcl::mathfunc::min {*}$values }
+lassign [walk_tree $core_net] tree_cells core_sinks core_gates
+set partition_pins {}
+set sync_names {}
+foreach iterm $core_sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} { lappend partition_pins [iterm_name $iterm] } else { lappend sync_names [iterm_name $iterm] }
+}
+set partition_latency [tcl::mathfunc::max {*}[pin_arrivals $partition_pins]]
+set sync_latency [least [pin_arrivals [lsearch -all -inline -not -glob $sync_names *_mux.*]]]
+set mux_latency [dict create]
+foreach name [lsearch -all -inline -glob $sync_names *_mux.*] { dict set mux_latency $name [pin_arrivals [list $name]] }
+set gate_sinks [dict create]
+foreach iterm $core_gates {
+    set gate [$iterm getInst]
+    lassign [walk_tree [[$gate findITerm GCLK] getNet]] behind_cells behind_sinks behind_gates
+    set names [lmap sink $behind_sinks { iterm_name $sink }]
+    dict set gate_sinks [$gate getName] [list $names [least [pin_arrivals $names]]]
+}
+
+lassign [strip_ungated $core_net $partition_pins] sinks inverted trunk
+if {[dict size $inverted]} { error "clock: inverters on the core clock's ungated branch" }
+set ::ungated_cells {}
+resize_trunk $trunk sg13g2_buf_4
+set tap [[[$block findInst [lindex [split [lindex $partition_pins 0] /] 0]] findITerm clk] getNet]
+estimate_parasitics -placement
+set shift [expr {[tcl::mathfunc::max {*}[pin_arrivals $partition_pins]] - $partition_latency}]
+
+# gates on a hub off the trunk, each with its delay behind it
+set gate_iterms [lmap iterm $sinks { expr {[string match *lgcp* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]
+set mux_iterms [lmap iterm $sinks { expr {[dict exists $mux_latency [iterm_name $iterm]] ? $iterm : [continue]} }]
+set sync_iterms [lmap iterm $sinks { expr {$iterm in $gate_iterms || $iterm in $mux_iterms ? [continue] : $iterm} }]
+lassign [driver_location $tap] tap_x tap_y
+set gate_hub_cell [new_cell sg13g2_buf_4 top_gate_hub $tap_x $tap_y]
+lappend ::ungated_cells $gate_hub_cell
+[input_iterm $gate_hub_cell] connect $tap
+set gate_hub [new_net top_gate_hub_net]
+[$gate_hub_cell findITerm X] connect $gate_hub
+foreach iterm $gate_iterms {
+    $iterm connect $gate_hub
+    set gate [$iterm getInst]
+    set gclk [[$gate findITerm GCLK] getNet]
+    set roots [lmap load [$gclk getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
+    set behind [new_net [$gate getName]_delayed]
+    foreach load $roots { $load disconnect; $load connect $behind }
+    lassign [dict get $gate_sinks [$gate getName]] names target
+    lassign [$gate getLocation] x y
+    fit_hub [$gate getName] $gclk $behind [lmap name $names { list $name 0 }] [expr {$target + $shift}] 0.075 $x $y sg13g2_buf_8
+}
+
+# The clock multiplexers' test inputs clock the link and SPI domains in scan shift, so each keeps its
+# latency behind a chain of its own, at the builder's or later, since shift paths from those domains into
+# the core's gated registers have hold to meet and setup to spare.
+foreach iterm $mux_iterms {
+    set name [iterm_name $iterm]
+    set mux_net [new_net [[$iterm getInst] getName]_test_clock]
+    $iterm connect $mux_net
+    fit_hub [lindex [split [[$iterm getInst] getName] .] 1] $tap $mux_net [list [list $name 0]] [expr {[dict get $mux_latency $name] + $shift}] 0.0 $tap_x $tap_y sg13g2_buf_4
+}
+
+# ungated sinks on leaves behind one chain off the trunk
+set hub [new_net top_ungated_hub]
+build_leaves top_sync $hub $sync_iterms sg13g2_buf_2 8
+if {[llength [$hub getITerms]] > 8} { error "clock: [llength [$hub getITerms]] loads on the top's ungated hub, over the fanout of 8" }
+set sync_pins [lmap iterm $sync_iterms { list [iterm_name $iterm] 0 }]
+set earliest [fit_hub top_sync $tap $hub $sync_pins [expr {$sync_latency + $shift}] 0.075 $tap_x $tap_y sg13g2_buf_8]
+puts [format "clock: partitions' pins %.3f ns later than the tree builder had them, at %.3f ns" $shift [expr {$partition_latency + $shift}]]
+set_dont_touch [get_cells [lmap inst $::ungated_cells {$inst getName}]]
+
 # hold
 # Inputs of the SRAMs need close to 1 ns of hold at the slow corner, so repair keeps a margin there.
 set hold_margin 0.1

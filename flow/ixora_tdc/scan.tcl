@@ -22,7 +22,7 @@ proc clock_root {iterm} {
         if {$driver eq ""} break
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_inv_* $master] || [string match sg13g2_buf_* $master]} {
+        if {[regexp {^sg13g2_(inv|buf|dlygate)} $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[string match sg13g2_*lgcp_* $master]} {
             set net [[$inst findITerm CLK] getNet]

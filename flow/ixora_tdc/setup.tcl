@@ -27,6 +27,12 @@ set port_buffers 0
 # Beside the upright SRAMs, which block Metal2 to Metal4, the lanes carry every vertical wire of the column
 # on Metal2 and Metal4, so Metal2 keeps more of its tracks than in the partition.
 set routing_adjustments {Metal2 0.45 Metal3 0.4 Metal4-Metal5 0.15}
+# The column's mouth at the seam between the north and south partitions, where the partitions' inner pins
+# meet, keeps a few crowded edges in global routing (0.2 to 0.3% of the die over its adjusted capacity);
+# the detailed router clears them, and its DRC count and the kit's deck judge the wiring. Release 1.1's
+# global route reported 312 such edges; more than 400 stop the flow.
+set allow_congestion 1
+set congestion_edges_allowed 400
 
 # pads and partitions
 # The library reads the kit's cells and SRAMs only. The chip also needs the pad cells, the bond pad and the
@@ -113,3 +119,7 @@ proc after_extraction {spef} {
     close $out
     puts "spef: $dropped pad-side nets left out"
 }
+
+# clock branches, by the unit whose gate is at their root, for the flow's branch report
+set clock_port clk_core_i
+set branch_names {* unit}

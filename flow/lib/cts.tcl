@@ -20,5 +20,9 @@ estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -fields {fanout} > $results/reports/cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack > $results/reports/cts_hold.rpt
 report_clock_skew > $results/reports/cts_skew.rpt
+if {[info exists clock_port]} {
+    source $flow_lib/clock/branches.tcl
+    report_branches $clock_port $results/reports/cts_branches.rpt
+}
 save_stage cts
 report_stage cts

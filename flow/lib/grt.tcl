@@ -25,7 +25,17 @@ foreach {layers adjustment} $routing_adjustments { set_global_routing_layer_adju
 # a level's own cells ahead of routing, such as antenna diodes at its macros' pins
 if {[llength [info procs before_global_route]]} { before_global_route }
 
-global_route -congestion_iterations 100 -congestion_report_file $results/reports/grt_congestion.rpt -verbose
+# A level whose global route leaves a few crowded edges for the detailed router to clear says so in its
+# setup; the detailed route and the final DRC check then judge the wiring.
+set allow [expr {[info exists allow_congestion] && $allow_congestion ? {-allow_congestion} : {}}]
+global_route -congestion_iterations 100 -congestion_report_file $results/reports/grt_congestion.rpt -verbose {*}$allow
+if {$allow ne ""} {
+    set file [open $results/reports/grt_congestion.rpt]
+    set crowded [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    puts "global route: $crowded crowded gcell edges left for the detailed router, $congestion_edges_allowed allowed"
+    if {$crowded > $congestion_edges_allowed} { error "global route: $crowded crowded gcell edges, over $congestion_edges_allowed" }
+}
 
 # repair, only where the routed estimate misses the margin
 # Setup reads worse on global routes than once extracted, so the margin is small. Hold keeps the tree

@@ -58,7 +58,7 @@ proc clock_inversions {iterm} {
         if {[string match sg13g2_inv_* $master]} {
             incr inversions
             set net [[$inst findITerm A] getNet]
-        } elseif {[string match sg13g2_buf_* $master]} {
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[string match sg13g2_*lgcp_* $master]} {
             set net [[$inst findITerm CLK] getNet]

@@ -4,6 +4,104 @@
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# ungated branch
+# The builder holds the sinks before any gate (the samplers' synchronizers, the coarse count's low bits, the
+# reset synchronizer and the gates' enables) at the gated trees' latency through a chain of buffers that
+# switch in every idle cycle. Only its cells on the way to the root and capture gates stay. The other
+# ungated sinks hang on two short branches from the root gate's clock net:
+# - the synchronizers and the rest behind one delay chain, the shortest that keeps them within the skew
+#   target of the latest sink of the partition;
+# - the count gate and the count's low bits behind a chain that keeps them where the builder had them, at
+#   the edge buffers' latency, so that no hold delay goes on the count's nets, which switch in idle.
+source $flow_lib/clock/branches.tcl
+source $flow_lib/clock/ungated.tcl
+set ungated_skew_target 0.45
+set leaf_cell sg13g2_buf_1
+set inverter_cell sg13g2_inv_2
+set block [ord::get_db_block]
+set root_gate u_root_gate.u_cell
+set count_gate u_capture.u_count_gate.u_cell
+set count_pattern u_capture.count_low*
+
+# The cells kept on the way to the gates will drive a few loads each, so they are resized first, and the
+# count's aims are read after that, on the builder's tree.
+set keep_pins [list $root_gate/CLK u_capture.u_capture_gate.u_cell/CLK]
+resize_trunk [trunk_cells [[$block findBTerm clk] getNet] $keep_pins] sg13g2_buf_4
+
+# the builder's latency at the count gate and at the count's low bits
+estimate_parasitics -placement
+set count_gate_latency [pin_latency [[$block findInst $count_gate] findITerm CLK] 0]
+set count_flop_latency 0.0
+set count_flops 0
+foreach inst [$block getInsts] {
+    if {![string match $count_pattern [$inst getName]]} continue
+    set count_flop_latency [expr {$count_flop_latency + [pin_latency [$inst findITerm CLK] 0]}]
+    incr count_flops
+}
+set count_flop_latency [expr {$count_flop_latency / $count_flops}]
+
+lassign [strip_ungated [[$block findBTerm clk] getNet] $keep_pins] sinks inverted trunk
+set count_sinks {}
+set sync_sinks {}
+set inverters {}
+foreach iterm $sinks {
+    set name [[$iterm getInst] getName]
+    if {$name eq $count_gate || [string match $count_pattern $name]} {
+        lappend count_sinks $iterm
+    } elseif {[dict exists $inverted $name]} {
+        lappend inverters $iterm
+    } else {
+        lappend sync_sinks $iterm
+    }
+}
+set tap [[[$block findInst $root_gate] findITerm CLK] getNet]
+set ::ungated_cells {}
+
+# the count: its gate behind one chain, its low bits on one leaf behind a second chain after it
+set gate_iterm [[$block findInst $count_gate] findITerm CLK]
+set count_flops [lsearch -all -inline -not -exact $count_sinks $gate_iterm]
+lassign [centre $count_sinks] count_x count_y
+set count_net [fit_chain count $tap $gate_iterm $count_gate_latency $count_x $count_y]
+set count_leaf [new_cell $leaf_cell count_leaf_0 $count_x $count_y]
+set count_leaf_net [new_net count_leaf_net_0]
+[$count_leaf findITerm X] connect $count_leaf_net
+foreach iterm $count_flops { $iterm connect $count_leaf_net }
+lappend ::ungated_cells $count_leaf
+set count_low_hub [new_net count_low_hub]
+[input_iterm $count_leaf] connect $count_low_hub
+fit_hub count_low $count_net $count_low_hub [lmap iterm $count_flops { list [iterm_name $iterm] 0 }] $count_flop_latency 0.075 \
+    $count_x $count_y
+
+# the synchronizers: leaves and the inverters of the falling-edge samplers on the chain's output, the
+# inverters' sinks on leaves of their own
+lassign [centre $sync_sinks] sync_x sync_y
+set sync_net [new_net ungated_hub]
+set leaf_inputs [build_leaves sync $sync_net $sync_sinks $leaf_cell 8]
+foreach iterm $inverters {
+    set inst [$iterm getInst]
+    $inst swapMaster [[ord::get_db] findMaster $inverter_cell]
+    lappend ::ungated_cells $inst
+    $iterm connect $sync_net
+    set out [output_net $inst]
+    build_leaves [$inst getName]_fall $out [dict get $inverted [$inst getName]] $leaf_cell 8
+}
+if {[llength [$sync_net getITerms]] > 8} { error "clock: [llength [$sync_net getITerms]] loads on the synchronizers' hub, over the fanout of 8" }
+
+# the latest sink of the partition, gated or the count, sets the synchronizers' aim
+set latest 0.0
+dict for {branch data} [clock_branches clk] {
+    if {$branch eq "ungated"} continue
+    foreach sink [dict get $data sinks] {
+        lassign $sink pin level turned
+        set latest [expr {max($latest, [get_property [get_pins $pin] [expr {$turned ? "arrival_max_fall" : "arrival_max_rise"}]])}]
+    }
+}
+set sync_pins [lmap iterm $sync_sinks { list [iterm_name $iterm] 0 }]
+dict for {name behind} $inverted { foreach iterm $behind { lappend sync_pins [list [iterm_name $iterm] 1] } }
+set earliest [fit_hub sync $tap $sync_net $sync_pins [expr {$latest - $ungated_skew_target}] 0.0 $sync_x $sync_y]
+puts [format "clock: ungated sinks from %.3f ns, latest gated sink %.3f ns, target skew %.2f ns" $earliest $latest $ungated_skew_target]
+set_dont_touch [get_cells [lmap inst $::ungated_cells {$inst getName}]]
+
 # hold
 # Inputs of the SRAMs need close to 1 ns of hold at the slow corner, so repair keeps a margin there.
 set hold_margin 0.1
