@@ -30,6 +30,7 @@ ci-early: ci-flow
 ci-equiv: ci-flow
 	$(MAKE) equiv-tdc_part equiv-ixora_tdc
 	$(MAKE) test-equiv
+	$(MAKE) register-trace
 
 # sign-off of every level from the RTL to GDS, then the project's own checks; every step runs, and the
 # target fails at the end if any did
@@ -43,6 +44,7 @@ signoff:
 	$(MAKE) timing-checks || status=1; \
 	$(MAKE) -k sim-checks || status=1; \
 	$(MAKE) equiv-tdc_part equiv-ixora_tdc || status=1; \
+	$(MAKE) register-trace || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed, see above"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -1,5 +1,5 @@
 # layout checks, run after a level's stage; CHECK_STAGE picks the database, or CHECK_DATABASE names one
-.PHONY: test-checks test-equiv
+.PHONY: test-checks test-equiv register-trace
 
 CHECK_STAGE ?= place
 CHECK_LEVELS := tdc_part ixora_tdc
@@ -40,3 +40,15 @@ test-checks:
 # the equivalence proof of each level on its current netlist and on copies damaged one way each
 test-equiv:
 	MAKE="$(MAKE)" BUILD=$(BUILD) FAULT_WORK=$(BUILD)/equiv/faults scripts/test_equiv.sh
+
+# The register check's exception for the spectra queue's valid bits: every register of u_spectra has the RTL's
+# next state in both netlists once the elements of queue_valid are paired by element, and pairing them by bit
+# leaves exactly those five unproven.
+REGISTER_TRACE_WORK ?= $(BUILD)/register_trace
+
+register-trace: $(BUILD)/tdc_part/synth.v $(BUILD)/tdc_part/final.v
+	tests/register_trace/run.sh $(BUILD)/tdc_part/synth.v $(REGISTER_TRACE_WORK)/synth
+	tests/register_trace/run.sh $(BUILD)/tdc_part/final.v $(REGISTER_TRACE_WORK)/final
+	@tests/register_trace/run.sh $(BUILD)/tdc_part/synth.v $(REGISTER_TRACE_WORK)/naive naive | tee $(REGISTER_TRACE_WORK)/naive.txt; \
+		grep -q '^register_trace FAIL: 5 of [0-9]* unproven: u_spectra.queue_valid\[0\] u_spectra.queue_valid\[1\] u_spectra.queue_valid\[2\] u_spectra.queue_valid\[3\] u_spectra.s1_valid$$' \
+		$(REGISTER_TRACE_WORK)/naive.txt || { echo "register_trace: pairing by bit did not fail on the five registers"; exit 1; }

@@ -76,9 +76,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch, open while the clock of its last flop is low, so that the next chain in the chip takes the bit half a cycle later"
 
-# The register check reads the spectra queue's valid bits and the first stage's valid as differing from the
-# RTL in the synthesized netlist of this RTL, while the sequential equivalence proof of the final netlist
-# against the RTL (make equiv-tdc_part) passes; where synthesis moved that logic was not traced.
+# The register check pairs the elements of the unpacked array queue_valid with the netlist's flops in
+# reverse order, since the RTL reader packs element 0 into the top bit, while the netlist names each flop by
+# its element. These four bits and s1_valid, which reads queue_valid[read_index], are then compared with the
+# wrong slot. Paired by element, every register of u_spectra has the RTL's next state in both netlists
+# (make register-trace), and the sequential equivalence proof of the final netlist passes.
 [[retimed]]
 registers = ["u_spectra.queue_valid*", "u_spectra.s1_valid"]
-reason = "the spectra queue's valid bits and the first stage's valid: synthesis restructures their next state, and the project's sequential equivalence proof of the final netlist against the RTL passes"
+reason = "the register check pairs the elements of the unpacked array queue_valid with the netlist's flops in reverse order, so these four bits and s1_valid, which reads queue_valid[read_index], are compared with the wrong slot; paired by element, all 321 registers of u_spectra have the RTL's next state in the synthesized and the final netlist, and the project's sequential equivalence proof of the final netlist against the RTL passes"
