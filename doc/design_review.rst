@@ -12,7 +12,11 @@ its first fixes, rows R20 to R29 in the plan as built, reviewed from the
 requirements, the plan and Interface alone, and rows R30 to R34 in the change
 of the floorplan after the first full pass (upright readout SRAMs in a narrow
 column, utilization on the placed design, a die goal of 9.3 mm2), reviewed once
-against the budgets from the requirements and the plan alone.
+against the budgets from the requirements and the plan alone. Rows R35 to R38
+were found in the plan of the clocking change for idle power after release 1.1,
+reviewed once from the requirements and the plan alone, and rows R39 to R44 in
+that change as built (Plan, Clocking for idle power), reviewed by reading the
+requirements, the plan and the clock scripts after the first trial build.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +391,102 @@ against the budgets from the requirements and the plan alone.
      - SRAM halos are 10 um at both levels, and lanes count as rows.
      - project floorplan check (``macro_halo_setting``, and
        ``sram_halo_rows``, which reads each halo from the rows beside it)
+   * - R35. The budget divides by a sustained figure that the change lowers
+     - The ungated trees and the top's trunk run in both windows, so cutting
+       them also takes power out of the sustained figure. A budget of 2.61 mW
+       idle reads 15.5% of 16.82 mW, not 14.1% of 18.455 mW.
+     - serious
+     - The ratio is taken over both windows of the same bench, with the
+       sustained figure beside the idle one and release 1.1's, and each row
+       of the split given in both windows. No activity is added to the
+       sustained window.
+     - ``make sim-power`` on release 1.1's layout and on the final layouts
+       (runs/idle_power.rst, Release 1.2)
+   * - R36. The top's synchronizers on the trunk break chip-wide skew
+     - Hung straight on the trunk to the partition pins, the top's ungated
+       sinks would clock 1.6 to 1.8 ns before the partitions' gated sinks,
+       against 0.8 ns of skew, and the top reset would release gated flops
+       about 1 ns before their edge.
+     - serious
+     - The top's ungated sinks hang on leaves behind a delay chain off the
+       trunk, fitted to the tree builder's latency plus the trunk's shift at
+       the partition pins, and each top gate has its balancing delay behind
+       it.
+     - project flat timing: chip-wide skew 0.486 ns at slow in both modes,
+       recovery and removal in sign-off's slack check
+   * - R37. The release 1.1 split does not add up
+     - The third attempt's rows add to 4.25 mW against the 4.167 mW total,
+       and no row holds the link clock domain, which runs in idle.
+     - medium
+     - The split has one row per clock domain and branch (partition ungated,
+       count, capture, root and tube branches, the top's core, link and SPI
+       trunks and their gated branches), and the power comparison checks
+       that its cells add to the total within 1%.
+     - ``make sim-power`` on release 1.1's layout: 4.167 against 18.455 mW,
+       with the link trunk's 0.252 mW tree as its own row
+   * - R38. Hold delay on the count's nets runs in idle
+     - The count's low bits switch in every idle cycle and feed every edge
+       buffer and the trigger. Delay cells that hold repair puts on those
+       nets would switch in idle too.
+     - medium
+     - The count's low bits take a leaf of their own behind a chain fitted
+       to the edge buffers' latency, so repair finds no hold to mend there.
+     - ``scripts/hold_activity.tcl`` on the final layouts: of 546 hold cells
+       (the top and one partition), one switches in idle, on the top's link
+       monitor heartbeat, as in release 1.1
+   * - R39. The top's hubs load one partition's clock net
+     - The gate hub and the chains of the synchronizers and the clock
+       multiplexers' test inputs are fed from the net of one partition clock
+       pin, after the trunk's shift has been measured, so that partition's pin
+       comes later than the other three by the added load.
+     - minor
+     - Left. The added load is five cell inputs beside the trunk cell that
+       drives the net.
+     - project flat timing: the earliest sinks of the four partitions, in
+       runs/idle_power.rst
+   * - R40. The chain fit is coarse and bounded on one side
+     - With delay cells alone the steps were 0.25 to 0.3 ns apart, and any
+       chain above the aim was taken, so a gate's registers could land 0.3 ns
+       late.
+     - medium
+     - Steps of about 0.1 ns (delay cells and buffers), the chain nearest the
+       aim for the count and every top group, and the first at or after the
+       aim for the partition's synchronizers, whose aim is a bound.
+     - clock log of the tree stage (aim and reached latency of each group);
+       project flat timing
+   * - R41. The count's aims are read before the trunk is resized
+     - The gated sinks move later when the kept trunk cells become small
+       buffers, and count aims read before that would leave the count's low
+       bits ahead of the edge buffers.
+     - medium
+     - The trunk is resized before the count's aims are read.
+     - ``scripts/hold_activity.tcl``: no hold cell of the partition switches
+       in idle
+   * - R42. The merge and write gates clock early against the partitions'
+       outputs
+     - Both gates take ``hit_valid`` from the partitions as enable, and now
+       clock at the partition pins plus one hub buffer, well before the
+       partitions' mean arrival, which the partition's output budget assumes.
+     - medium
+     - Left. The enable paths are timed by sign-off at the top with the
+       partition's views and by the project's flat timing.
+     - sign-off slack check of the chip; project flat timing, setup in both
+       modes
+   * - R43. The trunk wire into the partition is left out of the budget
+     - The 1,100 um wire from a partition's clock pin to its capture block
+       carries about 0.18 pF, some 40 uW a partition at the typical corner,
+       which the plan's budget of 0.10 mW a partition for the ungated tree
+       does not allow for.
+     - medium
+     - Measured. The wire is part of the ungated tree's row of the split,
+       and the gated trunk on the upper metals was not built.
+     - ``make sim-power`` (runs/idle_power.rst, Release 1.2)
+   * - R44. Global routing may end over capacity without a bound
+     - Allowing the top's global route to end with crowded edges lets any
+       amount through, and detours there move the clock pins' arrivals after
+       the fit.
+     - minor
+     - The flow stops above 400 crowded gcell edges (release 1.1 reported
+       312), and detailed routing and the kit's deck judge the wiring.
+     - global route log (``crowded gcell edges``); router DRC count and
+       sign-off's DRC check

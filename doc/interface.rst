@@ -166,6 +166,8 @@ the readout buffer is never lost. The merge grants a word only while at most
 arrivals spread out the buffer can stop at 509 to 511 words with
 ``STATUS[5]`` low. A word waits at most 100 us from its trailing edge to its
 last beat while the load stays inside the envelope above.
+The ``envelope`` run stops the link twice for 40 us, 100.4 us apart, at half
+the rated load, and loses, duplicates and corrupts no word.
 
 SPI
 ---
@@ -315,6 +317,79 @@ leading edge comes 24 core cycles or more after the write that clears it is not.
 Pulses with an edge inside either window of 24 core cycles may or may not
 produce a word, but never a wrong one.
 
+In the RTL, ``run_i`` is the output of the ``CONTROL`` register, which is
+written 3 to 4 core cycles after select rises (toggle synchronizer, command and
+write). Capture registers it once (``running``), and the assertion
+``restart_bound`` holds this delay to one cycle. The two synchronizer flops of
+the sampler overlap that cycle, so an edge that reaches the partition pin at
+the write itself is already accepted. After a stop, the wait until the
+partition is idle is what makes a partition reset and writes of ``WALK``,
+``T0``, ``OFFSET`` and ``CLEAR`` meet no edge, word or increment in flight.
+
+Pulses across a stop or a restart
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Outside the windows of 24 core cycles, the rules of Edge capture give the
+following results for a pulse that straddles a stop or a restart.
+
+=============================================== ===============================
+Pulse                                           Result
+=============================================== ===============================
+both edges accepted before the stop             one word, sent after the stop
+leading edge accepted before the stop,          no word, not counted
+trailing edge after it
+leading edge while stopped                      no word, not counted, and its
+                                                trailing edge is refused
+leading edge while stopped, trailing edge       no word, not counted
+after the restart
+=============================================== ===============================
+
+``restart`` places pulses across every stop and restart on all tubes of the
+partition, and ``envelope`` stops and restarts each partition under load. In
+the envelope run 20 of 1,679 pulses went without a word, each of them one of
+the cases above or a pulse with an edge inside a window (Stop and restart
+inside the loss envelope).
+
+Where each bound is exercised
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table names, for each step of Restart sequence, the runs of the chip
+testbench (``+test=NAME +seed=1``) that measure or exercise its count.
+``sim-restart`` is the same bench on the RTL with a monitor in every
+partition's capture. Times in the table are in core cycles.
+
+=============== ===============================================================
+Step            Runs
+=============== ===============================================================
+Partition 1     ``restart`` and ``envelope``, in which a word from a pulse led
+                after the bound fails the run
+Partition 2     ``restart``, and ``link_rate``, in which a stopped partition
+                holds its word while the link is stopped
+Partition 3     ``idle``, which reads ``STATUS[7]`` as 0 with calibration off
+                (no run waits for it)
+Partition 4     ``restart`` (``T0`` and ``WALK`` written while stopped),
+                ``resets`` and ``burst``
+Partition 5     ``sim-restart`` on ``envelope`` and ``restart``, which measures
+                1 of 16 cycles at every start and restart. On ``restart`` its
+                probes, 25.5 cycles after select, are first accepted 23 to 24
+                cycles after the run bit.
+Partition 6     ``restart``
+Link 1          ``link_rate`` and ``burst``
+Link 2          ``link_stops`` and ``resets``, with stops of 8 cycles and
+                1.5 ns, and of 25 ns
+Link 3          ``link_stops``, with a stop in each of the 8 beats, before and
+                after its sampling
+Link 4          ``link_rate`` and ``envelope``
+Chip reset 1    ``resets``, with resets of 40 ns alone and with a partition
+                reset, a cut transfer and a link stop
+Chip reset 2    ``resets`` and ``reset_sweep``
+Chip reset 3    ``resets``, with a transfer in the first core cycle, and
+                ``reset_sweep``, with resets 0 to 15 cycles into a write
+Chip reset 4    ``spectrum``
+Chip reset 5    ``resets`` and ``reset_sweep``, which require pulses after each
+                restart
+=============== ===============================================================
+
 Resets
 ------
 
@@ -353,6 +428,9 @@ both spectra after a chip reset; both run to their end. A transfer that starts
 in the first cycle after a reset ends is served normally.
 After a chip reset every partition is stopped, so no edge is accepted until a
 run bit is set.
+Words not yet sent when a chip reset empties the readout buffer are lost. The
+walk table is not reset (Partition registers) and needs to be written again
+only after a power-up.
 
 Fitter
 ------

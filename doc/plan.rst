@@ -699,6 +699,54 @@ current of its 60 um pitch and drops about 5 mV across the core's width
 fifth of the top's 24 mV. The partition's drop is under 1 mV, because its
 supply pins are its own straps.
 
+Clocking for idle power
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock trees of both levels are built in two steps. The tree builder first
+builds the whole tree with one skew target, which balances the gated branches
+against each other and against the partitions. The cells that it put on the
+ungated branch for the ungated sinks alone are then taken out, because they
+are a chain of buffers that holds those sinks at the gated trees' latency and
+switches in every idle cycle. Only the cells on the way to the gates (in the
+partition) or to the partition clock pins (at the top) stay, each resized to a
+small buffer, since it drives a few loads once the rest is gone. The ungated
+sinks then hang on leaves of at most eight sinks, fed through one short delay
+chain, the shortest that meets the latency aim of its group.
+
+================================= ========================== =====================================
+Group                             Fed from                   Latency aim (slow corner)
+================================= ========================== =====================================
+partition synchronizers, reset    root gate's clock net      at or after the latest gated sink of
+synchronizer, gate enable, idle                              the partition less 0.45 ns
+flop, falling-edge samplers
+partition count gate              root gate's clock net      the tree builder's latency at the gate
+count low bits                    behind the count gate's    the tree builder's latency at those
+                                  chain                      flops, the edge buffers' latency
+top gates (regfile, fitter,       a hub off the trunk to     the gate's own registers at the tree
+merge, readout buffer write)      the partition pins, and a  builder's latency, plus the trunk's
+                                  delay behind each gate     shift at the partition pins
+top synchronizers, reset          the trunk to the           the tree builder's latency, plus the
+synchronizers, scan lockup,       partition pins             trunk's shift
+clock multiplexer inputs
+================================= ========================== =====================================
+
+The partition's aim leaves 0.15 ns of the 0.6 ns requirement for routing and
+extraction, since the fit is made on placement estimates. The count's low bits
+switch in every idle cycle and feed every edge buffer and the trigger, so they
+are kept at the edge buffers' latency, and hold repair puts no delay on their
+nets. The top keeps its own ungated sinks where the tree builder balanced them
+against the partitions, inside the 0.8 ns chip-wide skew, so the reset that
+they release still meets removal at the gated flops. At the top every delay
+that balances the gated registers with the partitions lies behind a gate. The
+link and SPI clocks are left as the tree builder makes them. The flow reports
+each branch's sinks, cells, levels and latency at the slow corner after the
+tree and on the final layout.
+
+The gated trees are not rebuilt as trunks on Metal4 and Metal5. The ungated
+branch's delay is two small delay cells of about 4 uW each per partition, so a
+shorter gated latency would save little in idle and would add large buffers to
+the sustained window.
+
 Readout buffer and loss envelope
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
