@@ -254,3 +254,145 @@ The chip reads 22.6% and the partition 17.7%, against 22.1% and 17.7% on
 the first outline. The ungated trunk and its sinks still make up two thirds
 of the idle figure, and the top's trunk most of the rest, so the limits named
 above stand.
+
+Release 1.2
+-----------
+
+Cause
+^^^^^
+
+The split of release 1.1's layout, reconciled one row per clock domain and
+branch, names the items that run in idle. The tree builder balances every sink
+of a clock against the others, so the ungated sinks of both levels were held at
+the gated trees' latency by chains of buffers that switch in every cycle of
+both windows: 31 cells a partition for 93 sinks and three gates, and, at the
+top, a chain of 14 levels before the top's gates and synchronizers, because
+the partitions' own trees make their clock pins the earliest sinks of the
+chip. The link and SPI trunks had no row of their own.
+
+Change
+^^^^^^
+
+The clock trees of both levels keep the tree builder's result for every
+gated branch and rebuild the ungated branch after it (Plan, Clocking for idle
+power; ``flow/lib/clock/ungated.tcl``, ``flow/tdc_part/clock.tcl`` and
+``flow/ixora_tdc/clock.tcl``):
+
+- Partition: only the three cells on the way to the root and capture gates
+  stay, as buf_4. The synchronizers and the rest sit on 13 buf_1 leaves behind
+  two small delay cells, at or after the latest gated sink less 0.45 ns. The
+  count gate and the count's low bits each get a chain fitted to the tree
+  builder's latency, the low bits at the edge buffers' latency.
+- Top: only the five cells of the trunk to the four partition clock pins
+  stay, as buf_4. Each of the four core-clock gates moves to a hub off that
+  trunk with its balancing delay behind it, so that the delay is gated. The
+  top's synchronizers sit on leaves behind one chain, and the clock
+  multiplexers' test inputs behind chains of their own, all at the tree
+  builder's latency plus the trunk's shift at the partition pins (0.42 ns).
+- The split (``scripts/power_groups.py``) traces the core, link and SPI pad
+  clocks as separate trunks with their gated branches.
+
+The gated trunk on Metal4 and Metal5 of the plan was not built, because the
+ungated branch's delay is two small delay cells a partition. No flop moved
+behind the capture gate, and the RTL is unchanged.
+
+Measurement
+^^^^^^^^^^^
+
+``make sim-power`` on the same bench windows, typical corner, both levels'
+final netlists and parasitics. Release 1.1 is the clean checkout of 94e1b7d
+with the split of this release; the new figures are the final layouts of the
+release commit.
+
+=========================== ================ ================
+Chip, mW                    Release 1.1      Release 1.2
+                            idle / sust.     idle / sust.
+=========================== ================ ================
+partition ungated tree      1.459 / 1.459    0.828 / 0.828
+partition ungated sinks     1.349 / 1.362    1.319 / 1.332
+partition ungated logic     0.100 / 0.230    0.103 / 0.239
+partition ungated gates     0.031 / 0.044    0.030 / 0.043
+count branch                0.039 / 0.039    0.038 / 0.038
+capture branch              0.000 / 1.822    0.000 / 1.826
+root branch                 0.010 / 10.346   0.010 / 10.348
+tube gates' branches        0.124 / 1.232    0.127 / 1.237
+top core trunk, tree        0.546 / 0.546    0.377 / 0.377
+top core trunk, sinks       0.164 / 0.167    0.160 / 0.162
+top core trunk, gates,      0.013 / 0.019    0.013 / 0.020
+logic
+top gated branches          0.003 / 0.154    0.004 / 0.172
+link trunk                  0.320 / 0.335    0.317 / 0.334
+link gated branch           0.000 / 0.671    0.000 / 0.676
+SPI trunk and gated branch  0.009 / 0.009    0.007 / 0.008
+constant and port logic     0.000 / 0.021    0.000 / 0.031
+total                       4.167 / 18.455   3.334 / 17.673
+ratio                       22.6%            18.9%
+partition u_part0           0.785 / 4.447    0.628 / 4.294
+partition ratio             17.7%            14.6%
+=========================== ================ ================
+
+The rows add to the total of the power tool within 1% in both runs, which the
+comparison checks. The sustained figure falls by 0.78 mW, about as much as
+the idle one (0.83 mW), because the trees that went run in both windows. The
+partition meets its 15% with 0.4 points to spare, and the chip does not.
+
+Hold repair
+^^^^^^^^^^^
+
+``scripts/hold_activity.tcl`` reads the idle window onto every hold cell of
+the top and of one partition copy:
+
+=============== ====================== ====================================
+Layout          Hold cells             Switching in idle
+=============== ====================== ====================================
+release 1.1     383 (106 top, 277      1, on ``u_link_monitor.heartbeat_q``
+                partition)             (100 M/s); 0.90 uW for all hold cells
+release 1.2     546 (213 top, 333      1, on
+                partition)             ``u_link_monitor.heartbeat_last_q``
+                                       (100 M/s); 0.90 uW for all hold cells
+=============== ====================== ====================================
+
+No hold cell of the partition sits on a net that switches in idle, the
+count's nets included.
+
+Clock branches
+^^^^^^^^^^^^^^
+
+The flow's branch report of the partition's final layout at the slow corner
+(``build/tdc_part/reports/final_branches.rpt``), against release 1.1's:
+
+========== ======== ====================== ================ =================
+Branch     Sinks    Cells, release 1.1     Cells, 1.2       Latency, 1.2 (ns)
+========== ======== ====================== ================ =================
+ungated    93       31, 13 levels          23, 8 levels     1.712 to 1.890
+capture    42       33                     33               1.942 to 1.997
+root       1,537    243                    243              1.790 to 2.000
+tube       3,241    554                    554              1.882 to 2.004
+count      13       4                      4                1.886 to 1.888
+========== ======== ====================== ================ =================
+
+Release 1.1's ungated branch reached its sinks at 1.773 to 1.836 ns. The
+partition's skew is 0.29 ns at slow and 0.14 ns at fast in the project's flat
+timing, and the chip-wide skew 0.486 ns at slow in both modes.
+
+What limits it
+^^^^^^^^^^^^^^
+
+Of the 3.33 mW that stay in idle, the partitions' 372 ungated flops take
+1.32 mW, the ungated trees of both levels 1.21 mW (0.21 mW a partition, of
+which about 40 uW is the 1,100 um wire from the clock pin to the capture
+block and 90 uW the leaf nets' sink pins), the link trunk 0.32 mW and the
+top's synchronizers 0.16 mW. Without any ungated tree in the partitions the
+chip would read about 14.9%. The sinks are the architecture's synchronizers
+of both edges of every tube, and the next steps would change the RTL: the
+rising-edge flop that takes each falling sample behind the capture gate (64
+flops, about 0.22 mW in both windows, with a half-cycle path from the
+falling-edge sampler into the capture gate's enable), or a link trunk rebuilt
+like the core's.
+
+Not run
+^^^^^^^
+
+The link clock domain's tree is as the tree builder makes it. The idle
+estimate after the tree stage was read by the scratch power script of the
+ungated cells only, not kept.
