@@ -86,6 +86,7 @@ foreach iterm $mux_iterms {
 set hub [new_net top_ungated_hub]
 build_leaves top_sync $hub $sync_iterms sg13g2_buf_2 8
 if {[llength [$hub getITerms]] > 8} { error "clock: [llength [$hub getITerms]] loads on the top's ungated hub, over the fanout of 8" }
+upsize_leaves 0.23 sg13g2_buf_4
 set sync_pins [lmap iterm $sync_iterms { list [iterm_name $iterm] 0 }]
 set earliest [fit_hub top_sync $tap $hub $sync_pins [expr {$sync_latency + $shift}] 0.075 $tap_x $tap_y sg13g2_buf_8]
 puts [format "clock: partitions' pins %.3f ns later than the tree builder had them, at %.3f ns" $shift [expr {$partition_latency + $shift}]]

@@ -67,6 +67,7 @@ set count_leaf_net [new_net count_leaf_net_0]
 [$count_leaf findITerm X] connect $count_leaf_net
 foreach iterm $count_flops { $iterm connect $count_leaf_net }
 lappend ::ungated_cells $count_leaf
+upsize_leaves 0.23 sg13g2_buf_2
 set count_low_hub [new_net count_low_hub]
 [input_iterm $count_leaf] connect $count_low_hub
 fit_hub count_low $count_net $count_low_hub [lmap iterm $count_flops { list [iterm_name $iterm] 0 }] $count_flop_latency 0.075 \
@@ -86,6 +87,7 @@ foreach iterm $inverters {
     build_leaves [$inst getName]_fall $out [dict get $inverted [$inst getName]] $leaf_cell 8
 }
 if {[llength [$sync_net getITerms]] > 8} { error "clock: [llength [$sync_net getITerms]] loads on the synchronizers' hub, over the fanout of 8" }
+upsize_leaves 0.23 sg13g2_buf_2
 
 # the latest sink of the partition, gated or the count, sets the synchronizers' aim
 set latest 0.0

@@ -140,8 +140,9 @@ proc centre {iterms} {
     list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
-# Clusters of at most size sinks, in rows from the bottom, each row from the left and the next from the
-# right, so that a cluster takes neighbours.
+# Clusters of at most size sinks, close together: first in rows from the bottom, each row from the left and
+# the next from the right, then refined by assigning every sink, nearest pairs first, to the nearest centre
+# with room, and moving each centre to its sinks' mean.
 proc clusters {iterms size} {
     set keyed {}
     foreach iterm $iterms {
@@ -168,6 +169,28 @@ proc clusters {iterms size} {
     set result {}
     for {set start 0} {$start < [llength $ordered]} {incr start $per} {
         lappend result [lrange $ordered $start [expr {$start + $per - 1}]]
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set centres [lmap cluster $result { centre $cluster }]
+        set pairs {}
+        foreach iterm $ordered {
+            lassign [[$iterm getInst] getLocation] x y
+            set index 0
+            foreach point $centres {
+                lassign $point cx cy
+                lappend pairs [list [expr {abs($x - $cx) + abs($y - $cy)}] $index $iterm]
+                incr index
+            }
+        }
+        set taken {}
+        set next [lrepeat [llength $centres] {}]
+        foreach pair [lsort -real -index 0 $pairs] {
+            lassign $pair distance index iterm
+            if {[dict exists $taken $iterm] || [llength [lindex $next $index]] >= $size} continue
+            dict set taken $iterm 1
+            lset next $index [concat [lindex $next $index] [list $iterm]]
+        }
+        set result [lmap cluster $next { expr {[llength $cluster] ? $cluster : [continue]} }]
     }
     return $result
 }
@@ -221,16 +244,17 @@ proc pin_latency {iterm inverted} {
     get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]
 }
 
-# delay chains, shortest first, about 0.12 to 2.2 ns at the slow corner in steps of about 0.1 ns
+# delay chains, shortest first, about 0.12 to 2.2 ns at the slow corner in steps of about 0.1 ns; a small
+# buffer makes the odd steps, ahead of the delay cells, so that the last cell of a chain is its strongest
 set ::delay_steps {}
 foreach step {
-    {buf_4} {dlygate4sd1_1} {dlygate4sd2_1} {dlygate4sd1_1 buf_4} {dlygate4sd2_1 buf_4}
+    {buf_4} {dlygate4sd1_1} {dlygate4sd2_1} {buf_1 dlygate4sd1_1} {buf_1 dlygate4sd2_1}
     {dlygate4sd1_1 dlygate4sd1_1} {dlygate4sd1_1 dlygate4sd2_1} {dlygate4sd3_1} {dlygate4sd2_1 dlygate4sd2_1}
-    {dlygate4sd3_1 buf_4} {dlygate4sd3_1 dlygate4sd1_1} {dlygate4sd3_1 dlygate4sd2_1}
-    {dlygate4sd3_1 dlygate4sd2_1 buf_4} {dlygate4sd3_1 dlygate4sd3_1} {dlygate4sd3_1 dlygate4sd3_1 buf_4}
+    {buf_1 dlygate4sd3_1} {dlygate4sd3_1 dlygate4sd1_1} {dlygate4sd3_1 dlygate4sd2_1}
+    {buf_1 dlygate4sd3_1 dlygate4sd2_1} {dlygate4sd3_1 dlygate4sd3_1} {buf_1 dlygate4sd3_1 dlygate4sd3_1}
     {dlygate4sd3_1 dlygate4sd3_1 dlygate4sd1_1} {dlygate4sd3_1 dlygate4sd3_1 dlygate4sd2_1}
-    {dlygate4sd3_1 dlygate4sd3_1 dlygate4sd2_1 buf_4} {dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1}
-    {dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1 buf_4} {dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1 dlygate4sd1_1}
+    {buf_1 dlygate4sd3_1 dlygate4sd3_1 dlygate4sd2_1} {dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1}
+    {buf_1 dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1} {dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1 dlygate4sd1_1}
     {dlygate4sd3_1 dlygate4sd3_1 dlygate4sd3_1 dlygate4sd2_1}
 } {
     lappend ::delay_steps [lmap cell $step { string cat sg13g2_ $cell }]
@@ -303,5 +327,24 @@ proc resize_trunk {names master} {
         puts [format "clock: %s (%s) drives %d loads over %.0f um, now %s" $name [[$inst getMaster] getName] \
             [expr {[llength [$net getITerms]] - 1}] $length $master]
         $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+
+# A leaf whose sinks see a slow edge at the slow corner takes the larger cell. Sign-off bounds the clock's
+# edge at the registers to 150 ps at the typical corner, where it reads about 0.6 of the slow corner's, so
+# 0.23 ns at slow leaves about 10 ps.
+proc upsize_leaves {limit master} {
+    estimate_parasitics -placement
+    foreach inst $::ungated_cells {
+        if {![string match *_leaf_* [$inst getName]]} continue
+        set worst 0.0
+        foreach iterm [[output_net $inst] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max_rise])}]
+        }
+        if {$worst > $limit} {
+            puts [format "clock: %s sees %.3f ns at its sinks, now %s" [$inst getName] $worst $master]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
     }
 }
