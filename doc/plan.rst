@@ -711,7 +711,11 @@ switches in every idle cycle. Only the cells on the way to the gates (in the
 partition) or to the partition clock pins (at the top) stay, each resized to a
 small buffer, since it drives a few loads once the rest is gone. The ungated
 sinks then hang on leaves of at most eight sinks, fed through one short delay
-chain, the shortest that meets the latency aim of its group.
+chain that meets the latency aim of its group. The chains are built of delay
+cells and small buffers in steps of about 0.1 ns. A leaf is a buf_1 (buf_2
+at the top), and the next size up where its sinks would see an edge over
+0.23 ns at the slow corner, which keeps them under the 150 ps that sign-off
+allows at the typical corner.
 
 ================================= ========================== =====================================
 Group                             Fed from                   Latency aim (slow corner)
@@ -743,9 +747,9 @@ each branch's sinks, cells, levels and latency at the slow corner after the
 tree and on the final layout.
 
 The gated trees are not rebuilt as trunks on Metal4 and Metal5. The ungated
-branch's delay is two small delay cells of about 4 uW each per partition, so a
-shorter gated latency would save little in idle and would add large buffers to
-the sustained window.
+branch's delay is a small buffer and a delay cell per partition, about 6 uW,
+so a shorter gated latency would save little in idle and would add large
+buffers to the sustained window.
 
 Readout buffer and loss envelope
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -279,8 +279,10 @@ power; ``flow/lib/clock/ungated.tcl``, ``flow/tdc_part/clock.tcl`` and
 ``flow/ixora_tdc/clock.tcl``):
 
 - Partition: only the three cells on the way to the root and capture gates
-  stay, as buf_4. The synchronizers and the rest sit on 13 buf_1 leaves behind
-  two small delay cells, at or after the latest gated sink less 0.45 ns. The
+  stay, as buf_4. The synchronizers and the rest sit on 13 leaves (buf_1, or
+  buf_2 where the sinks would see an edge over 0.23 ns at the slow corner)
+  behind a buffer and a delay cell, at or after the latest gated sink less
+  0.45 ns. The
   count gate and the count's low bits each get a chain fitted to the tree
   builder's latency, the low bits at the edge buffers' latency.
 - Top: only the five cells of the trunk to the four partition clock pins
@@ -308,33 +310,35 @@ release commit.
 Chip, mW                    Release 1.1      Release 1.2
                             idle / sust.     idle / sust.
 =========================== ================ ================
-partition ungated tree      1.459 / 1.459    0.828 / 0.828
-partition ungated sinks     1.349 / 1.362    1.319 / 1.332
-partition ungated logic     0.100 / 0.230    0.103 / 0.239
+partition ungated tree      1.459 / 1.459    0.802 / 0.802
+partition ungated sinks     1.349 / 1.362    1.326 / 1.339
+partition ungated logic     0.100 / 0.230    0.104 / 0.232
 partition ungated gates     0.031 / 0.044    0.030 / 0.043
-count branch                0.039 / 0.039    0.038 / 0.038
-capture branch              0.000 / 1.822    0.000 / 1.826
-root branch                 0.010 / 10.346   0.010 / 10.348
-tube gates' branches        0.124 / 1.232    0.127 / 1.237
-top core trunk, tree        0.546 / 0.546    0.377 / 0.377
-top core trunk, sinks       0.164 / 0.167    0.160 / 0.162
-top core trunk, gates,      0.013 / 0.019    0.013 / 0.020
+count branch                0.039 / 0.039    0.038 / 0.039
+capture branch              0.000 / 1.822    0.000 / 1.815
+root branch                 0.010 / 10.346   0.010 / 10.331
+tube gates' branches        0.124 / 1.232    0.132 / 1.234
+top core trunk, tree        0.546 / 0.546    0.346 / 0.346
+top core trunk, sinks       0.164 / 0.167    0.162 / 0.165
+top core trunk, gates,      0.013 / 0.019    0.013 / 0.017
 logic
-top gated branches          0.003 / 0.154    0.004 / 0.172
-link trunk                  0.320 / 0.335    0.317 / 0.334
-link gated branch           0.000 / 0.671    0.000 / 0.676
-SPI trunk and gated branch  0.009 / 0.009    0.007 / 0.008
-constant and port logic     0.000 / 0.021    0.000 / 0.031
-total                       4.167 / 18.455   3.334 / 17.673
-ratio                       22.6%            18.9%
-partition u_part0           0.785 / 4.447    0.628 / 4.294
+top gated branches          0.003 / 0.154    0.006 / 0.179
+link trunk                  0.320 / 0.335    0.261 / 0.277
+link gated branch           0.000 / 0.671    0.000 / 0.661
+SPI trunk and gated branch  0.009 / 0.009    0.009 / 0.009
+constant and port logic     0.000 / 0.021    0.000 / 0.020
+total                       4.167 / 18.455   3.242 / 17.511
+ratio                       22.6%            18.5%
+partition u_part0           0.785 / 4.447    0.625 / 4.279
 partition ratio             17.7%            14.6%
 =========================== ================ ================
 
 The rows add to the total of the power tool within 1% in both runs, which the
-comparison checks. The sustained figure falls by 0.78 mW, about as much as
-the idle one (0.83 mW), because the trees that went run in both windows. The
-partition meets its 15% with 0.4 points to spare, and the chip does not.
+comparison checks. The sustained figure falls by 0.94 mW, about as much as
+the idle one (0.93 mW), because the trees that went run in both windows. The
+partition meets its 15% with 0.4 points to spare, and the chip does not. The
+link trunk's tree, which this change leaves to the tree builder, came out
+0.06 mW smaller on the new top netlist.
 
 Hold repair
 ^^^^^^^^^^^
@@ -378,12 +382,12 @@ timing, and the chip-wide skew 0.486 ns at slow in both modes.
 What limits it
 ^^^^^^^^^^^^^^
 
-Of the 3.33 mW that stay in idle, the partitions' 372 ungated flops take
-1.32 mW, the ungated trees of both levels 1.21 mW (0.21 mW a partition, of
+Of the 3.24 mW that stay in idle, the partitions' 372 ungated flops take
+1.33 mW, the ungated trees of both levels 1.15 mW (0.20 mW a partition, of
 which about 40 uW is the 1,100 um wire from the clock pin to the capture
-block and 90 uW the leaf nets' sink pins), the link trunk 0.32 mW and the
+block and 90 uW the leaf nets' sink pins), the link trunk 0.26 mW and the
 top's synchronizers 0.16 mW. Without any ungated tree in the partitions the
-chip would read about 14.9%. The sinks are the architecture's synchronizers
+chip would read about 14.6%. The sinks are the architecture's synchronizers
 of both edges of every tube, and the next steps would change the RTL: the
 rising-edge flop that takes each falling sample behind the capture gate (64
 flops, about 0.22 mW in both windows, with a half-cycle path from the
