@@ -15,7 +15,7 @@ ixora_tdc,hold_slack_ns,0.095311
 ixora_tdc,max_delays_ns,87.353
 ixora_tdc,multicycles,2
 ixora_tdc,period_ns,6.451
-ixora_tdc,power_mw,22.4123
+ixora_tdc,power_mw,32.312
 ixora_tdc,setup_slack_ns,0.521869
 ixora_tdc,synth_cells,4017
 ixora_tdc,timed_endpoints,5896
