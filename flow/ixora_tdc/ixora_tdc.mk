@@ -43,7 +43,7 @@ $(BUILD)/ixora_tdc/synth.v: $(BUILD)/ixora_tdc/synth.stamp
 
 # layout
 ixora_tdc_stages := $(addprefix $(BUILD)/ixora_tdc/,floorplan.odb place.odb cts.odb grt.odb route.odb final.odb timing/done \
-	reports/cts_chains.rpt reports/final_chains.rpt final_power.v final_func.sdc final_shift.sdc)
+	reports/cts_chains.rpt reports/final_chains.rpt reports/final_branches.rpt final_power.v final_func.sdc final_shift.sdc)
 $(ixora_tdc_stages): export PARTITION_VIEWS := $(PARTITION_VIEWS)
 $(ixora_tdc_stages): export IO_LEF := $(IO_LEF)
 $(ixora_tdc_stages): export IO_LIB_SLOW := $(IO_LIB_SLOW)
@@ -109,5 +109,6 @@ ixora_tdc-cts: $(BUILD)/ixora_tdc/cts.odb $(BUILD)/ixora_tdc/cts.png $(BUILD)/ix
 ixora_tdc-grt: $(BUILD)/ixora_tdc/grt.odb
 ixora_tdc-route: $(BUILD)/ixora_tdc/route.odb
 ixora_tdc-final: $(BUILD)/ixora_tdc/final.odb $(BUILD)/ixora_tdc/final.gds $(BUILD)/ixora_tdc/final.png \
-	$(BUILD)/ixora_tdc/final_open.odb $(BUILD)/ixora_tdc/timing/done $(BUILD)/ixora_tdc/reports/final_chains.rpt
+	$(BUILD)/ixora_tdc/final_open.odb $(BUILD)/ixora_tdc/timing/done $(BUILD)/ixora_tdc/reports/final_chains.rpt \
+	$(BUILD)/ixora_tdc/reports/final_branches.rpt
 ixora_tdc: ixora_tdc-place ixora_tdc-cts ixora_tdc-final
