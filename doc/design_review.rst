@@ -401,7 +401,7 @@ requirements, the plan and the clock scripts after the first trial build.
        of the split given in both windows. No activity is added to the
        sustained window.
      - ``make sim-power`` on release 1.1's layout and on the final layouts
-       (runs/idle_power.rst, Release 1.2)
+       (Idle against sustained power on the chip, Release 1.2)
    * - R36. The top's synchronizers on the trunk break chip-wide skew
      - Hung straight on the trunk to the partition pins, the top's ungated
        sinks would clock 1.6 to 1.8 ns before the partitions' gated sinks,
@@ -412,7 +412,7 @@ requirements, the plan and the clock scripts after the first trial build.
        trunk, fitted to the tree builder's latency plus the trunk's shift at
        the partition pins, and each top gate has its balancing delay behind
        it.
-     - project flat timing: chip-wide skew 0.486 ns at slow in both modes,
+     - project flat timing: chip-wide skew 0.462 ns at slow in both modes,
        recovery and removal in sign-off's slack check
    * - R37. The release 1.1 split does not add up
      - The third attempt's rows add to 4.25 mW against the 4.167 mW total,
@@ -431,9 +431,9 @@ requirements, the plan and the clock scripts after the first trial build.
      - medium
      - The count's low bits take a leaf of their own behind a chain fitted
        to the edge buffers' latency, so repair finds no hold to mend there.
-     - ``scripts/hold_activity.tcl`` on the final layouts: of 546 hold cells
+     - ``scripts/hold_activity.tcl`` on the final layouts: of 557 hold cells
        (the top and one partition), one switches in idle, on the top's link
-       monitor heartbeat, as in release 1.1
+       monitor, as one did in release 1.1
    * - R39. The top's hubs load one partition's clock net
      - The gate hub and the chains of the synchronizers and the clock
        multiplexers' test inputs are fed from the net of one partition clock
@@ -442,8 +442,9 @@ requirements, the plan and the clock scripts after the first trial build.
      - minor
      - Left. The added load is five cell inputs beside the trunk cell that
        drives the net.
-     - project flat timing: the earliest sinks of the four partitions, in
-       runs/idle_power.rst
+     - project flat timing: the earliest sinks of the four partitions come
+       22 ps apart at slow (Idle against sustained power on the chip,
+       Release 1.2)
    * - R40. The chain fit is coarse and bounded on one side
      - With delay cells alone the steps were 0.25 to 0.3 ns apart, and any
        chain above the aim was taken, so a gate's registers could land 0.3 ns
@@ -480,7 +481,7 @@ requirements, the plan and the clock scripts after the first trial build.
      - medium
      - Measured. The wire is part of the ungated tree's row of the split,
        and the gated trunk on the upper metals was not built.
-     - ``make sim-power`` (runs/idle_power.rst, Release 1.2)
+     - ``make sim-power`` (Idle against sustained power on the chip, Release 1.2)
    * - R44. Global routing may end over capacity without a bound
      - Allowing the top's global route to end with crowded edges lets any
        amount through, and detours there move the clock pins' arrivals after

@@ -320,8 +320,7 @@ root branch                 0.010 / 10.346   0.010 / 10.331
 tube gates' branches        0.124 / 1.232    0.132 / 1.234
 top core trunk, tree        0.546 / 0.546    0.346 / 0.346
 top core trunk, sinks       0.164 / 0.167    0.162 / 0.165
-top core trunk, gates,      0.013 / 0.019    0.013 / 0.017
-logic
+top trunk gates and logic   0.013 / 0.019    0.013 / 0.017
 top gated branches          0.003 / 0.154    0.006 / 0.179
 link trunk                  0.320 / 0.335    0.261 / 0.277
 link gated branch           0.000 / 0.671    0.000 / 0.661
@@ -340,6 +339,50 @@ partition meets its 15% with 0.4 points to spare, and the chip does not. The
 link trunk's tree, which this change leaves to the tree builder, came out
 0.06 mW smaller on the new top netlist.
 
+Trials
+^^^^^^
+
+Each trial ran both levels' flow in a scratch build folder from the working
+tree, then ``make sim-power`` and the project's flat timing there. The
+committed states are e827f7e (all but the leaf sizing) and f8c25b3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - Trial
+     - Chip
+     - Partition
+     - Decided
+   * - partition rebuilt with buf_2 leaves, trunk cells as built; release 1.1's top
+     - 20.2%
+     - 15.2%
+     - the partition's tree fell from 1.459 to 0.944 mW
+   * - buf_1 leaves, trunk cells buf_4
+     - 19.7%
+     - 14.6%
+     - kept
+   * - top rebuilt: gates and synchronizers off the trunk, chains placed at the synchronizers
+     - 18.8%
+     - 14.6%
+     - flat skew 0.883 ns at slow, over 0.8 ns: chains moved beside the trunk cell, with a buffer at the end
+   * - chains beside the trunk cell, the clock multiplexers' test inputs on chains of their own
+     - 18.8%
+     - 14.6%
+     - hold in shift mode -0.007 ns at fast (SPI to register file): steps of 0.1 ns, test inputs at or after their aim
+   * - steps of 0.1 ns (e827f7e)
+     - 18.9%
+     - 14.6%
+     - sign-off's clock check: 176 ps at the partition's leaves and 185 ps at the top's, over 150 ps
+   * - leaves sized for the edge, bound 0.2 ns
+     - 19.3%
+     - 15.0%
+     - over the partition's limit: clusters refined, bound 0.23 ns
+   * - clusters refined, bound 0.23 ns (f8c25b3)
+     - 18.5%
+     - 14.6%
+     - kept; flat timing and sign-off's clock, slack and electrical checks pass
+
 Hold repair
 ^^^^^^^^^^^
 
@@ -351,9 +394,8 @@ Layout          Hold cells             Switching in idle
 =============== ====================== ====================================
 release 1.1     383 (106 top, 277      1, on ``u_link_monitor.heartbeat_q``
                 partition)             (100 M/s); 0.90 uW for all hold cells
-release 1.2     546 (213 top, 333      1, on
-                partition)             ``u_link_monitor.heartbeat_last_q``
-                                       (100 M/s); 0.90 uW for all hold cells
+release 1.2     557 (211 top, 346      1, on ``u_link_monitor.silent_q[0]``
+                partition)             (110 M/s); 1.08 uW for all hold cells
 =============== ====================== ====================================
 
 No hold cell of the partition sits on a net that switches in idle, the
@@ -368,16 +410,95 @@ The flow's branch report of the partition's final layout at the slow corner
 ========== ======== ====================== ================ =================
 Branch     Sinks    Cells, release 1.1     Cells, 1.2       Latency, 1.2 (ns)
 ========== ======== ====================== ================ =================
-ungated    93       31, 13 levels          23, 8 levels     1.712 to 1.890
-capture    42       33                     33               1.942 to 1.997
-root       1,537    243                    243              1.790 to 2.000
-tube       3,241    554                    554              1.882 to 2.004
-count      13       4                      4                1.886 to 1.888
+ungated    93       31, 13 levels          21, 7 levels     1.728 to 1.968
+capture    42       33                     33               1.948 to 2.002
+root       1,537    243                    243              1.805 to 2.009
+tube       3,241    554                    554              1.884 to 2.004
+count      13       4                      4                2.092 to 2.094
 ========== ======== ====================== ================ =================
 
 Release 1.1's ungated branch reached its sinks at 1.773 to 1.836 ns. The
-partition's skew is 0.29 ns at slow and 0.14 ns at fast in the project's flat
-timing, and the chip-wide skew 0.486 ns at slow in both modes.
+partition's skew is 0.372 ns at slow and 0.163 ns at fast in the project's
+flat timing, and the chip-wide skew 0.462 ns at slow and 0.189 ns at fast.
+The earliest sinks of the four partition copies come at 3.225, 3.223, 3.245
+and 3.243 ns at slow, 22 ps apart, with the top's hubs on the net of
+``u_part0``'s clock pin.
+
+The top's report (``build/ixora_tdc/reports/final_branches.rpt``, latencies
+from the core clock pad with the partitions' views), against release 1.1's
+final layout read the same way:
+
+============== ============ ====================== ================ =================
+Branch         Sinks, 1.1   Cells, release 1.1     Cells, 1.2       Latency, 1.2 (ns)
+               and 1.2
+============== ============ ====================== ================ =================
+ungated        48, 47       27, 14 levels          21, 8 levels     1.602 to 3.438
+u_fitter       214, 213     35                     35               3.595 to 3.716
+u_regfile      309, 311     52                     50               3.671 to 3.822
+u_merge        39, 39       7                      9                3.531 to 3.573
+u_readout_fifo 41, 41       8                      11               3.552 to 3.584
+============== ============ ====================== ================ =================
+
+The ungated branch's sinks are the four partition clock pins (1.602 ns), the
+clock multiplexers' test inputs and the top's synchronizers. Each gated
+branch gains its delay chain and the buffer at its end. The chip's insertion
+delay is 3.978 ns at slow (3.48 ns in release 1.1), against 5.9 ns.
+
+Flops that run in idle
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every sink on an ungated branch of the final layouts, from the flow's branch
+walk, with the reason it must run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - Sinks
+     - Count
+     - Why they run in idle
+   * - partition: ``u_sampler.u_rise_sync.stage1`` and ``.q`` of each tube and of the trigger
+     - 34
+     - two-flop synchronizers of each tube pin and the trigger, sampled on the rising edge; an edge can come in any cycle, and their change opens the capture gate
+   * - partition: ``u_sampler.u_fall_sync.stage1`` and ``.q``
+     - 34
+     - the same on the falling edge
+   * - partition: ``u_sampler.fall_held``
+     - 17
+     - takes the falling sample to the rising edge, so that the half-cycle path ends at a flop and not at the capture gate's enable
+   * - partition: ``u_capture.count_low[0..3]``
+     - 4
+     - the coarse count's low bits, which count every cycle from reset so that timestamps stay absolute, and whose carry opens the count gate
+   * - partition: ``u_reset_sync.stage1`` and ``.q``
+     - 2
+     - the reset synchronizer
+   * - partition: ``gate_enable`` and ``idle_o``
+     - 2
+     - the root gate's enable and the idle output, which must follow the gate's terms while the root gate is closed
+   * - top: ``u_clock_reset`` release flops and core reset synchronizer
+     - 4
+     - reset release of the core domain and the partitions
+   * - top: ``u_link_monitor`` (heartbeat and acknowledge synchronizers, silence counter, flags)
+     - 12
+     - detect a stop of ``clk_link_i``, which can come in any cycle
+   * - top: ``u_readout_fifo.g_commit_sync``
+     - 20
+     - the link side's commit pointer into the core domain
+   * - top: ``u_regfile`` select and toggle synchronizers
+     - 4
+     - an SPI transfer can start in any cycle
+   * - link: ``u_readout_fifo.g_write_sync``
+     - 20
+     - the write pointer into the link domain
+   * - link: ``u_clock_reset.u_link_sync``, ``u_link_tx.u_request_sync``, ``u_link_monitor.heartbeat_q``
+     - 5
+     - link reset, request and the heartbeat that the core-side monitor watches
+
+The four partition clock pins, the clock multiplexers' inputs and the scan
+lockups are on the same branches. No flop moved behind the capture gate in
+this release: the only candidate, the falling sample's rising-edge flop,
+would put a half-cycle path from the falling-edge synchronizer into the
+capture gate's enable.
 
 What limits it
 ^^^^^^^^^^^^^^
