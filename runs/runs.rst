@@ -306,3 +306,43 @@ routing at both levels.
      - --
      - 26 of 30 all, 15 of 20 control
      - release_1_1
+   * - idle power baseline, clean checkout (94e1b7d, split of e726157)
+     - both
+     - power
+     - --
+     - --
+     - --
+     - --
+     - --
+     - idle 22.6% chip, 17.7% partition
+     - idle_power
+   * - clock rebuild trials (scratch builds, e827f7e to f8c25b3)
+     - both
+     - final
+     - --
+     - --
+     - --
+     - --
+     - --
+     - idle 20.2% to 18.5% chip, 15.2% to 14.6% partition
+     - idle_power
+   * - release 1.2, clean checkout (8d0eb83, c62e029)
+     - tdc_part
+     - sign-off, release
+     - +0.055
+     - 0
+     - +0.260 / +0.082
+     - 0 tracks
+     - 0 / 0
+     - rows 62.53%
+     - release_1_2
+   * - release 1.2, clean checkout (8d0eb83, c62e029)
+     - ixora_tdc
+     - sign-off, release
+     - +0.522
+     - 0
+     - +0.181 / +0.095
+     - 256 crowded edges
+     - 0 / 0
+     - die 9.104 mm2, column 63.12%
+     - release_1_2
