@@ -1,11 +1,3 @@
-# Rebuilding a clock's ungated branch after the tree builder, for idle power
-#
-# The tree builder balances every sink of a clock against the others, so the sinks that run in idle, which
-# sit before any gate, get the gated trees' latency through a chain of buffers, and each of those buffers
-# switches in every cycle. These procedures take out the builder's cells that serve ungated sinks alone,
-# keep those on the way to the gates named, and hang the ungated sinks on a few delay cells and leaf
-# buffers of their own, whose latency is set by the timer.
-
 # the tree builder's cells, as distinct from the design's own buffers and inverters
 proc is_tree_cell {inst} { string match clkbuf_* [$inst getName] }
 
@@ -50,10 +42,6 @@ proc walk_tree {net} {
     list $cells $sinks $gates
 }
 
-# The builder's cells that lie on the way from the root net to the pins named stay; the others go, and the
-# sinks that they served are returned as ITerms, with the names of the cells kept. Design inverters
-# on the ungated branch count as sinks, and the builder's cells behind them go as well, their sinks being
-# returned under the inverter's name.
 # the builder's cells on the way from the root net to the pins named (inst/pin)
 proc trunk_cells {root keep_pins} {
     set block [ord::get_db_block]
@@ -72,6 +60,10 @@ proc trunk_cells {root keep_pins} {
     return [lsort -unique $keep]
 }
 
+# The builder's cells that lie on the way from the root net to the pins named stay; the others go, and the
+# sinks that they served are returned as ITerms, with the names of the cells kept. Design inverters on the
+# ungated branch count as sinks, and the builder's cells behind them go as well, their sinks being returned
+# under the inverter's name.
 proc strip_ungated {root keep_pins} {
     set block [ord::get_db_block]
     lassign [walk_tree $root] cells sinks gates
