@@ -130,3 +130,15 @@ Layout pictures
 The pictures in ``doc/images/`` were drawn again (``make pictures``) from the
 final DEF of both levels in main's build, which is byte-identical to the
 clean checkout's, as are the final netlists.
+
+Other runs
+----------
+
+- The bound on the top's global route was seen to stop the flow: in a copy of
+  the project with the bound set to 100, the global route of the clean
+  checkout's tree stage stopped with ``global route: 256 crowded gcell
+  edges, over 100`` and exit 1.
+- After the comment-only commit ae3b1d8, ``make tdc_part ixora_tdc`` in
+  main's build ran the tree stage of both levels again, wrote the same tree
+  databases byte for byte, so that no later stage ran, and the final DEF of
+  both levels equals the clean checkout's.
