@@ -22,8 +22,7 @@ set core_net [[[$block findInst u_pad_clk_core_i] findITerm p2c] getNet]
 estimate_parasitics -placement
 
 # the builder's latencies: partition pins, each gate's registers, the ungated sinks
-proc pin_arrivals {pins} { lmap pin $pins { get_property [get_pins $pin] arrival_max_rise } }
-proc least {values} { tcl::mathfunc::min {*}$values }
+proc pin_arrivals {pins} { lmap pin $pins { sink_arrival $pin 0 } }
 lassign [walk_tree $core_net] tree_cells core_sinks core_gates
 set partition_pins {}
 set sync_names {}
@@ -31,7 +30,7 @@ foreach iterm $core_sinks {
     if {[[[$iterm getInst] getMaster] isBlock]} { lappend partition_pins [iterm_name $iterm] } else { lappend sync_names [iterm_name $iterm] }
 }
 set partition_latency [tcl::mathfunc::max {*}[pin_arrivals $partition_pins]]
-set sync_latency [least [pin_arrivals [lsearch -all -inline -not -glob $sync_names *_mux.*]]]
+set sync_latency [earliest_arrival [lmap name [lsearch -all -inline -not -glob $sync_names *_mux.*] { list $name 0 }]]
 set mux_latency [dict create]
 foreach name [lsearch -all -inline -glob $sync_names *_mux.*] { dict set mux_latency $name [pin_arrivals [list $name]] }
 set gate_sinks [dict create]
@@ -39,7 +38,7 @@ foreach iterm $core_gates {
     set gate [$iterm getInst]
     lassign [walk_tree [[$gate findITerm GCLK] getNet]] behind_cells behind_sinks behind_gates
     set names [lmap sink $behind_sinks { iterm_name $sink }]
-    dict set gate_sinks [$gate getName] [list $names [least [pin_arrivals $names]]]
+    dict set gate_sinks [$gate getName] [list $names [earliest_arrival [lmap name $names { list $name 0 }]]]
 }
 
 lassign [strip_ungated $core_net $partition_pins] sinks inverted trunk

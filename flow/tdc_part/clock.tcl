@@ -30,12 +30,12 @@ resize_trunk [trunk_cells [[$block findBTerm clk] getNet] $keep_pins] sg13g2_buf
 
 # the builder's latency at the count gate and at the count's low bits
 estimate_parasitics -placement
-set count_gate_latency [pin_latency [[$block findInst $count_gate] findITerm CLK] 0]
+set count_gate_latency [sink_arrival $count_gate/CLK 0]
 set count_flop_latency 0.0
 set count_flops 0
 foreach inst [$block getInsts] {
     if {![string match $count_pattern [$inst getName]]} continue
-    set count_flop_latency [expr {$count_flop_latency + [pin_latency [$inst findITerm CLK] 0]}]
+    set count_flop_latency [expr {$count_flop_latency + [sink_arrival [iterm_name [$inst findITerm CLK]] 0]}]
     incr count_flops
 }
 set count_flop_latency [expr {$count_flop_latency / $count_flops}]
@@ -95,7 +95,7 @@ dict for {branch data} [clock_branches clk] {
     if {$branch eq "ungated"} continue
     foreach sink [dict get $data sinks] {
         lassign $sink pin level turned
-        set latest [expr {max($latest, [get_property [get_pins $pin] [expr {$turned ? "arrival_max_fall" : "arrival_max_rise"}]])}]
+        set latest [expr {max($latest, [sink_arrival $pin $turned])}]
     }
 }
 set sync_pins [lmap iterm $sync_sinks { list [iterm_name $iterm] 0 }]

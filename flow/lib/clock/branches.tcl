@@ -62,6 +62,11 @@ proc clock_branches {port} {
     return $branches
 }
 
+# late arrival of the edge that a clock pin acts on, at the session's slow corner
+proc sink_arrival {pin inverted} {
+    get_property [get_pins $pin] [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]
+}
+
 proc report_branches {port file} {
     set half [expr {[get_property [lindex [all_clocks] 0] period] / 2.0}]
     set out [open $file w]
@@ -76,9 +81,8 @@ proc report_branches {port file} {
         foreach sink $sinks {
             lassign $sink pin level inverted
             set levels [expr {max($levels, $level)}]
-            set object [get_pins -quiet $pin]
-            if {$object eq ""} continue
-            set arrival [get_property $object [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+            if {[get_pins -quiet $pin] eq ""} continue
+            set arrival [sink_arrival $pin $inverted]
             if {![string is double -strict $arrival]} continue
             if {$least eq "" || $arrival < $least} { set least $arrival }
             if {$most eq "" || $arrival > $most} { set most $arrival }

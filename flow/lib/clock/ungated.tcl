@@ -230,10 +230,9 @@ proc destroy_chain {prefix} {
     }
 }
 
-# late arrival of the edge that a clock pin acts on, from the corner that the session loads first
-proc pin_latency {iterm inverted} {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    get_property $pin [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]
+# the earliest arrival over pins given as {name inverted}
+proc earliest_arrival {pins} {
+    tcl::mathfunc::min {*}[lmap item $pins { sink_arrival {*}$item }]
 }
 
 # delay chains, shortest first, about 0.12 to 2.2 ns at the slow corner in steps of about 0.1 ns; a small
@@ -273,12 +272,7 @@ proc fit_hub {prefix tap hub pins target tolerance x y {driver ""}} {
         build_hub_chain $prefix $tap $hub $step $x $y
         set last [$block findInst ${prefix}_delay_[expr {[llength $step] - 1}]]
         estimate_parasitics -placement
-        set earliest ""
-        foreach item $pins {
-            lassign $item pin inverted
-            set arrival [get_property [get_pins $pin] [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
-            if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
-        }
+        set earliest [earliest_arrival $pins]
         # with a tolerance the chain nearest the aim is taken, else the first at or after it
         set done [expr {$earliest >= $target - $tolerance || $step eq [lindex $::delay_steps end]}]
         if {$done && $tolerance > 0.0 && [info exists previous] && $target - [lindex $previous 1] < $earliest - $target} {
