@@ -386,8 +386,9 @@ committed states are e827f7e (all but the leaf sizing) and f8c25b3.
 Hold repair
 ^^^^^^^^^^^
 
-``scripts/hold_activity.tcl`` reads the idle window onto every hold cell of
-the top and of one partition copy:
+``make sim-hold`` (``scripts/hold_activity.tcl``) reads the idle window onto
+every hold cell of the top and of one partition copy, with the power
+comparison's window check:
 
 =============== ====================== ====================================
 Layout          Hold cells             Switching in idle
@@ -399,7 +400,13 @@ release 1.2     557 (211 top, 346      1, on ``u_link_monitor.silent_q[0]``
 =============== ====================== ====================================
 
 No hold cell of the partition sits on a net that switches in idle, the
-count's nets included.
+count's nets included. The script stops with an error when the activity does
+not cover the window (seen with a window 10 us too long).
+
+The chip's power comparison and the hold report link both levels flat through
+one procedure of ``scripts/power_window.tcl``. Before and after that change,
+``make sim-power`` on the final layouts of main's build wrote the same chip and
+partition reports byte for byte (18.5% and 14.6%).
 
 Clock branches
 ^^^^^^^^^^^^^^

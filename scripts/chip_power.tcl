@@ -5,22 +5,8 @@ set limit_pct $::env(POWER_LIMIT_PCT)
 set scope $::env(POWER_SCOPE)
 set parts {u_part0 u_part1 u_part2 u_part3}
 
-# typical corner, both levels linked flat with their final parasitics
-read_liberty $::env(SC_LIB_TYP)
-read_liberty $::env(IO_LIB_TYP)
-foreach macro $::env(POWER_MACROS) {
-    read_liberty $::env(SRAM)/lib/${macro}_typ_1p20V_25C.lib
-}
-read_verilog $::env(POWER_PART_NETLIST)
-read_verilog $::env(POWER_CHIP_NETLIST)
-if {![link_design ixora_tdc]} { error "chip_power: ixora_tdc did not link" }
-read_sdc $::env(POWER_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(POWER_CHIP_SPEF)
-foreach part $parts {
-    if {[get_cells -quiet $part] eq ""} { error "chip_power: no partition copy $part" }
-    read_spef -path $part $::env(POWER_PART_SPEF)
-}
+source [file join [file dirname [file normalize [info script]]] power_window.tcl]
+read_chip_flat chip_power $parts
 
 # owner, branch and kind of every standard cell, written by power_groups.py
 set groups {}
@@ -30,8 +16,6 @@ while {[gets $file line] >= 0} {
     dict set groups $name [list $owner $branch $kind]
 }
 close $file
-
-source [file join [file dirname [file normalize [info script]]] power_window.tcl]
 
 proc add {window table key value} {
     set old 0.0

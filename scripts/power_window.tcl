@@ -42,3 +42,22 @@ proc read_window {window scope} {
     }
     return $annotated_pct
 }
+
+# both levels linked flat at the typical corner with their final parasitics, the partition in four copies
+proc read_chip_flat {script parts} {
+    read_liberty $::env(SC_LIB_TYP)
+    read_liberty $::env(IO_LIB_TYP)
+    foreach macro $::env(POWER_MACROS) {
+        read_liberty $::env(SRAM)/lib/${macro}_typ_1p20V_25C.lib
+    }
+    read_verilog $::env(POWER_PART_NETLIST)
+    read_verilog $::env(POWER_CHIP_NETLIST)
+    if {![link_design ixora_tdc]} { error "$script: ixora_tdc did not link" }
+    read_sdc $::env(POWER_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(POWER_CHIP_SPEF)
+    foreach part $parts {
+        if {[get_cells -quiet $part] eq ""} { error "$script: no partition copy $part" }
+        read_spef -path $part $::env(POWER_PART_SPEF)
+    }
+}
