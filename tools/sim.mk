@@ -1,6 +1,6 @@
 # simulation checks beyond sign-off: scan shift, four-state reset, idle against sustained power
 .PHONY: sim-checks sim-scan sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop sim-xprop-rtl sim-xprop-netlist \
-	sim-power sim-units sim-fitter sim-spectra sim-bench sim-restart test-sim-checks
+	sim-power sim-hold sim-units sim-fitter sim-spectra sim-bench sim-restart test-sim-checks
 
 SIM_WORK ?= $(BUILD)/simchecks
 SIM_THREADS ?= 4
@@ -158,6 +158,18 @@ sim-power: $(POWER_WORK)/sustained.saif $(POWER_WORK)/idle.saif $(POWER_WORK)/gr
 		grep -E '^Error' $(POWER_WORK)/partition_$(POWER_LIMIT_PCT).log $(POWER_WORK)/chip_$(POWER_LIMIT_PCT).log; \
 		echo "power FAIL"; exit 1; fi; \
 	echo "power PASS"
+
+# idle switching of the hold repair cells, from the idle window's activity on both final netlists
+sim-hold: $(POWER_WORK)/idle.saif scripts/hold_activity.tcl scripts/power_window.tcl
+	@read idle_from idle_to < $(POWER_WORK)/idle.window; \
+	POWER_IDLE_SAIF=$(POWER_WORK)/idle.saif POWER_IDLE_FROM_NS=$$idle_from POWER_IDLE_TO_NS=$$idle_to \
+	POWER_SCOPE=$(POWER_SCOPE) POWER_MACROS="$(tdc_part_MACROS) $(ixora_tdc_MACROS)" \
+	POWER_PART_NETLIST=$(SIM_PART_NETLIST) POWER_PART_SPEF=$(POWER_SPEF) POWER_CHIP_NETLIST=$(POWER_CHIP_NETLIST) \
+	POWER_CHIP_SPEF=$(POWER_CHIP_SPEF) POWER_SDC=$(ixora_tdc_SDC) IO_LIB_TYP=$(IO_LIB_TYP) \
+	HOLD_REPORT=$(POWER_WORK)/hold_activity.rpt \
+		$(LAYOUT) scripts/hold_activity.tcl > $(POWER_WORK)/hold_activity.log 2>&1 \
+		|| { grep -E '^Error' $(POWER_WORK)/hold_activity.log; echo "hold activity FAIL"; exit 1; }
+	@cat $(POWER_WORK)/hold_activity.rpt
 
 # unit benches: the fitter's t0 spread on a steady spectrum, and a spectrum bin driven to saturation
 UNITS_WORK ?= $(SIM_WORK)/units
