@@ -6,7 +6,8 @@ module sync_2ff_neg (
 
     logic stage1;
 
-    // falling-edge sampler, no reset, so the half-cycle path ends at a rising-edge flop only
+    // falling-edge sampler without a reset; its output reaches the rising-edge flop behind it and the capture
+    // gate's enable in half a cycle
     always_ff @(negedge clk) begin
         stage1 <= d;
         q <= stage1;

@@ -28,29 +28,27 @@ module tdc_edge_sampler (
         .q   (fall_sample)
     );
 
-    // the rising sample waits one cycle, so that each flop pair holds the rising
-    // and then the falling sample of the same clock period
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fall_held <= 1'b0;
-        end else begin
-            fall_held <= fall_sample;
-        end
-    end
-
-    // The other two follow on the capture branch, which is open whenever either would change. The falling
-    // sample stays on the ungated clock, so that its half-cycle path ends at a flop and not at a gate enable.
+    // The rising sample waits one cycle, so that each flop pair holds the rising and then the falling sample
+    // of the same clock period. All three follow on the capture branch, which is open whenever any of them
+    // would change, so that only the synchronizers run in idle. The falling sample's change reaches the
+    // branch's gate enable in half a cycle.
     always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
+            fall_held <= 1'b0;
             rise_delayed <= 1'b0;
             level_q <= 1'b0;
         end else begin
+            fall_held <= fall_sample;
             rise_delayed <= rise_sample;
             level_q <= fall_held;
         end
     end
 
-    assign changing = (rise_sample ^ rise_delayed) | (fall_held ^ level_q);
+    assign changing = (rise_sample ^ rise_delayed) | (fall_sample ^ fall_held) | (fall_held ^ level_q);
+
+    // behind the gate the falling sample still moves on every rising edge, as it did on the ungated clock
+    fall_held_follows: assert property (@(posedge clk) disable iff (!rst_n)
+        $past(rst_n) |-> fall_held == $past(fall_sample));
 
     // edge detect
     assign edge_seen = fall_held ^ level_q;
