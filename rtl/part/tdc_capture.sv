@@ -64,7 +64,7 @@ module tdc_capture #(
     // capture branch
     // It is opened in the same cycle by anything that changes a flop behind it: a sample that moves, an open
     // pulse, a run change, a flush, an expiring trigger, or the reset, in which it stays open so that every
-    // start state is cleared. The samplers' first flops, the falling sample and the coarse count stay ungated.
+    // start state is cleared. Only the samplers' synchronizers and the coarse count's low bits stay ungated.
     assign capture_enable = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake;
 
     clock_gate u_capture_gate (
@@ -77,8 +77,21 @@ module tdc_capture #(
     // The count leaves the capture block only in a cycle that writes an edge buffer, and to the trigger unit
     // only while that needs it, so that its long wires and the logic behind them stay still in idle. Each
     // copy has its own mask, so that no edge acceptance reaches the trigger expiry.
-    assign stamp = count & {17{|accepted}};
-    assign trigger_count = count & {17{trigger_active}};
+    bus_mask #(
+        .WIDTH (17)
+    ) u_stamp_mask (
+        .value  (count),
+        .enable (|accepted),
+        .masked (stamp)
+    );
+
+    bus_mask #(
+        .WIDTH (17)
+    ) u_trigger_mask (
+        .value  (count),
+        .enable (trigger_active),
+        .masked (trigger_count)
+    );
 
     // run and epoch
     assign stop = running & ~run_i;
