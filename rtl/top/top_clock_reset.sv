@@ -21,20 +21,38 @@ module top_clock_reset (
     logic select_rst_n;
     logic pin_release_q;
     logic spi_window;
+    logic link_test_clk;
+    logic spi_test_clk;
 
     assign clk_core = clk_core_pad;
 
     // test multiplexers on the link and spi roots
+    // The core clock reaches their test inputs only in test mode, through a gate of its own, so that the delay
+    // that balances it there stands still in operation.
+    clock_gate u_link_test_gate (
+        .clk         (clk_core_pad),
+        .enable      (1'b0),
+        .test_enable (test_mode),
+        .gated_clk   (link_test_clk)
+    );
+
     clock_mux u_link_mux (
         .clk0   (clk_link_pad),
-        .clk1   (clk_core_pad),
+        .clk1   (link_test_clk),
         .select (test_mode),
         .clk    (clk_link)
     );
 
+    clock_gate u_spi_test_gate (
+        .clk         (clk_core_pad),
+        .enable      (1'b0),
+        .test_enable (test_mode),
+        .gated_clk   (spi_test_clk)
+    );
+
     clock_mux u_spi_mux (
         .clk0   (spi_sck_pad),
-        .clk1   (clk_core_pad),
+        .clk1   (spi_test_clk),
         .select (test_mode),
         .clk    (clk_spi)
     );
