@@ -34,6 +34,14 @@ set_input_delay {*}$outside -min 0.1 $core_inputs
 set_output_delay {*}$outside -max 2.0 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
+# scan inputs
+# The chains are only shifted in the shift mode, where these inputs are timed against the shift clock. In
+# operation scan_en_i is low, and every scan flop takes its enable from scan_en_i through buffers alone, which
+# the equivalence proof checks before it proves the netlist equal to the RTL with the enable at 0: no scan
+# input reaches a register. Their setup check here is false; the hold check stays, as for every clocked port.
+# The chip's own constraints make the same paths false.
+set_false_path -setup -from [get_ports {scan_in_i[*]}]
+
 # tubes and trigger
 # These are asynchronous and go only to their samplers on both clock edges. The bound keeps every tube within
 # 1.5 ns of its samplers, under half a half-cycle timestamp, and the hold check has no meaning for them.
