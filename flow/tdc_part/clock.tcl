@@ -23,10 +23,12 @@ set root_gate u_root_gate.u_cell
 set count_gate u_capture.u_count_gate.u_cell
 set count_pattern u_capture.count_low*
 
-# The cells kept on the way to the gates will drive a few loads each, so they are resized first, and the
-# count's aims are read after that, on the builder's tree.
+# The cells kept on the way to the gates will drive a few loads each, so they are resized first, without
+# those that drive a single load over a few microns, and the count's aims are read after that, on the
+# builder's tree.
 set keep_pins [list $root_gate/CLK u_capture.u_capture_gate.u_cell/CLK]
-resize_trunk [trunk_cells [[$block findBTerm clk] getNet] $keep_pins] sg13g2_buf_4
+set clock_net [[$block findBTerm clk] getNet]
+resize_trunk [drop_repeaters $clock_net [trunk_cells $clock_net $keep_pins] $keep_pins 100] sg13g2_buf_4
 
 # the builder's latency at the count gate and at the count's low bits
 estimate_parasitics -placement
@@ -103,6 +105,18 @@ dict for {name behind} $inverted { foreach iterm $behind { lappend sync_pins [li
 set earliest [fit_hub sync $tap $sync_net $sync_pins [expr {$latest - $ungated_skew_target}] 0.0 $sync_x $sync_y]
 puts [format "clock: ungated sinks from %.3f ns, latest gated sink %.3f ns, target skew %.2f ns" $earliest $latest $ungated_skew_target]
 set_dont_touch [get_cells [lmap inst $::ungated_cells {$inst getName}]]
+
+# The capture block's cells stay fixed through the second placement alone. They abut in their rows, and the
+# tree resizes the samplers' inverters and repair may resize their flops, so from here the legalizer places
+# them with the rest.
+set released 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+puts "clock: $released cells of the capture block released to the legalizer"
 
 # hold
 # Inputs of the SRAMs need close to 1 ns of hold at the slow corner, so repair keeps a margin there.
