@@ -9,17 +9,25 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.4 -buf_list {sg13g2_buf
 # The builder brings the top's gates and its ungated sinks (the readout buffer's and link monitor's
 # synchronizers, the reset synchronizers and a scan lockup) to the partitions' latency through a chain of
 # buffers that switch in every idle cycle. Only its trunk to the partitions' clock pins stays, in small
-# buffers, since each drives a few loads once the rest is gone. Each gate moves to a hub off that trunk,
-# and a delay chain behind the gate takes its registers back to where the builder had them, so that the
-# delay that balances them with the partitions is gated. The ungated sinks hang on a few leaves behind one
-# delay chain off the trunk, which keeps them at the builder's latency relative to the partitions, inside
-# the chip-wide skew, so that the reset they release still meets removal at the gated flops. Every chain
-# starts beside the trunk cell that drives the tap and ends in a buffer that drives the long wire.
+# buffers, since each drives a few loads once the rest is gone, and without the cells that drive a single
+# load over a few microns, which only delay the clock. Each gate, the gates in front of the clock
+# multiplexers' test inputs among them, moves to a hub off that trunk, and a delay chain behind the gate
+# takes its registers back to where the builder had them, so that the delay that balances them with the
+# partitions is gated. The ungated sinks hang on a few leaves behind one delay chain off the trunk, which
+# keeps them at the builder's latency relative to the partitions, inside the chip-wide skew, so that the
+# reset they release still meets removal at the gated flops. Every chain starts beside the trunk cell that
+# drives the tap and ends in a buffer that drives the long wire.
 source $flow_lib/clock/branches.tcl
 source $flow_lib/clock/ungated.tcl
 set block [ord::get_db_block]
 set core_net [[[$block findInst u_pad_clk_core_i] findITerm p2c] getNet]
 estimate_parasitics -placement
+
+# The gates in front of the clock multiplexers' test inputs open only in test mode, so the branches are
+# timed with test_mode_i high, as in scan shift, where every other gate is open too. The constraints hold it
+# low again at the end.
+unset_case_analysis [get_ports test_mode_i]
+set_case_analysis 1 [get_ports test_mode_i]
 
 # the builder's latencies: partition pins, each gate's registers, the ungated sinks
 proc pin_arrivals {pins} { lmap pin $pins { sink_arrival $pin 0 } }
@@ -29,10 +37,11 @@ set sync_names {}
 foreach iterm $core_sinks {
     if {[[[$iterm getInst] getMaster] isBlock]} { lappend partition_pins [iterm_name $iterm] } else { lappend sync_names [iterm_name $iterm] }
 }
+if {[llength [lsearch -all -glob $sync_names *_mux.*]]} {
+    error "clock: a clock multiplexer's input on the core clock's ungated branch, with no test gate in front of it"
+}
 set partition_latency [tcl::mathfunc::max {*}[pin_arrivals $partition_pins]]
-set sync_latency [earliest_arrival [lmap name [lsearch -all -inline -not -glob $sync_names *_mux.*] { list $name 0 }]]
-set mux_latency [dict create]
-foreach name [lsearch -all -inline -glob $sync_names *_mux.*] { dict set mux_latency $name [pin_arrivals [list $name]] }
+set sync_latency [earliest_arrival [lmap name $sync_names { list $name 0 }]]
 set gate_sinks [dict create]
 foreach iterm $core_gates {
     set gate [$iterm getInst]
@@ -44,6 +53,7 @@ foreach iterm $core_gates {
 lassign [strip_ungated $core_net $partition_pins] sinks inverted trunk
 if {[dict size $inverted]} { error "clock: inverters on the core clock's ungated branch" }
 set ::ungated_cells {}
+set trunk [drop_repeaters $core_net $trunk $partition_pins 100]
 resize_trunk $trunk sg13g2_buf_4
 set tap [[[$block findInst [lindex [split [lindex $partition_pins 0] /] 0]] findITerm clk] getNet]
 estimate_parasitics -placement
@@ -51,8 +61,7 @@ set shift [expr {[tcl::mathfunc::max {*}[pin_arrivals $partition_pins]] - $parti
 
 # gates on a hub off the trunk, each with its delay behind it
 set gate_iterms [lmap iterm $sinks { expr {[string match *lgcp* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]
-set mux_iterms [lmap iterm $sinks { expr {[dict exists $mux_latency [iterm_name $iterm]] ? $iterm : [continue]} }]
-set sync_iterms [lmap iterm $sinks { expr {$iterm in $gate_iterms || $iterm in $mux_iterms ? [continue] : $iterm} }]
+set sync_iterms [lmap iterm $sinks { expr {$iterm in $gate_iterms ? [continue] : $iterm} }]
 lassign [driver_location $tap] tap_x tap_y
 set gate_hub_cell [new_cell sg13g2_buf_4 top_gate_hub $tap_x $tap_y]
 lappend ::ungated_cells $gate_hub_cell
@@ -68,17 +77,12 @@ foreach iterm $gate_iterms {
     foreach load $roots { $load disconnect; $load connect $behind }
     lassign [dict get $gate_sinks [$gate getName]] names target
     lassign [$gate getLocation] x y
-    fit_hub [$gate getName] $gclk $behind [lmap name $names { list $name 0 }] [expr {$target + $shift}] 0.075 $x $y sg13g2_buf_8
-}
-
-# The clock multiplexers' test inputs clock the link and SPI domains in scan shift, so each keeps its
-# latency behind a chain of its own, at the builder's or later, since shift paths from those domains into
-# the core's gated registers have hold to meet and setup to spare.
-foreach iterm $mux_iterms {
-    set name [iterm_name $iterm]
-    set mux_net [new_net [[$iterm getInst] getName]_test_clock]
-    $iterm connect $mux_net
-    fit_hub [lindex [split [[$iterm getInst] getName] .] 1] $tap $mux_net [list [list $name 0]] [expr {[dict get $mux_latency $name] + $shift}] 0.0 $tap_x $tap_y sg13g2_buf_4
+    # The gates in front of the clock multiplexers' test inputs open only in test mode, where they clock the
+    # link and SPI domains in scan shift, so each keeps its latency at the builder's or later, since shift
+    # paths from those domains into the core's gated registers have hold to meet and setup to spare.
+    set tolerance [expr {[llength [lsearch -all -glob $names *_mux.*]] ? 0.0 : 0.075}]
+    fit_hub [$gate getName] $gclk $behind [lmap name $names { list $name 0 }] [expr {$target + $shift}] $tolerance $x $y \
+        sg13g2_buf_8
 }
 
 # ungated sinks on leaves behind one chain off the trunk
@@ -90,6 +94,8 @@ set sync_pins [lmap iterm $sync_iterms { list [iterm_name $iterm] 0 }]
 set earliest [fit_hub top_sync $tap $hub $sync_pins [expr {$sync_latency + $shift}] 0.075 $tap_x $tap_y sg13g2_buf_8]
 puts [format "clock: partitions' pins %.3f ns later than the tree builder had them, at %.3f ns" $shift [expr {$partition_latency + $shift}]]
 set_dont_touch [get_cells [lmap inst $::ungated_cells {$inst getName}]]
+unset_case_analysis [get_ports test_mode_i]
+set_case_analysis 0 [get_ports test_mode_i]
 
 # hold
 # Inputs of the SRAMs need close to 1 ns of hold at the slow corner, so repair keeps a margin there.

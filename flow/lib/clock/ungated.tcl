@@ -302,6 +302,41 @@ proc build_hub_chain {prefix tap hub step x y} {
     [$last findITerm X] connect $hub
 }
 
+# A kept trunk cell that drives one load over a short wire only delays the clock, so it goes and its load takes
+# its input, where every pin named has the same number of such cells on its way from the root, so that the pins
+# stay balanced. Returns the names of the cells that stay.
+proc drop_repeaters {root names pins max_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set single {}
+    foreach name $names {
+        set net [output_net [$block findInst $name]]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+        set box [$net getTermBBox]
+        set length [expr {double([$box dx] + [$box dy]) / $dbu}]
+        if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 && $length <= $max_um} { lappend single $name }
+    }
+    set counts [lsort -unique [lmap pin $pins {
+        llength [lmap name [trunk_cells $root [list $pin]] { expr {$name in $single ? $name : [continue]} }]
+    }]]
+    if {[llength $counts] != 1} {
+        puts "clock: single-load trunk cells [join $single {, }] kept, since the pins have [join $counts { or }] of them on their way"
+        return $names
+    }
+    foreach name $single {
+        set inst [$block findInst $name]
+        set out [output_net $inst]
+        set in [[input_iterm $inst] getNet]
+        set load [lindex [lmap iterm [$out getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }] 0]
+        $load disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        $load connect $in
+        puts "clock: $name drove only [iterm_name $load], which now takes [$in getName]"
+    }
+    lmap name $names { expr {$name in $single ? [continue] : $name} }
+}
+
 # The builder's cells kept on a trunk drive a few loads each once the rest is gone, so they take the given cell.
 proc resize_trunk {names master} {
     set block [ord::get_db_block]
