@@ -1,9 +1,10 @@
 # capture block
 # The cells on the ungated clock (synchronizers, low count bits, reset synchronizer, the root, capture and count
-# gates and the root gate's enable) are packed into one block about square at the middle of the tube edge, so
-# that their tree is a few leaves and not a tree over the whole partition. They stay fixed, so that the second
-# placement fills around them, and take half the block's rows, which leaves room for their own logic. The
-# farthest tube is then half the core's width from its samplers, inside the bound on the tubes' delay.
+# gates and the root gate's enable) and the cells that read the low count bits are packed into one block about
+# square at the middle of the tube edge, so that their tree is a few leaves and not a tree over the whole
+# partition, and the count's busiest wires stay short. They stay fixed, so that the second placement fills
+# around them, and take half the block's rows, which leaves room for their own logic. The farthest tube is
+# then half the core's width from its samplers, inside the bound on the tubes' delay.
 set block_fill 0.50
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -29,6 +30,23 @@ while {[llength $nets]} {
     }
 }
 if {[llength $clock_cells] < 20} { error "capture: only [llength $clock_cells] cells on the clock port's net" }
+
+# cells that read the count's low bits, which switch in every cycle: the count gate's enable, the
+# incrementer's first cells and the masks that let the count out of the block, so that the unmasked bits
+# stay inside it
+set count_readers 0
+foreach inst [$block getInsts] {
+    if {![string match u_capture.count_low* [$inst getName]]} continue
+    set net [[$inst findITerm Q] getNet]
+    foreach iterm [$net getITerms] {
+        set reader [$iterm getInst]
+        if {[$iterm isOutputSignal] || [[$reader getMaster] isSequential] || $reader in $clock_cells} continue
+        lappend clock_cells $reader
+        incr cell_width [[$reader getMaster] getWidth]
+        incr count_readers
+    }
+}
+if {!$count_readers} { error "capture: no cell reads the count's low bits" }
 
 # edge and middle of the tube pins
 set pin_x 0
