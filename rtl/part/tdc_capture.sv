@@ -31,6 +31,10 @@ module tdc_capture #(
     logic        capture_enable;
     logic [15:0] tube_wake;
     logic        trigger_wake;
+    logic        fall_clk;
+    logic        fall_enable;
+    logic [15:0] tube_fall_wake;
+    logic        trigger_fall_wake;
     logic        trigger_active;
 
     // coarse count, cleared by the chip reset alone
@@ -74,6 +78,19 @@ module tdc_capture #(
         .gated_clk   (capture_clk)
     );
 
+    // falling samples' branch
+    // The flops that take the falling samples to the rising edge are clocked in a cycle in which any falling
+    // sample differs from its flop, and in reset. The falling samples reach this enable in half a cycle, so its
+    // gate takes the synchronizers' clock, not the capture gate's earlier one.
+    assign fall_enable = ~rst_n | (|tube_fall_wake) | trigger_fall_wake;
+
+    clock_gate u_fall_gate (
+        .clk         (clk),
+        .enable      (fall_enable),
+        .test_enable (test_mode),
+        .gated_clk   (fall_clk)
+    );
+
     // The count leaves the capture block only in a cycle that writes an edge buffer, and to the trigger unit
     // only while that needs it, so that its long wires and the logic behind them stay still in idle. Each
     // copy has its own mask, so that no edge acceptance reaches the trigger expiry.
@@ -113,6 +130,7 @@ module tdc_capture #(
             .TUBE_DEPTH (TUBE_DEPTH)
         ) u_tube (
             .clk         (clk),
+            .fall_clk    (fall_clk),
             .capture_clk (capture_clk),
             .core_clk    (core_clk),
             .rst_n       (rst_n),
@@ -128,12 +146,14 @@ module tdc_capture #(
             .not_empty   (not_empty[t]),
             .accepted    (accepted[t]),
             .dropped     (dropped[t]),
-            .wake        (tube_wake[t])
+            .wake        (tube_wake[t]),
+            .fall_wake   (tube_fall_wake[t])
         );
     end
 
     tdc_trigger u_trigger (
         .clk           (clk),
+        .fall_clk      (fall_clk),
         .capture_clk   (capture_clk),
         .rst_n         (rst_n),
         .test_mode     (test_mode),
@@ -142,6 +162,7 @@ module tdc_capture #(
         .trigger_time  (trigger_time),
         .trigger_valid (trigger_valid),
         .wake          (trigger_wake),
+        .fall_wake     (trigger_fall_wake),
         .active        (trigger_active)
     );
 

@@ -1,12 +1,14 @@
 module tdc_edge_sampler (
     input  logic clk,
+    input  logic fall_clk,
     input  logic sample_clk,
     input  logic rst_n,
     input  logic pin,
     output logic edge_seen,
     output logic level,
     output logic half,
-    output logic changing
+    output logic changing,
+    output logic fall_changing
 );
 
     logic rise_sample;
@@ -29,24 +31,32 @@ module tdc_edge_sampler (
     );
 
     // The rising sample waits one cycle, so that each flop pair holds the rising and then the falling sample
-    // of the same clock period. All three follow on the capture branch, which is open whenever any of them
-    // would change, so that only the synchronizers run in idle. The falling sample's change reaches the
-    // branch's gate enable in half a cycle.
-    always_ff @(posedge sample_clk or negedge rst_n) begin
+    // of the same clock period. The flop that takes the falling sample to the rising edge follows on a branch
+    // of its own, open whenever the falling sample differs from it, and the other two on the capture branch,
+    // open whenever either would change, so that only the synchronizers run in idle. The falling sample
+    // reaches its branch's gate enable in half a cycle, and that gate stands beside the synchronizers.
+    always_ff @(posedge fall_clk or negedge rst_n) begin
         if (!rst_n) begin
             fall_held <= 1'b0;
+        end else begin
+            fall_held <= fall_sample;
+        end
+    end
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
             rise_delayed <= 1'b0;
             level_q <= 1'b0;
         end else begin
-            fall_held <= fall_sample;
             rise_delayed <= rise_sample;
             level_q <= fall_held;
         end
     end
 
-    assign changing = (rise_sample ^ rise_delayed) | (fall_sample ^ fall_held) | (fall_held ^ level_q);
+    assign fall_changing = fall_sample ^ fall_held;
+    assign changing = (rise_sample ^ rise_delayed) | (fall_held ^ level_q);
 
-    // behind the gate the falling sample still moves on every rising edge, as it did on the ungated clock
+    // behind its gate the falling sample's flop still moves on every rising edge, as it did on the ungated clock
     fall_held_follows: assert property (@(posedge clk) disable iff (!rst_n)
         $past(rst_n) |-> fall_held == $past(fall_sample));
 

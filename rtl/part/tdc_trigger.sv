@@ -1,5 +1,6 @@
 module tdc_trigger (
     input  logic             clk,
+    input  logic             fall_clk,
     input  logic             capture_clk,
     input  logic             rst_n,
     input  logic             test_mode,
@@ -8,6 +9,7 @@ module tdc_trigger (
     output logic [3:0][17:0] trigger_time,
     output logic [3:0]       trigger_valid,
     output logic             wake,
+    output logic             fall_wake,
     output logic             active
 );
 
@@ -22,14 +24,16 @@ module tdc_trigger (
     logic [3:0] expiring;
 
     tdc_edge_sampler u_sampler (
-        .clk        (clk),
-        .sample_clk (capture_clk),
-        .rst_n      (rst_n),
-        .pin        (trig),
-        .edge_seen  (edge_seen),
-        .level      (level),
-        .half       (half),
-        .changing   (changing)
+        .clk           (clk),
+        .fall_clk      (fall_clk),
+        .sample_clk    (capture_clk),
+        .rst_n         (rst_n),
+        .pin           (trig),
+        .edge_seen     (edge_seen),
+        .level         (level),
+        .half          (half),
+        .changing      (changing),
+        .fall_changing (fall_wake)
     );
 
     assign rising = edge_seen & level;

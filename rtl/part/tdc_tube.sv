@@ -2,6 +2,7 @@ module tdc_tube #(
     parameter int TUBE_DEPTH = 8
 ) (
     input  logic        clk,
+    input  logic        fall_clk,
     input  logic        capture_clk,
     input  logic        core_clk,
     input  logic        rst_n,
@@ -17,7 +18,8 @@ module tdc_tube #(
     output logic        not_empty,
     output logic        accepted,
     output logic [15:0] dropped,
-    output logic        wake
+    output logic        wake,
+    output logic        fall_wake
 );
 
     logic        edge_seen;
@@ -44,14 +46,16 @@ module tdc_tube #(
     logic [20:0] entry [TUBE_DEPTH];
 
     tdc_edge_sampler u_sampler (
-        .clk        (clk),
-        .sample_clk (capture_clk),
-        .rst_n      (rst_n),
-        .pin        (tube),
-        .edge_seen  (edge_seen),
-        .level      (level),
-        .half       (half),
-        .changing   (changing)
+        .clk           (clk),
+        .fall_clk      (fall_clk),
+        .sample_clk    (capture_clk),
+        .rst_n         (rst_n),
+        .pin           (tube),
+        .edge_seen     (edge_seen),
+        .level         (level),
+        .half          (half),
+        .changing      (changing),
+        .fall_changing (fall_wake)
     );
 
     // the capture branch must be open for a changing sample and for an open pulse
