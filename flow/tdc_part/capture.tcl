@@ -1,8 +1,9 @@
 # capture block
-# The cells on the ungated clock (synchronizers, low count bits, reset synchronizer, the root, capture and count
-# gates and the root gate's enable) and the cells that read the low count bits are packed into one block about
-# square at the middle of the tube edge, so that their tree is a few leaves and not a tree over the whole
-# partition, and the count's busiest wires stay short. They stay fixed, so that the second placement fills
+# The cells on the ungated clock (synchronizers, low count bits, reset synchronizer, the root, capture, count
+# and falling samples' gates and the root gate's enable), the flops behind the falling samples' gate and the
+# cells that read the low count bits are packed into one block about square at the middle of the tube edge,
+# so that their tree is a few leaves and not a tree over the whole partition, and the count's busiest wires
+# stay short. They stay fixed, so that the second placement fills
 # around them, and take half the block's rows, which leaves room for their own logic. The farthest tube is
 # then half the core's width from its samplers, inside the bound on the tubes' delay.
 set block_fill 0.50
@@ -30,6 +31,17 @@ while {[llength $nets]} {
     }
 }
 if {[llength $clock_cells] < 20} { error "capture: only [llength $clock_cells] cells on the clock port's net" }
+
+# the flops behind the falling samples' gate, whose data come from the falling-edge synchronizers in half a
+# cycle and whose gate stands on the synchronizers' clock
+set fall_gate [$block findInst u_capture.u_fall_gate.u_cell]
+if {$fall_gate eq "NULL"} { error "capture: no falling samples' gate" }
+foreach iterm [[[$fall_gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || $inst in $clock_cells} continue
+    lappend clock_cells $inst
+    incr cell_width [[$inst getMaster] getWidth]
+}
 
 # cells that read the count's low bits, which switch in every cycle: the count gate's enable, the
 # incrementer's first cells and the masks that let the count out of the block, so that the unmasked bits

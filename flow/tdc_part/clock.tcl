@@ -21,6 +21,7 @@ set inverter_cell sg13g2_inv_2
 set block [ord::get_db_block]
 set root_gate u_root_gate.u_cell
 set count_gate u_capture.u_count_gate.u_cell
+set fall_gate u_capture.u_fall_gate.u_cell
 set count_pattern u_capture.count_low*
 
 # The cells kept on the way to the gates will drive a few loads each, so they are resized first, without
@@ -52,6 +53,8 @@ foreach iterm $sinks {
         lappend count_sinks $iterm
     } elseif {[dict exists $inverted $name]} {
         lappend inverters $iterm
+    } elseif {$name eq $fall_gate} {
+        set fall_gate_iterm $iterm
     } else {
         lappend sync_sinks $iterm
     }
@@ -75,8 +78,8 @@ set count_low_hub [new_net count_low_hub]
 fit_hub count_low $count_net $count_low_hub [lmap iterm $count_flops { list [iterm_name $iterm] 0 }] $count_flop_latency 0.075 \
     $count_x $count_y
 
-# the synchronizers: leaves and the inverters of the falling-edge samplers on the chain's output, the
-# inverters' sinks on leaves of their own
+# the synchronizers: leaves, the inverters of the falling-edge samplers and the falling samples' gate on the
+# chain's output, the inverters' sinks on leaves of their own
 lassign [centre $sync_sinks] sync_x sync_y
 set sync_net [new_net ungated_hub]
 set leaf_inputs [build_leaves sync $sync_net $sync_sinks $leaf_cell 8]
@@ -88,6 +91,7 @@ foreach iterm $inverters {
     set out [output_net $inst]
     build_leaves [$inst getName]_fall $out [dict get $inverted [$inst getName]] $leaf_cell 8
 }
+$fall_gate_iterm connect $sync_net
 if {[llength [$sync_net getITerms]] > 8} { error "clock: [llength [$sync_net getITerms]] loads on the synchronizers' hub, over the fanout of 8" }
 upsize_leaves 0.23 sg13g2_buf_2
 
@@ -104,6 +108,18 @@ set sync_pins [lmap iterm $sync_sinks { list [iterm_name $iterm] 0 }]
 dict for {name behind} $inverted { foreach iterm $behind { lappend sync_pins [list [iterm_name $iterm] 1] } }
 set earliest [fit_hub sync $tap $sync_net $sync_pins [expr {$latest - $ungated_skew_target}] 0.0 $sync_x $sync_y]
 puts [format "clock: ungated sinks from %.3f ns, latest gated sink %.3f ns, target skew %.2f ns" $earliest $latest $ungated_skew_target]
+
+# the falling samples' branch
+# Its gate now hangs on the synchronizers' hub, after where the builder had it, so the builder's tree behind
+# it would bring its flops long after the partition's latest sink. The flops, packed beside the
+# synchronizers, take leaves of their own on the gate's output instead.
+set fall_net [output_net [$block findInst $fall_gate]]
+lassign [strip_ungated $fall_net {}] fall_sinks fall_inverted fall_kept
+if {[dict size $fall_inverted]} { error "clock: inverters behind the falling samples' gate" }
+build_leaves fall $fall_net $fall_sinks $leaf_cell 8
+upsize_leaves 0.23 sg13g2_buf_2
+estimate_parasitics -placement
+puts [format "clock: falling samples' flops from %.3f ns" [earliest_arrival [lmap iterm $fall_sinks { list [iterm_name $iterm] 0 }]]]
 set_dont_touch [get_cells [lmap inst $::ungated_cells {$inst getName}]]
 
 # The capture block's cells stay fixed through the second placement alone. They abut in their rows, and the

@@ -23,4 +23,5 @@ set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 
 # clock branches, by the gate at their root, for the flow's branch report
 set clock_port clk
-set branch_names {u_root_gate.* root u_capture.u_capture_gate.* capture u_capture.u_count_gate.* count u_capture.* tube}
+set branch_names {u_root_gate.* root u_capture.u_capture_gate.* capture u_capture.u_count_gate.* count
+    u_capture.u_fall_gate.* fall u_capture.* tube}
