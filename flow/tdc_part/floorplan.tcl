@@ -77,6 +77,11 @@ for {set tube 0} {$tube < $tube_count} {incr tube} {
 }
 set corner_pins [lmap port [get_ports *] { set name [get_name $port]; if {[string match tube_i* $name]} continue; set name }]
 set_io_pin_constraint -pin_names $corner_pins -region [format "right:0-%.2f" $pin_corner_length]
+# Each bus keeps its bits together and in order, so that the top's wires to it run side by side whatever
+# order the pin placer gives the buses.
+foreach bus {hit_data_o reg_addr_i reg_wdata_i reg_rdata_o part_id_i scan_in_i scan_out_o} {
+    set_io_pin_constraint -group -order -pin_names [lsort -dictionary [lmap port [get_ports "$bus\[*\]"] { get_name $port }]]
+}
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # power grid
