@@ -68,21 +68,23 @@ lappend ::ungated_cells $gate_hub_cell
 [input_iterm $gate_hub_cell] connect $tap
 set gate_hub [new_net top_gate_hub_net]
 [$gate_hub_cell findITerm X] connect $gate_hub
+# The gates in front of the clock multiplexers' test inputs open only in test mode, where they clock the link
+# and SPI domains in scan shift. Each keeps the builder's latency at its multiplexer's test input, at the
+# builder's or later, since shift paths from those domains into the core's gated registers have hold to meet
+# and setup to spare; it takes the trunk's net itself, and its chain has no buffer at its end, so that the
+# chain can come near that aim.
 foreach iterm $gate_iterms {
-    $iterm connect $gate_hub
     set gate [$iterm getInst]
+    lassign [dict get $gate_sinks [$gate getName]] names target
+    set test_gate [expr {[llength [lsearch -all -glob $names *_mux.*]] > 0}]
+    $iterm connect [expr {$test_gate ? $tap : $gate_hub}]
     set gclk [[$gate findITerm GCLK] getNet]
     set roots [lmap load [$gclk getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
     set behind [new_net [$gate getName]_delayed]
     foreach load $roots { $load disconnect; $load connect $behind }
-    lassign [dict get $gate_sinks [$gate getName]] names target
     lassign [$gate getLocation] x y
-    # The gates in front of the clock multiplexers' test inputs open only in test mode, where they clock the
-    # link and SPI domains in scan shift, so each keeps its latency at the builder's or later, since shift
-    # paths from those domains into the core's gated registers have hold to meet and setup to spare.
-    set tolerance [expr {[llength [lsearch -all -glob $names *_mux.*]] ? 0.0 : 0.075}]
-    fit_hub [$gate getName] $gclk $behind [lmap name $names { list $name 0 }] [expr {$target + $shift}] $tolerance $x $y \
-        sg13g2_buf_8
+    fit_hub [$gate getName] $gclk $behind [lmap name $names { list $name 0 }] [expr {$target + $shift}] \
+        [expr {$test_gate ? 0.0 : 0.075}] $x $y [expr {$test_gate ? "" : "sg13g2_buf_8"}]
 }
 
 # ungated sinks on leaves behind one chain off the trunk

@@ -123,3 +123,10 @@ proc after_extraction {spef} {
 # clock branches, by the unit whose gate is at their root, for the flow's branch report
 set clock_port clk_core_i
 set branch_names {* unit}
+
+# hold in scan shift
+# In scan shift the test inputs clock the link and SPI domains from the core clock, which the operating
+# constraints keep off, so the paths between those domains and the core's registers get their hold repaired
+# in the shift mode too, at the end of the tree stage.
+set hold_modes [list shift constraints/ixora_tdc.shift.sdc]
+set mode_hold_margin 0.05

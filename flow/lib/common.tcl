@@ -33,6 +33,24 @@ proc read_constraints {{sdc ""}} {
     source $::env(PLATFORM)/setRC.tcl
 }
 
+# A level can name modes whose clocking its own constraints do not show, each with its constraints, in
+# hold_modes, and the hold margin to keep there in mode_hold_margin. Their hold is repaired in a mode of
+# their own. The session's timing then stays in the last of them, so a stage does this after its own
+# repairs and reports. Returns whether there was any such mode.
+proc repair_mode_hold {parasitics} {
+    if {![info exists ::hold_modes]} { return 0 }
+    foreach {mode sdc} $::hold_modes {
+        read_sdc -mode $mode $sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        estimate_parasitics $parasitics
+        puts "hold in mode $mode: [format %.3f [worst_slack -min -corner fast]] ns at fast before repair"
+        repair_timing -hold -hold_margin $::mode_hold_margin
+        puts "hold in mode $mode: [format %.3f [worst_slack -min -corner fast]] ns at fast after repair"
+    }
+    return 1
+}
+
 proc load_stage {stage {corners {slow fast}} {sdc ""}} {
     read_libraries $corners
     read_db $::results/$stage.odb

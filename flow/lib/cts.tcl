@@ -24,5 +24,11 @@ if {[info exists clock_port]} {
     source $flow_lib/clock/branches.tcl
     report_branches $clock_port $results/reports/cts_branches.rpt
 }
-save_stage cts
 report_stage cts
+
+# hold in the modes that the level's own constraints do not show, last, since it leaves the session in them
+if {[repair_mode_hold -placement]} {
+    detailed_placement
+    check_placement
+}
+save_stage cts
