@@ -17,6 +17,10 @@ were found in the plan of the clocking change for idle power after release 1.1,
 reviewed once from the requirements and the plan alone, and rows R39 to R44 in
 that change as built (Plan, Clocking for idle power), reviewed by reading the
 requirements, the plan and the clock scripts after the first trial build.
+Rows R45 to R53 were found while the last levers of the idle power plan were
+built after release 1.2, in the trial builds' idle power of each cell, the
+project's flat timing, sign-off's slack check and the flow's logs; no review by
+reading came before those builds.
 
 .. list-table::
    :header-rows: 1
@@ -479,8 +483,9 @@ requirements, the plan and the clock scripts after the first trial build.
        which the plan's budget of 0.10 mW a partition for the ungated tree
        does not allow for.
      - medium
-     - Measured. The wire is part of the ungated tree's row of the split,
-       and the gated trunk on the upper metals was not built.
+     - Measured. The wire is part of the ungated tree's row of the split.
+       The gated trunk on the upper metals, built in two trials after
+       release 1.2, did not shorten the gated latency and was not kept.
      - ``make sim-power`` (Idle against sustained power on the chip, Release 1.2)
    * - R44. Global routing may end over capacity without a bound
      - Allowing the top's global route to end with crowded edges lets any
@@ -491,3 +496,85 @@ requirements, the plan and the clock scripts after the first trial build.
        312), and detailed routing and the kit's deck judge the wiring.
      - global route log (``crowded gcell edges``); router DRC count and
        sign-off's DRC check
+   * - R45. The falling samples' flops run in idle without need
+     - The 17 flops a partition that take the falling samples to the rising
+       edge clock in every idle cycle, about 0.27 mW on the chip in both
+       windows, though they change only when a falling sample does.
+     - medium
+     - They sit behind a gate of their own, opened in a cycle in which any
+       falling sample differs from its flop and in reset, which the layout
+       hangs on the synchronizers' hub. An assertion in the RTL checks that
+       each flop still follows its falling sample on every rising edge.
+     - ``fall_held_follows`` in every bench run; ``make sim-power``
+       (Idle against sustained power on the chip, Release 1.3)
+   * - R46. Behind the capture gate, the falling sample's half-cycle path
+       meets an early clock
+     - Put behind the capture gate, the flop made the falling sample reach
+       that gate's enable in half a cycle, against a clock 1.3 ns earlier
+       than the synchronizers' in the partition and about 1.9 ns earlier in
+       the chip's flat timing, which missed setup by 0.43 ns at slow.
+     - serious
+     - The falling samples' gate of R45 stands on the synchronizers' clock,
+       and the capture gate's enable reads no falling sample.
+     - project flat timing, setup in both modes; sign-off's slack check of
+       the partition
+   * - R47. Synthesis folds the count's masks into their readers
+     - The AND gates that let the count out of the capture block became part
+       of the edge buffers' and the trigger's logic, so the count's low bits
+       ran unmasked across the partition and switched that logic in idle
+       (0.173 mW over the four copies).
+     - medium
+     - The masks form a module that synthesis keeps whole, and the layout
+       packs the cells that read the low bits into the capture block.
+     - ``make sim-power``: the row of the partition's ungated logic
+   * - R48. The test inputs' delay chains switch in operation
+     - The chains that balance the core clock at the link and SPI
+       multiplexers' test inputs ran in every cycle in operation, about
+       50 uW, though the multiplexers select their own clocks there.
+     - medium
+     - Each test input takes the core clock through a gate that only test
+       mode opens.
+     - ``make sim-power``: the row of the top's core trunk; ``make sim-scan``
+   * - R49. The flow does not see hold in scan shift between the core and the
+       link and SPI domains
+     - The operating constraints hold ``test_mode_i`` low, so the flow never
+       timed the shift mode's clocking of the link and SPI domains from the
+       core clock. With the test gates in, the flat timing missed hold by
+       0.06 ns at fast in shift, on the write pointer into the link domain.
+     - serious
+     - The tree stage ends with a hold repair in the shift mode.
+     - project flat timing, hold in shift at both corners; the tree stage's
+       log (``hold in mode shift``)
+   * - R50. A scan input into a falling-edge chain head is timed at the
+       operating period
+     - A chain that starts at a falling-edge synchronizer gets its scan input
+       half a period after the port budget's 2.0 ns, and sign-off missed
+       setup there by 0.080 ns in the first trial build.
+     - medium
+     - The setup check of the partition's scan inputs is false in operation,
+       where no scan input reaches a register; the hold check stays.
+     - sign-off's slack and exceptions checks of the partition; ``make
+       equiv-tdc_part``
+   * - R51. Fixed cells of the capture block overlap once resized
+     - The capture block's cells abut in their rows and stayed fixed through
+       the tree stage, so an inverter that the tree grew to inv_2 overlapped
+       its neighbour and the stage stopped (DPL-0033).
+     - minor
+     - The block's cells go to the legalizer once the tree is built.
+     - the placement check at the end of the tree stage
+   * - R52. The partition's corner pins follow its netlist
+     - The pin placer ordered the corner pins from the netlist, so each RTL
+       change moved the top's crowded edges at the pin corners' mouths: 204
+       to 505 crowded edges over five partition netlists, over the bound of
+       400 twice.
+     - medium
+     - Each bus keeps its bits together and in order.
+     - the top's global route log (``crowded gcell edges``)
+   * - R53. Trunk cells at the top drive one pin each
+     - The tree builder left four cells that each drove one partition clock
+       pin 7 to 27 um away; kept on the trunk, they only delayed the clock
+       in every idle cycle.
+     - minor
+     - A kept trunk cell that drives a single load within 100 um goes, where
+       every pin has the same number of them on its way.
+     - the tree stage's log; project flat timing, chip-wide skew

@@ -75,6 +75,12 @@ also how sign-off sets this kit's RC corners.
        budgets that count from the mean clock arrival name their reference pin
        (``flow/handoff/sdc.tcl``)
 
+In the partition's operating constraints, and so in its Liberty views, the
+``scan_in_i`` inputs have no setup check, since no scan input reaches a
+register while ``scan_en_i`` is low; their hold check stays, and the shift
+constraints time them against the shift clock. The partition's corner pins keep
+each bus together and in bit order.
+
 The chip's SPEF leaves out the nets between the ports and the pads, whose only
 metal is the pads' own pins, already counted in the pad cells' Liberty. The
 chip itself has no abstract or timing model, because it is the top of the

@@ -51,25 +51,31 @@ Capture
 Capture runs on the ungated branch of ``clk``. Each tube and the trigger are
 sampled on both clock edges, and each of the two samplings has its own two-flop
 synchronizer.
-The falling-edge samplers have no reset and feed only a rising-edge flop, so
-the only half-cycle paths are flop to flop and each sampler is placed beside
-its rising-edge flop. An edge gets the 18-bit timestamp of Interface, Edge
+The falling-edge samplers have no reset and feed a rising-edge flop and the
+enable of that flop's clock gate, so the half-cycle paths run flop to flop and
+into that one enable, and each sampler is placed beside its rising-edge flop.
+Those 17 flops sit behind a gate of their own, which opens in a cycle in which
+any falling sample differs from its flop, and in reset; the layout hangs the
+gate on the synchronizers' clock, so that the path into its enable keeps its
+half cycle. An edge gets the 18-bit timestamp of Interface, Edge
 capture: the 17-bit coarse count and one bit for the half cycle in which the
 new level was first seen. The coarse counter is cleared only by the chip reset
 and runs while the partition is stopped. Its low four bits run on the ungated
 clock, and the upper thirteen behind a count gate that their carry opens.
 
-Only the synchronizers, the rising-edge flop that takes each falling sample,
-the low count bits, the reset synchronizer and the root gate's enable flops
-stay on the ungated clock. Everything else in capture sits behind a capture
+Only the synchronizers, the low count bits, the reset synchronizer, the root
+gate's enable flops and the falling samples' gate stay on the ungated clock.
+Everything else in capture sits behind a capture
 gate at the clock pin, which is opened in the same cycle by a sample that
 moves, a leading-accepted flag that is set, a change of ``run_i``, a flush, an
 expiring trigger and the reset. Since every flop behind it is clocked whenever
 its input differs from its state, capture behaves as if it were ungated. The
 count reaches the edge buffers only in a cycle that writes one, and the trigger
-unit only at a trigger and while a slot is valid. The layout packs the cells on
-the ungated clock into one block at the tube edge, so that their tree is
-short.
+unit only at a trigger and while a slot is valid, through masks that synthesis
+keeps as cells of their own. The layout packs the cells on the ungated clock,
+the falling samples' flops and the cells that read the low count bits into one
+block at the tube edge, so that their tree is short and the count's busiest
+wires stay inside it.
 
 Each tube has an edge buffer of ``TUBE_DEPTH`` entries (8 as built, 3 to 16
 accepted), written only when an edge arrives. An entry holds the timestamp, the
@@ -397,7 +403,8 @@ Instance     Place      Orientation   Tube pins
 
 As drawn (``u_part0``), the tube pins are on the north edge on Metal2, spread
 evenly over the core width in order, and every other pin sits on Metal3 on the
-lowest 150 um of the east edge, at the corner that faces the middle of the die.
+lowest 150 um of the east edge, at the corner that faces the middle of the die,
+each bus with its bits together and in order.
 The corner is short so that the top's logic that serves the pins gathers in the
 band between the readout SRAMs, and fewer wires run along the column's lanes.
 The mirrors bring that corner to the middle in every copy. No partition is
@@ -658,7 +665,9 @@ nothing that the function uses. The false paths to ``scan_out_o`` and through
 the partitions' ``scan_in_i`` pins rest on this, and the equivalence proof of
 every netlist against the RTL, made with ``scan_en_i`` at 0 and the scan
 ports left out (``make equiv-ixora_tdc``), shows that no scan input reaches a
-functional output or register. Shift mode times the chains with its own
+functional output or register. The partition's own constraints make the setup
+check of its ``scan_in_i`` inputs false in operation on the same ground, and
+keep their hold check. Shift mode times the chains with its own
 constraints.
 
 Idle power
@@ -709,7 +718,9 @@ ungated branch for the ungated sinks alone are then taken out, because they
 are a chain of buffers that holds those sinks at the gated trees' latency and
 switches in every idle cycle. Only the cells on the way to the gates (in the
 partition) or to the partition clock pins (at the top) stay, each resized to a
-small buffer, since it drives a few loads once the rest is gone. The ungated
+small buffer, since it drives a few loads once the rest is gone; a kept cell
+that drives a single load within 100 um only delays the clock and goes, where
+every pin has the same number of them on its way. The ungated
 sinks then hang on leaves of at most eight sinks, fed through one short delay
 chain that meets the latency aim of its group. The chains are built of delay
 cells and small buffers in steps of about 0.1 ns. A leaf is a buf_1 (buf_2
@@ -722,7 +733,11 @@ Group                             Fed from                   Latency aim (slow c
 ================================= ========================== =====================================
 partition synchronizers, reset    root gate's clock net      at or after the latest gated sink of
 synchronizer, gate enable, idle                              the partition less 0.45 ns
-flop, falling-edge samplers
+flop, falling-edge samplers,
+falling samples' gate (on the
+chain's output itself)
+falling samples' flops            leaves on that gate's      where the gate puts them, inside the
+                                  output                     gated branches' range
 partition count gate              root gate's clock net      the tree builder's latency at the gate
 count low bits                    behind the count gate's    the tree builder's latency at those
                                   chain                      flops, the edge buffers' latency
@@ -730,8 +745,10 @@ top gates (regfile, fitter,       a hub off the trunk to     the gate's own regi
 merge, readout buffer write)      the partition pins, and a  builder's latency, plus the trunk's
                                   delay behind each gate     shift at the partition pins
 top synchronizers, reset          the trunk to the           the tree builder's latency, plus the
-synchronizers, scan lockup,       partition pins             trunk's shift
-clock multiplexer inputs
+synchronizers, scan lockup        partition pins             trunk's shift
+test gates in front of the clock  the trunk's net itself,    the tree builder's latency at the
+multiplexers' test inputs         and a delay behind each    multiplexer input, plus the trunk's
+                                  gate                       shift, at or after it
 ================================= ========================== =====================================
 
 The partition's aim leaves 0.15 ns of the 0.6 ns requirement for routing and
@@ -741,15 +758,24 @@ are kept at the edge buffers' latency, and hold repair puts no delay on their
 nets. The top keeps its own ungated sinks where the tree builder balanced them
 against the partitions, inside the 0.8 ns chip-wide skew, so the reset that
 they release still meets removal at the gated flops. At the top every delay
-that balances the gated registers with the partitions lies behind a gate. The
-link and SPI clocks are left as the tree builder makes them. The flow reports
+that balances the gated registers with the partitions lies behind a gate, and
+the core clock reaches the clock multiplexers' test inputs only through gates
+that test mode alone opens, so their delay chains stand still in operation.
+The top's branches are timed with ``test_mode_i`` high while they are fitted,
+since those gates pass no clock otherwise, and the tree stage ends with a hold
+repair in the shift mode, whose clocking of the link and SPI domains from the
+core clock the operating constraints do not show. The link and SPI clocks are
+left as the tree builder makes them. The flow reports
 each branch's sinks, cells, levels and latency at the slow corner after the
 tree and on the final layout.
 
-The gated trees are not rebuilt as trunks on Metal4 and Metal5. The ungated
-branch's delay is a small buffer and a delay cell per partition, about 6 uW,
-so a shorter gated latency would save little in idle and would add large
-buffers to the sustained window.
+The gated trees are not rebuilt as trunks on Metal4 and Metal5. Two trials
+built them so: the tree builder given only buf_8 and buf_16, and the clock
+nets routed on Metal4 and Metal5 alone. Neither shortened the gated latency
+that the ungated branch must stay near (Metal2 to Metal5 have the same
+resistance and capacitance here, and the larger buffers came out 0.03 ns
+later), so the synchronizers' chain kept its two cells (Idle against sustained
+power on the chip, Release 1.3).
 
 Readout buffer and loss envelope
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
