@@ -528,3 +528,225 @@ Not run
 The link clock domain's tree is as the tree builder makes it. The idle
 estimate after the tree stage was read by the scratch power script of the
 ungated cells only, not kept.
+
+Release 1.3
+-----------
+
+Cause
+^^^^^
+
+Release 1.2 left the chip at 18.5% with three levers of the plan untried: the
+falling samples' rising-edge flops behind a gate, the gated trunk on Metal4
+and Metal5, and the link trunk. The idle power of each cell of release 1.2's
+layout (``report_power -instances`` on the idle window of one partition and
+of the top, a scratch script that was not kept) named three more items that
+ran for nothing:
+
+- the count's low bits ran unmasked across the partition: synthesis had folded
+  the AND gates that let the count out of the capture block into the edge
+  buffers' and the trigger's logic, so their repair buffers and readers
+  switched in every idle cycle (the row of the partition's ungated logic,
+  0.104 mW, and the tube gates' logic, 0.105 mW);
+- the delay chains that balance the core clock at the link and SPI clock
+  multiplexers' test inputs switched in every cycle in operation (about
+  50 uW);
+- four trunk cells of the top that each drove one partition clock pin a few
+  microns away (about 85 uW in the trial that showed them).
+
+Change
+^^^^^^
+
+- RTL (Plan, Capture): the 17 flops a partition that take the falling samples
+  to the rising edge sit behind a gate of their own, ``u_capture.u_fall_gate``,
+  which opens in a cycle in which any falling sample differs from its flop and
+  in reset. An assertion in the RTL checks that each still follows its falling
+  sample on every rising edge. The count's masks are a module that synthesis
+  keeps whole (``rtl/lib/bus_mask.sv``). At the top, the core clock reaches
+  each clock multiplexer's test input through a gate that only test mode
+  opens.
+- Partition layout: the falling samples' gate hangs on the synchronizers'
+  hub, and its flops are packed into the capture block beside the
+  synchronizers, on leaves of their own. The cells that read the count's low
+  bits are packed there too. The capture block's cells go to the legalizer
+  once the tree is built, and each bus of the corner pins keeps its bits
+  together and in order.
+- Top layout: trunk cells that drive a single load within 100 um go where
+  every partition pin has the same number of them; the test gates take the
+  trunk's net itself and keep the tree builder's latency at their
+  multiplexers; the branches are timed with ``test_mode_i`` high while they
+  are fitted; the tree stage ends with a hold repair in the shift mode.
+- Constraints: the partition's scan inputs are false for setup in operation.
+
+Trials
+^^^^^^
+
+Each trial ran both levels' flow in a scratch build folder from the working
+tree at 8 threads, then ``make sim-power`` and, from the third on, the
+project's flat timing there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - Trial
+     - Chip
+     - Partition
+     - Decided
+   * - falling sample's flop behind the capture gate, the capture block
+       released to the legalizer, scan inputs false for setup in operation
+     - 17.5%
+     - 12.9%
+     - kept for the next steps; the first build of it missed sign-off's
+       setup by 0.080 ns on a scan input (false since), stopped the tree
+       stage on an overlap (cells released since) and its top's global route
+       left 486 crowded edges, over the bound of 400; with the bound at 600
+       detailed routing ended with no violation, and the bound stayed
+   * - the count's masks kept whole, their readers packed beside the count
+     - 16.2%
+     - 11.7%
+     - kept: the partition's ungated logic fell from 0.173 to 0.019 mW over
+       the four copies
+   * - test gates in front of the multiplexers' test inputs, single-load
+       trunk cells taken out
+     - 15.8%
+     - 11.7%
+     - kept; the flat timing then missed setup by 0.431 ns (the falling
+       sample into the capture gate's enable) and shift hold by 0.061 ns
+       at fast (the write pointer into the link domain)
+   * - the link trunk rebuilt like the core's, its synchronizers on leaves
+       behind a chain fitted to the builder's latency
+     - 15.8%
+     - 11.7%
+     - not kept: the link trunk's tree went from 0.211 to 0.209 mW, since
+       its wire from the pad to the multiplexer and on to the forwarded
+       clock's pad stays
+   * - the partition's gated trees from buf_8 and buf_16 alone
+     - --
+     - --
+     - not kept: at the tree stage the latest gated sink came at 2.231 ns
+       against 2.200 ns, and the synchronizers' chain kept its two cells
+   * - the partition's clock nets routed on Metal4 and Metal5 alone
+     - --
+     - --
+     - not kept: the final latencies came within 0.009 ns of routing on
+       Metal2 to Metal5 (root 1.856 to 2.115 ns against 1.864 to 2.124 ns)
+   * - the falling samples' flops behind a gate of their own on the
+       synchronizers' hub, packed and on leaves of their own
+     - --
+     - --
+     - kept: the flops at 2.05 to 2.08 ns, inside the gated branches; the
+       top's global route then left 505 crowded edges
+   * - corner pins kept together by bus; the test gates fed from the trunk;
+       shift-mode hold repair at the end of the tree stage
+     - 15.8%
+     - 11.6%
+     - kept: 311 crowded edges, flat timing passes in every mode and corner
+       (hold +0.079 ns at fast)
+
+Measurement
+^^^^^^^^^^^
+
+``make sim-power`` on the same bench windows, typical corner, both levels'
+final netlists and parasitics of commit bd195e0, built at 8 threads (the
+figures of the release commit's clean checkout are in Release 1.3's record).
+Release 1.2 is the table above. The split counts the falling samples' branch
+with the tube gates' branches, whose gates sit in ``u_capture`` too.
+
+=========================== ================ ================
+Chip, mW                    Release 1.2      Release 1.3
+                            idle / sust.     idle / sust.
+=========================== ================ ================
+partition ungated tree      0.802 / 0.802    0.733 / 0.733
+partition ungated sinks     1.326 / 1.339    1.052 / 1.064
+partition ungated logic     0.104 / 0.232    0.052 / 0.242
+partition ungated gates     0.030 / 0.043    0.040 / 0.057
+count branch                0.038 / 0.039    0.047 / 0.047
+capture branch              0.000 / 1.815    0.001 / 2.021
+root branch                 0.010 / 10.331   0.010 / 10.615
+tube gates' branches        0.132 / 1.234    0.034 / 1.242
+top core trunk, tree        0.346 / 0.346    0.353 / 0.353
+top core trunk, sinks       0.162 / 0.165    0.161 / 0.164
+top trunk gates and logic   0.013 / 0.017    0.018 / 0.023
+top gated branches          0.006 / 0.179    0.004 / 0.164
+link trunk                  0.261 / 0.277    0.292 / 0.309
+link gated branch           0.000 / 0.661    0.000 / 0.635
+SPI trunk and gated branch  0.009 / 0.009    0.007 / 0.007
+constant and port logic     0.000 / 0.020    0.000 / 0.025
+total                       3.242 / 17.511   2.802 / 17.702
+ratio                       18.5%            15.8%
+partition u_part0           0.625 / 4.279    0.504 / 4.333
+partition ratio             14.6%            11.6%
+=========================== ================ ================
+
+The rows add to the power tool's total within 1%, which the comparison
+checks. Idle power fell by 0.44 mW. The sustained figure rose by 0.19 mW, in
+the root and capture branches, whose trees the tree builder built anew for the
+new netlist (root 10.615 against 10.331 mW); the bench and its windows are
+unchanged, and no activity was added to the sustained window. Against release
+1.2's sustained figure the chip would read 16.0%. The top's core trunk and
+the link trunk came out 0.01 and 0.03 mW above release 1.2's, from the tree
+builder's new trunks; in this build no trunk cell drives a single load, so
+none went. The partition reads 11.6%.
+
+Hold repair
+^^^^^^^^^^^
+
+``make sim-hold`` on the same layouts: 447 hold cells (128 at the top, the
+shift-mode repair's among them, and 319 in the partition), one of which
+switches in idle, on ``u_regfile.reply_q[4]`` (0.05 M/s, 0.102 uW for all
+hold cells). No hold cell of the partition switches in idle.
+
+Clock branches
+^^^^^^^^^^^^^^
+
+The flow's branch reports of the final layouts at the slow corner
+(``build/tdc_part/reports/final_branches.rpt`` and the top's):
+
+========== ======== ================ ================= ====================
+Branch     Sinks    Cells, 1.2       Cells, 1.3        Latency, 1.3 (ns)
+========== ======== ================ ================= ====================
+ungated    76       21, 7 levels     19, 7 levels      1.720 to 1.958
+fall       17       --               3, 1 level        2.022 to 2.034
+capture    42       33               36                1.918 to 1.973
+root       1,538    243              248               1.827 to 2.039
+tube       3,240    554              558               1.923 to 1.991
+count      13       4                5                 2.047 to 2.050
+top        45       21, 8 levels     13, 7 levels      1.704 to 3.659
+ungated
+========== ======== ================ ================= ====================
+
+The partition's ungated sinks are its 68 synchronizer flops, the reset
+synchronizer, the count's low bits, the gate enable and idle flops; its four
+gates are the root, capture, count and falling samples' gates. The top's
+report lists the two test gates' branch (``u_clock_reset``) with no latency,
+since the report times the operating mode, in which those gates pass no
+clock. The project's flat timing gives 0.338 ns of skew within a partition
+and 0.605 ns chip-wide at slow, and an insertion delay of 4.017 ns.
+
+Flops that run in idle
+^^^^^^^^^^^^^^^^^^^^^^
+
+As in release 1.2, less the falling samples' rising-edge flops (17 a
+partition), which now run only when a falling sample changes. The falling
+samples' gate and the top's two test gates take the clock in idle and pass
+none.
+
+What limits it
+^^^^^^^^^^^^^^
+
+Of the 2.80 mW that stay in idle, the partitions' 304 ungated flops take
+1.05 mW, the partitions' ungated trees 0.73 mW (0.18 mW a partition, most of
+it in the leaves that carry the synchronizers' clock pins and in the wire from
+the clock pin to the capture block, as the per-cell reading of the first
+trial showed), the top's core trunk and synchronizers
+0.51 mW and the link trunk 0.29 mW. They run alike in both windows. With
+every lever of the plan tried, 15% would take another 0.17 mW out of both
+windows: the sinks are the synchronizers of both edges of every tube, and the
+trees are the wires that reach them and the partitions' clock pins.
+
+Not run
+^^^^^^^
+
+The per-cell idle power that found the three items above came from scratch
+scripts, not kept. The trials of the gated trunk on Metal4 and Metal5 ran the
+partition alone, not the top or the power comparison.

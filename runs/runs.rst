@@ -346,3 +346,13 @@ routing at both levels.
      - 0 / 0
      - die 9.104 mm2, column 63.12%
      - release_1_2
+   * - idle power trials after release 1.2 (scratch builds, b7f44c1 to bd195e0)
+     - both
+     - final
+     - --
+     - --
+     - --
+     - 204 to 505 crowded edges
+     - --
+     - idle 17.5% to 15.8% chip, 12.9% to 11.6% partition
+     - idle_power
