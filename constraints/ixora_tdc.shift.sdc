@@ -40,12 +40,6 @@ set_input_delay -clock clk_core -min 10.0 $tester_inputs
 set_output_delay -clock clk_core -max 5.0 $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs
 
-# spi select
-# In this mode the resets of the SPI slave come from rst_n_i alone. Select still reaches them through the
-# redundant term that keeps the reset multiplexer free of glitches, which no value of select can change, so
-# these paths are false.
-set_false_path -from [get_ports spi_cs_n_i] -to [get_pins {u_spi_slave.*/RESET_B}]
-
 # tubes and trigger
 # These are asynchronous and go only to the partitions' samplers. The bounds are those of operation, the input
 # delay only gives them their start, and the hold check has no meaning for these inputs.
