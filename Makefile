@@ -68,8 +68,10 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
 
 CLOCK_LIB := $(sort $(wildcard flow/lib/clock/*.tcl))
 
+# the tree stage may also repair hold in the level's other modes, so it reads their constraints too
 $(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
-	@scripts/stamp $@ $< flow/$*/clock.tcl $(CLOCK_LIB) $(call level_files,$*)
+	@scripts/stamp $@ $< flow/$*/clock.tcl $(CLOCK_LIB) $(call level_files,$*) \
+		$(foreach mode,$($*_MODES),constraints/$*.$(mode).sdc)
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	$(call layout,cts)
