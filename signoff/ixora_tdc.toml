@@ -34,6 +34,13 @@ name = "scan_in_i*"
 modes = ["shift"]
 input_ns = [10.0, 15.0]
 
+# in operation scan_en_i is held low, so no register takes what the scan inputs carry: the constraints give
+# them no budget beyond the pin edge (0 ns) and make every path from them false
+[[timing.port]]
+name = "scan_in_i*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = "spi_*_i"
 modes = ["shift"]
