@@ -6,20 +6,20 @@ ixora_tdc,bench_link_mhits_per_s,12.5
 ixora_tdc,bench_sustained_from_ns,69513
 ixora_tdc,bench_sustained_to_ns,169516
 ixora_tdc,bench_workload_mhits_per_s,11.96
-ixora_tdc,cell_area_um2,103270
-ixora_tdc,core_area_um2,5.11879e+06
-ixora_tdc,die_area_um2,9.10358e+06
-ixora_tdc,excepted_endpoints,4263
-ixora_tdc,exceptions,31
-ixora_tdc,hold_slack_ns,0.095311
+ixora_tdc,cell_area_um2,102216
+ixora_tdc,core_area_um2,5.09319e+06
+ixora_tdc,die_area_um2,9.07261e+06
+ixora_tdc,excepted_endpoints,3910
+ixora_tdc,exceptions,30
+ixora_tdc,hold_slack_ns,0.087592
 ixora_tdc,max_delays_ns,87.353
 ixora_tdc,multicycles,2
 ixora_tdc,period_ns,6.451
-ixora_tdc,power_mw,32.312
-ixora_tdc,setup_slack_ns,0.521869
-ixora_tdc,synth_cells,4017
-ixora_tdc,timed_endpoints,5896
-ixora_tdc,wire_length_um,505648
+ixora_tdc,power_mw,31.8922
+ixora_tdc,setup_slack_ns,0.321535
+ixora_tdc,synth_cells,4004
+ixora_tdc,timed_endpoints,5178
+ixora_tdc,wire_length_um,519975
 tdc_part,bench_cycles,53852
 tdc_part,bench_idle_from_ns,22533
 tdc_part,bench_idle_to_ns,42533
@@ -27,16 +27,16 @@ tdc_part,bench_link_mhits_per_s,12.5
 tdc_part,bench_sustained_from_ns,69513
 tdc_part,bench_sustained_to_ns,169516
 tdc_part,bench_workload_mhits_per_s,11.96
-tdc_part,cell_area_um2,521604
-tdc_part,core_area_um2,1.08745e+06
-tdc_part,die_area_um2,1.10591e+06
-tdc_part,excepted_endpoints,2446
-tdc_part,exceptions,12
-tdc_part,hold_slack_ns,0.081732
+tdc_part,cell_area_um2,523516
+tdc_part,core_area_um2,1.08167e+06
+tdc_part,die_area_um2,1.10009e+06
+tdc_part,excepted_endpoints,2448
+tdc_part,exceptions,13
+tdc_part,hold_slack_ns,0.076555
 tdc_part,max_delays_ns,14.5
 tdc_part,period_ns,6.451
-tdc_part,power_mw,2.47502
-tdc_part,setup_slack_ns,0.055413
-tdc_part,synth_cells,23439
-tdc_part,timed_endpoints,22453
-tdc_part,wire_length_um,1.36539e+06
+tdc_part,power_mw,2.36313
+tdc_part,setup_slack_ns,0.276374
+tdc_part,synth_cells,23602
+tdc_part,timed_endpoints,22449
+tdc_part,wire_length_um,1.35771e+06
