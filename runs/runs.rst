@@ -356,3 +356,23 @@ routing at both levels.
      - --
      - idle 17.5% to 15.8% chip, 12.9% to 11.6% partition
      - idle_power
+   * - release 1.3, clean checkout (f5477d6)
+     - tdc_part
+     - sign-off, release
+     - +0.276
+     - 0
+     - +0.231 / +0.077
+     - 0 tracks
+     - 0 / 0
+     - rows 63.20%
+     - release_1_3
+   * - release 1.3, clean checkout (f5477d6)
+     - ixora_tdc
+     - sign-off, release
+     - +0.322
+     - 0
+     - +0.271 / +0.088
+     - 311 crowded edges
+     - 0 / 0
+     - die 9.073 mm2, column 62.28%
+     - release_1_3
