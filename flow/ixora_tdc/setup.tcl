@@ -128,5 +128,5 @@ set branch_names {* unit}
 # In scan shift the test inputs clock the link and SPI domains from the core clock, which the operating
 # constraints keep off, so the paths between those domains and the core's registers get their hold repaired
 # in the shift mode too, at the end of the tree stage.
-set hold_modes [list shift constraints/ixora_tdc.shift.sdc]
+set hold_modes {shift}
 set mode_hold_margin 0.05

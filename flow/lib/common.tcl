@@ -33,14 +33,14 @@ proc read_constraints {{sdc ""}} {
     source $::env(PLATFORM)/setRC.tcl
 }
 
-# A level can name modes whose clocking its own constraints do not show, each with its constraints, in
-# hold_modes, and the hold margin to keep there in mode_hold_margin. Their hold is repaired in a mode of
-# their own. The session's timing then stays in the last of them, so a stage does this after its own
-# repairs and reports. Returns whether there was any such mode.
+# A level can name modes whose clocking its own constraints do not show in hold_modes, and the hold margin
+# to keep there in mode_hold_margin. Their hold is repaired in a mode of their own, from the mode's
+# constraints (constraints/LEVEL.MODE.sdc, as make names them). The session's timing then stays in the last
+# of them, so a stage does this after its own repairs and reports. Returns whether there was any such mode.
 proc repair_mode_hold {parasitics} {
     if {![info exists ::hold_modes]} { return 0 }
-    foreach {mode sdc} $::hold_modes {
-        read_sdc -mode $mode $sdc
+    foreach mode $::hold_modes {
+        read_sdc -mode $mode constraints/$::level.$mode.sdc
         set_mode $mode
         set_propagated_clock [all_clocks]
         estimate_parasitics $parasitics

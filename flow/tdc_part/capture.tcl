@@ -3,9 +3,9 @@
 # and falling samples' gates and the root gate's enable), the flops behind the falling samples' gate and the
 # cells that read the low count bits are packed into one block about square at the middle of the tube edge,
 # so that their tree is a few leaves and not a tree over the whole partition, and the count's busiest wires
-# stay short. They stay fixed, so that the second placement fills
-# around them, and take half the block's rows, which leaves room for their own logic. The farthest tube is
-# then half the core's width from its samplers, inside the bound on the tubes' delay.
+# stay short. They stay fixed, so that the second placement fills around them, and take half the block's
+# rows, which leaves room for their own logic. The farthest tube is then half the core's width from its
+# samplers, inside the bound on the tubes' delay.
 set block_fill 0.50
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -32,30 +32,35 @@ while {[llength $nets]} {
 }
 if {[llength $clock_cells] < 20} { error "capture: only [llength $clock_cells] cells on the clock port's net" }
 
+# Adds the cells that a net drives to the block, but those already in it and, unless flops are wanted, the
+# flops; returns how many it added.
+proc pack_loads {net flops} {
+    global clock_cells cell_width
+    set added 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || $inst in $clock_cells} continue
+        if {!$flops && [[$inst getMaster] isSequential]} continue
+        lappend clock_cells $inst
+        incr cell_width [[$inst getMaster] getWidth]
+        incr added
+    }
+    return $added
+}
+
 # the flops behind the falling samples' gate, whose data come from the falling-edge synchronizers in half a
 # cycle and whose gate stands on the synchronizers' clock
 set fall_gate [$block findInst u_capture.u_fall_gate.u_cell]
 if {$fall_gate eq "NULL"} { error "capture: no falling samples' gate" }
-foreach iterm [[[$fall_gate findITerm GCLK] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || $inst in $clock_cells} continue
-    lappend clock_cells $inst
-    incr cell_width [[$inst getMaster] getWidth]
-}
+if {![pack_loads [[$fall_gate findITerm GCLK] getNet] 1]} { error "capture: no flop behind the falling samples' gate" }
 
 # cells that read the count's low bits, which switch in every cycle: the count gate's enable, the
 # incrementer's first cells and the masks that let the count out of the block, so that the unmasked bits
 # stay inside it
 set count_readers 0
 foreach inst [$block getInsts] {
-    if {![string match u_capture.count_low* [$inst getName]]} continue
-    set net [[$inst findITerm Q] getNet]
-    foreach iterm [$net getITerms] {
-        set reader [$iterm getInst]
-        if {[$iterm isOutputSignal] || [[$reader getMaster] isSequential] || $reader in $clock_cells} continue
-        lappend clock_cells $reader
-        incr cell_width [[$reader getMaster] getWidth]
-        incr count_readers
+    if {[string match u_capture.count_low* [$inst getName]]} {
+        incr count_readers [pack_loads [[$inst findITerm Q] getNet] 0]
     }
 }
 if {!$count_readers} { error "capture: no cell reads the count's low bits" }
