@@ -649,7 +649,9 @@ Measurement
 ``make sim-power`` on the same bench windows, typical corner, both levels'
 final netlists and parasitics of commit bd195e0, built at 8 threads (the
 figures of the release commit's clean checkout are in Release 1.3's record).
-Release 1.2 is the table above. The split counts the falling samples' branch
+``make signoff`` in a clean checkout of f5477d6, whose final layouts have the
+same MD5 sums, gave the same chip and partition figures. Release 1.2 is the
+table above. The split counts the falling samples' branch
 with the tube gates' branches, whose gates sit in ``u_capture`` too.
 
 =========================== ================ ================

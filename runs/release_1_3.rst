@@ -106,13 +106,19 @@ clock tree, both levels          PASS     insertion 4.017 ns, skew 0.605 ns chip
 TopMetal2 spacing                PASS     0 pairs under 5 um
 scan shift, both levels          PASS     4 chains, 5,138 to 5,142 flops each at the chip
 four-state reset, RTL, netlist   PASS     both levels
-idle against sustained power     FAIL     15.8% chip (listed), 11.6% partition (passes)
+idle against sustained power     FAIL     15.8% chip (listed), 2.802 against 17.702 mW;
+                                          11.6% partition (passes), 0.504 against
+                                          4.333 mW
 fitter and spectra benches       PASS     t0 spread 0.279 half cycles over 48 fits
 restart monitor                  PASS     capture accepting 1 of 16 core cycles
 equivalence, both levels         PASS     816 and 970 points
 register trace                   PASS     321 of 321 registers of u_spectra, and the
                                           pairing by bit fails on the five
 ================================ ======== ==============================================
+
+The layout pictures in ``doc/images`` are drawn from the same layouts
+(commit 471e5e7), and the pin timing data sheet is generated from the same
+routed chip (893cac5).
 
 The target ended with ``signoff: some steps failed`` and exit 1, because of
 the chip's idle power alone, which stands in ``signoff/pending`` with the
