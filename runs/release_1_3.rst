@@ -116,6 +116,13 @@ register trace                   PASS     321 of 321 registers of u_spectra, and
                                           pairing by bit fails on the five
 ================================ ======== ==============================================
 
+Commit c2b4f2b, after the release, restates the capture block's packing and the
+hold modes' constraint files in the flow scripts. Both levels rebuilt from the
+floorplan at 8 threads in the working checkout gave placement databases and
+final DEFs with the same MD5 sums as the clean checkout of f5477d6. The chip's
+GDS files of the two builds have different MD5 sums; that difference was not
+examined.
+
 The layout pictures in ``doc/images`` are drawn from the same layouts
 (commit 471e5e7), and the pin timing data sheet is generated from the same
 routed chip (893cac5).
