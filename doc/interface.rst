@@ -65,6 +65,55 @@ come from that run, so a pulse never pairs across a stop, however many stops
 pass. Each accepted pulse produces exactly one hit word. Words of one tube leave in
 the order of their leading edges. The order between tubes is free.
 
+Tube mask
+^^^^^^^^^
+
+From release 1.4 each partition has a ``TUBE_MASK`` register (Partition
+registers), in which bit ``t`` masks local tube ``t``. It lets a noisy tube be
+taken out of the readout. The trigger cannot be masked. ``TUBE_MASK`` is
+cleared by the chip reset and kept by a partition reset, as ``T0`` is.
+
+A masked tube's edges are refused at capture and not counted: they produce no
+word, no count in ``DROPPED`` and no spectrum entry, and they open no clock
+gate of the tube or of capture, the falling samples' gate included. The mask
+acts on edges, never on the sampled level, so a change of the mask creates no
+edge and cuts no pulse. A write takes effect in the partition's core cycle in
+which ``reg_ack_o`` is high. At the partition's tube pin, an edge that arrives
+at or after the rising clock edge that raises ``reg_ack_o`` is handled under
+the new mask, and one that arrives 4 core cycles or more before that edge under
+the old one. At the chip pins, an edge before ``spi_cs_n_i`` rises at the end
+of the write is handled under the old mask, and one 1 us or more after it under
+the new one. An edge in between is handled under either, and never gives a
+wrong word.
+
+No pulse is paired across a change of the mask, in either order:
+
+- While a tube is masked, capture holds it as if its last leading edge had been
+  refused. So the first trailing edge after an unmask is not accepted, and the
+  next accepted edge of the tube is a leading one.
+- A write that masks a tube with a leading edge accepted and its trailing edge
+  not yet accepted drops that leading edge. Its pulse produces no word and is
+  not counted. Correction drops the tube's held leading edge once no edge of the
+  tube accepted before the mask is left to come, so it never waits for a
+  trailing edge that the mask refuses.
+- Pulses of the tube whose two edges were both accepted before the mask produce
+  their words as usual.
+
+========================================================= ======================
+Pulse                                                     Result
+========================================================= ======================
+both edges before the mask                                one word
+leading edge before the mask, trailing edge after it      no word, not counted
+leading edge while masked                                 no word, not counted
+leading edge while masked, trailing edge after the unmask no word, not counted
+both edges after the unmask                               one word
+========================================================= ======================
+
+The mask can be written whether the partition runs or not, and a mask written
+while the partition is stopped holds when it runs again. Stops, restarts and
+partition resets keep it. A masked tube's synchronizers keep running, as every
+tube's do.
+
 Hit word
 --------
 
@@ -247,6 +296,8 @@ Address       Name           Type  Reset   Function
                                            itself left out), [2] run
 0x114         ``UNMATCHED``  RO    0       binned-pulse misses for want of a trigger,
                                            saturating
+0x115         ``TUBE_MASK``  RW    0       [15:0] bit ``t`` masks local tube ``t``
+                                           (Tube mask), from release 1.4
 0x120-0x12F   ``DROPPED[t]`` RO    0       pulses dropped at tube ``t``, saturating
 0x800-0xFFF   ``BIN``        RO    0       spectrum count, tube [10:7], bin [6:0]
 ============= ============== ===== ======= =========================================
