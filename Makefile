@@ -196,3 +196,6 @@ include scripts/checks.mk
 include ci.mk
 include scripts/timing.mk
 include tools/sim.mk
+include eco/eco.mk
+-include flow/tdc_part/eco.mk
+-include flow/ixora_tdc/eco.mk
