@@ -7,37 +7,38 @@
 -    output logic [3:0]        trigger_valid
 +    output logic [3:0]        trigger_valid,
 +    input  logic [15:0]       mask,
-+    input  logic              mask_write
++    input  logic [15:0]       realign
  );
  
      logic [16:0] count;
-@@ -69,7 +71,8 @@
+@@ -69,7 +71,9 @@
      // It is opened in the same cycle by anything that changes a flop behind it: a sample that moves, an open
      // pulse, a run change, a flush, an expiring trigger, or the reset, in which it stays open so that every
      // start state is cleared. Only the samplers' synchronizers and the coarse count's low bits stay ungated.
 -    assign capture_enable = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake;
-+    // A mask write also opens it for one cycle, in which a tube that leaves the mask takes its samples afresh.
-+    assign capture_enable = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake | mask_write;
++    // A mask write that masks or unmasks a tube also opens it for one cycle, in which those tubes take their
++    // samples afresh.
++    assign capture_enable = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake | (|realign);
  
      clock_gate u_capture_gate (
          .clk         (clk),
-@@ -82,7 +85,7 @@
+@@ -82,7 +86,7 @@
      // The flops that take the falling samples to the rising edge are clocked in a cycle in which any falling
      // sample differs from its flop, and in reset. The falling samples reach this enable in half a cycle, so its
      // gate takes the synchronizers' clock, not the capture gate's earlier one.
 -    assign fall_enable = ~rst_n | (|tube_fall_wake) | trigger_fall_wake;
-+    assign fall_enable = ~rst_n | (|tube_fall_wake) | trigger_fall_wake | mask_write;
++    assign fall_enable = ~rst_n | (|tube_fall_wake) | trigger_fall_wake | (|realign);
  
      clock_gate u_fall_gate (
          .clk         (clk),
-@@ -147,7 +150,9 @@
+@@ -147,7 +151,9 @@
              .accepted    (accepted[t]),
              .dropped     (dropped[t]),
              .wake        (tube_wake[t]),
 -            .fall_wake   (tube_fall_wake[t])
 +            .fall_wake   (tube_fall_wake[t]),
 +            .masked      (mask[t]),
-+            .realign     (mask_write & mask[t])
++            .realign     (realign[t])
          );
      end
  
@@ -50,19 +51,20 @@
 -    output logic              busy
 +    output logic              busy,
 +    output logic [15:0]       tube_mask,
-+    output logic              mask_write
++    output logic [15:0]       realign
  );
  
      logic        request;
-@@ -52,6 +54,7 @@
+@@ -52,6 +54,8 @@
      logic        is_unmatched;
      logic        is_dropped;
      logic        is_bin;
 +    logic        is_mask;
++    logic        mask_write;
      logic [15:0] value;
  
      // request capture; a request waits while the partition reset lasts
-@@ -83,6 +86,7 @@
+@@ -83,6 +87,7 @@
      assign is_unmatched = address == 12'h114;
      assign is_dropped = address[11:4] == 8'h12;
      assign is_bin = address[11];
@@ -70,7 +72,7 @@
  
      assign walk_request = request & is_walk;
      assign walk_write = write;
-@@ -146,7 +150,7 @@
+@@ -146,7 +151,7 @@
          end else begin
              ack <= done;
              if (done) begin
@@ -79,12 +81,14 @@
              end
          end
      end
-@@ -168,6 +172,17 @@
+@@ -168,6 +173,19 @@
          end
      end
  
 +    // tube mask, kept by the partition reset like t0
++    // A write realigns the edge flops of every tube that is masked before or after it.
 +    assign mask_write = done & write & is_mask;
++    assign realign = {16{mask_write}} & (tube_mask | data);
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
@@ -135,7 +139,26 @@
  );
  
      logic rise_sample;
-@@ -49,16 +51,21 @@
+@@ -30,6 +32,9 @@
+         .q   (fall_sample)
+     );
+ 
++    // A masked tube's edge flops hold the level that they had at the mask, so that its edges are never seen.
++    // A mask write loads both from the falling sample in a tube that it concerns, so that a change of the
++    // mask makes up no edge.
+     // The rising sample waits one cycle, so that each flop pair holds the rising and then the falling sample
+     // of the same clock period. The flop that takes the falling sample to the rising edge follows on a branch
+     // of its own, open whenever the falling sample differs from it, and the other two on the capture branch,
+@@ -39,7 +44,7 @@
+         if (!rst_n) begin
+             fall_held <= 1'b0;
+         end else begin
+-            fall_held <= fall_sample;
++            fall_held <= (masked & ~realign) ? fall_held : fall_sample;
+         end
+     end
+ 
+@@ -49,16 +54,23 @@
              level_q <= 1'b0;
          end else begin
              rise_delayed <= rise_sample;
@@ -154,9 +177,11 @@
 -        $past(rst_n) |-> fall_held == $past(fall_sample));
 +        $past(rst_n) && !$past(masked) |-> fall_held == $past(fall_sample));
 +
-+    // after a mask write the two flops of a tube that left the mask agree, so that no edge is made up
++    // after a mask write the two edge flops of a tube that it concerns agree, and a masked tube's stay so
 +    realigned: assert property (@(posedge clk) disable iff (!rst_n)
 +        $past(realign) |-> level_q == fall_held);
++    masked_still: assert property (@(posedge clk) disable iff (!rst_n)
++        $past(masked) && masked && !$past(realign) |-> $stable(fall_held));
  
      // edge detect
      assign edge_seen = fall_held ^ level_q;
@@ -167,7 +192,7 @@
      logic              spectra_busy;
      logic              control_busy;
 +    logic [15:0]       tube_mask;
-+    logic              mask_write;
++    logic [15:0]       realign;
  
      // reset, taken straight from the pin in test mode
      sync_2ff u_reset_sync (
@@ -178,7 +203,7 @@
 -        .trigger_valid (trigger_valid)
 +        .trigger_valid (trigger_valid),
 +        .mask          (tube_mask),
-+        .mask_write    (mask_write)
++        .realign       (realign)
      );
  
      tdc_corrector u_corrector (
@@ -199,13 +224,13 @@
 -        .busy            (control_busy)
 +        .busy            (control_busy),
 +        .tube_mask       (tube_mask),
-+        .mask_write      (mask_write)
++        .realign         (realign)
      );
  
      // scan chains are stitched by the flow
 --- a/rtl/part/tdc_tube.sv
 +++ b/rtl/part/tdc_tube.sv
-@@ -19,10 +19,15 @@
+@@ -19,10 +19,14 @@
      output logic        accepted,
      output logic [15:0] dropped,
      output logic        wake,
@@ -216,13 +241,12 @@
  );
  
      logic        edge_seen;
-+    logic        edge_strobe;
 +    logic        changing_raw;
 +    logic        fall_changing;
      logic        level;
      logic        half;
      logic        changing;
-@@ -54,10 +59,17 @@
+@@ -54,10 +58,16 @@
          .edge_seen     (edge_seen),
          .level         (level),
          .half          (half),
@@ -234,42 +258,19 @@
 +        .realign       (realign)
      );
  
-+    // a masked tube's edges are refused here, after the synchronizers, and wake no gate
-+    assign edge_strobe = edge_seen & ~masked;
++    // a masked tube's samples wake no gate
 +    assign changing = changing_raw & ~masked;
 +    assign fall_wake = fall_changing & ~masked;
 +
      // the capture branch must be open for a changing sample and for an open pulse
      assign wake = changing | leading_held;
  
-@@ -74,9 +86,9 @@
-     assign not_empty = (write_index != read_index) | (write_wrap != read_wrap);
- 
-     // acceptance
--    assign leading_ok = edge_seen & level & running & ~flush & room;
--    assign leading_refused = edge_seen & level & running & ~flush & ~room;
--    assign trailing_ok = edge_seen & ~level & leading_held & ~flush;
-+    assign leading_ok = edge_strobe & level & running & ~flush & room;
-+    assign leading_refused = edge_strobe & level & running & ~flush & ~room;
-+    assign trailing_ok = edge_strobe & ~level & leading_held & ~flush;
-     assign write = leading_ok | trailing_ok;
-     assign accepted = write;
- 
-@@ -85,7 +97,7 @@
- 
-     // pulse state and drop count, clocked only around an edge, an open pulse or a clear, so that an idle tube
-     // costs its samplers alone; the gate stays open in reset so that any start state is cleared
--    assign pulse_enable = ~rst_n | flush | stop | edge_seen | leading_held;
-+    assign pulse_enable = ~rst_n | flush | stop | edge_strobe | leading_held;
- 
-     clock_gate u_pulse_gate (
-         .clk         (capture_clk),
-@@ -98,7 +110,7 @@
-         if (!rst_n) begin
-             leading_held <= 1'b0;
+@@ -105,7 +115,7 @@
+             leading_held <= 1'b1;
              age <= 8'd0;
--        end else if (flush | stop) begin
-+        end else if (flush | stop | masked) begin
-             leading_held <= 1'b0;
-             age <= 8'd0;
-         end else if (leading_ok) begin
+         end else begin
+-            if (trailing_ok) begin
++            if (trailing_ok || masked) begin
+                 leading_held <= 1'b0;
+             end
+             if (leading_held && age < 8'hfe) begin
