@@ -11,27 +11,56 @@
  );
  
      logic [16:0] count;
-@@ -69,7 +71,9 @@
+@@ -36,6 +38,11 @@
+     logic [15:0] tube_fall_wake;
+     logic        trigger_fall_wake;
+     logic        trigger_active;
++    logic        realign_any;
++    logic        capture_wake;
++    logic        capture_still;
++    logic        fall_wake;
++    logic        fall_still;
+ 
+     // coarse count, cleared by the chip reset alone
+     // The upper bits step only when the low four carry, so they take the clock of a gate that opens then.
+@@ -69,7 +76,18 @@
      // It is opened in the same cycle by anything that changes a flop behind it: a sample that moves, an open
      // pulse, a run change, a flush, an expiring trigger, or the reset, in which it stays open so that every
      // start state is cleared. Only the samplers' synchronizers and the coarse count's low bits stay ungated.
 -    assign capture_enable = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake;
 +    // A mask write that masks or unmasks a tube also opens it for one cycle, in which those tubes take their
-+    // samples afresh.
-+    assign capture_enable = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake | (|realign);
++    // samples afresh. The realign joins through a kept gate, so that the enable's other cells stay as they are.
++    assign capture_wake = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake;
++    assign realign_any = |realign;
++
++    bus_mask u_capture_join (
++        .value  (~capture_wake),
++        .enable (~realign_any),
++        .masked (capture_still)
++    );
++
++    assign capture_enable = ~capture_still;
  
      clock_gate u_capture_gate (
          .clk         (clk),
-@@ -82,7 +86,7 @@
+@@ -82,7 +100,15 @@
      // The flops that take the falling samples to the rising edge are clocked in a cycle in which any falling
      // sample differs from its flop, and in reset. The falling samples reach this enable in half a cycle, so its
      // gate takes the synchronizers' clock, not the capture gate's earlier one.
 -    assign fall_enable = ~rst_n | (|tube_fall_wake) | trigger_fall_wake;
-+    assign fall_enable = ~rst_n | (|tube_fall_wake) | trigger_fall_wake | (|realign);
++    assign fall_wake = ~rst_n | (|tube_fall_wake) | trigger_fall_wake;
++
++    bus_mask u_fall_join (
++        .value  (~fall_wake),
++        .enable (~realign_any),
++        .masked (fall_still)
++    );
++
++    assign fall_enable = ~fall_still;
  
      clock_gate u_fall_gate (
          .clk         (clk),
-@@ -147,7 +151,9 @@
+@@ -147,7 +173,9 @@
              .accepted    (accepted[t]),
              .dropped     (dropped[t]),
              .wake        (tube_wake[t]),
@@ -55,16 +84,19 @@
  );
  
      logic        request;
-@@ -52,6 +54,8 @@
+@@ -52,6 +54,11 @@
      logic        is_unmatched;
      logic        is_dropped;
      logic        is_bin;
 +    logic        is_mask;
 +    logic        mask_write;
++    logic [15:0] read_next;
++    logic [15:0] mask_read;
++    logic [15:0] read_joined;
      logic [15:0] value;
  
      // request capture; a request waits while the partition reset lasts
-@@ -83,6 +87,7 @@
+@@ -83,6 +90,7 @@
      assign is_unmatched = address == 12'h114;
      assign is_dropped = address[11:4] == 8'h12;
      assign is_bin = address[11];
@@ -72,35 +104,65 @@
  
      assign walk_request = request & is_walk;
      assign walk_write = write;
-@@ -146,7 +151,7 @@
+@@ -139,15 +147,30 @@
+ 
+     assign read_data = write ? 16'd0 : value;
+ 
++    // The mask's readback is ORed in after the read register's own selection, through kept gates, so that
++    // the selection and its cells stay as they are.
++    assign read_next = done ? read_data : reg_rdata_o;
++    assign mask_read = tube_mask & {16{request & is_mask & ~write}};
++
++    for (genvar i = 0; i < 16; i++) begin : g_read_join
++        logic neither;
++
++        bus_mask u_join (
++            .value  (~read_next[i]),
++            .enable (~mask_read[i]),
++            .masked (neither)
++        );
++
++        assign read_joined[i] = ~neither;
++    end
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             ack <= 1'b0;
+             reg_rdata_o <= 16'd0;
          end else begin
              ack <= done;
-             if (done) begin
+-            if (done) begin
 -                reg_rdata_o <= read_data;
-+                reg_rdata_o <= read_data | (tube_mask & {16{is_mask & ~write}});
-             end
-         end
-     end
-@@ -168,6 +173,19 @@
+-            end
++            reg_rdata_o <= read_joined;
          end
      end
  
+@@ -167,6 +190,24 @@
+             end
+         end
+     end
++
 +    // tube mask, kept by the partition reset like t0
-+    // A write realigns the edge flops of every tube that is masked before or after it.
-+    assign mask_write = done & write & is_mask;
-+    assign realign = {16{mask_write}} & (tube_mask | data);
++    // A write realigns the edge flops of every tube that is masked before or after it, in the cycle after the
++    // mask changes. The realign bits come from flops, so that the register decode does not reach capture's
++    // gate enables in the same cycle.
++    assign mask_write = request & write & is_mask;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            tube_mask <= 16'd0;
-+        end else if (mask_write) begin
-+            tube_mask <= data;
++            realign <= 16'd0;
++        end else begin
++            realign <= {16{mask_write}} & (tube_mask | data);
++            if (mask_write) begin
++                tube_mask <= data;
++            end
 +        end
 +    end
-+
+ 
      // partition reset, four cycles from the acknowledge of the command
      always_ff @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
 --- a/rtl/part/tdc_corrector.sv
 +++ b/rtl/part/tdc_corrector.sv
 @@ -26,7 +26,8 @@
@@ -113,19 +175,67 @@
  );
  
      localparam int WORD_SLOTS = 4;
-@@ -168,10 +169,10 @@
-     assign c_held = held_valid[c_tube] && held_epoch[c_tube] == c_epoch;
-     assign c_pair = c_valid & ~c_leading & c_held;
+@@ -56,6 +57,9 @@
+     logic [15:0]       held_epoch;
+     logic [15:0][17:0] held_time;
+     logic [15:0]       expire;
++    logic [15:0]       held_next;
++    logic [15:0]       masked_idle;
++    logic [15:0]       held_kept;
  
--    // a held leading edge of an old epoch goes once no edge of its tube is left to come
-+    // a held leading edge of an old epoch, or of a masked tube, goes once no edge of its tube is left to come
-     always_comb begin
-         for (int t = 0; t < 16; t++) begin
--            expire[t] = held_valid[t] && held_epoch[t] != capture_epoch && !not_empty[t]
-+            expire[t] = held_valid[t] && (held_epoch[t] != capture_epoch || mask[t]) && !not_empty[t]
-                 && !(b_valid && b_tube == 4'(t)) && !(c_valid && c_tube == 4'(t));
+     logic              d_valid;
+     logic [3:0]        d_tube;
+@@ -176,19 +180,41 @@
          end
      end
+ 
++    always_comb begin
++        for (int t = 0; t < 16; t++) begin
++            if (flush) begin
++                held_next[t] = 1'b0;
++            end else if (c_valid && c_tube == 4'(t)) begin
++                held_next[t] = c_leading;
++            end else if (expire[t]) begin
++                held_next[t] = 1'b0;
++            end else begin
++                held_next[t] = held_valid[t];
++            end
++        end
++    end
++
++    // A masked tube's held leading edge also goes once no edge of its tube is left to come. The drop is a kept
++    // gate after the flag's own next state.
++    always_comb begin
++        for (int t = 0; t < 16; t++) begin
++            masked_idle[t] = mask[t] && !not_empty[t] && !(b_valid && b_tube == 4'(t)) && !(c_valid && c_tube == 4'(t));
++        end
++    end
++
++    for (genvar t = 0; t < 16; t++) begin : g_held_mask
++        bus_mask u_drop (
++            .value  (held_next[t]),
++            .enable (~masked_idle[t]),
++            .masked (held_kept[t])
++        );
++    end
++
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             held_valid <= 16'd0;
+-        end else if (flush) begin
+-            held_valid <= 16'd0;
+         end else begin
+-            for (int t = 0; t < 16; t++) begin
+-                if (c_valid && c_tube == 4'(t)) begin
+-                    held_valid[t] <= c_leading;
+-                end else if (expire[t]) begin
+-                    held_valid[t] <= 1'b0;
+-                end
+-            end
++            held_valid <= held_kept;
+         end
+     end
+ 
 --- a/rtl/part/tdc_edge_sampler.sv
 +++ b/rtl/part/tdc_edge_sampler.sv
 @@ -8,7 +8,9 @@
@@ -139,26 +249,41 @@
  );
  
      logic rise_sample;
-@@ -30,6 +32,9 @@
+@@ -16,6 +18,7 @@
+     logic rise_delayed;
+     logic fall_held;
+     logic level_q;
++    logic hold;
+ 
+     sync_2ff u_rise_sync (
+         .clk   (clk),
+@@ -30,6 +33,16 @@
          .q   (fall_sample)
      );
  
-+    // A masked tube's edge flops hold the level that they had at the mask, so that its edges are never seen.
++    // A masked tube's edge flops hold the level that they had at the mask, so that none of its edges is seen.
 +    // A mask write loads both from the falling sample in a tube that it concerns, so that a change of the
 +    // mask makes up no edge.
++    // the hold is a kept gate, so that the falling sample's half-cycle path meets a single multiplexer
++    bus_mask u_hold (
++        .value  (masked),
++        .enable (~realign),
++        .masked (hold)
++    );
++
      // The rising sample waits one cycle, so that each flop pair holds the rising and then the falling sample
      // of the same clock period. The flop that takes the falling sample to the rising edge follows on a branch
      // of its own, open whenever the falling sample differs from it, and the other two on the capture branch,
-@@ -39,7 +44,7 @@
+@@ -39,7 +52,7 @@
          if (!rst_n) begin
              fall_held <= 1'b0;
          end else begin
 -            fall_held <= fall_sample;
-+            fall_held <= (masked & ~realign) ? fall_held : fall_sample;
++            fall_held <= hold ? fall_held : fall_sample;
          end
      end
  
-@@ -49,16 +54,23 @@
+@@ -49,16 +62,23 @@
              level_q <= 1'b0;
          end else begin
              rise_delayed <= rise_sample;
@@ -230,7 +355,7 @@
      // scan chains are stitched by the flow
 --- a/rtl/part/tdc_tube.sv
 +++ b/rtl/part/tdc_tube.sv
-@@ -19,10 +19,14 @@
+@@ -19,10 +19,16 @@
      output logic        accepted,
      output logic [15:0] dropped,
      output logic        wake,
@@ -243,10 +368,12 @@
      logic        edge_seen;
 +    logic        changing_raw;
 +    logic        fall_changing;
++    logic        leading_next;
++    logic        leading_kept;
      logic        level;
      logic        half;
      logic        changing;
-@@ -54,10 +58,16 @@
+@@ -54,10 +60,18 @@
          .edge_seen     (edge_seen),
          .level         (level),
          .half          (half),
@@ -258,19 +385,59 @@
 +        .realign       (realign)
      );
  
-+    // a masked tube's samples wake no gate
-+    assign changing = changing_raw & ~masked;
-+    assign fall_wake = fall_changing & ~masked;
++    // A masked tube's edge flops stand still, so its falling samples wake their gate only while the tube's
++    // level differs from the one held at the mask, and its rising samples wake the capture gate for a cycle at
++    // each edge. Masks on these wakes would rebuild both gate enables' trees in the layout.
++    assign changing = changing_raw;
++    assign fall_wake = fall_changing;
 +
      // the capture branch must be open for a changing sample and for an open pulse
      assign wake = changing | leading_held;
  
-@@ -105,7 +115,7 @@
-             leading_held <= 1'b1;
+@@ -94,20 +108,41 @@
+         .gated_clk   (pulse_clk)
+     );
+ 
++    // A masked tube is held as if its last leading edge had been refused. The mask is a kept gate after the
++    // flag's own next state.
++    always_comb begin
++        leading_next = leading_held;
++        if (flush | stop) begin
++            leading_next = 1'b0;
++        end else if (leading_ok) begin
++            leading_next = 1'b1;
++        end else if (trailing_ok) begin
++            leading_next = 1'b0;
++        end
++    end
++
++    bus_mask u_leading_mask (
++        .value  (leading_next),
++        .enable (~masked),
++        .masked (leading_kept)
++    );
++
+     always_ff @(posedge pulse_clk or negedge rst_n) begin
+         if (!rst_n) begin
+             leading_held <= 1'b0;
++        end else begin
++            leading_held <= leading_kept;
++        end
++    end
++
++    always_ff @(posedge pulse_clk or negedge rst_n) begin
++        if (!rst_n) begin
+             age <= 8'd0;
+         end else if (flush | stop) begin
+-            leading_held <= 1'b0;
+             age <= 8'd0;
+         end else if (leading_ok) begin
+-            leading_held <= 1'b1;
              age <= 8'd0;
          end else begin
 -            if (trailing_ok) begin
-+            if (trailing_ok || masked) begin
-                 leading_held <= 1'b0;
-             end
+-                leading_held <= 1'b0;
+-            end
              if (leading_held && age < 8'hfe) begin
+                 age <= age + 8'd2;
+             end else if (leading_held) begin
