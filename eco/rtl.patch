@@ -353,6 +353,19 @@
      );
  
      // scan chains are stitched by the flow
+--- a/rtl/part/tdc_trigger.sv
++++ b/rtl/part/tdc_trigger.sv
+@@ -33,7 +33,9 @@
+         .level         (level),
+         .half          (half),
+         .changing      (changing),
+-        .fall_changing (fall_wake)
++        .fall_changing (fall_wake),
++        .masked        (1'b0),
++        .realign       (1'b0)
+     );
+ 
+     assign rising = edge_seen & level;
 --- a/rtl/part/tdc_tube.sv
 +++ b/rtl/part/tdc_tube.sv
 @@ -19,10 +19,16 @@

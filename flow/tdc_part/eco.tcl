@@ -516,6 +516,7 @@ if {$stage eq "patch"} {
         if {$net ne "NULL"} { dict set new_drivers [$net getName] 1 }
     }
     set load_buffers {}
+    set clones {}
     foreach inst $new_cells {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -536,6 +537,30 @@ if {$stage eq "patch"} {
                     puts [format "loads: %s moves from %s to %s, whose driver is %.1f um away" [iterm_name $iterm] \
                         [$net getName] [$nearest getName] $best]
                     set net $nearest
+                } elseif {[set driver [output_iterm $net]] ne "" && ![string match sg13g2_*df* \
+                        [[[$driver getInst] getMaster] getName]] && ![string match sg13g2_dl* [[[$driver getInst] getMaster] getName]]} {
+                    # No net of the same value has room, so a copy of the driver takes the new loads. It loads the
+                    # driver's inputs once more, which the fanout check after repair judges.
+                    set original [$driver getInst]
+                    set index [llength $clones]
+                    set clone [new_cell [[$original getMaster] getName] eco_clone_$index {*}[$original getLocation]]
+                    foreach input [$original getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                            [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+                        }
+                    }
+                    set clone_net [odb::dbNet_create $block eco_clone_net_$index]
+                    [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+                    foreach load [$net getITerms] {
+                        if {[$load isOutputSignal] || ![dict exists $new_names [[$load getInst] getName]]} continue
+                        $load connect $clone_net
+                    }
+                    lappend clones $clone
+                    lappend new_cells $clone
+                    dict set new_names [$clone getName] 1
+                    puts "loads: [$net getName] has no room and no net of its value has, so [$clone getName], a copy of\
+                        [$original getName], takes its new loads"
+                    set net $clone_net
                 } else {
                     puts "loads: no net of the same value has room for [iterm_name $iterm], so [$net getName] keeps it\
                         with [expr {[llength [$net getITerms]] - 1}] loads"
