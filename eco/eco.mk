@@ -28,3 +28,9 @@ $(tdc_part_eco_RTL): $(ECO_SOURCES)/done
 $(BUILD)/tdc_part_eco/synth.stamp: $(ECO_SOURCES)/done
 
 tdc_part_eco-synth: $(BUILD)/tdc_part_eco/synth.v
+
+# equivalence of the ECO'd partition's final netlist with the patched RTL, by the partition's own proof
+.PHONY: equiv-tdc_part_eco
+equiv-tdc_part_eco: $(ECO_SOURCES)/done
+	@$(MAKE) -s --no-print-directory equiv-tdc_part EQUIV_NETLIST=$(BUILD)/tdc_part_eco/final.v \
+		EQUIV_FOLDER=$(BUILD)/equiv/tdc_part_eco tdc_part_RTL="$(tdc_part_eco_RTL)"
