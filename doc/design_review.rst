@@ -20,7 +20,9 @@ requirements, the plan and the clock scripts after the first trial build.
 Rows R45 to R53 were found while the last levers of the idle power plan were
 built after release 1.2, in the trial builds' idle power of each cell, the
 project's flat timing, sign-off's slack check and the flow's logs; no review by
-reading came before those builds.
+reading came before those builds. Rows R54 to R60 were found by reading the
+plan of the tube mask ECO after release 1.3 (Plan, Tube mask ECO) against the
+requirements and the released design, before the patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -578,3 +580,94 @@ reading came before those builds.
      - A kept trunk cell that drives a single load within 100 um goes, where
        every pin has the same number of them on its way.
      - the tree stage's log; project flat timing, chip-wide skew
+   * - R54. A mask change in the middle of a pulse makes or cuts an edge
+     - Tube 5 rises at cycle 100 while masked, is unmasked at cycle 104 and
+       falls at cycle 110. A mask on the sampled level makes a leading edge at
+       104 and a word; in the other order it gives a word with a cut width. A
+       held leading edge whose trailing edge is masked waits for an expiry
+       that is judged only while the gate is open, against a count that wraps
+       every 845.6 us, and a mask change does not toggle the epoch.
+     - serious
+     - A masked tube's falling-sample flop holds and its level flop follows
+       it, so that none of its edges is seen; the level is never gated. A
+       mask write reloads both flops of every tube that it masks or unmasks
+       from the falling sample, so that the change makes up no edge. A
+       masked tube's leading-accepted flag is cleared, and correction drops
+       its held leading edge once none of its edges is left to come.
+     - ``restart`` (a mask and an unmask written in the middle of pulses on
+       partition 3, every row of the result table, a leading edge held
+       through both writes, and a tube unmasked while high), ``burst`` (a
+       held leading edge in a full buffer through a mask and an unmask);
+       the assertions ``realigned`` and ``masked_still``
+   * - R55. The mask flops have no clock that the frozen tree, the fanout
+       limit and the idle bound allow
+     - At capture, 64 flops on the ungated tree add about 0.22 mW of idle
+       power. Behind a gate that opens only for edges, a mask written while
+       the partition is stopped is lost. On the root-gated tree, 16 new sinks
+       need free fanout on leaf buffers, and a new leaf buffer fails the
+       frozen clock tree.
+     - serious
+     - The mask flops sit beside the register decode on the root-gated
+       branch, with the reset net of ``T0``, on leaves whose free fanout is
+       counted in the released database. An added leaf buffer is listed under
+       ``except``, and skew is measured again.
+     - sign-off's frozen check of the ECO'd partition (``clock_tree``); the
+       project's skew figures on the ECO'd layouts; idle power by branch
+   * - R56. The cell goal leaves out the read path
+     - ``TUBE_MASK`` is readable. If its readback enters the read
+       multiplexer, the whole cone of the registered read data (the selection
+       among the sixteen ``T0`` registers with it) is copied, 80 to 240 cells;
+       if only register cones are copied, the output is missed and equivalence
+       fails.
+     - medium
+     - The readback joins the read data after the existing multiplexer. Every
+       register and output whose function differs is copied, and only those,
+       and the cell goal comes from a trial of the patch.
+     - sign-off's frozen figures against the trial count; sign-off's
+       equivalence of the ECO'd partition
+   * - R57. The idle bound is smaller than the change that the ECO route can
+       make
+     - 0.01 mW is below the 0.03 mW by which layouts differ, the incremental
+       router can move clock wires, and hold repair on a touched path can put
+       delay cells on count bit 0, which switches every cycle.
+     - medium
+     - The bound is 0.03 mW, compared by clock branch. Repair keeps delay off
+       nets that switch in idle, and clock wires keep their routes; one that
+       moves is named with its latency change.
+     - ``make eco-power``; the ECO route's clock wire report
+   * - R58. The ECO has no antenna round, and repair can move released cells
+     - Sixteen mask nets run up to about 1.5 mm with small gate loads and can
+       break antenna rules once rerouted. Repair that upsizes a released
+       driver makes legalization move it.
+     - medium
+     - Repair adds buffers and sizes new cells only. Antenna repair and a
+       detailed route are repeated before the fill.
+     - sign-off's antenna, DRC and frozen placement checks on the ECO'd
+       partition and the merged chip
+   * - R59. A top repair round cannot pass the top's own goals
+     - The top keeps its netlist and allows no added cell, so any repair at
+       the top fails, listed or not.
+     - minor
+     - No repair at the top. The partition's new timing views are compared
+       with the released ones at every port, with a bound of 20 ps, and the
+       flat timing runs on the ECO'd netlists. The ECO as released misses the
+       bound (signoff/pending): the new flops' reset and scan enable pins
+       move the hold arcs of ``test_mode_i`` and ``scan_en_i``, and rerouted
+       neighbours move other arcs by up to 0.2 ns.
+     - ``make eco-views``; the project's flat timing of the ECO'd chip
+   * - R60. A masked hot tube still opens the falling samples' gate
+     - Since release 1.3 the falling-edge samplers drive that gate's enable
+       ahead of any mask, so a masked tube at four times the rated rate opens
+       it up to 1.56 million times a second.
+     - minor
+     - The mask joins neither the falling samples' enable nor the capture
+       enable. Either mask made the ECO rebuild the enable's tree across the
+       16 tubes, and the trial missed the half-cycle path by 2.35 ns and the
+       capture enable by 2.41 ns. A masked tube's edge flops stand still, so it
+       opens the falling samples' gate only while its level differs from the
+       one held at the mask, about 5 uW a partition for a tube masked low at
+       four times the rated rate (an estimate, Plan, Tube mask ECO).
+     - sign-off's setup check of the ECO'd partition at both corners (the
+       paths into ``u_capture.u_fall_gate``); ``link_stops`` (a masked tube at
+       6.4 times the rated rate gives no word, bin or dropped count); the
+       power is estimated, not simulated

@@ -842,6 +842,109 @@ At ``TUBE_DEPTH`` 8 a partition chain holds 1,229 or 1,230 flops and a top
 chain 222, so a chip chain holds about 5,140 flops and one load takes about
 0.21 ms at 25 MHz.
 
+Tube mask ECO
+-------------
+
+Release 1.4 adds the ``TUBE_MASK`` register of Interface, Tube mask, to each
+partition. It comes after sign-off, so it is made as an ECO on release 1.3's
+databases. Release 1.3's RTL, constraints and layout scripts stay as they are,
+and make still builds its databases from them. The RTL change is the patch
+``eco/rtl.patch`` and the bench change ``eco/tb.patch``. Make applies both to
+copies under ``build/eco``, from which the patched partition is synthesized
+with the released settings and the patched bench runs.
+
+Logic
+^^^^^
+
+The 16 mask flops sit in control beside the register decode, on the
+root-gated branch that every register access opens, and take the reset net of
+``T0``. Beside them sit 16 realign flops, set for one cycle after a write for
+every tube that is masked before or after it. Both run to capture as plain
+nets, and the mask bits also to correction.
+
+A masked tube is refused at its edge flops, the falling-sample flop and the
+level flop that follows it, which sit after the last synchronizer stage and
+ahead of everything that reads an edge. While the tube is masked the
+falling-sample flop holds, so the level flop comes to equal it and no edge of
+the tube is seen. The acceptance logic, the buffers and the root gate's enable
+path therefore keep their function and their logic levels. In the cycle after
+a write the realign bit opens the capture gate and the falling samples' gate
+and loads both flops from the falling sample, so that neither a mask nor an
+unmask makes up an edge. The leading-accepted flag of a masked tube is
+cleared, which makes the first trailing edge after an unmask a refused one,
+and correction drops a masked tube's held leading edge once no edge of the
+tube is left to come, by the rule that drops a held leading edge of an
+earlier run. The readback is ORed into the read data after the existing
+selection.
+
+The mask does not join the wakes of the capture gate or of the falling
+samples' gate. Each of those enables is a wide OR across the 16 tubes, and a
+mask on its terms made the ECO rebuild the whole tree. In the trial the
+rebuilt falling samples' enable missed its half-cycle path by 2.35 ns and the
+capture enable missed by 2.41 ns at the slow corner. A masked tube therefore
+opens the capture gate for a cycle at each of its edges and the falling
+samples' gate while its level differs from the one held at the mask (Interface,
+Tube mask). With the mask written while the tube is low, a tube masked at four
+times the rated rate (780 kHz) holds that gate open for its pulses' high time,
+7.8% of cycles at a mean width of 100 ns, or about 5 uW a partition of the
+0.07 mW that the 17 flops of that branch take when clocked in every cycle
+(Design review, R45). This is an estimate, not a measurement.
+
+The changed points are joined through kept gates (``bus_mask``), so that
+synthesis keeps each released function as a net of its own. The comparison
+then finds the released net and adds only the joining gate.
+
+Partition layout
+^^^^^^^^^^^^^^^^
+
+``flow/tdc_part/eco.tcl`` starts from the released final database. The
+comparison (``scripts/eco_patch.py``) simulates the released final netlist and
+the patched synthesized netlist with random, aimed and near-quiet patterns from
+the same register, port and SRAM outputs. Every register input, clock gate
+enable, SRAM input and output whose function differs, or that reads a new
+register, is rebuilt at its own pin from released nets of equal function. The
+comparison checks the patched database against the patched netlist at every
+endpoint before it writes the patch, and sign-off's equivalence proof judges
+the final netlist.
+
+The stages then place the new cells in the gaps with every released cell
+locked, the flops beside the logic that feeds them and the joining gates
+beside the released pins that they drive. The new flops hang on new leaf
+buffers of the root-gated branch, since the nearest leaf with fanout to spare
+is 215 um from the register decode, and go into the nearest chains. Repair
+works with every released cell and net untouchable, so that it adds buffers
+and sizes new cells only. The touched nets alone are rerouted, and antenna
+repair and a detailed route follow before the fill. Extraction, views and GDS
+are the released scripts' on the ECO's folder. Pins and outline do not change.
+
+Top
+^^^
+
+The top's cells, wires and tree do not change, so the top is not repaired.
+``flow/ixora_tdc/eco.tcl`` reads the ECO'd partition's views, times the chip
+again and writes its database for the GDS, which merges the ECO'd partition's
+GDS. The partition's new timing views are compared with the released ones at
+every port (``scripts/compare_views.py``, at most 20 ps), and the project's
+flat timing runs on the ECO'd netlists.
+
+Targets
+^^^^^^^
+
+====================================== =============== ==========================
+Item                                   Released 1.3    After the ECO
+====================================== =============== ==========================
+partition cells added                  --              at most 460, from the trial
+released cells moved or resized        --              0 at both levels
+top cells changed                      --              0
+partition pins, outline                as released     unchanged
+partition port timing views            as released     within 20 ps at each port
+root gate enable                       two cycles      two cycles, no added level
+chip idle power                        2.802 mW        at most 2.832 mW, by branch
+====================================== =============== ==========================
+
+The idle bound allows the 0.03 mW by which two layouts of one netlist differ.
+The mask flops sit on a gated branch, so they add no idle power of their own.
+
 Changes from the architecture
 -----------------------------
 
