@@ -9,42 +9,48 @@ CI_STAGE := final
 ci: ci-function ci-flow ci-checks ci-early ci-equiv
 	@echo "ci: every step passed"
 
+# The function checks run on the ECO'd levels, whose patched RTL and bench hold the released ones; the released
+# RTL and bench are held by the lock.
 ci-function:
-	$(SIGNOFF) run signoff/tdc_part.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/tdc_part.function
-	$(SIGNOFF) run signoff/ixora_tdc.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/ixora_tdc.function
+	$(SIGNOFF) run signoff/tdc_part_eco.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/tdc_part_eco.function
+	$(SIGNOFF) run signoff/ixora_tdc_eco.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/ixora_tdc_eco.function
 	$(MAKE) sim-units
 
-# both levels at full size through detailed routing
+# both levels at full size through detailed routing, then the ECO stages of both, the chip's without its GDS
 ci-flow:
 	$(MAKE) tdc_part ixora_tdc
+	$(MAKE) tdc_part_eco $(BUILD)/ixora_tdc_eco/timing/done
 
 ci-checks: ci-flow
 	$(MAKE) check-flow-tdc_part check-flow-ixora_tdc check-floorplan-tdc_part check-floorplan-ixora_tdc \
 		CHECK_STAGE=$(CI_STAGE)
 	$(MAKE) test-checks
+	$(MAKE) eco-layout
+	scripts/test_eco_patch.sh
+	$(MAKE) test-compare-views
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/tdc_part.toml --early $(BUILD)/tdc_part/place.def -j $(THREADS) --out $(CI_OUT)/tdc_part.early
 	$(SIGNOFF) run signoff/ixora_tdc.toml --early $(BUILD)/ixora_tdc/place.def -j $(THREADS) --out $(CI_OUT)/ixora_tdc.early
 
 ci-equiv: ci-flow
-	$(MAKE) equiv-tdc_part equiv-ixora_tdc
+	$(MAKE) equiv-tdc_part equiv-ixora_tdc equiv-tdc_part_eco
 	$(MAKE) test-equiv
 	$(MAKE) register-trace
 
 # sign-off of every level from the RTL to GDS, then the project's own checks; every step runs, and the
 # target fails at the end if any did
+# Release 1.3's databases are built first, and the ECO'd levels, which are what is signed off, from them.
 signoff:
 	@status=0; \
 	$(MAKE) tdc_part ixora_tdc || status=1; \
-	$(SIGNOFF) run signoff/tdc_part.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/ixora_tdc.toml -j $(THREADS) || status=1; \
-	$(MAKE) check-flow-tdc_part check-flow-ixora_tdc CHECK_STAGE=final || status=1; \
-	$(MAKE) check-floorplan-tdc_part check-floorplan-ixora_tdc CHECK_STAGE=final || status=1; \
-	$(MAKE) timing-checks || status=1; \
-	$(MAKE) -k sim-checks || status=1; \
-	$(MAKE) equiv-tdc_part equiv-ixora_tdc || status=1; \
-	$(MAKE) register-trace || status=1; \
+	$(MAKE) tdc_part_eco ixora_tdc_eco || status=1; \
+	$(SIGNOFF) run signoff/tdc_part_eco.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ixora_tdc_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-clock-part || status=1; \
+	$(MAKE) equiv-tdc_part_eco equiv-ixora_tdc || status=1; \
+	$(MAKE) register-trace-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed, see above"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -83,3 +89,11 @@ pictures: tdc_part ixora_tdc
 	PICTURE_DEF=$(BUILD)/ixora_tdc/final.def PICTURE_PNG=doc/images/ixora_tdc.png PICTURE_WIDTH=800 \
 	PICTURE_LEFS="$(IO_LEF) $(BONDPAD_LEF) $(PARTITION_VIEWS)/tdc_part.lef $(foreach m,$(ixora_tdc_MACROS),$(SRAM)/lef/$(m).lef)" \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/ixora_tdc/picture.tcl >> $(BUILD)/pictures.log 2>&1
+	$(MAKE) pictures-eco
+
+# the ECO'd partition, with every cell that the released layout lacks in red
+.PHONY: pictures-eco
+pictures-eco: tdc_part_eco
+	$(PYTHON_EXE) flow/tdc_part/eco_picture.py $(BUILD)/tdc_part_eco/final.gds $(BUILD)/tdc_part_eco/final.def \
+		$(BUILD)/tdc_part/final.def "$(SC_LEF) $(foreach m,$(tdc_part_MACROS),$(SRAM)/lef/$(m).lef)" \
+		doc/images/tdc_part_eco.png 800 >> $(BUILD)/pictures.log 2>&1

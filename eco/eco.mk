@@ -34,3 +34,17 @@ tdc_part_eco-synth: $(BUILD)/tdc_part_eco/synth.v
 equiv-tdc_part_eco: $(ECO_SOURCES)/done
 	@$(MAKE) -s --no-print-directory equiv-tdc_part EQUIV_NETLIST=$(BUILD)/tdc_part_eco/final.v \
 		EQUIV_FOLDER=$(BUILD)/equiv/tdc_part_eco tdc_part_RTL="$(tdc_part_eco_RTL)"
+
+# the ECO'd partition's own clock tree figures, as timing-clock-part gives them for the release
+.PHONY: eco-clock-part register-trace-eco
+eco_part_timing = $(call layout_env,tdc_part) FLOW_RESULTS=$(BUILD)/tdc_part_eco TIMING_STAGE=final \
+	TIMING_NETLIST=$(BUILD)/tdc_part_eco/final.v TIMING_SPEF=$(BUILD)/tdc_part_eco/final.spef TIMING_PARTS=
+
+eco-clock-part:
+	@$(MAKE) -s --no-print-directory timing-clock-part 'timing_part=$(eco_part_timing)' \
+		TIMING_WORK=$(BUILD)/eco_checks/clock_part
+
+# the register check's exception for the spectra queue, on the ECO'd partition's netlists
+register-trace-eco: $(BUILD)/tdc_part_eco/synth.v $(BUILD)/tdc_part_eco/final.v
+	tests/register_trace/run.sh $(BUILD)/tdc_part_eco/synth.v $(REGISTER_TRACE_WORK)/eco_synth
+	tests/register_trace/run.sh $(BUILD)/tdc_part_eco/final.v $(REGISTER_TRACE_WORK)/eco_final
