@@ -65,18 +65,21 @@ HANDOFF := $(BUILD)/handoff
 handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_power.v \
 	$(foreach corner,$(RC_CORNERS),$(BUILD)/$(1)/final_$(corner).spef) \
 	$(foreach mode,$($(1)_MODES),$(BUILD)/$(1)/final_$(mode).sdc)
-handoff_copy = mkdir -p $(HANDOFF)/$(1) && cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds && \
-	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v && cp $(BUILD)/$(1)/final_power.v $(HANDOFF)/$(1)/$(1)_power.v && \
-	for corner in $(RC_CORNERS); do cp $(BUILD)/$(1)/final_$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; done && \
-	for mode in $($(1)_MODES); do cp $(BUILD)/$(1)/final_$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$mode.sdc; done
+handoff_copy = mkdir -p $(HANDOFF)/$(2) && cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(2)/$(2).gds && \
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(2)/$(2).v && cp $(BUILD)/$(1)/final_power.v $(HANDOFF)/$(2)/$(2)_power.v && \
+	for corner in $(RC_CORNERS); do cp $(BUILD)/$(1)/final_$$corner.spef $(HANDOFF)/$(2)/$(2)_$$corner.spef; done && \
+	for mode in $($(1)_MODES); do cp $(BUILD)/$(1)/final_$$mode.sdc $(HANDOFF)/$(2)/$(2)_$$mode.sdc; done
+
+# The hand-off is the ECO'd design, under the levels' own names.
+ixora_tdc_eco_MODES := $(ixora_tdc_MODES)
 
 .PHONY: handoff
-handoff: tdc_part ixora_tdc $(call handoff_views,tdc_part) $(call handoff_views,ixora_tdc)
+handoff: tdc_part_eco ixora_tdc_eco $(call handoff_views,tdc_part_eco) $(call handoff_views,ixora_tdc_eco)
 	rm -rf $(HANDOFF)
-	$(call handoff_copy,tdc_part)
-	cp $(BUILD)/tdc_part/views/tdc_part.lef $(HANDOFF)/tdc_part/
-	for corner in $(RC_CORNERS); do cp $(BUILD)/tdc_part/views/tdc_part_$$corner.lib $(HANDOFF)/tdc_part/; done
-	$(call handoff_copy,ixora_tdc)
+	$(call handoff_copy,tdc_part_eco,tdc_part)
+	cp $(BUILD)/tdc_part_eco/views/tdc_part.lef $(HANDOFF)/tdc_part/
+	for corner in $(RC_CORNERS); do cp $(BUILD)/tdc_part_eco/views/tdc_part_$$corner.lib $(HANDOFF)/tdc_part/; done
+	$(call handoff_copy,ixora_tdc_eco,ixora_tdc)
 	ls -l $(HANDOFF)/*
 
 # the layout pictures that the README and the run records show, drawn small from the final layouts

@@ -48,3 +48,20 @@ eco-clock-part:
 register-trace-eco: $(BUILD)/tdc_part_eco/synth.v $(BUILD)/tdc_part_eco/final.v
 	tests/register_trace/run.sh $(BUILD)/tdc_part_eco/synth.v $(REGISTER_TRACE_WORK)/eco_synth
 	tests/register_trace/run.sh $(BUILD)/tdc_part_eco/final.v $(REGISTER_TRACE_WORK)/eco_final
+
+# the ECO'd partition's constraints of each mode as its final layout reads them, for the hand-off
+$(BUILD)/tdc_part_eco/final_func.sdc $(BUILD)/tdc_part_eco/final_shift.sdc: $(BUILD)/tdc_part_eco/final_%.sdc: \
+		$(BUILD)/tdc_part_eco/final_slow.spef flow/handoff/sdc.tcl constraints/tdc_part.%.sdc
+	SDC_MODE=$* $(tdc_part_eco_env) $(LAYOUT) flow/handoff/sdc.tcl > $(BUILD)/tdc_part_eco/sdc_$*.log 2>&1 \
+		|| { tail -30 $(BUILD)/tdc_part_eco/sdc_$*.log; exit 1; }
+
+$(BUILD)/tdc_part_eco/final_power.v: $(BUILD)/tdc_part_eco/final.odb flow/handoff/netlist.tcl
+	$(tdc_part_eco_env) $(LAYOUT) flow/handoff/netlist.tcl > $(BUILD)/tdc_part_eco/netlist.log 2>&1 \
+		|| { tail -30 $(BUILD)/tdc_part_eco/netlist.log; exit 1; }
+
+# the pin timing data sheet from the ECO'd chip
+.PHONY: pin-timing-eco
+pin-timing-eco: $(BUILD)/ixora_tdc_eco/final.odb
+	@$(MAKE) -s --no-print-directory pin-timing PARTITION_VIEWS=$(BUILD)/tdc_part_eco/views \
+		'layout_env=$(call layout_env,ixora_tdc) FLOW_RESULTS=$(BUILD)/ixora_tdc_eco' \
+		PIN_TIMING_WORK=$(BUILD)/pin_timing_eco
