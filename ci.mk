@@ -49,6 +49,8 @@ signoff:
 	$(SIGNOFF) run signoff/ixora_tdc_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) eco-clock-part || status=1; \
+	$(MAKE) timing-tm2 TM2_GDS=$(BUILD)/ixora_tdc_eco/final.gds TM2_DEF=$(BUILD)/ixora_tdc_eco/final.def \
+		TIMING_WORK=$(BUILD)/eco_checks/tm2 || status=1; \
 	$(MAKE) equiv-tdc_part_eco equiv-ixora_tdc || status=1; \
 	$(MAKE) register-trace-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed, see above"; exit 1; fi; \

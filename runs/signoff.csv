@@ -40,3 +40,23 @@ tdc_part,setup_slack_ns,0.276374
 tdc_part,synth_cells,23602
 tdc_part,timed_endpoints,22449
 tdc_part,wire_length_um,1.35771e+06
+tdc_part_eco,bench_cycles,53852
+tdc_part_eco,bench_idle_from_ns,22533
+tdc_part_eco,bench_idle_to_ns,42533
+tdc_part_eco,bench_link_mhits_per_s,12.5
+tdc_part_eco,bench_sustained_from_ns,69513
+tdc_part_eco,bench_sustained_to_ns,169516
+tdc_part_eco,bench_workload_mhits_per_s,11.96
+tdc_part_eco,cell_area_um2,529074
+tdc_part_eco,core_area_um2,1.08167e+06
+tdc_part_eco,die_area_um2,1.10009e+06
+tdc_part_eco,excepted_endpoints,2512
+tdc_part_eco,exceptions,13
+tdc_part_eco,hold_slack_ns,0.072631
+tdc_part_eco,max_delays_ns,14.5
+tdc_part_eco,period_ns,6.451
+tdc_part_eco,power_mw,2.39552
+tdc_part_eco,setup_slack_ns,0.093939
+tdc_part_eco,synth_cells,23745
+tdc_part_eco,timed_endpoints,22641
+tdc_part_eco,wire_length_um,1.45706e+06
