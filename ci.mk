@@ -12,6 +12,7 @@ ci: ci-function ci-flow ci-checks ci-early ci-equiv
 # The function checks run on the ECO'd levels, whose patched RTL and bench hold the released ones; the released
 # RTL and bench are held by the lock.
 ci-function:
+	$(MAKE) eco-sources
 	$(SIGNOFF) run signoff/tdc_part_eco.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/tdc_part_eco.function
 	$(SIGNOFF) run signoff/ixora_tdc_eco.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/ixora_tdc_eco.function
 	$(MAKE) sim-units
