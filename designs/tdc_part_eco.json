@@ -1,6 +1,7 @@
 {
   "top": "tdc_part",
   "files": [
+    "build/eco/rtl/lib/bus_join.sv",
     "build/eco/rtl/lib/bus_mask.sv",
     "build/eco/rtl/lib/clock_gate.sv",
     "build/eco/rtl/lib/clock_mux.sv",

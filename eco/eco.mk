@@ -19,7 +19,9 @@ eco-sources: $(ECO_SOURCES)/done
 
 # the patched partition, synthesized with the released settings
 tdc_part_eco_TOP := $(tdc_part_TOP)
-tdc_part_eco_RTL := $(patsubst %,$(ECO_SOURCES)/%,$(tdc_part_RTL))
+# the patch adds one file, the kept OR of the mask's readback
+ECO_RTL_ADDED := rtl/lib/bus_join.sv
+tdc_part_eco_RTL := $(sort $(patsubst %,$(ECO_SOURCES)/%,$(tdc_part_RTL) $(ECO_RTL_ADDED)))
 tdc_part_eco_MACROS := $(tdc_part_MACROS)
 tdc_part_eco_SDC := $(tdc_part_SDC)
 tdc_part_eco_PARAMETERS := $(tdc_part_PARAMETERS)

@@ -1,3 +1,20 @@
+--- a/rtl/lib/bus_join.sv
++++ b/rtl/lib/bus_join.sv
+@@ -0,0 +1,14 @@
++// Two buses ORed bit by bit. The OR gates stay a module of their own, so that synthesis keeps the first bus as
++// a net of its own and does not fold the second into the logic that makes it.
++(* keep_hierarchy *)
++module bus_join #(
++    parameter int WIDTH = 1
++) (
++    input  logic [WIDTH-1:0] value,
++    input  logic [WIDTH-1:0] extra,
++    output logic [WIDTH-1:0] joined
++);
++
++    assign joined = value | extra;
++
++endmodule
 --- a/rtl/part/tdc_capture.sv
 +++ b/rtl/part/tdc_capture.sv
 @@ -17,7 +17,9 @@
@@ -73,30 +90,28 @@
  
 --- a/rtl/part/tdc_control.sv
 +++ b/rtl/part/tdc_control.sv
-@@ -30,7 +30,9 @@
+@@ -30,7 +30,10 @@
      output logic [6:0]        bin_index,
      input  logic              bin_done,
      input  logic [15:0]       bin_data,
 -    output logic              busy
 +    output logic              busy,
 +    output logic [15:0]       tube_mask,
-+    output logic [15:0]       realign
++    output logic [15:0]       realign,
++    output logic [15:0]       mask_rdata
  );
  
      logic        request;
-@@ -52,6 +54,11 @@
+@@ -52,6 +55,8 @@
      logic        is_unmatched;
      logic        is_dropped;
      logic        is_bin;
 +    logic        is_mask;
 +    logic        mask_write;
-+    logic [15:0] read_next;
-+    logic [15:0] mask_read;
-+    logic [15:0] read_joined;
      logic [15:0] value;
  
      // request capture; a request waits while the partition reset lasts
-@@ -83,6 +90,7 @@
+@@ -83,6 +88,7 @@
      assign is_unmatched = address == 12'h114;
      assign is_dropped = address[11:4] == 8'h12;
      assign is_bin = address[11];
@@ -104,41 +119,24 @@
  
      assign walk_request = request & is_walk;
      assign walk_write = write;
-@@ -139,15 +147,30 @@
+@@ -153,6 +159,16 @@
  
-     assign read_data = write ? 16'd0 : value;
+     assign reg_ack_o = ack;
  
-+    // The mask's readback is ORed in after the read register's own selection, through kept gates, so that
-+    // the selection and its cells stay as they are.
-+    assign read_next = done ? read_data : reg_rdata_o;
-+    assign mask_read = tube_mask & {16{request & is_mask & ~write}};
-+
-+    for (genvar i = 0; i < 16; i++) begin : g_read_join
-+        logic neither;
-+
-+        bus_mask u_join (
-+            .value  (~read_next[i]),
-+            .enable (~mask_read[i]),
-+            .masked (neither)
-+        );
-+
-+        assign read_joined[i] = ~neither;
++    // The mask's readback has a register of its own beside the read register, loaded at the same time, so that
++    // the read register and its selection stay as they are. The partition ORs the two at its port.
++    always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            mask_rdata <= 16'd0;
++        end else if (done) begin
++            mask_rdata <= tube_mask & {16{is_mask & ~write}};
++        end
 +    end
 +
+     // writable registers
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-             ack <= 1'b0;
-             reg_rdata_o <= 16'd0;
-         end else begin
-             ack <= done;
--            if (done) begin
--                reg_rdata_o <= read_data;
--            end
-+            reg_rdata_o <= read_joined;
-         end
-     end
- 
-@@ -167,6 +190,24 @@
+@@ -167,6 +183,24 @@
              end
          end
      end
@@ -312,16 +310,18 @@
      assign edge_seen = fall_held ^ level_q;
 --- a/rtl/part/tdc_part.sv
 +++ b/rtl/part/tdc_part.sv
-@@ -74,6 +74,8 @@
+@@ -74,6 +74,10 @@
      logic              out_busy;
      logic              spectra_busy;
      logic              control_busy;
 +    logic [15:0]       tube_mask;
 +    logic [15:0]       realign;
++    logic [15:0]       control_rdata;
++    logic [15:0]       mask_rdata;
  
      // reset, taken straight from the pin in test mode
      sync_2ff u_reset_sync (
-@@ -126,7 +128,9 @@
+@@ -126,7 +130,9 @@
          .epoch         (epoch),
          .running       (running),
          .trigger_time  (trigger_time),
@@ -332,7 +332,7 @@
      );
  
      tdc_corrector u_corrector (
-@@ -157,7 +161,8 @@
+@@ -157,7 +163,8 @@
          .code            (code),
          .code_released   (code_released),
          .unmatched       (unmatched),
@@ -342,14 +342,33 @@
      );
  
      tdc_spectra u_spectra (
-@@ -225,7 +230,9 @@
+@@ -201,7 +208,7 @@
+         .reg_addr_i      (reg_addr_i),
+         .reg_wdata_i     (reg_wdata_i),
+         .reg_ack_o       (reg_ack_o),
+-        .reg_rdata_o     (reg_rdata_o),
++        .reg_rdata_o     (control_rdata),
+         .epoch           (epoch),
+         .running         (running),
+         .quiet           (quiet),
+@@ -225,7 +232,19 @@
          .bin_index       (bin_index),
          .bin_done        (bin_done),
          .bin_data        (bin_data),
 -        .busy            (control_busy)
 +        .busy            (control_busy),
 +        .tube_mask       (tube_mask),
-+        .realign         (realign)
++        .realign         (realign),
++        .mask_rdata      (mask_rdata)
++    );
++
++    // the mask's readback joins the read data at the port, through a kept gate
++    bus_join #(
++        .WIDTH (16)
++    ) u_read_join (
++        .value  (control_rdata),
++        .extra  (mask_rdata),
++        .joined (reg_rdata_o)
      );
  
      // scan chains are stitched by the flow

@@ -91,8 +91,9 @@ reason = "the register check pairs the elements of the unpacked array queue_vali
 [frozen]
 start = "build/tdc_part/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_control.tube_mask*", "u_control.realign*", "eco_clock_leaf_*"]
-reason = "the tube mask ECO adds the 16 flops of TUBE_MASK and the 16 realign flops as new clock sinks of the root gate's branch, and leaf buffers for them, since no leaf near the register decode has fanout to spare"
+except = ["u_control.tube_mask*", "u_control.realign*", "u_control.mask_rdata*", "eco_clock*", "output10590", "output10591",
+    "output10594", "output10597", "output10599", "output10600", "output10602", "output10603"]
+reason = "the tube mask ECO adds the 16 flops of TUBE_MASK, the 16 realign flops and the 16 flops of the mask's readback as new clock sinks of the root gate's branch, and leaf buffers for them, since no leaf near the register decode has fanout to spare; it also sweeps the eight port buffers of reg_rdata_o that the readback's OR gates take the place of"
 
 [[goal]]
 figure = "cells_moved"
@@ -104,4 +105,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 470
+max = 500

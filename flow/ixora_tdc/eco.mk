@@ -138,7 +138,8 @@ eco-layout: $(ECO_RESULTS)/timing/done
 
 # simulation checks on the ECO'd netlists, the patched RTL and its bench
 eco_sim = SIM_WORK=$(ECO_WORK)/sim SIM_PART_NETLIST=$(ECO_PARTITION)/final.v SIM_CHIP_NETLIST=$(ECO_RESULTS)/final.v \
-	SIM_RTL="$(patsubst %,$(ECO_SOURCES)/%,$(SIM_RTL))" XPROP_RTL="$(patsubst %,$(ECO_SOURCES)/%,$(SIM_RTL))" \
+	SIM_RTL="$(patsubst %,$(ECO_SOURCES)/%,$(SIM_RTL) $(ECO_RTL_ADDED))" \
+	XPROP_RTL="$(patsubst %,$(ECO_SOURCES)/%,$(SIM_RTL) $(ECO_RTL_ADDED))" \
 	XPROP_TOP_RTL="$(patsubst %,$(ECO_SOURCES)/%,$(SIM_TOP_RTL))" SIMULATOR="$(ECO_SIMULATOR)"
 
 eco-sim: $(ECO_RESULTS)/final.odb $(ECO_SOURCES)/done

@@ -423,32 +423,44 @@ if {$stage eq "patch"} {
     set unhung [lmap iterm $clock_pins { expr {[dict exists $hung $iterm] ? [continue] : $iterm} }]
 
     # Flops that no leaf within reach can take get leaves of their own, copies of the nearest leaf, on the
-    # nearest net that drives leaves and has room for them.
+    # nearest nets that drive leaves and have room for them, as many nets as they need.
     set ::ungated_cells {}
-    if {[llength $unhung]} {
+    set round 0
+    while {[llength $unhung]} {
         lassign [centre $unhung] unhung_x unhung_y
         set needed [expr {int(ceil([llength $unhung] / double($max_fanout)))}]
         set parent ""
         set best ""
         foreach leaf $leaves {
             set net [[input_iterm $leaf] getNet]
-            if {[llength [$net getITerms]] - 1 + $needed > $max_fanout} continue
+            set room [expr {$max_fanout - ([llength [$net getITerms]] - 1)}]
+            if {$room <= 0} continue
             lassign [$leaf getLocation] x y
             set distance [expr {abs($x - $unhung_x) + abs($y - $unhung_y)}]
             if {$best eq "" || $distance < $best} {
                 set best $distance
                 set parent $net
                 set model $leaf
+                set parent_room $room
             }
         }
-        if {$parent eq ""} { error "clock: no net of the root branch has room for $needed more leaves" }
-        build_leaves eco_clock $parent $unhung [[$model getMaster] getName] $max_fanout
-        foreach inst $::ungated_cells {
+        if {$parent eq ""} { error "clock: no net of the root branch has room for another leaf" }
+        set count [expr {min($needed, $parent_room) * $max_fanout}]
+        set keyed [lmap iterm $unhung {
+            lassign [[$iterm getInst] getLocation] x y
+            list [expr {abs($x - $unhung_x) + abs($y - $unhung_y)}] $iterm
+        }]
+        set taken [lmap item [lrange [lsort -real -index 0 $keyed] 0 [expr {$count - 1}]] { lindex $item 1 }]
+        set first [llength $::ungated_cells]
+        build_leaves eco_clock$round $parent $taken [[$model getMaster] getName] $max_fanout
+        foreach inst [lrange $::ungated_cells $first end] {
             lassign [$inst getLocation] x y
             puts [format "clock: leaf buffer added, %s (%s) on %s at (%.1f, %.1f) for %d flops" [$inst getName] \
                 [[$inst getMaster] getName] [$parent getName] [expr {$x / $dbu}] [expr {$y / $dbu}] \
                 [expr {[llength [[output_net $inst] getITerms]] - 1}]]
         }
+        set unhung [lmap iterm $unhung { expr {$iterm in $taken ? [continue] : $iterm} }]
+        incr round
     }
 
     estimate_parasitics -placement
