@@ -620,9 +620,11 @@ requirements and the released design, before the patch was written.
        if only register cones are copied, the output is missed and equivalence
        fails.
      - medium
-     - The readback joins the read data after the existing multiplexer. Every
-       register and output whose function differs is copied, and only those,
-       and the cell goal comes from a trial of the patch.
+     - The readback has a register of its own beside the read register and
+       joins the read data at the partition's port, so that the read
+       selection keeps its cells and its slack. Every register and output
+       whose function differs is rebuilt, and only those, and the cell goal
+       comes from a trial of the patch.
      - sign-off's frozen figures against the trial count; sign-off's
        equivalence of the ECO'd partition
    * - R57. The idle bound is smaller than the change that the ECO route can

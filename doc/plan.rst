@@ -859,7 +859,8 @@ Logic
 The 16 mask flops sit in control beside the register decode, on the
 root-gated branch that every register access opens, and take the reset net of
 ``T0``. Beside them sit 16 realign flops, set for one cycle after a write for
-every tube that is masked before or after it. Both run to capture as plain
+every tube that is masked before or after it, and the 16 flops of the mask's
+readback. Both run to capture as plain
 nets, and the mask bits also to correction.
 
 A masked tube is refused at its edge flops, the falling-sample flop and the
@@ -874,8 +875,10 @@ unmask makes up an edge. The leading-accepted flag of a masked tube is
 cleared, which makes the first trailing edge after an unmask a refused one,
 and correction drops a masked tube's held leading edge once no edge of the
 tube is left to come, by the rule that drops a held leading edge of an
-earlier run. The readback is ORed into the read data after the existing
-selection.
+earlier run. The readback has 16 flops of its own beside the read register,
+loaded with it, and the partition ORs the two at ``reg_rdata_o``. An OR after
+the read register's selection cost the read path 0.23 ns in a trial, which
+took the partition's minimum period in its timing view over the clock period.
 
 The mask does not join the wakes of the capture gate or of the falling
 samples' gate. Each of those enables is a wide OR across the 16 tubes, and a
@@ -933,7 +936,7 @@ Targets
 ====================================== =============== ==========================
 Item                                   Released 1.3    After the ECO
 ====================================== =============== ==========================
-partition cells added                  --              at most 460, from the trial
+partition cells added                  --              at most 500, from the trial
 released cells moved or resized        --              0 at both levels
 top cells changed                      --              0
 partition pins, outline                as released     unchanged

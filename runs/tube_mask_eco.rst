@@ -2,7 +2,7 @@ Tube mask ECO
 =============
 
 The tube mask (Interface, Tube mask) was made as an ECO on release 1.3's
-partition database in eight trial layouts of ``build/tdc_part_eco``, each from
+partition database in nine trial layouts of ``build/tdc_part_eco``, each from
 the released final database. Each trial changed the RTL patch, the comparison
 or the layout stages, and was judged by the comparison's report and by the
 routed timing that ``flow/lib/timing.tcl`` writes for the ECO'd partition. The
@@ -29,8 +29,12 @@ Trial Change                                       Endpoints Copied Setup   Wors
 7     placement: flops beside their inputs, joins  146       318    +0.23   read data, +0.23; a registered decode gave
       beside their released pins, kept hold gate                           +0.08 more but moved ``reg_addr_i``'s setup
                                                                             arc by 824 ps and was taken out
-8     a copy of the driver for new loads of a full 146       325    +0.23   read data; sign-off passes
-      net (fanout 10 and 9 in trial 7)
+8     a copy of the driver for new loads of a full 146       325    +0.23   read data; the partition signs off, but the
+      net (fanout 10 and 9 in trial 7)                                      chip's sign-off finds its view's minimum
+                                                                            period 6.549 ns, over the 6.451 ns clock
+9     the readback in 16 flops of its own, ORed at 178       347    +0.40   read data, as released; minimum period
+      the port; leaves on as many parent nets as                            6.379 ns
+      they need
 ===== ============================================ ========= ====== ======= ===============================================
 
 Trial 1 showed that a mask on the edge strobe changes the function of every
@@ -47,41 +51,45 @@ every changed endpoint at its own pin (``--endpoints-only``) rather than deep
 in released logic. Trial 7 placed the new flops beside the logic that feeds
 them and each joining gate beside the released pin that it drives, gave the
 held falling sample a kept gate so that its half-cycle path meets a single
-multiplexer, and drove far loads with ``sg13g2_buf_4``.
+multiplexer, and drove far loads with ``sg13g2_buf_4``. Trial 8 signed off
+at the partition (30 checks), but the chip's sign-off failed its slack check
+on the partition's minimum period: the view's minimum period follows the
+partition's worst path, which the readback's OR after the read selection had
+cut from +0.41 to +0.18 ns in the flow's report. Trial 9 gives the readback
+16 flops of its own, loaded with the read register, and ORs the two at the
+port, so that the read path is the released one again.
 
 The released partition
 ----------------------
 
-Trial 8 is the released database. Its comparison (``build/tdc_part_eco/eco_patch.rpt``)::
-
-   register data inputs              4951       112
-   register resets and sets          4951        32
-   clock gate enables                  37         2
-   all                              10644       146
-   verification      28672 fresh patterns (seed 2) at all 10644 endpoints, ... no difference
+Trial 9 is the released database. Its comparison (``build/tdc_part_eco/eco_patch.rpt``)
+rebuilds the changed endpoints at their own pins; the 16 flops of each of
+``fall_held``, ``level_q``, ``leading_held`` and ``held_valid``, the two gate
+enables, the 16 ports of ``reg_rdata_o`` and the 48 new flops differ. It
+verifies the patched netlist at every endpoint with fresh patterns and finds
+no difference.
 
 The layout stages (``eco_place.log``, ``eco_route.log``)::
 
    clock: 198 leaves, 30 with room, 53 free loads in all
-   clock: leaf buffer added, eco_clock_leaf_0 (sg13g2_buf_4) on clknet_5_15__f__00155_ at (1442.0, 28.0) for 8 flops
-   scan: chain 0 has 1261 flops, 1229 before, 32 new, ends at u_out.hit_data\[23\]$_DFFE_PP0P_
-   loads: _00625_ has no room and no net of its value has, so eco_clone_1, a copy of _19267_, takes its new loads
-   place: 28372 cells held, 0 moved, 0 resized
+   clock: leaf buffer added, eco_clock1_leaf_0 (sg13g2_buf_8) on clknet_5_16__f__00155_ at (1443.0, 25.0) for 8 flops
+   clock: new flops clocked from 2.094 to 2.151 ns at slow, the root branch's other flops from 2.046 to 2.124 ns
+   scan: chain 0 has 1277 flops, 1229 before, 48 new, ends at u_out.hit_data\[23\]$_DFFE_PP0P_
+   loads: 45 buffers for far loads on released nets
    route: 0 antenna violations, 0 wiring faults, 0 nets without wires
-   route: clock net clknet_5_15__f__00155_ routed again, from 65.7 um and 17 vias to 641.5 um and 37 vias
+   route: clock net clknet_5_16__f__00155_ routed again, from 151.6 um and 27 vias to 254.3 um and 35 vias
 
-459 cells were added (325 copied, 32 flops, 4 leaf buffers, 2 driver copies,
-45 buffers for far loads and the repair's buffers), none removed, and no
-released cell moved or changed size. The nearest leaf of the root-gated branch
-with fanout to spare is 215 um from the register decode, so the new flops hang
-on four new leaf buffers under ``clknet_5_15__f__00155_``. That net was routed
-again from the leaves' old place to control, and 15 other clock nets were
-pushed aside by the detailed router (up to 8 vias and 6 um more). In a timing
-session of each final database at the slow corner, 3,611 of the 4,956 released
-clock sinks arrive more than 10 ps later than in release 1.3, 320 more than
-20 ps, and the most 174 ps later (``u_corrector.e_since[66]``). The new flops
-arrive at 2.32 to 2.34 ns, against 2.05 to 2.29 ns for the branch's other
-flops.
+495 cells were added (the patch's gates, 48 flops, six leaf buffers on three
+parent nets, three driver copies, 45 buffers for far loads and the repair's
+buffers) and eight removed, the port buffers of ``reg_rdata_o`` whose place
+the readback's OR gates take. No released cell moved or changed size. The
+nearest leaf of the root-gated branch with fanout to spare is 215 um from the
+register decode, so the new flops hang on new leaf buffers. Their three
+parent nets were routed again (up to 103 um more wire), and other clock nets
+were pushed aside by the detailed router. In a timing session of each final
+database at the slow corner, every released clock sink arrives 8 to 71 ps
+later than in release 1.3 (550 of 4,956 by more than 20 ps, the most at
+``u_control.t0[54]``).
 
 Views
 -----
@@ -89,18 +97,19 @@ Views
 The ECO'd partition's timing views differ from the released ones by more than
 20 ps at most ports (``make eco-views``)::
 
-   FAIL slow: 896.802 ps at test_mode_i from clk hold_rising rise_constraint, above 20 ps
-   FAIL slow: 5.5000 fF at scan_in_i[2] capacitance, above 1 fF
+   corner slow: worst timing difference 821.357 ps at test_mode_i from clk hold_rising rise_constraint,
+   worst capacitance difference 12.5000 fF at reg_rdata_o[6] capacitance
 
-The hold arcs of ``test_mode_i`` and ``scan_en_i`` grow by 0.9 and 0.7 ns,
+The hold arcs of ``test_mode_i`` and ``scan_en_i`` grow by 0.82 and 0.52 ns,
 since the new flops' reset and scan enable pins hang on nets near the ports.
-The later clock moves the outputs' clock-to-output by up to 92 ps
-(``hit_data_o``) and the inputs' setup arcs by up to 195 ps (``run_i``,
-``rst_n``). Meeting 20 ps would need the new leaves on a branch whose wire
-does not move and the new reset and enable loads deeper in their trees; no
-trial of that was made. The chip does not rely on the views' figures for its
-sign-off beyond its own top paths, and the project's flat timing of the ECO'd
-chip passes (Release 1.4). The miss stands in ``signoff/pending``.
+``reg_rdata_o`` now leaves through the readback's OR gates, without the port
+buffers, so its clock-to-output grows by up to 0.47 ns. The later clock moves
+other outputs by up to 143 ps (``hit_data_o``) and input setup arcs by up to
+0.31 ns (``rst_n``). Meeting 20 ps would need the new leaves on nets whose
+wires do not move, the new reset and enable loads deeper in their trees and a
+port buffer after the readback's OR; no trial of that was made. The chip's
+sign-off and the project's flat timing of the ECO'd chip judge the new views
+and netlists (Release 1.4). The miss stands in ``signoff/pending``.
 
 Not checked
 -----------

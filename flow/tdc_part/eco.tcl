@@ -225,12 +225,14 @@ if {$stage eq "patch"} {
     }
 
     # connections
+    set moved_ports {}
     foreach record $patch {
         lassign $record kind name pin net_name
         if {$kind ne "connect"} continue
         set net [find_object Net $net_name]
         if {$name eq "PORT"} {
             set bterm [find_object BTerm $pin]
+            lappend moved_ports [list $bterm [$bterm getNet]]
             $bterm disconnect
             $bterm connect $net
             continue
@@ -239,6 +241,19 @@ if {$stage eq "patch"} {
         if {$iterm eq "NULL"} { error "patch: $name has no pin $pin" }
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
         $iterm connect $net
+    }
+
+    # A port keeps a net of its own name, as the netlist writes it. The net that it left is renamed, since
+    # the patch may still read it, and the port's new net takes the port's name.
+    set index 0
+    foreach item $moved_ports {
+        lassign $item bterm old_net
+        set port_net [$bterm getNet]
+        if {[$old_net getName] eq [$bterm getName]} {
+            $old_net rename eco_port_net_$index
+            $port_net rename [$bterm getName]
+            incr index
+        }
     }
 
     # dead cells and their empty nets
