@@ -20,6 +20,27 @@ ixora_tdc,setup_slack_ns,0.321535
 ixora_tdc,synth_cells,4004
 ixora_tdc,timed_endpoints,5178
 ixora_tdc,wire_length_um,519975
+ixora_tdc_eco,bench_cycles,53852
+ixora_tdc_eco,bench_idle_from_ns,22533
+ixora_tdc_eco,bench_idle_to_ns,42533
+ixora_tdc_eco,bench_link_mhits_per_s,12.5
+ixora_tdc_eco,bench_sustained_from_ns,69513
+ixora_tdc_eco,bench_sustained_to_ns,169516
+ixora_tdc_eco,bench_workload_mhits_per_s,11.96
+ixora_tdc_eco,cell_area_um2,102216
+ixora_tdc_eco,core_area_um2,5.09319e+06
+ixora_tdc_eco,die_area_um2,9.07261e+06
+ixora_tdc_eco,excepted_endpoints,3910
+ixora_tdc_eco,exceptions,30
+ixora_tdc_eco,hold_slack_ns,0.081679
+ixora_tdc_eco,max_delays_ns,87.353
+ixora_tdc_eco,multicycles,2
+ixora_tdc_eco,period_ns,6.451
+ixora_tdc_eco,power_mw,32.022
+ixora_tdc_eco,setup_slack_ns,0.23844
+ixora_tdc_eco,synth_cells,4004
+ixora_tdc_eco,timed_endpoints,5178
+ixora_tdc_eco,wire_length_um,519975
 tdc_part,bench_cycles,53852
 tdc_part,bench_idle_from_ns,22533
 tdc_part,bench_idle_to_ns,42533
