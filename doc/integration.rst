@@ -12,9 +12,12 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels and writes the views below into
-``build/handoff/tdc_part/`` and ``build/handoff/ixora_tdc/``. Each view is made
-by the stage or script named beside it from the final database of its level,
-and none is committed. Corner names are those of the kit's Liberty files, each
+``build/handoff/tdc_part/`` and ``build/handoff/ixora_tdc/``. From release 1.4
+these are the views of the ECO'd levels (Plan, Tube mask ECO), made from
+``build/tdc_part_eco`` and ``build/ixora_tdc_eco`` under the levels' own names;
+the chip's netlist, DEF and SPEF are release 1.3's, and its GDS merges the
+ECO'd partition. Each view is made by the stage or script named beside it from
+the final database of its level, and none is committed. Corner names are those of the kit's Liberty files, each
 with its own RC corner:
 
 ======== ================= ============================================

@@ -936,7 +936,7 @@ Targets
 ====================================== =============== ==========================
 Item                                   Released 1.3    After the ECO
 ====================================== =============== ==========================
-partition cells added                  --              at most 500, from the trial
+partition cells added                  --              at most 520, from the trial
 released cells moved or resized        --              0 at both levels
 top cells changed                      --              0
 partition pins, outline                as released     unchanged

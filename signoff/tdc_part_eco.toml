@@ -105,4 +105,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 520

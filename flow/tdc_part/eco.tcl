@@ -308,6 +308,26 @@ if {$stage eq "patch"} {
     set new_names {}
     foreach inst $new_cells { dict set new_names [$inst getName] 1 }
     set new_nets [lmap record $patch { expr {[lindex $record 0] eq "net" ? [db_name [lindex $record 1]] : [continue]} }]
+
+    # A port that a new gate drives gets a buffer of its own, as every released port has.
+    set index 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [set driver [output_iterm $net]] eq ""} continue
+        if {![dict exists $new_names [[$driver getInst] getName]]} continue
+        set inner [odb::dbNet_create $block eco_port_in_$index]
+        $driver disconnect
+        $driver connect $inner
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_port_buffer_$index]
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+        lappend new_cells $buffer
+        dict set new_names [$buffer getName] 1
+        lappend new_nets eco_port_in_$index
+        incr index
+    }
+    global_connect
+    puts "place: $index ports driven by new gates take buffers of their own"
     set before [net_pins]
     set untouched [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]} }]
 
