@@ -68,16 +68,16 @@ tdc_part_eco,bench_link_mhits_per_s,12.5
 tdc_part_eco,bench_sustained_from_ns,69513
 tdc_part_eco,bench_sustained_to_ns,169516
 tdc_part_eco,bench_workload_mhits_per_s,11.96
-tdc_part_eco,cell_area_um2,529074
+tdc_part_eco,cell_area_um2,530402
 tdc_part_eco,core_area_um2,1.08167e+06
 tdc_part_eco,die_area_um2,1.10009e+06
-tdc_part_eco,excepted_endpoints,2512
+tdc_part_eco,excepted_endpoints,2544
 tdc_part_eco,exceptions,13
-tdc_part_eco,hold_slack_ns,0.072631
+tdc_part_eco,hold_slack_ns,0.086235
 tdc_part_eco,max_delays_ns,14.5
 tdc_part_eco,period_ns,6.451
-tdc_part_eco,power_mw,2.39552
-tdc_part_eco,setup_slack_ns,0.093939
-tdc_part_eco,synth_cells,23745
-tdc_part_eco,timed_endpoints,22641
-tdc_part_eco,wire_length_um,1.45706e+06
+tdc_part_eco,power_mw,2.4084
+tdc_part_eco,setup_slack_ns,0.296508
+tdc_part_eco,synth_cells,23764
+tdc_part_eco,timed_endpoints,22737
+tdc_part_eco,wire_length_um,1.47117e+06
