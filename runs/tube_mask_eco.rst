@@ -32,9 +32,9 @@ Trial Change                                       Endpoints Copied Setup   Wors
 8     a copy of the driver for new loads of a full 146       325    +0.23   read data; the partition signs off, but the
       net (fanout 10 and 9 in trial 7)                                      chip's sign-off finds its view's minimum
                                                                             period 6.549 ns, over the 6.451 ns clock
-9     the readback in 16 flops of its own, ORed at 178       347    +0.40   read data, as released; minimum period
-      the port; leaves on as many parent nets as                            6.379 ns
-      they need
+9     the readback in 16 flops of its own, ORed at 178       347    +0.42   read data, as released; minimum period
+      the port through a port buffer; leaves on as                          6.347 ns; sign-off passes at both levels
+      many parent nets as they need
 ===== ============================================ ========= ====== ======= ===============================================
 
 Trial 1 showed that a mask on the edge strobe changes the function of every
@@ -77,19 +77,22 @@ The layout stages (``eco_place.log``, ``eco_route.log``)::
    scan: chain 0 has 1277 flops, 1229 before, 48 new, ends at u_out.hit_data\[23\]$_DFFE_PP0P_
    loads: 45 buffers for far loads on released nets
    route: 0 antenna violations, 0 wiring faults, 0 nets without wires
-   route: clock net clknet_5_16__f__00155_ routed again, from 151.6 um and 27 vias to 254.3 um and 35 vias
+   route: clock net clknet_5_16__f__00155_ routed again, from 151.6 um and 27 vias to 249.5 um and 39 vias
 
-495 cells were added (the patch's gates, 48 flops, six leaf buffers on three
-parent nets, three driver copies, 45 buffers for far loads and the repair's
-buffers) and eight removed, the port buffers of ``reg_rdata_o`` whose place
-the readback's OR gates take. No released cell moved or changed size. The
+511 cells were added (the patch's gates, 48 flops, six leaf buffers on three
+parent nets, three driver copies, 45 buffers for far loads, 16 port buffers
+and the repair's buffers) and eight removed, the port buffers of
+``reg_rdata_o`` that the readback's OR gates and their new port buffers
+replace. The partition's rows are then 64.03% full, over the 62% +-2 of the
+floorplan target, which the ECO cannot meet without a new outline
+(``signoff/pending``). No released cell moved or changed size. The
 nearest leaf of the root-gated branch with fanout to spare is 215 um from the
 register decode, so the new flops hang on new leaf buffers. Their three
-parent nets were routed again (up to 103 um more wire), and other clock nets
+parent nets were routed again (up to 98 um more wire), and other clock nets
 were pushed aside by the detailed router. In a timing session of each final
-database at the slow corner, every released clock sink arrives 8 to 71 ps
-later than in release 1.3 (550 of 4,956 by more than 20 ps, the most at
-``u_control.t0[54]``).
+database at the slow corner, every released clock sink arrives 9 to 78 ps
+later than in release 1.3 (1,556 of 4,956 by more than 20 ps, the most at
+``u_control.t0[35]``).
 
 Views
 -----
@@ -97,17 +100,18 @@ Views
 The ECO'd partition's timing views differ from the released ones by more than
 20 ps at most ports (``make eco-views``)::
 
-   corner slow: worst timing difference 821.357 ps at test_mode_i from clk hold_rising rise_constraint,
-   worst capacitance difference 12.5000 fF at reg_rdata_o[6] capacitance
+   FAIL slow: 1858.755 ps at reg_rdata_o[15] from clk rising_edge sdf_cond 1'b1 rise_transition, above 20 ps
+   FAIL slow: 11.6000 fF at reg_rdata_o[6] capacitance, above 1 fF
 
 The hold arcs of ``test_mode_i`` and ``scan_en_i`` grow by 0.82 and 0.52 ns,
 since the new flops' reset and scan enable pins hang on nets near the ports.
-``reg_rdata_o`` now leaves through the readback's OR gates, without the port
-buffers, so its clock-to-output grows by up to 0.47 ns. The later clock moves
+``reg_rdata_o`` now leaves through the readback's OR gates and new port
+buffers placed beside the gates, so its output transition grows by up to
+1.86 ns and its clock-to-output with it. The later clock moves
 other outputs by up to 143 ps (``hit_data_o``) and input setup arcs by up to
 0.31 ns (``rst_n``). Meeting 20 ps would need the new leaves on nets whose
 wires do not move, the new reset and enable loads deeper in their trees and a
-port buffer after the readback's OR; no trial of that was made. The chip's
+port buffer beside each port; no trial of that was made. The chip's
 sign-off and the project's flat timing of the ECO'd chip judge the new views
 and netlists (Release 1.4). The miss stands in ``signoff/pending``.
 
