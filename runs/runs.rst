@@ -376,7 +376,7 @@ routing at both levels.
      - 0 / 0
      - die 9.073 mm2, column 62.28%
      - release_1_3
-   * - ECO trial 1 to 6 (c7c1d35 to dc61d5a)
+   * - ECO trials 1 to 6 (c7c1d35 to dc61d5a)
      - tdc_part_eco
      - route
      - -2.41 to -0.44
@@ -386,23 +386,23 @@ routing at both levels.
      - 0
      - 290 to 594 cells copied
      - tube_mask_eco
-   * - ECO trial 7 (dc61d5a)
-     - tdc_part_eco
-     - route
-     - +0.228
-     - 0
-     - +0.219 / +0.060
-     - --
-     - 0
-     - 457 cells added
-     - tube_mask_eco
-   * - ECO (ef16afb)
-     - tdc_part_eco
+   * - ECO trial 8 (ef16afb)
+     - tdc_part_eco, ixora_tdc_eco
      - sign-off
-     - +0.094
+     - +0.094; chip view period -0.098
      - 0
      - +0.230 / +0.073
      - --
      - 0 / 0
-     - 459 cells added, none moved, rows 63.87%
+     - 459 cells added
      - tube_mask_eco
+   * - ECO trial 9, release 1.4 (5742f39)
+     - tdc_part_eco
+     - sign-off
+     - +0.297
+     - 0
+     - +0.231 / +0.086
+     - --
+     - 0 / 0
+     - 511 cells added, 8 removed, none moved; rows 64.03%
+     - release_1_4

@@ -32,13 +32,13 @@ ixora_tdc_eco,core_area_um2,5.09319e+06
 ixora_tdc_eco,die_area_um2,9.07261e+06
 ixora_tdc_eco,excepted_endpoints,3910
 ixora_tdc_eco,exceptions,30
-ixora_tdc_eco,hold_slack_ns,0.081679
+ixora_tdc_eco,hold_slack_ns,0.074189
 ixora_tdc_eco,max_delays_ns,87.353
 ixora_tdc_eco,multicycles,2
 ixora_tdc_eco,period_ns,6.451
-ixora_tdc_eco,power_mw,32.022
-ixora_tdc_eco,setup_slack_ns,0.23844
-ixora_tdc_eco,synth_cells,4004
+ixora_tdc_eco,power_mw,32.0744
+ixora_tdc_eco,setup_slack_ns,0.131704
+ixora_tdc_eco,synth_cells,4029
 ixora_tdc_eco,timed_endpoints,5178
 ixora_tdc_eco,wire_length_um,519975
 tdc_part,bench_cycles,53852
