@@ -27,7 +27,7 @@ Trial Change                                       Endpoints Copied Setup   Wors
 6     every endpoint rebuilt at its own pin        146       290    -0.44   mask flops' enable from the late register
                                                                             decode
 7     placement: flops beside their inputs, joins  146       318    +0.23   read data, +0.23; a registered decode gave
-      beside their released pins, kept hold gate                           +0.08 more but moved ``reg_addr_i``'s setup
+      beside their released pins, kept hold gate                            +0.08 more but moved ``reg_addr_i``'s setup
                                                                             arc by 824 ps and was taken out
 8     a copy of the driver for new loads of a full 146       325    +0.23   read data; the partition signs off, but the
       net (fanout 10 and 9 in trial 7)                                      chip's sign-off finds its view's minimum
