@@ -89,20 +89,35 @@ and the ECO'd levels from them. Its final DEFs have the same MD5 sums as the
 working checkout's: release 1.3's tdc_part 611f269b225d2975eabed74a9ec7455a
 and ixora_tdc 812acf285e10c7e727fc2c3e0af3d395, the ECO'd partition
 573813e098ba4953e8c3814d824d4709, and the ECO'd chip's DEF is release 1.3's.
-Its partition's sign-off:
+Both sign-off runs passed, the record check included (the chip's rows
+in e1ae70b are those of the chip's first run on trial 8, whose top figures the
+final database keeps within 2%):
 
 .. code-block:: text
 
+   make signoff, clean checkout
+   PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS tdc_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       18 of 18 items passed, 85 s
+   PASS  drc          3 of 3 items passed, 2549 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ixora_tdc_eco: 32 passed; not applicable: rebuilt, faults
 
-CLEAN_CHIP
+Its ``make eco-checks`` then failed, as expected, on the views and on the
+partition's utilization, whose pending row came after e1ae70b (f9024b2); the
+die area stood as pending. Its flat timing, clock tree and flow checks passed,
+and its simulation checks were still running (the partition's scan shift had
+passed) when the session ended, so the clean checkout's idle power, reset,
+restart, equivalence and register trace steps did not finish; the working
+checkout's runs of the same steps on the same databases passed (above).
 
 Not run
 -------
 
 ``signoff run --release`` was not run on either ECO'd level: the last
 database came too late in the session for both release runs beside the clean
-checkout's ``make signoff``. ``.ci/run`` was not run to its end on the release
+checkout's ``make signoff``, which ran to its simulation checks only. ``.ci/run`` was not run to its end on the release
 commit (a first try failed at once, because CI's function checks read the
 patched sources before any rule laid them; the rule was added, and the retry
 was stopped to leave the machine to the sign-off runs). The idle power of a
