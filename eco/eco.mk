@@ -19,8 +19,8 @@ eco-sources: $(ECO_SOURCES)/done
 
 # the patched partition, synthesized with the released settings
 tdc_part_eco_TOP := $(tdc_part_TOP)
-# the patch adds one file, the kept OR of the mask's readback
-ECO_RTL_ADDED := rtl/lib/bus_join.sv
+# RTL files that the patch adds beside the released ones (the kept OR of the mask's readback)
+ECO_RTL_ADDED := $(filter-out $(wildcard rtl/*/*.sv),$(patsubst b/%,%,$(shell sed -n 's|^+++ \(b/rtl/[^[:space:]]*\).*|\1|p' eco/rtl.patch)))
 tdc_part_eco_RTL := $(sort $(patsubst %,$(ECO_SOURCES)/%,$(tdc_part_RTL) $(ECO_RTL_ADDED)))
 tdc_part_eco_MACROS := $(tdc_part_MACROS)
 tdc_part_eco_SDC := $(tdc_part_SDC)

@@ -63,7 +63,8 @@ $(ECO_RESULTS)/final_open.odb: $(ECO_RESULTS)/final.odb flow/ixora_tdc/export.tc
 
 # GDS
 # The same merge, seal ring and fill as the released chip, with the ECO'd partition's GDS in place of the
-# released one.
+# released one. The steps are written out again, since the released rule names the released folder and its
+# make include is frozen with release 1.3.
 eco_layouts := $(filter-out $(PARTITION_GDS),$(ixora_tdc_layouts)) $(ECO_PARTITION)/final.gds
 
 $(ECO_RESULTS)/gds.stamp: $(ECO_RESULTS)/final.odb FORCE
