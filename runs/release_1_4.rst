@@ -76,6 +76,14 @@ power by clock branch rose by 0.008 mW at most (the partitions' trunk), and by
 0.011 mW on the chip, within the 0.03 mW bound, so no branch needed an
 explanation beyond the record.
 
+Pictures
+--------
+
+``doc/images/tdc_part_eco.png`` shows the ECO'd partition of 5742f39 (final
+DEF 573813e098ba4953e8c3814d824d4709) with its 511 added cells in red, drawn by
+``make pictures-eco``. The chip's picture in the README is release 1.3's,
+whose top layout the ECO keeps.
+
 Clean checkout
 --------------
 
