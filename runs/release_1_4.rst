@@ -115,9 +115,10 @@ final database keeps within 2%):
 Its ``make eco-checks`` then failed, as expected, on the views and on the
 partition's utilization, whose pending row came after e1ae70b (f9024b2); the
 die area stood as pending. Its flat timing, clock tree and flow checks passed,
-and its simulation checks were still running (the partition's scan shift had
-passed) when the session ended, so the clean checkout's idle power, reset,
-restart, equivalence and register trace steps did not finish; the working
+and so did its scan shift at both levels, four-state reset on the RTL and the
+netlist and the restart monitor. Its idle power comparison was running when it
+was stopped to land, so the clean checkout's idle power, partition clock,
+TopMetal2, equivalence and register trace steps did not finish; the working
 checkout's runs of the same steps on the same databases passed (above).
 
 Not run
