@@ -115,7 +115,8 @@ set utilization [expr {$cells_area / $rows_area}]
 set figure [format "%.2f%% (%.0f um2 of placed cells over %.0f um2 of rows in the %s, target %.0f%% +-2)" \
     [expr {100 * $utilization}] $cells_area $rows_area $region [expr {100 * $utilization_target}]]
 if {$stage eq "final"} {
-    judge [expr {abs($utilization - $utilization_target) <= 0.02}] utilization $figure
+    judge_listed [expr {abs($utilization - $utilization_target) <= 0.02}] utilization $figure \
+        $pending_level.floorplan.utilization
 } else {
     note utilization "$figure, judged on the final layout"
     lappend unjudged utilization
@@ -471,18 +472,9 @@ if {$level eq "ixora_tdc"} {
     set die_area [expr {[um [$die dx]] * [um [$die dy]] / 1e6}]
     note die_area [format "%.3f mm2, %.2f x %.2f mm" $die_area [expr {[um [$die dx]] / 1e3}] [expr {[um [$die dy]] / 1e3}]]
     set figure [format "%.3f mm2, at most 7 mm2" $die_area]
-    set row [pending_row $level.floorplan.die_area_limit]
-    if {$die_area <= 7.0 && $row ne ""} {
-        item FAIL die_area_limit "$figure, met, so the pending row [lindex $row 0] must go"
-    } elseif {$die_area <= 7.0} {
-        item PASS die_area_limit $figure
-    } elseif {$row ne ""} {
-        item PASS die_area_limit "$figure, pending as [lindex $row 0]: [lindex $row 1]"
-    } else {
-        item FAIL die_area_limit "$figure, not listed as $level.floorplan.die_area_limit in $pending_file"
-    }
+    judge_listed [expr {$die_area <= 7.0}] die_area_limit $figure $pending_level.floorplan.die_area_limit
 }
 
 if {[llength $unjudged]} { puts "not judged at stage $stage: [join $unjudged {, }]" }
-puts "check_floorplan: [expr {$failures ? "FAIL, $failures items" : "PASS"}]"
+puts [verdict check_floorplan]
 exit [expr {$failures ? 1 : 0}]

@@ -181,22 +181,14 @@ foreach {name check corner mode} $slack_items {
         continue
     }
     set figure [format "%.3f ns, %s" $slack $parasitics]
-    set key $level.flow.$name
-    set row [pending_row $key]
     if {$check eq "hold" && [before cts]} {
         note $name "$figure, not judged at stage $stage, repaired from stage cts"
         lappend unjudged $name
-    } elseif {$slack >= 0 && $row ne ""} {
-        item FAIL $name "$figure, met, so the pending row [lindex $row 0] must go"
-    } elseif {$slack >= 0} {
-        item PASS $name $figure
-    } elseif {$row ne ""} {
-        item PASS $name "$figure, pending as [lindex $row 0]: [lindex $row 1]"
     } else {
-        item FAIL $name "$figure, not listed as $key in $pending_file"
+        judge_listed [expr {$slack >= 0}] $name $figure $pending_level.flow.$name
     }
 }
 
 if {[llength $unjudged]} { puts "not judged at stage $stage: [join $unjudged {, }]" }
-puts "check_flow: [expr {$failures ? "FAIL, $failures items" : "PASS"}]"
+puts [verdict check_flow]
 exit [expr {$failures ? 1 : 0}]

@@ -19,7 +19,7 @@ check_env = $(call layout_env,$(1)) FLOW_THREADS=$(CHECK_THREADS) $(check_views_
 check_log = $(call check_work,$(1))/$(2)_$(basename $(notdir $(call check_database,$(1)))).log
 check_run = mkdir -p $(call check_work,$(1)) && \
 	$(call check_env,$(1)) $(3) $(LAYOUT) scripts/check_$(2).tcl > $(call check_log,$(1),$(2)) 2>&1; \
-	status=$$$$?; grep -E '^(PASS|FAIL|----|     |check_|not judged)' $(call check_log,$(1),$(2)); \
+	status=$$$$?; grep -E '^(PASS|FAIL|MISS|----|     |check_|not judged)' $(call check_log,$(1),$(2)); \
 	[ $$$$status -eq 0 ] || { grep -E '^Error' $(call check_log,$(1),$(2)); exit 1; }
 
 define check_targets

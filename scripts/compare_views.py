@@ -5,6 +5,7 @@ import argparse
 import bisect
 import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -319,6 +320,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
     parser.add_argument("--time-limit-ps", type=float, default=20.0)
     parser.add_argument("--cap-limit-ff", type=float, default=1.0)
+    parser.add_argument("--pending-key", help="a row of the pending list that lets the comparison stand unmet")
     arguments = parser.parse_args()
 
     failures = []
@@ -356,11 +358,36 @@ def main():
         if worst_cap[0] > arguments.cap_limit_ff:
             failures.append(f"{corner}: {worst_cap[0]:.4f} fF at {worst_cap[1]}, above {arguments.cap_limit_ff:g} fF")
 
+    # a miss stands only while its key is in the pending list, and a met comparison fails while it still is
+    row = pending_row(arguments.pending_key) if arguments.pending_key else ""
+    limits = f"limits {arguments.time_limit_ps:g} ps, {arguments.cap_limit_ff:g} fF, corners {' '.join(arguments.corners)}"
+    # only differences over the limits can be listed: a view not read, or pins and arcs in one view only, fail
+    unlisted = [failure for failure in failures if not failure.endswith(("ps", "fF"))]
     for failure in failures:
-        print(f"FAIL {failure}")
-    print(f"compare_views: {'FAIL' if failures else 'PASS'} (limits {arguments.time_limit_ps:g} ps, "
-          f"{arguments.cap_limit_ff:g} fF, corners {' '.join(arguments.corners)})")
+        print(f"{'MISS' if row and not unlisted else 'FAIL'} {failure}")
+    if failures and row and not unlisted:
+        print(f"compare_views: PASS but for {len(failures)} listed miss{'es' if len(failures) > 1 else ''} ({limits}), "
+              f"listed in {pending_file()} as {row.split()[0]}")
+        return 0
+    if not failures and row:
+        print(f"compare_views: FAIL, met, so the pending row {row.split()[0]} must go ({limits})")
+        return 1
+    print(f"compare_views: {'FAIL' if failures else 'PASS'} ({limits})")
     return 1 if failures else 0
+
+
+def pending_file():
+    return os.environ.get("CHECK_PENDING", "signoff/pending")
+
+
+def pending_row(key):
+    """The row of the pending list that matches key, read by the project's own Tcl reader, or an empty string."""
+    reader = os.path.join(os.path.dirname(os.path.abspath(__file__)), "pending.tcl")
+    answer = subprocess.run(["tclsh"], input=f"source {{{reader}}}\nputs [pending_row {key}]\n",
+                            capture_output=True, text=True)
+    if answer.returncode != 0:
+        raise SystemExit(f"compare_views: FAIL, could not read the pending list: {answer.stderr.strip()}")
+    return answer.stdout.strip()
 
 
 if __name__ == "__main__":

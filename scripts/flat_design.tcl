@@ -28,13 +28,19 @@ set ::clock_tree_built 1
 
 # items
 set failures 0
+set listed_misses {}
+# MISS: unmet, and listed in the pending list, so that it does not fail the check
 proc item {verdict name figure} {
     puts [format "%-4s %-34s %s" $verdict $name $figure]
-    if {$verdict ne "PASS"} { incr ::failures }
+    if {$verdict eq "MISS"} {
+        lappend ::listed_misses $name
+    } elseif {$verdict ne "PASS"} {
+        incr ::failures
+    }
 }
 proc note {name figure} { puts [format "%-4s %-34s %s" ---- $name $figure] }
 
-# A miss passes only while its key stands in the pending list, and a met item fails while it still does.
+# A miss stands only while its key is in the pending list, and a met item fails while it still is.
 proc judge {ok name figure} {
     set key $::level.$::script_name.$name
     set row [pending_row $key]
@@ -43,13 +49,20 @@ proc judge {ok name figure} {
     } elseif {$ok} {
         item PASS $name $figure
     } elseif {$row ne ""} {
-        item PASS $name "$figure, pending as [lindex $row 0]: [lindex $row 1]"
+        item MISS $name "$figure, listed in $::pending_file as [lindex $row 0]: [lindex $row 1]"
     } else {
         item FAIL $name "$figure, not listed as $key in $::pending_file"
     }
 }
 proc finish {} {
-    puts "$::script_name: [expr {$::failures ? "FAIL, $::failures items" : "PASS"}]"
+    if {$::failures} {
+        puts "$::script_name: FAIL, $::failures items"
+    } elseif {[llength $::listed_misses]} {
+        set count [llength $::listed_misses]
+        puts "$::script_name: PASS but for $count listed miss[expr {$count > 1 ? "es" : ""}]: [join $::listed_misses {, }]"
+    } else {
+        puts "$::script_name: PASS"
+    }
     exit [expr {$::failures ? 1 : 0}]
 }
 

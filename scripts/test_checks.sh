@@ -16,10 +16,11 @@ run_check() {
     $MAKE -s --no-print-directory "check-$check-$level" CHECK_WORK="$work" "$@" > "$log" 2>&1
 }
 
-# the verdict of an item: FAIL if any of its lines fails, else PASS, or ---- where nothing was judged
+# the verdict of an item: FAIL if any of its lines fails, else MISS if one is a listed miss, else PASS, or ----
+# where nothing was judged
 verdict() {
     awk -v item="$2" '$2 == item { seen[$1] = 1 }
-        END { if (seen["FAIL"]) print "FAIL"; else if (seen["PASS"]) print "PASS"; else if (seen["----"]) print "----"; else print "none" }' "$1"
+        END { if (seen["FAIL"]) print "FAIL"; else if (seen["MISS"]) print "MISS"; else if (seen["PASS"]) print "PASS"; else if (seen["----"]) print "----"; else print "none" }' "$1"
 }
 
 failures=0
@@ -87,6 +88,9 @@ grep -v '^#' $cases/cases.txt | while read -r fault level check input source sta
         echo x >> "$work/failed"
     elif [ "$expect" = PASS ] && [ "$damaged" != PASS ]; then
         echo "FAIL $fault: $item gave $damaged on the damaged copy, expected PASS"
+        echo x >> "$work/failed"
+    elif [ "$expect" = MISS ] && { [ "$damaged" != MISS ] || [ $exit_status -ne 0 ]; }; then
+        echo "FAIL $fault: $item gave $damaged with exit $exit_status on the damaged copy, expected a listed miss"
         echo x >> "$work/failed"
     else
         echo "PASS $fault: $level $check $item $damaged ($figure)"

@@ -14,14 +14,15 @@ done
 passed=0
 failed=0
 
-# case NAME STATUS LINE FOLDER: compares VIEWS with FOLDER
+# case NAME STATUS LINE FOLDER [ARGUMENTS]: compares VIEWS with FOLDER
 case_run() {
     name=$1
     expected=$2
     line=$3
     folder=$4
+    shift 4
     log=$work/$name.log
-    $compare "$views" "$folder" > "$log" 2>&1
+    $compare "$views" "$folder" "$@" > "$log" 2>&1
     status=$?
     if [ "$status" -eq "$expected" ] && grep -Eq "$line" "$log"; then
         echo "PASS $name: exit $status, $(grep -E "$line" "$log" | head -1 | sed 's/^ *//')"
@@ -103,6 +104,20 @@ case_run limit_note 0 '^  note: hit_ready_i max_transition 2507\.350 ps released
 # an arc that only the release has
 changed arc_dropped hit_ready_i drop 0
 case_run arc_dropped 1 'FAIL hit_ready_i arc from clk hold_rising only in' "$work/arc_dropped"
+
+# a pending row lets a difference over the limits stand as a listed miss, fails once the views agree, and
+# lists no view that can't be read or arc in one view only
+printf 'tdc_part_eco.views.port_match  a test row\n' > "$work/pending"
+export CHECK_PENDING=$work/pending
+case_run arc_30ps_listed 0 '^compare_views: PASS but for 1 listed miss ' \
+    "$work/arc_30ps" --pending-key tdc_part_eco.views.port_match
+case_run same_listed 1 '^compare_views: FAIL, met, so the pending row tdc_part_eco\.views\.port_match must go' \
+    "$views" --pending-key tdc_part_eco.views.port_match
+case_run arc_dropped_listed 1 '^FAIL slow: 1 pins, arcs or tables in one view only' \
+    "$work/arc_dropped" --pending-key tdc_part_eco.views.port_match
+case_run arc_30ps_other_key 1 '^FAIL slow: 30\.000 ps at hit_valid_o' \
+    "$work/arc_30ps" --pending-key tdc_part_eco.views.other
+unset CHECK_PENDING
 
 # a view that is missing can't be compared
 mkdir -p "$work/missing"

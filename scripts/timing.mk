@@ -56,7 +56,7 @@ timing_run = mkdir -p $(TIMING_WORK) && status=0; \
 		$(4) FLOW_THREADS=$(TIMING_THREADS) CHECK_PENDING=$(TIMING_PENDING) TIMING_MODE=$$mode \
 		TIMING_CORNER=$$corner TIMING_SDC=$(TIMING_SDC_DIR)/$(2).$$mode.sdc TIMING_REPORTS=$(TIMING_WORK)/$(3) \
 			$(LAYOUT) scripts/$(1).tcl > $$log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL|----|     |$(1):)' $$log; grep -E '^Error' $$log; \
+		grep -E '^(PASS|FAIL|MISS|----|     |$(1):)' $$log; grep -E '^Error' $$log; \
 	done; done; exit $$status
 
 timing-flat:
@@ -76,7 +76,7 @@ timing-tm2:
 	@TM2_LEVEL=ixora_tdc TM2_SPACE_UM=$(TM2_SPACE_UM) TM2_WIDE_UM=$(TM2_WIDE_UM) TM2_RUN_UM=$(TM2_RUN_UM) \
 	TM2_GDS=$(TM2_GDS) TM2_DEF=$(TM2_DEF) TM2_TECH=$(PLATFORM)/sg13g2.lyt TM2_LEFS="$(TECH_LEF)" \
 	CHECK_PENDING=$(TIMING_PENDING) $(PYTHON_EXE) scripts/tm2_spacing.py > $(TIMING_WORK)/tm2_spacing.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|----|     |tm2_spacing:)' $(TIMING_WORK)/tm2_spacing.log; exit $$status
+	status=$$?; grep -E '^(PASS|FAIL|MISS|----|     |tm2_spacing:)' $(TIMING_WORK)/tm2_spacing.log; exit $$status
 
 # every measurement, each going on after another's miss
 timing-checks:

@@ -133,9 +133,10 @@ if count == 0 and row:
 elif count == 0:
     verdict = "PASS"
 elif row:
-    verdict, figure = "PASS", f"{figure}, pending as {row}"
+    verdict, figure = "MISS", f"{figure}, listed in {pending_file} as {row.split()[0]}"
 else:
     verdict, figure = "FAIL", f"{figure}, not listed as {key} in {pending_file}"
 print(f"{verdict:4} {'tm2_spacing':34} {figure}")
-print(f"{name}: {'PASS' if verdict == 'PASS' else 'FAIL, 1 items'}")
-sys.exit(0 if verdict == "PASS" else 1)
+last = {"PASS": "PASS", "MISS": "PASS but for 1 listed miss: tm2_spacing"}.get(verdict, "FAIL, 1 items")
+print(f"{name}: {last}")
+sys.exit(0 if verdict in ("PASS", "MISS") else 1)

@@ -105,7 +105,7 @@ ECO_VIEW_CAP_FF ?= 1
 
 eco-views:
 	@scripts/compare_views.py $(RELEASED_PART)/views $(ECO_PARTITION)/views \
-		--time-limit-ps $(ECO_VIEW_TIME_PS) --cap-limit-ff $(ECO_VIEW_CAP_FF)
+		--time-limit-ps $(ECO_VIEW_TIME_PS) --cap-limit-ff $(ECO_VIEW_CAP_FF) --pending-key tdc_part_eco.views.port_match
 
 test-compare-views:
 	@scripts/test_compare_views.sh $(RELEASED_PART)/views $(ECO_WORK)/compare_views
@@ -124,9 +124,11 @@ eco-timing: $(ECO_RESULTS)/final.odb
 # build folder whose level folders are links to the ECO'd results.
 eco_levels = $(ECO_WORK)/levels
 eco_check = BUILD=$(eco_levels) CHECK_STAGE=final
+# Pending rows of the ECO'd databases are keyed by the ECO'd levels' names.
 eco_check_ixora_tdc = $(eco_check) CHECK_DATABASE=$(ECO_RESULTS)/final.odb CHECK_WORK=$(ECO_WORK)/checks/ixora_tdc \
-	PARTITION_VIEWS=$(ECO_PARTITION)/views
-eco_check_tdc_part = $(eco_check) CHECK_DATABASE=$(ECO_PARTITION)/final.odb CHECK_WORK=$(ECO_WORK)/checks/tdc_part
+	PARTITION_VIEWS=$(ECO_PARTITION)/views CHECK_PENDING_LEVEL=ixora_tdc_eco
+eco_check_tdc_part = $(eco_check) CHECK_DATABASE=$(ECO_PARTITION)/final.odb CHECK_WORK=$(ECO_WORK)/checks/tdc_part \
+	CHECK_PENDING_LEVEL=tdc_part_eco
 
 eco-layout: $(ECO_RESULTS)/timing/done
 	@mkdir -p $(eco_levels)
