@@ -35,6 +35,9 @@ Trial Change                                       Endpoints Copied Setup   Wors
 9     the readback in 16 flops of its own, ORed at 178       347    +0.42   read data, as released; minimum period
       the port through a port buffer; leaves on as                          6.347 ns; sign-off passes at both levels
       many parent nets as they need
+10    trial 9 with the new flops' reset and scan   178       347    +0.36   views still outside 20 ps; minimum period
+      enable on the last nets of their trees, and                           6.593 ns, over the 6.451 ns clock; not
+      no scan link after a flop that drives a port                          taken
 ===== ============================================ ========= ====== ======= ===============================================
 
 Trial 1 showed that a mask on the edge strobe changes the function of every
@@ -109,9 +112,46 @@ since the new flops' reset and scan enable pins hang on nets near the ports.
 buffers placed beside the gates, so its output transition grows by up to
 1.86 ns and its clock-to-output with it. The later clock moves
 other outputs by up to 143 ps (``hit_data_o``) and input setup arcs by up to
-0.31 ns (``rst_n``). Meeting 20 ps would need the new leaves on nets whose
-wires do not move, the new reset and enable loads deeper in their trees and a
-port buffer beside each port; no trial of that was made. The chip's
+0.31 ns (``rst_n``).
+
+Path reports of both final databases at the slow corner, in a timing session
+of each with its own extraction, show where the differences come from:
+
+- the reset tree: the patch joined seven new reset pins to a buffer next to
+  the tree's root (its fanout from 1 to 8) and two to the test-mode reset
+  multiplexer itself, so that every released reset pin's recovery path is
+  0.14 to 0.17 ns longer and the new pins' paths from ``test_mode_i`` are
+  short; the scan enable's new loads sit near its port in the same way;
+- the clock: clock nets whose wires the ECO did not touch carry 6 to 15% more
+  capacitance in the ECO'd extraction (``clknet_2_0_0__00155_`` 0.107 against
+  0.118 pF, ``clknet_4_3_0__00155_`` 0.082 against 0.095 pF), from new wires
+  beside them; the root branch arrives 24 ps later at the input of
+  ``clkbuf_4_3_0__00155_``, 30 ps later at the parent nets of the new leaves
+  and 57 to 81 ps later at those parents' other sinks;
+- scan stitching: a new flop linked after ``u_out.hit_data[0]`` doubles that
+  flop's output load (15 to 31 fF), which adds 72 ps to ``hit_data_o[0]``
+  beside the later clock;
+- the readback: ``reg_rdata_o[15]`` now leaves from the readback flop through
+  an ``sg13g2_or2_1`` (0.374 ns) and a port buffer, and arrives at 3.179 ns
+  against 2.631 ns released; the OR gate alone is more than 20 ps, so no
+  layout of the readback that the plan places at the port meets the bound at
+  ``reg_rdata_o``.
+
+Trial 10 (``runs/tube_mask_eco_trial10.diff``, applied to
+``flow/tdc_part/eco.tcl`` and run as ``make tdc_part_eco`` in a build folder
+of its own) moved each new flop's reset and scan enable pin to the nearest
+last net of its tree with room and took no scan link after a flop that drives
+a port. Worst differences at the slow corner, trial 9 against trial 10:
+``test_mode_i`` 830.6 and 179.2 ps, ``scan_en_i`` 536.2 and 454.9 ps,
+``rst_n`` 302.3 and 177.9 ps, ``hit_data_o`` 167.4 and 87.9 ps, but ``run_i``
+203.2 and 250.8 ps, ``idle_o`` 67.3 and 101.3 ps, ``reg_ack_o`` 76.7 and
+106.4 ps, ``scan_in_i`` 24.0 and 67.3 ps, and ``reg_rdata_o`` 1,858.8 ps in
+both. Its minimum period is 6.593 ns, over the 6.451 ns clock, which the
+chip's sign-off fails (as in trial 8), and the flow's setup slack fell from
++0.42 to +0.36 ns. It was not taken, and trial 9 stays the released
+database. The later clock, from the coupling on untouched clock wires and the
+new leaves' parent nets, and the readback's OR gate are what remain; the
+first would need the new wires kept off the clock's tracks. The chip's
 sign-off and the project's flat timing of the ECO'd chip judge the new views
 and netlists (Release 1.4). The miss stands in ``signoff/pending``.
 
