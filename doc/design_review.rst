@@ -654,9 +654,14 @@ requirements and the released design, before the patch was written.
        with the released ones at every port, with a bound of 20 ps, and the
        flat timing runs on the ECO'd netlists. The ECO as released misses the
        bound (signoff/pending): the new flops' reset and scan enable pins
-       move the hold arcs of ``test_mode_i`` and ``scan_en_i``, and rerouted
-       neighbours move other arcs by up to 0.2 ns.
-     - ``make eco-views``; the project's flat timing of the ECO'd chip
+       move the hold arcs of ``test_mode_i`` and ``scan_en_i``, new wires
+       beside the clock's wires and the new leaves make the released flops'
+       clock later, and the readback's OR gate lengthens ``reg_rdata_o``. A
+       rework with the new reset and scan enable pins deeper in their trees
+       narrowed those two arcs but put the view's minimum period over the
+       clock, and was not taken.
+     - ``make eco-views``, which reads the pending row; trial 10 in the record
+       Tube mask ECO, Views; the project's flat timing of the ECO'd chip
    * - R60. A masked hot tube still opens the falling samples' gate
      - Since release 1.3 the falling-edge samplers drive that gate's enable
        ahead of any mask, so a masked tube at four times the rated rate opens

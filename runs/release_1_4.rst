@@ -1,10 +1,17 @@
 Release 1.4
 ===========
 
-Release 1.4 is commit e1ae70b: release 1.3 with the tube mask made as an ECO on its
+Release 1.4 is commit 745425a: release 1.3 with the tube mask made as an ECO on its
 databases (Plan, Tube mask ECO; ``runs/tube_mask_eco.rst``). Release 1.3's
 RTL, constraints, flow scripts and synthesis script are as locked, and make
-builds its databases from them first.
+builds its databases from them first. Its design (the RTL and bench patches,
+the ECO stages and the sign-off configurations) is that of 5742f39, at which
+both ECO'd levels were first signed off; the commits after it change the
+project's own checks (032ae1d, which prints a pending item as a listed miss
+and keys the ECO'd databases' rows by the ECO'd levels), the pending list's
+reasons and the documents. An earlier tag of the release, e1ae70b, failed
+CI: its floorplan check judged the ECO'd partition's utilization without
+reading the pending list.
 
 Sign-off in the working checkout
 --------------------------------
@@ -84,8 +91,109 @@ DEF 573813e098ba4953e8c3814d824d4709) with its 511 added cells in red, drawn by
 ``make pictures-eco``. The chip's picture in the README is release 1.3's,
 whose top layout the ECO keeps.
 
-Clean checkout
---------------
+Release runs
+------------
+
+``signoff run --release`` ran on both ECO'd levels in the working checkout,
+on the databases signed off above, each with 4 cores and a folder of its own
+(``build/signoff/NAME.release``): the partition's at 032ae1d, the chip's at
+745425a after it, so that the chip's levels check read the partition's
+record run. Both gave SIGNOFF PASS, in 33 and 44 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/tdc_part_eco.toml --release -j 4
+   PASS  frozen       6 of 6 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 360 s
+   PASS  slack        39 of 39 items passed, 810 s
+   PASS  drc          3 of 3 items passed, 1168 s
+   PASS  mutants      2 of 2 items passed, 1962 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS tdc_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   signoff run signoff/ixora_tdc_eco.toml --release -j 4
+   PASS  frozen       18 of 18 items passed, 70 s
+   PASS  slack        48 of 48 items passed, 131 s
+   PASS  lvs          26 of 26 items passed, 703 s
+   PASS  drc          3 of 3 items passed, 2530 s
+   PASS  mutants      2 of 2 items passed, 2615 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ixora_tdc_eco: 32 passed; not applicable: rebuilt, faults
+
+Their figures are those of the record runs: setup +0.297 and +0.132 ns, hold
++0.086 and +0.074 ns at the fast corner.
+
+CI in a clean clone
+-------------------
+
+Commit 032ae1d was cloned into an empty folder with an empty build folder
+(a link to an empty folder under ``/var/cache``) and ``.ci/run`` ran there
+with an empty HOME: ``ci: every step passed``, exit 0, in 38 minutes. It
+rebuilt release 1.3 and the ECO'd partition; their final DEFs have the
+working checkout's MD5 sums (tdc_part 611f269b225d2975eabed74a9ec7455a,
+ixora_tdc 812acf285e10c7e727fc2c3e0af3d395, tdc_part_eco
+573813e098ba4953e8c3814d824d4709). Its ECO layout checks:
+
+.. code-block:: text
+
+   check_floorplan: ixora_tdc, build/ixora_tdc_eco/final.odb, stage final
+   MISS die_area_limit               9.073 mm2, at most 7 mm2, listed in signoff/pending as ixora_tdc_eco.floorplan.die_area_limit
+   check_floorplan: PASS but for 1 listed miss: die_area_limit
+   check_floorplan: tdc_part, build/tdc_part_eco/final.odb, stage final
+   MISS utilization                  64.03% (530402 um2 of placed cells over 828352 um2 of rows in the core, target 62% +-2), listed in signoff/pending as tdc_part_eco.floorplan.utilization
+   check_floorplan: PASS but for 1 listed miss: utilization
+   check_flow: PASS (both ECO'd levels)
+   test_checks: PASS
+   test_eco_patch: 3 passed, 0 failed
+   test_compare_views: 13 passed, 0 failed
+
+make signoff in the clean clone
+-------------------------------
+
+After its CI, the clean clone was fast-forwarded to 745425a (run records,
+the README and the pending list's reasons) and ``make signoff`` ran there at
+the Makefile's 8 threads, on the databases that its CI had built from empty:
+``make tdc_part ixora_tdc`` and the ECO's stages found their content stamps
+current, and the ECO'd chip's GDS was built. It ended with ``signoff: every
+step passed`` in 103 minutes. The ECO'd chip's final DEF is release 1.3's
+(812acf285e10c7e727fc2c3e0af3d395), as in the working checkout.
+
+.. code-block:: text
+
+   make signoff, clean clone at 745425a
+   PASS  frozen       6 of 6 items passed, 141 s
+   PASS  drc          3 of 3 items passed, 1406 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS tdc_part_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  frozen       18 of 18 items passed, 74 s
+   PASS  drc          3 of 3 items passed, 2488 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ixora_tdc_eco: 32 passed; not applicable: rebuilt, faults
+   compare_views: PASS but for 6 listed misses (limits 20 ps, 1 fF, corners slow typ fast), listed in signoff/pending as tdc_part_eco.views.port_match
+   flat_timing: setup_func_slow wns 0.216 ns, hold_func_fast wns 0.064 ns, setup_shift_slow 1.138 ns, hold_shift_fast 0.064 ns: PASS
+   clock_tree: insertion_func_slow 4.040 ns, skew_func_slow 0.617 ns, skew_u_part0_func_slow 0.340 ns: PASS
+   check_floorplan: PASS but for 1 listed miss (die_area_limit at the chip, utilization at the partition)
+   check_flow: PASS (both ECO'd levels)
+   SCAN PASS (both levels), XPROP PASS (RTL and netlist), RESTART PASS
+   eco-power PASS: chip idle 2.813 mW after the ECO against 2.802 mW released, +0.011 mW, limit +0.030 mW (at most 2.832 mW)
+   clock_tree (partition alone): skew_tdc_part_func_slow 0.340 ns: PASS
+   tm2_spacing: PASS
+   equiv-tdc_part: PASS, build/tdc_part_eco/final.v is EQUIVALENT (exit 0), 816 points compared
+   equiv-ixora_tdc: PASS, build/ixora_tdc/final.v is EQUIVALENT (exit 0), 970 points compared
+   register_trace PASS: 321 of 321 registers of u_spectra proved (synthesized and final ECO'd netlists)
+   signoff: every step passed
+
+The clean clone's ``make signoff`` did not rebuild release 1.3 itself: its
+CI had done that from an empty build folder with the same rules, and the
+clone of e1ae70b below rebuilt it inside ``make signoff``.
+
+Clean checkout of e1ae70b
+-------------------------
 
 Commit 5742f39 was cloned into an empty folder with an empty build folder,
 and ``make signoff`` ran there at the Makefile's 8 threads, beside the working
@@ -121,13 +229,15 @@ was stopped to land, so the clean checkout's idle power, partition clock,
 TopMetal2, equivalence and register trace steps did not finish; the working
 checkout's runs of the same steps on the same databases passed (above).
 
+Release 1.3's own configurations
+--------------------------------
+
+Release 1.3's configurations still run on its databases, which the
+working checkout holds with release 1.3's MD5 sums: ``signoff run
+signoff/tdc_part.toml`` gave SIGNOFF PASS with 29 checks in 40 minutes at
+745425a. RELEASED_CHIP_SENTENCE
+
 Not run
 -------
 
-``signoff run --release`` was not run on either ECO'd level: the last
-database came too late in the session for both release runs beside the clean
-checkout's ``make signoff``, which ran to its simulation checks only. ``.ci/run`` was not run to its end on the release
-commit (a first try failed at once, because CI's function checks read the
-patched sources before any rule laid them; the rule was added, and the retry
-was stopped to leave the machine to the sign-off runs). The idle power of a
-masked hot tube is estimated, not simulated.
+The idle power of a masked hot tube is estimated, not simulated.

@@ -406,3 +406,43 @@ routing at both levels.
      - 0 / 0
      - 511 cells added, 8 removed, none moved; rows 64.03%
      - release_1_4
+   * - ECO trial 10 (032ae1d, flow diff in runs/)
+     - tdc_part_eco
+     - route
+     - +0.358
+     - 0
+     - +0.218 / +0.102
+     - --
+     - 0
+     - view period 6.593 ns, over the clock; not taken
+     - tube_mask_eco
+   * - release 1.4 --release (032ae1d, design 5742f39)
+     - tdc_part_eco
+     - sign-off
+     - +0.297
+     - 0
+     - +0.231 / +0.086
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 31 checks
+     - release_1_4
+   * - release 1.4 --release (745425a, design 5742f39)
+     - ixora_tdc_eco
+     - sign-off
+     - +0.132
+     - 0
+     - +0.271 / +0.074
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 32 checks
+     - release_1_4
+   * - release 1.4 make signoff, clean clone (745425a)
+     - tdc_part_eco, ixora_tdc_eco
+     - sign-off
+     - +0.297, +0.132
+     - 0
+     - +0.231 / +0.086, +0.271 / +0.074
+     - --
+     - 0 / 0
+     - every step passed
+     - release_1_4
