@@ -235,7 +235,14 @@ Release 1.3's own configurations
 Release 1.3's configurations still run on its databases, which the
 working checkout holds with release 1.3's MD5 sums: ``signoff run
 signoff/tdc_part.toml`` gave SIGNOFF PASS with 29 checks in 40 minutes at
-745425a. RELEASED_CHIP_SENTENCE
+745425a. ``signoff run signoff/ixora_tdc.toml`` gave SIGNOFF PASS with 31 checks in 38
+minutes, with the partition's run above in ``build/signoff/tdc_part``, which
+its ``lvs`` and ``levels`` checks read. A first chip run stopped with an
+error at ``lvs`` (``nothing shows that this macro is clean``): the
+partition report in that folder was from an earlier session, written before
+the partition's GDS was last built (each build writes the GDS again, with new
+dates, ``runs/gds_repeatability.rst``). That run was stopped and run again
+once the partition's run on the current GDS stood there, and then passed.
 
 Not run
 -------
