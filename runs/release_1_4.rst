@@ -9,7 +9,7 @@ the ECO stages and the sign-off configurations) is that of 5742f39, at which
 both ECO'd levels were first signed off; the commits after it change the
 project's own checks (032ae1d, which prints a pending item as a listed miss
 and keys the ECO'd databases' rows by the ECO'd levels), the pending list's
-reasons and the documents. An earlier tag of the release, e1ae70b, failed
+reasons and the documents. An earlier release commit, e1ae70b, failed
 CI: its floorplan check judged the ECO'd partition's utilization without
 reading the pending list.
 
