@@ -150,6 +150,10 @@ ixora_tdc 812acf285e10c7e727fc2c3e0af3d395, tdc_part_eco
    test_eco_patch: 3 passed, 0 failed
    test_compare_views: 13 passed, 0 failed
 
+``.ci/run`` ran again in a fresh clone of 9a850d2 (run records and documents
+after 745425a), with an empty build folder and an empty HOME: ``ci: every
+step passed``, exit 0, in 33 minutes, with the same three DEF MD5 sums.
+
 make signoff in the clean clone
 -------------------------------
 
