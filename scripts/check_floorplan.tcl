@@ -476,5 +476,5 @@ if {$level eq "ixora_tdc"} {
 }
 
 if {[llength $unjudged]} { puts "not judged at stage $stage: [join $unjudged {, }]" }
-puts [verdict check_floorplan]
+puts [last_line check_floorplan]
 exit [expr {$failures ? 1 : 0}]

@@ -190,5 +190,5 @@ foreach {name check corner mode} $slack_items {
 }
 
 if {[llength $unjudged]} { puts "not judged at stage $stage: [join $unjudged {, }]" }
-puts [verdict check_flow]
+puts [last_line check_flow]
 exit [expr {$failures ? 1 : 0}]

@@ -5,9 +5,10 @@ import argparse
 import bisect
 import os
 import re
-import subprocess
 import sys
 from collections import defaultdict
+
+from pending import PendingError, listed_verdict
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}():;,]|[^\s{}():;,"]+')
 CAP_ATTRIBUTES = ("capacitance", "rise_capacitance", "fall_capacitance")
@@ -330,7 +331,7 @@ def main():
             released, eco = (View(path, arguments.cell) for path in paths)
         except ViewError as error:
             print(f"compare_views: {corner}: {error}")
-            failures.append(f"{corner}: view not read")
+            failures.append((f"{corner}: view not read", False))
             continue
         ports, faults, notes = compare(released, eco)
 
@@ -352,42 +353,32 @@ def main():
         print(f"corner {corner}: worst timing difference {worst_time[0]:.3f} ps at {worst_time[1] or '-'}, "
               f"worst capacitance difference {worst_cap[0]:.4f} fF at {worst_cap[1] or '-'}")
         if faults:
-            failures.append(f"{corner}: {len(faults)} pins, arcs or tables in one view only")
+            failures.append((f"{corner}: {len(faults)} pins, arcs or tables in one view only", False))
         if worst_time[0] > arguments.time_limit_ps:
-            failures.append(f"{corner}: {worst_time[0]:.3f} ps at {worst_time[1]}, above {arguments.time_limit_ps:g} ps")
+            failures.append((f"{corner}: {worst_time[0]:.3f} ps at {worst_time[1]}, above {arguments.time_limit_ps:g} ps", True))
         if worst_cap[0] > arguments.cap_limit_ff:
-            failures.append(f"{corner}: {worst_cap[0]:.4f} fF at {worst_cap[1]}, above {arguments.cap_limit_ff:g} fF")
+            failures.append((f"{corner}: {worst_cap[0]:.4f} fF at {worst_cap[1]}, above {arguments.cap_limit_ff:g} fF", True))
 
-    # a miss stands only while its key is in the pending list, and a met comparison fails while it still is
-    row = pending_row(arguments.pending_key) if arguments.pending_key else ""
+    # Only differences over the limits can stand as listed misses, under the one key that the comparison is
+    # given; a view not read, or pins and arcs in one view only, always fail.
     limits = f"limits {arguments.time_limit_ps:g} ps, {arguments.cap_limit_ff:g} fF, corners {' '.join(arguments.corners)}"
-    # only differences over the limits can be listed: a view not read, or pins and arcs in one view only, fail
-    unlisted = [failure for failure in failures if not failure.endswith(("ps", "fF"))]
-    for failure in failures:
-        print(f"{'MISS' if row and not unlisted else 'FAIL'} {failure}")
-    if failures and row and not unlisted:
-        print(f"compare_views: PASS but for {len(failures)} listed miss{'es' if len(failures) > 1 else ''} ({limits}), "
-              f"listed in {pending_file()} as {row.split()[0]}")
-        return 0
-    if not failures and row:
-        print(f"compare_views: FAIL, met, so the pending row {row.split()[0]} must go ({limits})")
-        return 1
-    print(f"compare_views: {'FAIL' if failures else 'PASS'} ({limits})")
-    return 1 if failures else 0
-
-
-def pending_file():
-    return os.environ.get("CHECK_PENDING", "signoff/pending")
-
-
-def pending_row(key):
-    """The row of the pending list that matches key, read by the project's own Tcl reader, or an empty string."""
-    reader = os.path.join(os.path.dirname(os.path.abspath(__file__)), "pending.tcl")
-    answer = subprocess.run(["tclsh"], input=f"source {{{reader}}}\nputs [pending_row {key}]\n",
-                            capture_output=True, text=True)
-    if answer.returncode != 0:
-        raise SystemExit(f"compare_views: FAIL, could not read the pending list: {answer.stderr.strip()}")
-    return answer.stdout.strip()
+    listable = all(listed for _, listed in failures)
+    verdict, figure = "FAIL" if failures else "PASS", f"{len(failures)} over the limits ({limits})"
+    if arguments.pending_key and listable:
+        try:
+            verdict, figure = listed_verdict(not failures, arguments.pending_key, figure)
+        except PendingError as error:
+            print(f"compare_views: FAIL, {error}")
+            return 1
+    for failure, _ in failures:
+        print(f"{'MISS' if verdict == 'MISS' else 'FAIL'} {failure}")
+    if verdict == "PASS":
+        print(f"compare_views: PASS ({limits})")
+    elif verdict == "MISS":
+        print(f"compare_views: PASS but for {len(failures)} listed miss{'es' if len(failures) > 1 else ''}: {figure}")
+    else:
+        print(f"compare_views: FAIL, {figure}")
+    return 0 if verdict in ("PASS", "MISS") else 1
 
 
 if __name__ == "__main__":

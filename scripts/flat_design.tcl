@@ -26,43 +26,20 @@ if {[llength $parts]} {
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 
-# items
-set failures 0
-set listed_misses {}
-# MISS: unmet, and listed in the pending list, so that it does not fail the check
+# items, one line each; pending.tcl keeps the tally
 proc item {verdict name figure} {
     puts [format "%-4s %-34s %s" $verdict $name $figure]
-    if {$verdict eq "MISS"} {
-        lappend ::listed_misses $name
-    } elseif {$verdict ne "PASS"} {
-        incr ::failures
-    }
+    count_verdict $verdict $name
 }
 proc note {name figure} { puts [format "%-4s %-34s %s" ---- $name $figure] }
 
-# A miss stands only while its key is in the pending list, and a met item fails while it still is.
+# Every judged item may stand unmet while its key (LEVEL.SCRIPT.ITEM) is in the pending list.
 proc judge {ok name figure} {
-    set key $::level.$::script_name.$name
-    set row [pending_row $key]
-    if {$ok && $row ne ""} {
-        item FAIL $name "$figure, met, so the pending row [lindex $row 0] must go"
-    } elseif {$ok} {
-        item PASS $name $figure
-    } elseif {$row ne ""} {
-        item MISS $name "$figure, listed in $::pending_file as [lindex $row 0]: [lindex $row 1]"
-    } else {
-        item FAIL $name "$figure, not listed as $key in $::pending_file"
-    }
+    lassign [listed_verdict $ok $::level.$::script_name.$name $figure] verdict text
+    item $verdict $name $text
 }
 proc finish {} {
-    if {$::failures} {
-        puts "$::script_name: FAIL, $::failures items"
-    } elseif {[llength $::listed_misses]} {
-        set count [llength $::listed_misses]
-        puts "$::script_name: PASS but for $count listed miss[expr {$count > 1 ? "es" : ""}]: [join $::listed_misses {, }]"
-    } else {
-        puts "$::script_name: PASS"
-    }
+    puts [last_line $::script_name]
     exit [expr {$::failures ? 1 : 0}]
 }
 

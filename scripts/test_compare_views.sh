@@ -109,9 +109,9 @@ case_run arc_dropped 1 'FAIL hit_ready_i arc from clk hold_rising only in' "$wor
 # lists no view that can't be read or arc in one view only
 printf 'tdc_part_eco.views.port_match  a test row\n' > "$work/pending"
 export CHECK_PENDING=$work/pending
-case_run arc_30ps_listed 0 '^compare_views: PASS but for 1 listed miss ' \
+case_run arc_30ps_listed 0 '^compare_views: PASS but for 1 listed miss: 1 over the limits .*, listed in .* as tdc_part_eco\.views\.port_match: a test row' \
     "$work/arc_30ps" --pending-key tdc_part_eco.views.port_match
-case_run same_listed 1 '^compare_views: FAIL, met, so the pending row tdc_part_eco\.views\.port_match must go' \
+case_run same_listed 1 '^compare_views: FAIL, 0 over the limits .*, met, so the pending row tdc_part_eco\.views\.port_match must go' \
     "$views" --pending-key tdc_part_eco.views.port_match
 case_run arc_dropped_listed 1 '^FAIL slow: 1 pins, arcs or tables in one view only' \
     "$work/arc_dropped" --pending-key tdc_part_eco.views.port_match

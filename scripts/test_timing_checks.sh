@@ -15,7 +15,8 @@ run_target() {
     $MAKE -s --no-print-directory "$target" TIMING_WORK="$work/$(basename "$log" .log)" "$@" > "$log" 2>&1
 }
 
-# the verdict of an item: FAIL if any of its lines fails, else MISS if one is a listed miss, else PASS, or ---- where it was only noted
+# the verdict of an item: FAIL if any of its lines fails, else MISS if one is a listed miss, else PASS, or ----
+# where it was only noted
 verdict() {
     awk -v item="$2" '$2 == item { seen[$1] = 1 }
         END { if (seen["FAIL"]) print "FAIL"; else if (seen["MISS"]) print "MISS"; else if (seen["PASS"]) print "PASS"; else if (seen["----"]) print "----"; else print "none" }' "$1"

@@ -3,10 +3,11 @@
 # The layout is TM2_GDS, or where that does not exist yet TM2_DEF read with the technology TM2_TECH and the
 # LEFs TM2_LEFS, whose TopMetal2 is then the DEF's own wiring, straps and rings and pins.
 import os
-import subprocess
 import sys
 
 import klayout.db as db
+
+from pending import PendingError, last_line, listed_verdict
 
 name = "tm2_spacing"
 
@@ -118,25 +119,12 @@ figure = f"{count} pairs under {space:g} um, {figure}, rule TM2.bR ({space:g} um
 for pair in violations[:10]:
     print(f"     {pair.distance() * dbu:8.3f} um at {where(pair)}")
 
-# pending rows are read by the project's own Tcl reader, so that every check takes them alike
+# the pending list, as every check of the project reads it
 key = f"{level}.{name}.tm2_spacing"
-reader = os.path.join(os.path.dirname(os.path.abspath(__file__)), "pending.tcl")
-answer = subprocess.run(["tclsh"], input=f"source {{{reader}}}\nputs [pending_row {key}]\n",
-                        capture_output=True, text=True)
-if answer.returncode != 0:
-    fail(f"could not read the pending list: {answer.stderr.strip()}")
-row = answer.stdout.strip()
-pending_file = os.environ.get("CHECK_PENDING", "signoff/pending")
-
-if count == 0 and row:
-    verdict, figure = "FAIL", f"{figure}, met, so the pending row {row.split()[0]} must go"
-elif count == 0:
-    verdict = "PASS"
-elif row:
-    verdict, figure = "MISS", f"{figure}, listed in {pending_file} as {row.split()[0]}"
-else:
-    verdict, figure = "FAIL", f"{figure}, not listed as {key} in {pending_file}"
+try:
+    verdict, figure = listed_verdict(count == 0, key, figure)
+except PendingError as error:
+    fail(str(error))
 print(f"{verdict:4} {'tm2_spacing':34} {figure}")
-last = {"PASS": "PASS", "MISS": "PASS but for 1 listed miss: tm2_spacing"}.get(verdict, "FAIL, 1 items")
-print(f"{name}: {last}")
+print(last_line(name, int(verdict not in ("PASS", "MISS")), ["tm2_spacing"] if verdict == "MISS" else []))
 sys.exit(0 if verdict in ("PASS", "MISS") else 1)
