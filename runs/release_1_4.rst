@@ -240,13 +240,31 @@ Release 1.3's configurations still run on its databases, which the
 working checkout holds with release 1.3's MD5 sums: ``signoff run
 signoff/tdc_part.toml`` gave SIGNOFF PASS with 29 checks in 40 minutes at
 745425a. ``signoff run signoff/ixora_tdc.toml`` gave SIGNOFF PASS with 31 checks in 38
-minutes, with the partition's run above in ``build/signoff/tdc_part``, which
+minutes at d3e0d57 (run records after 745425a), with the partition's run above in ``build/signoff/tdc_part``, which
 its ``lvs`` and ``levels`` checks read. A first chip run stopped with an
 error at ``lvs`` (``nothing shows that this macro is clean``): the
 partition report in that folder was from an earlier session, written before
 the partition's GDS was last built (each build writes the GDS again, with new
 dates, ``runs/gds_repeatability.rst``). That run was stopped and run again
-once the partition's run on the current GDS stood there, and then passed.
+once the partition's run on the current GDS stood there, and then passed:
+
+.. code-block:: text
+
+   signoff run signoff/tdc_part.toml -j 4
+   SIGNOFF PASS tdc_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   signoff run signoff/ixora_tdc.toml -j 4
+   PASS  lvs          26 of 26 items passed, 612 s
+   PASS  drc          3 of 3 items passed, 2252 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ixora_tdc: 31 passed; not applicable: frozen, rebuilt, faults
+
+The commits after 9a850d2 rework how the project's checks judge listed
+misses (db7d89c, one shared verdict in ``scripts/pending.tcl`` and
+``scripts/pending.py``) without changing a verdict: the ECO'd and released
+layout checks, the flat timing and TopMetal2 checks and the view comparison
+gave the same verdicts on the same databases, and their fault tests passed,
+in the working checkout; CI did not run again after that commit.
 
 Not run
 -------

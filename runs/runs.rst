@@ -446,3 +446,13 @@ routing at both levels.
      - 0 / 0
      - every step passed
      - release_1_4
+   * - release 1.3 configurations on release 1.3's databases (745425a, d3e0d57)
+     - tdc_part, ixora_tdc
+     - sign-off
+     - +0.276, +0.322
+     - 0
+     - +0.231 / +0.077, +0.271 / +0.088
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 29 and 31 checks
+     - release_1_4
