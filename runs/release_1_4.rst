@@ -264,7 +264,10 @@ misses (db7d89c, one shared verdict in ``scripts/pending.tcl`` and
 ``scripts/pending.py``) without changing a verdict: the ECO'd and released
 layout checks, the flat timing and TopMetal2 checks and the view comparison
 gave the same verdicts on the same databases, and their fault tests passed,
-in the working checkout; CI did not run again after that commit.
+in the working checkout, and ``.ci/run`` in a fresh clone of 7bae4ae, with
+an empty build folder and an empty HOME, ended with ``ci: every step passed``
+in 34 minutes, with the same three DEF MD5 sums and the new fault case of a
+met item whose row is still there failing the check as it must.
 
 Not run
 -------
