@@ -30,7 +30,10 @@ module tdc_control (
     output logic [6:0]        bin_index,
     input  logic              bin_done,
     input  logic [15:0]       bin_data,
-    output logic              busy
+    output logic              busy,
+    output logic [15:0]       tube_mask,
+    output logic [15:0]       realign,
+    output logic [15:0]       mask_rdata
 );
 
     logic        request;
@@ -52,6 +55,8 @@ module tdc_control (
     logic        is_unmatched;
     logic        is_dropped;
     logic        is_bin;
+    logic        is_mask;
+    logic        mask_write;
     logic [15:0] value;
 
     // request capture; a request waits while the partition reset lasts
@@ -83,6 +88,7 @@ module tdc_control (
     assign is_unmatched = address == 12'h114;
     assign is_dropped = address[11:4] == 8'h12;
     assign is_bin = address[11];
+    assign is_mask = address == 12'h115;
 
     assign walk_request = request & is_walk;
     assign walk_write = write;
@@ -153,6 +159,16 @@ module tdc_control (
 
     assign reg_ack_o = ack;
 
+    // The mask's readback has a register of its own beside the read register, loaded at the same time, so that
+    // the read register and its selection stay as they are. The partition ORs the two at its port.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mask_rdata <= 16'd0;
+        end else if (done) begin
+            mask_rdata <= tube_mask & {16{is_mask & ~write}};
+        end
+    end
+
     // writable registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -164,6 +180,24 @@ module tdc_control (
             end
             if (is_offset) begin
                 offset <= data;
+            end
+        end
+    end
+
+    // tube mask, kept by the partition reset like t0
+    // A write realigns the edge flops of every tube that is masked before or after it, in the cycle after the
+    // mask changes. The realign bits come from flops, so that the register decode does not reach capture's
+    // gate enables in the same cycle.
+    assign mask_write = request & write & is_mask;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tube_mask <= 16'd0;
+            realign <= 16'd0;
+        end else begin
+            realign <= {16{mask_write}} & (tube_mask | data);
+            if (mask_write) begin
+                tube_mask <= data;
             end
         end
     end

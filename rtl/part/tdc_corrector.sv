@@ -26,7 +26,8 @@ module tdc_corrector (
     output logic [7:0]        code,
     input  logic              code_released,
     output logic [15:0]       unmatched,
-    output logic              busy
+    output logic              busy,
+    input  logic [15:0]       mask
 );
 
     localparam int WORD_SLOTS = 4;
@@ -56,6 +57,9 @@ module tdc_corrector (
     logic [15:0]       held_epoch;
     logic [15:0][17:0] held_time;
     logic [15:0]       expire;
+    logic [15:0]       held_next;
+    logic [15:0]       masked_idle;
+    logic [15:0]       held_kept;
 
     logic              d_valid;
     logic [3:0]        d_tube;
@@ -176,19 +180,41 @@ module tdc_corrector (
         end
     end
 
+    always_comb begin
+        for (int t = 0; t < 16; t++) begin
+            if (flush) begin
+                held_next[t] = 1'b0;
+            end else if (c_valid && c_tube == 4'(t)) begin
+                held_next[t] = c_leading;
+            end else if (expire[t]) begin
+                held_next[t] = 1'b0;
+            end else begin
+                held_next[t] = held_valid[t];
+            end
+        end
+    end
+
+    // A masked tube's held leading edge also goes once no edge of its tube is left to come. The drop is a kept
+    // gate after the flag's own next state.
+    always_comb begin
+        for (int t = 0; t < 16; t++) begin
+            masked_idle[t] = mask[t] && !not_empty[t] && !(b_valid && b_tube == 4'(t)) && !(c_valid && c_tube == 4'(t));
+        end
+    end
+
+    for (genvar t = 0; t < 16; t++) begin : g_held_mask
+        bus_mask u_drop (
+            .value  (held_next[t]),
+            .enable (~masked_idle[t]),
+            .masked (held_kept[t])
+        );
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_valid <= 16'd0;
-        end else if (flush) begin
-            held_valid <= 16'd0;
         end else begin
-            for (int t = 0; t < 16; t++) begin
-                if (c_valid && c_tube == 4'(t)) begin
-                    held_valid[t] <= c_leading;
-                end else if (expire[t]) begin
-                    held_valid[t] <= 1'b0;
-                end
-            end
+            held_valid <= held_kept;
         end
     end
 

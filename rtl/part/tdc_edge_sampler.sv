@@ -8,7 +8,9 @@ module tdc_edge_sampler (
     output logic level,
     output logic half,
     output logic changing,
-    output logic fall_changing
+    output logic fall_changing,
+    input  logic masked,
+    input  logic realign
 );
 
     logic rise_sample;
@@ -16,6 +18,7 @@ module tdc_edge_sampler (
     logic rise_delayed;
     logic fall_held;
     logic level_q;
+    logic hold;
 
     sync_2ff u_rise_sync (
         .clk   (clk),
@@ -30,6 +33,16 @@ module tdc_edge_sampler (
         .q   (fall_sample)
     );
 
+    // A masked tube's edge flops hold the level that they had at the mask, so that none of its edges is seen.
+    // A mask write loads both from the falling sample in a tube that it concerns, so that a change of the
+    // mask makes up no edge.
+    // the hold is a kept gate, so that the falling sample's half-cycle path meets a single multiplexer
+    bus_mask u_hold (
+        .value  (masked),
+        .enable (~realign),
+        .masked (hold)
+    );
+
     // The rising sample waits one cycle, so that each flop pair holds the rising and then the falling sample
     // of the same clock period. The flop that takes the falling sample to the rising edge follows on a branch
     // of its own, open whenever the falling sample differs from it, and the other two on the capture branch,
@@ -39,7 +52,7 @@ module tdc_edge_sampler (
         if (!rst_n) begin
             fall_held <= 1'b0;
         end else begin
-            fall_held <= fall_sample;
+            fall_held <= hold ? fall_held : fall_sample;
         end
     end
 
@@ -49,16 +62,23 @@ module tdc_edge_sampler (
             level_q <= 1'b0;
         end else begin
             rise_delayed <= rise_sample;
-            level_q <= fall_held;
+            level_q <= realign ? fall_sample : fall_held;
         end
     end
 
     assign fall_changing = fall_sample ^ fall_held;
     assign changing = (rise_sample ^ rise_delayed) | (fall_held ^ level_q);
 
-    // behind its gate the falling sample's flop still moves on every rising edge, as it did on the ungated clock
+    // behind its gate the falling sample's flop still moves on every rising edge, as it did on the ungated clock,
+    // while its tube is not masked
     fall_held_follows: assert property (@(posedge clk) disable iff (!rst_n)
-        $past(rst_n) |-> fall_held == $past(fall_sample));
+        $past(rst_n) && !$past(masked) |-> fall_held == $past(fall_sample));
+
+    // after a mask write the two edge flops of a tube that it concerns agree, and a masked tube's stay so
+    realigned: assert property (@(posedge clk) disable iff (!rst_n)
+        $past(realign) |-> level_q == fall_held);
+    masked_still: assert property (@(posedge clk) disable iff (!rst_n)
+        $past(masked) && masked && !$past(realign) |-> $stable(fall_held));
 
     // edge detect
     assign edge_seen = fall_held ^ level_q;

@@ -74,6 +74,10 @@ module tdc_part #(
     logic              out_busy;
     logic              spectra_busy;
     logic              control_busy;
+    logic [15:0]       tube_mask;
+    logic [15:0]       realign;
+    logic [15:0]       control_rdata;
+    logic [15:0]       mask_rdata;
 
     // reset, taken straight from the pin in test mode
     sync_2ff u_reset_sync (
@@ -126,7 +130,9 @@ module tdc_part #(
         .epoch         (epoch),
         .running       (running),
         .trigger_time  (trigger_time),
-        .trigger_valid (trigger_valid)
+        .trigger_valid (trigger_valid),
+        .mask          (tube_mask),
+        .realign       (realign)
     );
 
     tdc_corrector u_corrector (
@@ -157,7 +163,8 @@ module tdc_part #(
         .code            (code),
         .code_released   (code_released),
         .unmatched       (unmatched),
-        .busy            (corrector_busy)
+        .busy            (corrector_busy),
+        .mask            (tube_mask)
     );
 
     tdc_spectra u_spectra (
@@ -201,7 +208,7 @@ module tdc_part #(
         .reg_addr_i      (reg_addr_i),
         .reg_wdata_i     (reg_wdata_i),
         .reg_ack_o       (reg_ack_o),
-        .reg_rdata_o     (reg_rdata_o),
+        .reg_rdata_o     (control_rdata),
         .epoch           (epoch),
         .running         (running),
         .quiet           (quiet),
@@ -225,7 +232,19 @@ module tdc_part #(
         .bin_index       (bin_index),
         .bin_done        (bin_done),
         .bin_data        (bin_data),
-        .busy            (control_busy)
+        .busy            (control_busy),
+        .tube_mask       (tube_mask),
+        .realign         (realign),
+        .mask_rdata      (mask_rdata)
+    );
+
+    // the mask's readback joins the read data at the port, through a kept gate
+    bus_join #(
+        .WIDTH (16)
+    ) u_read_join (
+        .value  (control_rdata),
+        .extra  (mask_rdata),
+        .joined (reg_rdata_o)
     );
 
     // scan chains are stitched by the flow

@@ -33,7 +33,9 @@ module tdc_trigger (
         .level         (level),
         .half          (half),
         .changing      (changing),
-        .fall_changing (fall_wake)
+        .fall_changing (fall_wake),
+        .masked        (1'b0),
+        .realign       (1'b0)
     );
 
     assign rising = edge_seen & level;

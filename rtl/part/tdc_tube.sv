@@ -19,10 +19,16 @@ module tdc_tube #(
     output logic        accepted,
     output logic [15:0] dropped,
     output logic        wake,
-    output logic        fall_wake
+    output logic        fall_wake,
+    input  logic        masked,
+    input  logic        realign
 );
 
     logic        edge_seen;
+    logic        changing_raw;
+    logic        fall_changing;
+    logic        leading_next;
+    logic        leading_kept;
     logic        level;
     logic        half;
     logic        changing;
@@ -54,9 +60,17 @@ module tdc_tube #(
         .edge_seen     (edge_seen),
         .level         (level),
         .half          (half),
-        .changing      (changing),
-        .fall_changing (fall_wake)
+        .changing      (changing_raw),
+        .fall_changing (fall_changing),
+        .masked        (masked),
+        .realign       (realign)
     );
+
+    // A masked tube's edge flops stand still, so its falling samples wake their gate only while the tube's
+    // level differs from the one held at the mask, and its rising samples wake the capture gate for a cycle at
+    // each edge. Masks on these wakes would rebuild both gate enables' trees in the layout.
+    assign changing = changing_raw;
+    assign fall_wake = fall_changing;
 
     // the capture branch must be open for a changing sample and for an open pulse
     assign wake = changing | leading_held;
@@ -94,20 +108,41 @@ module tdc_tube #(
         .gated_clk   (pulse_clk)
     );
 
+    // A masked tube is held as if its last leading edge had been refused. The mask is a kept gate after the
+    // flag's own next state.
+    always_comb begin
+        leading_next = leading_held;
+        if (flush | stop) begin
+            leading_next = 1'b0;
+        end else if (leading_ok) begin
+            leading_next = 1'b1;
+        end else if (trailing_ok) begin
+            leading_next = 1'b0;
+        end
+    end
+
+    bus_mask u_leading_mask (
+        .value  (leading_next),
+        .enable (~masked),
+        .masked (leading_kept)
+    );
+
     always_ff @(posedge pulse_clk or negedge rst_n) begin
         if (!rst_n) begin
             leading_held <= 1'b0;
+        end else begin
+            leading_held <= leading_kept;
+        end
+    end
+
+    always_ff @(posedge pulse_clk or negedge rst_n) begin
+        if (!rst_n) begin
             age <= 8'd0;
         end else if (flush | stop) begin
-            leading_held <= 1'b0;
             age <= 8'd0;
         end else if (leading_ok) begin
-            leading_held <= 1'b1;
             age <= 8'd0;
         end else begin
-            if (trailing_ok) begin
-                leading_held <= 1'b0;
-            end
             if (leading_held && age < 8'hfe) begin
                 age <= age + 8'd2;
             end else if (leading_held) begin

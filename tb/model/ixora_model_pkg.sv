@@ -27,6 +27,7 @@ package ixora_model_pkg;
     localparam int REG_OFFSET = 12'h112;
     localparam int REG_PSTATUS = 12'h113;
     localparam int REG_UNMATCHED = 12'h114;
+    localparam int REG_TUBE_MASK = 12'h115;
     localparam int REG_DROPPED = 12'h120;
     localparam int REG_BIN = 12'h800;
 
@@ -129,6 +130,8 @@ package ixora_model_pkg;
         run_change runs[PARTS][$];
         bit run_value[PARTS];
         longint part_reset_until[PARTS];
+        bit [15:0] tube_mask[PARTS];
+        run_change mask_changes[TUBES][$];
 
         int bin_low[TUBES][128];
         int bin_high[TUBES][128];
@@ -170,12 +173,14 @@ package ixora_model_pkg;
                 clear_until[tube] = 0;
                 droppable_leads[tube].delete();
                 drops_from[tube] = clock.half_count;
+                mask_changes[tube].delete();
             end
             for (int part = 0; part < PARTS; part++) begin
                 runs[part].delete();
                 run_value[part] = 0;
                 offset[part] = 0;
                 part_reset_until[part] = -1;
+                tube_mask[part] = 0;
                 unmatched_low[part] = 0;
                 unmatched_high[part] = 0;
             end
@@ -229,6 +234,17 @@ package ixora_model_pkg;
             runs[part].push_back(change);
         endfunction
 
+        // a TUBE_MASK write took effect somewhere in [from_hc, to_hc]; only tubes whose bit changes are affected
+        function void mask_write(int part, bit [15:0] value, longint from_hc, longint to_hc);
+            for (int local_tube = 0; local_tube < 16; local_tube++) begin
+                run_change change;
+                if (value[local_tube] == tube_mask[part][local_tube]) continue;
+                change = new(from_hc, to_hc, value[local_tube]);
+                mask_changes[part * 16 + local_tube].push_back(change);
+            end
+            tube_mask[part] = value;
+        endfunction
+
         function void part_reset(int part, longint until_hc);
             part_reset_until[part] = until_hc;
             unmatched_low[part] = 0;
@@ -263,9 +279,34 @@ package ixora_model_pkg;
             return state ? REQUIRED : FORBIDDEN;
         endfunction
 
+        // A masked tube's edges are refused, and a mask written between the edges of an accepted pulse drops its
+        // leading edge, so no pulse pairs across a change of the mask in either direction.
+        function pulse_kind_e mask_kind(pulse p);
+            bit masked = 0;
+            int count = mask_changes[p.tube].size();
+            for (int i = 0; i < count; i++) begin
+                run_change change = mask_changes[p.tube][i];
+                if (change.to_hc < p.lead) begin
+                    masked = change.value;
+                    continue;
+                end
+                if (change.from_hc > p.lead && masked) return FORBIDDEN;
+                if (change.from_hc > p.trail) return REQUIRED;
+                if (change.value) return (p.trail > change.to_hc) ? FORBIDDEN : OPTIONAL;
+                // an unmask about the leading edge, which may be taken and then dropped by the next mask
+                if (i + 1 < count && mask_changes[p.tube][i + 1].from_hc <= p.trail) begin
+                    return (p.trail > mask_changes[p.tube][i + 1].to_hc) ? FORBIDDEN : OPTIONAL;
+                end
+                return OPTIONAL;
+            end
+            return masked ? FORBIDDEN : REQUIRED;
+        endfunction
+
         function pulse_kind_e classify(pulse p);
             int part = p.tube / 16;
             pulse_kind_e kind = run_kind(part, p.lead, p.trail);
+            pulse_kind_e masking = mask_kind(p);
+            if (masking == FORBIDDEN || (masking == OPTIONAL && kind == REQUIRED)) kind = masking;
             if (kind == REQUIRED && (p.droppable || p.lead <= part_reset_until[part])) kind = OPTIONAL;
             if (p.flushed) kind = FORBIDDEN;
             return kind;
