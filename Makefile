@@ -7,7 +7,7 @@ THREADS := 8
 .SECONDARY:
 .SECONDEXPANSION:
 .PHONY: all FORCE tdc_part tdc_part-synth tdc_part-floorplan tdc_part-place tdc_part-cts tdc_part-check tdc_part-views depths
-.PHONY: tdc_part-grt tdc_part-route tdc_part-final
+.PHONY: tdc_part-grt tdc_part-route tdc_part-eco tdc_part-final
 
 all: tdc_part ixora_tdc depths
 
@@ -88,8 +88,15 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/grt.odb FORCE
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	$(call layout,route)
 
+# closing ECO on the routed database, the flow's last change to the layout
+$(BUILD)/%/eco.stamp: $(BUILD)/%/route.odb FORCE
+	@scripts/stamp $@ $< flow/$*/eco.tcl flow/lib/rc_corner.py $(call level_files,$*)
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
+	$(call layout,eco)
+
 # final database, DEF, netlist and SPEF
-$(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
+$(BUILD)/%/final.stamp: $(BUILD)/%/eco.odb FORCE
 	@scripts/stamp $@ $< $(call level_files,$*)
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
@@ -173,6 +180,7 @@ tdc_part-check: $(BUILD)/tdc_part/cts.odb
 	scripts/check_chains $(BUILD)/tdc_part/cts.v 4
 tdc_part-grt: $(BUILD)/tdc_part/grt.odb
 tdc_part-route: $(BUILD)/tdc_part/route.odb
+tdc_part-eco: $(BUILD)/tdc_part/eco.odb
 tdc_part-final: $(BUILD)/tdc_part/final.odb $(BUILD)/tdc_part/final.gds $(BUILD)/tdc_part/final.png $(BUILD)/tdc_part/timing/done \
 	$(BUILD)/tdc_part/reports/final_branches.rpt
 	scripts/check_chains $(BUILD)/tdc_part/final.v 4
@@ -196,6 +204,3 @@ include scripts/checks.mk
 include ci.mk
 include scripts/timing.mk
 include tools/sim.mk
-include eco/eco.mk
--include flow/tdc_part/eco.mk
--include flow/ixora_tdc/eco.mk

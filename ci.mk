@@ -9,51 +9,44 @@ CI_STAGE := final
 ci: ci-function ci-flow ci-checks ci-early ci-equiv
 	@echo "ci: every step passed"
 
-# The function checks run on the ECO'd levels, whose patched RTL and bench hold the released ones; the released
-# RTL and bench are held by the lock.
 ci-function:
-	$(MAKE) eco-sources
-	$(SIGNOFF) run signoff/tdc_part_eco.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/tdc_part_eco.function
-	$(SIGNOFF) run signoff/ixora_tdc_eco.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/ixora_tdc_eco.function
+	$(SIGNOFF) run signoff/tdc_part.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/tdc_part.function
+	$(SIGNOFF) run signoff/ixora_tdc.toml --only $(CI_FUNCTION) -j $(THREADS) --out $(CI_OUT)/ixora_tdc.function
 	$(MAKE) sim-units
 
-# both levels at full size through detailed routing, then the ECO stages of both, the chip's without its GDS
+# both levels at full size through detailed routing and the closing ECO
 ci-flow:
 	$(MAKE) tdc_part ixora_tdc
-	$(MAKE) tdc_part_eco $(BUILD)/ixora_tdc_eco/timing/done
 
 ci-checks: ci-flow
 	$(MAKE) check-flow-tdc_part check-flow-ixora_tdc check-floorplan-tdc_part check-floorplan-ixora_tdc \
-		CHECK_STAGE=$(CI_STAGE)
-	$(MAKE) test-checks
-	$(MAKE) eco-layout
+		check-eco-tdc_part check-eco-ixora_tdc CHECK_STAGE=$(CI_STAGE)
+	$(MAKE) test-checks test-check-eco
 	scripts/test_eco_patch.sh
-	$(MAKE) test-compare-views
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/tdc_part.toml --early $(BUILD)/tdc_part/place.def -j $(THREADS) --out $(CI_OUT)/tdc_part.early
 	$(SIGNOFF) run signoff/ixora_tdc.toml --early $(BUILD)/ixora_tdc/place.def -j $(THREADS) --out $(CI_OUT)/ixora_tdc.early
 
 ci-equiv: ci-flow
-	$(MAKE) equiv-tdc_part equiv-ixora_tdc equiv-tdc_part_eco
+	$(MAKE) equiv-tdc_part equiv-ixora_tdc
 	$(MAKE) test-equiv
 	$(MAKE) register-trace
 
 # sign-off of every level from the RTL to GDS, then the project's own checks; every step runs, and the
 # target fails at the end if any did
-# Release 1.3's databases are built first, and the ECO'd levels, which are what is signed off, from them.
 signoff:
 	@status=0; \
 	$(MAKE) tdc_part ixora_tdc || status=1; \
-	$(MAKE) tdc_part_eco ixora_tdc_eco || status=1; \
-	$(SIGNOFF) run signoff/tdc_part_eco.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/ixora_tdc_eco.toml -j $(THREADS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-clock-part || status=1; \
-	$(MAKE) timing-tm2 TM2_GDS=$(BUILD)/ixora_tdc_eco/final.gds TM2_DEF=$(BUILD)/ixora_tdc_eco/final.def \
-		TIMING_WORK=$(BUILD)/eco_checks/tm2 || status=1; \
-	$(MAKE) equiv-tdc_part_eco equiv-ixora_tdc || status=1; \
-	$(MAKE) register-trace-eco || status=1; \
+	$(SIGNOFF) run signoff/tdc_part.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ixora_tdc.toml -j $(THREADS) || status=1; \
+	$(MAKE) check-flow-tdc_part check-flow-ixora_tdc CHECK_STAGE=final || status=1; \
+	$(MAKE) check-floorplan-tdc_part check-floorplan-ixora_tdc CHECK_STAGE=final || status=1; \
+	$(MAKE) check-eco-tdc_part check-eco-ixora_tdc || status=1; \
+	$(MAKE) timing-checks || status=1; \
+	$(MAKE) -k sim-checks || status=1; \
+	$(MAKE) equiv-tdc_part equiv-ixora_tdc || status=1; \
+	$(MAKE) register-trace || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some steps failed, see above"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -73,16 +66,13 @@ handoff_copy = mkdir -p $(HANDOFF)/$(2) && cp $(BUILD)/$(1)/final.gds $(HANDOFF)
 	for corner in $(RC_CORNERS); do cp $(BUILD)/$(1)/final_$$corner.spef $(HANDOFF)/$(2)/$(2)_$$corner.spef; done && \
 	for mode in $($(1)_MODES); do cp $(BUILD)/$(1)/final_$$mode.sdc $(HANDOFF)/$(2)/$(2)_$$mode.sdc; done
 
-# The hand-off is the ECO'd design, under the levels' own names.
-ixora_tdc_eco_MODES := $(ixora_tdc_MODES)
-
 .PHONY: handoff
-handoff: tdc_part_eco ixora_tdc_eco $(call handoff_views,tdc_part_eco) $(call handoff_views,ixora_tdc_eco)
+handoff: tdc_part ixora_tdc $(call handoff_views,tdc_part) $(call handoff_views,ixora_tdc)
 	rm -rf $(HANDOFF)
-	$(call handoff_copy,tdc_part_eco,tdc_part)
-	cp $(BUILD)/tdc_part_eco/views/tdc_part.lef $(HANDOFF)/tdc_part/
-	for corner in $(RC_CORNERS); do cp $(BUILD)/tdc_part_eco/views/tdc_part_$$corner.lib $(HANDOFF)/tdc_part/; done
-	$(call handoff_copy,ixora_tdc_eco,ixora_tdc)
+	$(call handoff_copy,tdc_part,tdc_part)
+	cp $(BUILD)/tdc_part/views/tdc_part.lef $(HANDOFF)/tdc_part/
+	for corner in $(RC_CORNERS); do cp $(BUILD)/tdc_part/views/tdc_part_$$corner.lib $(HANDOFF)/tdc_part/; done
+	$(call handoff_copy,ixora_tdc,ixora_tdc)
 	ls -l $(HANDOFF)/*
 
 # the layout pictures that the README and the run records show, drawn small from the final layouts
@@ -95,11 +85,4 @@ pictures: tdc_part ixora_tdc
 	PICTURE_DEF=$(BUILD)/ixora_tdc/final.def PICTURE_PNG=doc/images/ixora_tdc.png PICTURE_WIDTH=800 \
 	PICTURE_LEFS="$(IO_LEF) $(BONDPAD_LEF) $(PARTITION_VIEWS)/tdc_part.lef $(foreach m,$(ixora_tdc_MACROS),$(SRAM)/lef/$(m).lef)" \
 	QT_QPA_PLATFORM=offscreen $(PICTURE) flow/ixora_tdc/picture.tcl >> $(BUILD)/pictures.log 2>&1
-	$(MAKE) pictures-eco
 
-# the ECO'd partition, with every cell that the released layout lacks in red
-.PHONY: pictures-eco
-pictures-eco: tdc_part_eco
-	$(PYTHON_EXE) flow/tdc_part/eco_picture.py $(BUILD)/tdc_part_eco/final.gds $(BUILD)/tdc_part_eco/final.def \
-		$(BUILD)/tdc_part/final.def "$(SC_LEF) $(foreach m,$(tdc_part_MACROS),$(SRAM)/lef/$(m).lef)" \
-		doc/images/tdc_part_eco.png 800 >> $(BUILD)/pictures.log 2>&1

@@ -20,7 +20,7 @@ proc judge_listed {ok name figure key} {
 proc note {name figure} { puts [format "%-4s %-28s %s" ---- $name $figure] }
 
 # Stages in flow order. An item whose data a stage cannot have is judged only from its first stage on.
-set stages {floorplan place cts route final}
+set stages {floorplan place cts route eco final}
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
 if {$stage ne "" && $stage ni $stages} { error "$check_name: unknown stage $stage" }
 proc before {first} {

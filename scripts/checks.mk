@@ -1,5 +1,5 @@
 # layout checks, run after a level's stage; CHECK_STAGE picks the database, or CHECK_DATABASE names one
-.PHONY: test-checks test-equiv register-trace
+.PHONY: test-checks test-check-eco test-equiv register-trace
 
 CHECK_STAGE ?= place
 CHECK_LEVELS := tdc_part ixora_tdc
@@ -23,12 +23,15 @@ check_run = mkdir -p $(call check_work,$(1)) && \
 	[ $$$$status -eq 0 ] || { grep -E '^Error' $(call check_log,$(1),$(2)); exit 1; }
 
 define check_targets
-.PHONY: check-floorplan-$(1) check-flow-$(1)
+.PHONY: check-floorplan-$(1) check-flow-$(1) check-eco-$(1)
 check-floorplan-$(1): $(if $(CHECK_DATABASE),,$(BUILD)/$(1)/$(CHECK_STAGE).odb)
 	@$(call check_run,$(1),floorplan)
 
 check-flow-$(1): $(if $(CHECK_DATABASE),,$(BUILD)/$(1)/$(CHECK_STAGE).odb)
 	@$(call check_run,$(1),flow,CHECK_SDC="$(or $(CHECK_SDC),$($(1)_SDC))")
+
+check-eco-$(1): $(BUILD)/$(1)/eco.odb
+	@CHECK_PENDING=$(CHECK_PENDING) scripts/check_eco.py $(BUILD)/$(1)/reports/eco.rpt $(1)
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_targets,$(level))))
 
@@ -36,6 +39,10 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_targets,$(level))))
 test-checks:
 	MAKE="$(MAKE)" LAYOUT="$(LAYOUT)" BUILD=$(BUILD) FAULT_WORK=$(BUILD)/checks/faults \
 		SDC_tdc_part=$(tdc_part_SDC) SDC_ixora_tdc=$(ixora_tdc_SDC) scripts/test_checks.sh
+
+# the closing ECO's report check on damaged copies of a report
+test-check-eco:
+	ECO_CHECK_WORK=$(BUILD)/checks/eco_faults scripts/test_check_eco.sh
 
 # the equivalence proof of each level on its current netlist and on copies damaged one way each
 test-equiv:

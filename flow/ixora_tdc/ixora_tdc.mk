@@ -1,6 +1,6 @@
 # chip top
 .PHONY: ixora_tdc ixora_tdc-synth ixora_tdc-floorplan ixora_tdc-place ixora_tdc-cts
-.PHONY: ixora_tdc-grt ixora_tdc-route ixora_tdc-final
+.PHONY: ixora_tdc-grt ixora_tdc-route ixora_tdc-eco ixora_tdc-final
 
 ixora_tdc_TOP := ixora_tdc
 ixora_tdc_RTL := rtl/lib/clock_gate.sv rtl/lib/clock_mux.sv rtl/lib/sram_2p_256x32.sv rtl/lib/sync_2ff.sv \
@@ -42,7 +42,7 @@ $(BUILD)/ixora_tdc/synth.v: $(BUILD)/ixora_tdc/synth.stamp
 		$(foreach m,$(ixora_tdc_MACROS),$(SRAM)/lef/$(m).lef) | tee $(@D)/synth_counts.txt
 
 # layout
-ixora_tdc_stages := $(addprefix $(BUILD)/ixora_tdc/,floorplan.odb place.odb cts.odb grt.odb route.odb final.odb timing/done \
+ixora_tdc_stages := $(addprefix $(BUILD)/ixora_tdc/,floorplan.odb place.odb cts.odb grt.odb route.odb eco.odb final.odb timing/done \
 	reports/cts_chains.rpt reports/final_chains.rpt reports/final_branches.rpt final_power.v final_func.sdc final_shift.sdc)
 $(ixora_tdc_stages): export PARTITION_VIEWS := $(PARTITION_VIEWS)
 $(ixora_tdc_stages): export IO_LEF := $(IO_LEF)
@@ -108,6 +108,7 @@ ixora_tdc-place: $(BUILD)/ixora_tdc/place.odb $(BUILD)/ixora_tdc/place.png
 ixora_tdc-cts: $(BUILD)/ixora_tdc/cts.odb $(BUILD)/ixora_tdc/cts.png $(BUILD)/ixora_tdc/reports/cts_chains.rpt
 ixora_tdc-grt: $(BUILD)/ixora_tdc/grt.odb
 ixora_tdc-route: $(BUILD)/ixora_tdc/route.odb
+ixora_tdc-eco: $(BUILD)/ixora_tdc/eco.odb
 ixora_tdc-final: $(BUILD)/ixora_tdc/final.odb $(BUILD)/ixora_tdc/final.gds $(BUILD)/ixora_tdc/final.png \
 	$(BUILD)/ixora_tdc/final_open.odb $(BUILD)/ixora_tdc/timing/done $(BUILD)/ixora_tdc/reports/final_chains.rpt \
 	$(BUILD)/ixora_tdc/reports/final_branches.rpt

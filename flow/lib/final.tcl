@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source flow/$level/setup.tcl
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 
 check_placement

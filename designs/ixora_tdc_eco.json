@@ -1,102 +1,0 @@
-{
-  "top": "ixora_tdc",
-  "files": [
-    "build/eco/rtl/lib/bus_join.sv",
-    "build/eco/rtl/lib/bus_mask.sv",
-    "build/eco/rtl/lib/clock_gate.sv",
-    "build/eco/rtl/lib/clock_mux.sv",
-    "build/eco/rtl/lib/sram_256x16.sv",
-    "build/eco/rtl/lib/sram_256x64.sv",
-    "build/eco/rtl/lib/sram_2p_256x32.sv",
-    "build/eco/rtl/lib/sync_2ff.sv",
-    "build/eco/rtl/lib/sync_2ff_neg.sv",
-    "build/eco/rtl/part/tdc_arbiter.sv",
-    "build/eco/rtl/part/tdc_capture.sv",
-    "build/eco/rtl/part/tdc_control.sv",
-    "build/eco/rtl/part/tdc_corrector.sv",
-    "build/eco/rtl/part/tdc_edge_sampler.sv",
-    "build/eco/rtl/part/tdc_out.sv",
-    "build/eco/rtl/part/tdc_part.sv",
-    "build/eco/rtl/part/tdc_spectra.sv",
-    "build/eco/rtl/part/tdc_trigger.sv",
-    "build/eco/rtl/part/tdc_tube.sv",
-    "build/eco/rtl/top/ixora_tdc.sv",
-    "build/eco/rtl/top/top_clock_reset.sv",
-    "build/eco/rtl/top/top_fitter.sv",
-    "build/eco/rtl/top/top_link_monitor.sv",
-    "build/eco/rtl/top/top_link_tx.sv",
-    "build/eco/rtl/top/top_merge.sv",
-    "build/eco/rtl/top/top_readout_fifo.sv",
-    "build/eco/rtl/top/top_reg_port.sv",
-    "build/eco/rtl/top/top_regfile.sv",
-    "build/eco/rtl/top/top_spi_slave.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core_i",
-      "period_ns": 6.451,
-      "target_ns": 6.451
-    },
-    {
-      "port": "clk_link_i",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    },
-    {
-      "port": "spi_sck_i",
-      "period_ns": 50.0,
-      "target_ns": 50.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n_i",
-    "active": "low",
-    "sync": false
-  },
-  "bench": {
-    "top": "ixora_tdc_tb",
-    "files": [
-      "build/eco/tb/ixora_pins.sv",
-      "build/eco/tb/model/ixora_model_pkg.sv",
-      "build/eco/tb/ixora_tdc_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=envelope +seed=1",
-      "+test=link_rate +seed=1",
-      "+test=idle +seed=1",
-      "+test=resets +seed=1",
-      "+test=reset_sweep +seed=1",
-      "+test=link_stops +seed=1",
-      "+test=restart +seed=1",
-      "+test=burst +seed=1",
-      "+test=spectrum +seed=1",
-      "+test=fitter +seed=1",
-      "+test=quiet +seed=1"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/eco/tb/model/ixora_model_pkg.sv",
-  "macros": [
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x16_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "tdc_part"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/ixora_tdc/setup.tcl",
-    "sdc": [
-      "constraints/ixora_tdc.func.sdc"
-    ]
-  },
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

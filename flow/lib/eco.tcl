@@ -1,0 +1,130 @@
+source [file join [file dirname [info script]] common.tcl]
+source flow/$level/setup.tcl
+source flow/$level/eco.tcl
+
+# The operating mode is judged as sign-off judges it, with the scan controls held, since the flow's own
+# constraints leave them free for hold repair in shift.
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# parasitics
+# The routed wires are extracted and scaled to the slow and fast RC corners as sign-off reads them, so that
+# the repairs see the figures that they are judged by.
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+write_spef $results/eco_extracted.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 flow/lib/rc_corner.py $results/eco_extracted.spef $results/eco_$corner.spef $factor
+    read_spef -corner $corner $results/eco_$corner.spef
+}
+
+proc violations {} {
+    list [format %.3f [worst_slack -max -corner slow]] [format %.3f [total_negative_slack -max -corner slow]] \
+        [format %.3f [worst_slack -min -corner slow]] [format %.3f [worst_slack -min -corner fast]] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+}
+
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $places
+}
+
+set figures {setup_wns_slow setup_tns_slow hold_wns_slow hold_wns_fast slew_violations capacitance_violations
+    fanout_violations}
+set before [violations]
+puts "eco: before [join [lmap name $figures value $before { list $name $value }] {, }]"
+lassign $before setup_wns setup_tns hold_slow hold_fast slews caps fanouts
+set needed [expr {$setup_wns < $eco_setup_margin || $hold_slow < $eco_hold_margin || $hold_fast < $eco_hold_margin
+    || $slews + $caps + $fanouts > 0}]
+
+# repairs
+# Only the cells that the repairs add, resize or move lose their wires, and the router takes those nets
+# again around the rest of the routed layout.
+set places [cell_places]
+if {$needed} {
+    set_routing_layers -signal Metal2-Metal5
+    foreach {layers adjustment} $routing_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
+    detailed_placement
+    check_placement
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+        if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    check_wiring
+
+    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+    write_spef $results/eco_extracted.spef
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        exec python3 flow/lib/rc_corner.py $results/eco_extracted.spef $results/eco_$corner.spef $factor
+        read_spef -corner $corner $results/eco_$corner.spef
+    }
+} else {
+    set touched {}
+    puts "eco: every figure within its margin, nothing to repair"
+}
+set after [violations]
+puts "eco: after [join [lmap name $figures value $after { list $name $value }] {, }]"
+
+# what changed
+set added {}
+set resized {}
+set moved {}
+set current [cell_places]
+dict for {name place} $current {
+    if {![dict exists $places $name]} {
+        lappend added [list $name [lindex $place 3]]
+        continue
+    }
+    set old [dict get $places $name]
+    if {[lindex $old 3] ne [lindex $place 3]} { lappend resized [list $name [lindex $old 3] [lindex $place 3]] }
+    if {[lrange $old 0 2] ne [lrange $place 0 2]} { lappend moved $name }
+}
+set removed [lmap name [dict keys $places] { expr {[dict exists $current $name] ? [continue] : $name} }]
+
+file mkdir $results/reports
+set out [open $results/reports/eco.rpt w]
+puts $out "margins setup $eco_setup_margin hold $eco_hold_margin"
+foreach name $figures old $before new $after { puts $out "$name $old $new" }
+puts $out "cells_added [llength $added]"
+puts $out "cells_removed [llength $removed]"
+puts $out "cells_resized [llength $resized]"
+puts $out "cells_moved [llength $moved]"
+puts $out "nets_routed [dict size $touched]"
+foreach item $added { puts $out "added [join $item]" }
+foreach name $removed { puts $out "removed $name" }
+foreach item $resized { puts $out "resized [join $item]" }
+close $out
+puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved"
+
+save_stage eco
