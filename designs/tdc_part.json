@@ -1,7 +1,6 @@
 {
   "top": "tdc_part",
   "files": [
-    "rtl/lib/bus_join.sv",
     "rtl/lib/bus_mask.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",

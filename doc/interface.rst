@@ -74,21 +74,27 @@ taken out of the readout. The trigger cannot be masked. ``TUBE_MASK`` is
 cleared by the chip reset and kept by a partition reset, as ``T0`` is.
 
 A masked tube's edges are refused at capture and not counted: they produce no
-word, no count in ``DROPPED`` and no spectrum entry, and they open neither of
-the tube's own clock gates. The mask acts on edges, never on the sampled level:
-while a tube is masked, its edge flops keep the level that it had at the mask,
-and a write that masks or unmasks a tube loads them with its current level in
-the next cycle, so a change of the mask creates no edge and cuts no pulse.
-Since the synchronizers keep running, a masked tube still opens the capture
-gate for one cycle at each of its edges, and the falling samples' gate in each
-cycle in which its level differs from the one that its edge flops keep. A write
-takes effect in the partition's core cycle in which ``reg_ack_o`` is high. At
-the partition's tube pin, an edge that arrives at or after the rising clock
-edge that raises ``reg_ack_o`` is handled under the new mask, and one that
-arrives 4 core cycles or more before that edge under the old one. At the chip
-pins, an edge before ``spi_cs_n_i`` rises at the end of the write is handled
-under the old mask, and one 1 us or more after it under the new one. An edge in
-between is handled under either, and never gives a wrong word.
+word, no count in ``DROPPED`` and no spectrum entry. The mask acts on edges,
+never on the sampled level: while a tube is masked, its edge flops keep the
+level that it had at the mask, and a write that masks or unmasks a tube loads
+them with its current level in the next cycle, so a change of the mask creates
+no edge and cuts no pulse.
+
+From release 2.0 a masked tube opens no clock gate. Only the cycle after a
+write that masks or unmasks it opens the capture gate, the falling samples'
+gate and the tube's pulse gate, in which its edge flops are loaded and an open
+pulse is cleared. In release 1.4 a masked tube opened neither of its own clock
+gates but still opened the capture gate for one cycle at each of its edges, and
+the falling samples' gate in each cycle in which its level differed from the
+one that its edge flops kept.
+
+A write takes effect in the partition's core cycle in which ``reg_ack_o`` is
+high. At the partition's tube pin, an edge that arrives at or after the rising
+clock edge that raises ``reg_ack_o`` is handled under the new mask, and one
+that arrives 4 core cycles or more before that edge under the old one. At the
+chip pins, an edge before ``spi_cs_n_i`` rises at the end of the write is
+handled under the old mask, and one 1 us or more after it under the new one. An
+edge in between is handled under either, and never gives a wrong word.
 
 No pulse is paired across a change of the mask, in either order:
 

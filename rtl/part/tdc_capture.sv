@@ -39,10 +39,6 @@ module tdc_capture #(
     logic        trigger_fall_wake;
     logic        trigger_active;
     logic        realign_any;
-    logic        capture_wake;
-    logic        capture_still;
-    logic        fall_wake;
-    logic        fall_still;
 
     // coarse count, cleared by the chip reset alone
     // The upper bits step only when the low four carry, so they take the clock of a gate that opens then.
@@ -76,18 +72,9 @@ module tdc_capture #(
     // It is opened in the same cycle by anything that changes a flop behind it: a sample that moves, an open
     // pulse, a run change, a flush, an expiring trigger, or the reset, in which it stays open so that every
     // start state is cleared. Only the samplers' synchronizers and the coarse count's low bits stay ungated.
-    // A mask write that masks or unmasks a tube also opens it for one cycle, in which those tubes take their
-    // samples afresh. The realign joins through a kept gate, so that the enable's other cells stay as they are.
-    assign capture_wake = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake;
+    // A masked tube never opens it, but the cycle after a mask write does, to realign the tubes concerned.
     assign realign_any = |realign;
-
-    bus_mask u_capture_join (
-        .value  (~capture_wake),
-        .enable (~realign_any),
-        .masked (capture_still)
-    );
-
-    assign capture_enable = ~capture_still;
+    assign capture_enable = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake | realign_any;
 
     clock_gate u_capture_gate (
         .clk         (clk),
@@ -98,17 +85,10 @@ module tdc_capture #(
 
     // falling samples' branch
     // The flops that take the falling samples to the rising edge are clocked in a cycle in which any falling
-    // sample differs from its flop, and in reset. The falling samples reach this enable in half a cycle, so its
-    // gate takes the synchronizers' clock, not the capture gate's earlier one.
-    assign fall_wake = ~rst_n | (|tube_fall_wake) | trigger_fall_wake;
-
-    bus_mask u_fall_join (
-        .value  (~fall_wake),
-        .enable (~realign_any),
-        .masked (fall_still)
-    );
-
-    assign fall_enable = ~fall_still;
+    // sample of an unmasked tube or of the trigger differs from its flop, in a realign cycle and in reset. The
+    // falling samples reach this enable in half a cycle, so its gate takes the synchronizers' clock, not the
+    // capture gate's earlier one.
+    assign fall_enable = ~rst_n | (|tube_fall_wake) | trigger_fall_wake | realign_any;
 
     clock_gate u_fall_gate (
         .clk         (clk),

@@ -32,8 +32,7 @@ module tdc_control (
     input  logic [15:0]       bin_data,
     output logic              busy,
     output logic [15:0]       tube_mask,
-    output logic [15:0]       realign,
-    output logic [15:0]       mask_rdata
+    output logic [15:0]       realign
 );
 
     logic        request;
@@ -141,6 +140,9 @@ module tdc_control (
         if (is_bin) begin
             value = bin_data;
         end
+        if (is_mask) begin
+            value = tube_mask;
+        end
     end
 
     assign read_data = write ? 16'd0 : value;
@@ -158,16 +160,6 @@ module tdc_control (
     end
 
     assign reg_ack_o = ack;
-
-    // The mask's readback has a register of its own beside the read register, loaded at the same time, so that
-    // the read register and its selection stay as they are. The partition ORs the two at its port.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            mask_rdata <= 16'd0;
-        end else if (done) begin
-            mask_rdata <= tube_mask & {16{is_mask & ~write}};
-        end
-    end
 
     // writable registers
     always_ff @(posedge clk or negedge rst_n) begin

@@ -57,9 +57,6 @@ module tdc_corrector (
     logic [15:0]       held_epoch;
     logic [15:0][17:0] held_time;
     logic [15:0]       expire;
-    logic [15:0]       held_next;
-    logic [15:0]       masked_idle;
-    logic [15:0]       held_kept;
 
     logic              d_valid;
     logic [3:0]        d_tube;
@@ -172,49 +169,27 @@ module tdc_corrector (
     assign c_held = held_valid[c_tube] && held_epoch[c_tube] == c_epoch;
     assign c_pair = c_valid & ~c_leading & c_held;
 
-    // a held leading edge of an old epoch goes once no edge of its tube is left to come
+    // a held leading edge of an old epoch or of a masked tube goes once no edge of its tube is left to come
     always_comb begin
         for (int t = 0; t < 16; t++) begin
-            expire[t] = held_valid[t] && held_epoch[t] != capture_epoch && !not_empty[t]
+            expire[t] = held_valid[t] && (held_epoch[t] != capture_epoch || mask[t]) && !not_empty[t]
                 && !(b_valid && b_tube == 4'(t)) && !(c_valid && c_tube == 4'(t));
         end
-    end
-
-    always_comb begin
-        for (int t = 0; t < 16; t++) begin
-            if (flush) begin
-                held_next[t] = 1'b0;
-            end else if (c_valid && c_tube == 4'(t)) begin
-                held_next[t] = c_leading;
-            end else if (expire[t]) begin
-                held_next[t] = 1'b0;
-            end else begin
-                held_next[t] = held_valid[t];
-            end
-        end
-    end
-
-    // A masked tube's held leading edge also goes once no edge of its tube is left to come. The drop is a kept
-    // gate after the flag's own next state.
-    always_comb begin
-        for (int t = 0; t < 16; t++) begin
-            masked_idle[t] = mask[t] && !not_empty[t] && !(b_valid && b_tube == 4'(t)) && !(c_valid && c_tube == 4'(t));
-        end
-    end
-
-    for (genvar t = 0; t < 16; t++) begin : g_held_mask
-        bus_mask u_drop (
-            .value  (held_next[t]),
-            .enable (~masked_idle[t]),
-            .masked (held_kept[t])
-        );
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_valid <= 16'd0;
+        end else if (flush) begin
+            held_valid <= 16'd0;
         end else begin
-            held_valid <= held_kept;
+            for (int t = 0; t < 16; t++) begin
+                if (c_valid && c_tube == 4'(t)) begin
+                    held_valid[t] <= c_leading;
+                end else if (expire[t]) begin
+                    held_valid[t] <= 1'b0;
+                end
+            end
         end
     end
 

@@ -33,15 +33,10 @@ module tdc_edge_sampler (
         .q   (fall_sample)
     );
 
-    // A masked tube's edge flops hold the level that they had at the mask, so that none of its edges is seen.
-    // A mask write loads both from the falling sample in a tube that it concerns, so that a change of the
-    // mask makes up no edge.
-    // the hold is a kept gate, so that the falling sample's half-cycle path meets a single multiplexer
-    bus_mask u_hold (
-        .value  (masked),
-        .enable (~realign),
-        .masked (hold)
-    );
+    // A masked tube's falling-sample flop holds, and the level flop comes to equal it, so no edge of the tube
+    // is seen. In the cycle after a mask write both load the falling sample, so that neither a mask nor an
+    // unmask makes up an edge.
+    assign hold = masked & ~realign;
 
     // The rising sample waits one cycle, so that each flop pair holds the rising and then the falling sample
     // of the same clock period. The flop that takes the falling sample to the rising edge follows on a branch
@@ -70,15 +65,17 @@ module tdc_edge_sampler (
     assign changing = (rise_sample ^ rise_delayed) | (fall_held ^ level_q);
 
     // behind its gate the falling sample's flop still moves on every rising edge, as it did on the ungated clock,
-    // while its tube is not masked
+    // while its tube is not masked and in a realign cycle
     fall_held_follows: assert property (@(posedge clk) disable iff (!rst_n)
-        $past(rst_n) && !$past(masked) |-> fall_held == $past(fall_sample));
+        $past(rst_n) && (!$past(masked) || $past(realign)) |-> fall_held == $past(fall_sample));
 
-    // after a mask write the two edge flops of a tube that it concerns agree, and a masked tube's stay so
+    // after a mask write the edge flops of a tube that it concerns agree, and a masked tube's stay so
     realigned: assert property (@(posedge clk) disable iff (!rst_n)
         $past(realign) |-> level_q == fall_held);
     masked_still: assert property (@(posedge clk) disable iff (!rst_n)
         $past(masked) && masked && !$past(realign) |-> $stable(fall_held));
+    masked_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+        masked && !realign |-> !edge_seen);
 
     // edge detect
     assign edge_seen = fall_held ^ level_q;

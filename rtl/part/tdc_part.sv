@@ -76,8 +76,6 @@ module tdc_part #(
     logic              control_busy;
     logic [15:0]       tube_mask;
     logic [15:0]       realign;
-    logic [15:0]       control_rdata;
-    logic [15:0]       mask_rdata;
 
     // reset, taken straight from the pin in test mode
     sync_2ff u_reset_sync (
@@ -208,7 +206,7 @@ module tdc_part #(
         .reg_addr_i      (reg_addr_i),
         .reg_wdata_i     (reg_wdata_i),
         .reg_ack_o       (reg_ack_o),
-        .reg_rdata_o     (control_rdata),
+        .reg_rdata_o     (reg_rdata_o),
         .epoch           (epoch),
         .running         (running),
         .quiet           (quiet),
@@ -234,17 +232,7 @@ module tdc_part #(
         .bin_data        (bin_data),
         .busy            (control_busy),
         .tube_mask       (tube_mask),
-        .realign         (realign),
-        .mask_rdata      (mask_rdata)
-    );
-
-    // the mask's readback joins the read data at the port, through a kept gate
-    bus_join #(
-        .WIDTH (16)
-    ) u_read_join (
-        .value  (control_rdata),
-        .extra  (mask_rdata),
-        .joined (reg_rdata_o)
+        .realign         (realign)
     );
 
     // scan chains are stitched by the flow

@@ -25,10 +25,7 @@ module tdc_tube #(
 );
 
     logic        edge_seen;
-    logic        changing_raw;
     logic        fall_changing;
-    logic        leading_next;
-    logic        leading_kept;
     logic        level;
     logic        half;
     logic        changing;
@@ -60,20 +57,17 @@ module tdc_tube #(
         .edge_seen     (edge_seen),
         .level         (level),
         .half          (half),
-        .changing      (changing_raw),
+        .changing      (changing),
         .fall_changing (fall_changing),
         .masked        (masked),
         .realign       (realign)
     );
 
-    // A masked tube's edge flops stand still, so its falling samples wake their gate only while the tube's
-    // level differs from the one held at the mask, and its rising samples wake the capture gate for a cycle at
-    // each edge. Masks on these wakes would rebuild both gate enables' trees in the layout.
-    assign changing = changing_raw;
-    assign fall_wake = fall_changing;
-
     // the capture branch must be open for a changing sample and for an open pulse
-    assign wake = changing | leading_held;
+    // A masked tube wakes neither branch. Its edge flops hold, and its realign cycle, which opens both gates
+    // by itself, clears its pulse flag and reloads the rising sample's flop that was left behind the pin.
+    assign wake = ~masked & (changing | leading_held);
+    assign fall_wake = ~masked & fall_changing;
 
     // occupancy
     always_comb begin
@@ -99,7 +93,8 @@ module tdc_tube #(
 
     // pulse state and drop count, clocked only around an edge, an open pulse or a clear, so that an idle tube
     // costs its samplers alone; the gate stays open in reset so that any start state is cleared
-    assign pulse_enable = ~rst_n | flush | stop | edge_seen | leading_held;
+    // The realign cycle opens it too, since a tube masked with an open pulse clears its flag then.
+    assign pulse_enable = ~rst_n | flush | stop | realign | (~masked & (edge_seen | leading_held));
 
     clock_gate u_pulse_gate (
         .clk         (capture_clk),
@@ -108,41 +103,21 @@ module tdc_tube #(
         .gated_clk   (pulse_clk)
     );
 
-    // A masked tube is held as if its last leading edge had been refused. The mask is a kept gate after the
-    // flag's own next state.
-    always_comb begin
-        leading_next = leading_held;
-        if (flush | stop) begin
-            leading_next = 1'b0;
-        end else if (leading_ok) begin
-            leading_next = 1'b1;
-        end else if (trailing_ok) begin
-            leading_next = 1'b0;
-        end
-    end
-
-    bus_mask u_leading_mask (
-        .value  (leading_next),
-        .enable (~masked),
-        .masked (leading_kept)
-    );
-
+    // a masked tube is held as if its last leading edge had been refused
     always_ff @(posedge pulse_clk or negedge rst_n) begin
         if (!rst_n) begin
             leading_held <= 1'b0;
-        end else begin
-            leading_held <= leading_kept;
-        end
-    end
-
-    always_ff @(posedge pulse_clk or negedge rst_n) begin
-        if (!rst_n) begin
             age <= 8'd0;
         end else if (flush | stop) begin
+            leading_held <= 1'b0;
             age <= 8'd0;
         end else if (leading_ok) begin
+            leading_held <= ~masked;
             age <= 8'd0;
         end else begin
+            if (trailing_ok | masked) begin
+                leading_held <= 1'b0;
+            end
             if (leading_held && age < 8'hfe) begin
                 age <= age + 8'd2;
             end else if (leading_held) begin
@@ -150,6 +125,10 @@ module tdc_tube #(
             end
         end
     end
+
+    // a masked tube wakes no gate and holds no pulse outside its realign cycle
+    masked_asleep: assert property (@(posedge clk) disable iff (!rst_n)
+        masked && !realign |-> !wake && !fall_wake && !leading_held);
 
     // dropped pulses
     always_ff @(posedge pulse_clk or negedge rst_n) begin
