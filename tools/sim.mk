@@ -1,6 +1,6 @@
 # simulation checks beyond sign-off: scan shift, four-state reset, idle against sustained power
 .PHONY: sim-checks sim-scan sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop sim-xprop-rtl sim-xprop-netlist \
-	sim-power sim-hold sim-units sim-fitter sim-spectra sim-bench sim-restart test-sim-checks
+	sim-power sim-hold sim-units sim-fitter sim-spectra sim-mask sim-bench sim-restart test-sim-checks
 
 SIM_WORK ?= $(BUILD)/simchecks
 SIM_THREADS ?= 4
@@ -171,14 +171,16 @@ sim-hold: $(POWER_WORK)/idle.saif scripts/hold_activity.tcl scripts/power_window
 		|| { grep -E '^Error' $(POWER_WORK)/hold_activity.log; echo "hold activity FAIL"; exit 1; }
 	@cat $(POWER_WORK)/hold_activity.rpt
 
-# unit benches: the fitter's t0 spread on a steady spectrum, and a spectrum bin driven to saturation
+# unit benches: the fitter's t0 spread on a steady spectrum, a spectrum bin driven to saturation, and the
+# tube mask at one partition, with its clock gates watched
 UNITS_WORK ?= $(SIM_WORK)/units
 FITTER_TB ?= tests/fitter/fitter_tb.sv
 FITTER_FIT_MIN ?= 16384
 FITTER_FITS ?= 48
 SPECTRA_TB ?= tests/spectra/spectra_tb.sv
+MASK_TB ?= tests/mask/mask_tb.sv
 
-sim-units: sim-fitter sim-spectra
+sim-units: sim-fitter sim-spectra sim-mask
 
 sim-fitter:
 	@mkdir -p $(UNITS_WORK)
@@ -191,6 +193,11 @@ sim-spectra:
 	@$(SIM_RUN) $(filter %/RM_IHPSG13_1P_256x64_c2_bm_bist.v %/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(SIM_SRAMS)) \
 		rtl/lib/sram_256x64.sv rtl/part/tdc_spectra.sv $(SPECTRA_TB) --top spectra_tb \
 		> $(UNITS_WORK)/spectra.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/spectra.log,SPECTRA,SPECTRA PASS)
+
+sim-mask:
+	@mkdir -p $(UNITS_WORK)
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(MASK_TB) \
+		--top mask_tb > $(UNITS_WORK)/mask.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/mask.log,MASK,MASK PASS)
 
 # one run of the chip bench on the RTL, for the bench's fault cases; BENCH_DIR may name a changed copy of tb/
 BENCH_WORK ?= $(SIM_WORK)/bench
