@@ -9,8 +9,8 @@ set core_margin 4.8
 set core_width 1530.24
 
 # Scan flops, the clock tree and repair grow the synthesized cells by this factor before the final layout
-# (measured on the first full pass: 405,676 um2 synthesized, 514,901 um2 placed).
-set placement_growth 1.27
+# (measured with the tube mask in the RTL: 410,365 um2 synthesized, 529,721 um2 placed).
+set placement_growth 1.29
 
 # pins
 set pin_corner_length 150.0
