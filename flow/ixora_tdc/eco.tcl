@@ -3,4 +3,5 @@
 # through unchanged.
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
-set eco_max_utilization 70
+# The partitions count as placed cells, so the core reads over 90% full.
+set eco_max_utilization 96

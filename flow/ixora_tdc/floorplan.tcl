@@ -89,6 +89,27 @@ foreach {name x y orientation} [list \
 }
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# link island
+# The link clock's ungated cells, its root gate and the output flops sit at the east end of the horizontal
+# channel, beside the link pads, so that only the gated branch runs to the column.
+set island_insts [lmap inst [$block getInsts] {
+    expr {[string match u_link_island.* [$inst getName]] ? $inst : [continue]}
+}]
+if {![llength $island_insts]} { error "floorplan: no cells of u_link_island in the netlist" }
+set island_x1 [expr {$core_x + $core_width}]
+set island_x0 [snap [expr {$island_x1 - $island_length}] $site_width]
+set island_y0 [expr {$south_y + $partition_height + $partition_halo}]
+set island_y1 [expr {$north_y - $partition_halo}]
+set dbu [$block getDbUnitsPerMicron]
+set island [odb::dbRegion_create $block link_island]
+$island setRegionType EXCLUSIVE
+odb::dbBox_create $island [expr {round($island_x0 * $dbu)}] [expr {round($island_y0 * $dbu)}] \
+    [expr {round($island_x1 * $dbu)}] [expr {round($island_y1 * $dbu)}]
+set island_group [odb::dbGroup_create $island link_island]
+foreach inst $island_insts { $island_group addInst $inst }
+puts [format "floorplan: link island of %d cells in %.1f x %.1f um at (%.1f, %.1f)" [llength $island_insts] \
+    [expr {$island_x1 - $island_x0}] [expr {$island_y1 - $island_y0}] $island_x0 $island_y0]
+
 
 source flow/ixora_tdc/pads.tcl
 source flow/ixora_tdc/pdn.tcl

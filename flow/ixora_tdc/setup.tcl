@@ -11,6 +11,8 @@ set sram_gap 58.0
 set macro_halo 10.0
 set partition_halo 4.0
 set supply_pad_gap 5.0
+# the link island's length along the horizontal channel, from the core's east edge
+set island_length 80.0
 
 # power grid
 set ring_width 10.0

@@ -15,15 +15,35 @@ set block [ord::get_db_block]
 # the repairs see the figures that they are judged by.
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $results/eco_extracted.spef
+if {[llength [info procs after_extraction]]} { after_extraction $results/eco_extracted.spef }
 foreach {corner factor} {slow 1.12 fast 0.88} {
     exec python3 flow/lib/rc_corner.py $results/eco_extracted.spef $results/eco_$corner.spef $factor
     read_spef -corner $corner $results/eco_$corner.spef
 }
 
+# Slew, capacitance and fanout violators, pads' own pins left out: their limits lie below any board load,
+# and the repairs cannot change a pad.
+proc electrical_violators {} {
+    set block [ord::get_db_block]
+    set counts {}
+    foreach check {max_slew max_capacitance max_fanout} {
+        with_output_to_variable report { report_check_types -$check -violators }
+        set count 0
+        foreach line [split $report \n] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst ne "NULL" && [string match PAD* [[$inst getMaster] getType]]} continue
+            incr count
+        }
+        lappend counts $count
+    }
+    return $counts
+}
+
 proc violations {} {
     list [format %.3f [worst_slack -max -corner slow]] [format %.3f [total_negative_slack -max -corner slow]] \
         [format %.3f [worst_slack -min -corner slow]] [format %.3f [worst_slack -min -corner fast]] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]
+        {*}[electrical_violators]
 }
 
 proc cell_places {} {
@@ -85,6 +105,7 @@ if {$needed} {
 
     extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
     write_spef $results/eco_extracted.spef
+    if {[llength [info procs after_extraction]]} { after_extraction $results/eco_extracted.spef }
     foreach {corner factor} {slow 1.12 fast 0.88} {
         exec python3 flow/lib/rc_corner.py $results/eco_extracted.spef $results/eco_$corner.spef $factor
         read_spef -corner $corner $results/eco_$corner.spef
