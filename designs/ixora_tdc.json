@@ -22,6 +22,7 @@
     "rtl/top/ixora_tdc.sv",
     "rtl/top/top_clock_reset.sv",
     "rtl/top/top_fitter.sv",
+    "rtl/top/top_link_island.sv",
     "rtl/top/top_link_monitor.sv",
     "rtl/top/top_link_tx.sv",
     "rtl/top/top_merge.sv",

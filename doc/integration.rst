@@ -155,10 +155,50 @@ Clocks and reset at the pins
 domain leaves reset on its edges and the four coarse counters start together
 on one of them. ``clk_link_i`` may be absent during and after a reset. The link
 domain then leaves reset on its first edges when it starts, and until then
-data and frame are low. ``spi_sck_i`` runs only during transfers, and the SPI
+data and frame are low. ``link_clk_o`` runs whenever ``clk_link_i`` runs, also
+while no word is sent. The chip stops the link clock inside itself at the east
+pads while the link is idle (Plan, Link and SPI clocks), which changes nothing
+at the pins. ``spi_sck_i`` runs only during transfers, and the SPI
 slave needs no clock to leave reset. After a chip reset every partition is
 stopped, and a run bit must be set before any edge is accepted. The stop and
 restart sequence is given in Restart sequence.
+
+Link island
+-----------
+
+The pad side of the link domain is placed as one island of top cells at the
+east end of the horizontal channel, beside the link pads, and is clocked by
+the link multiplexer's output without a gate. Its root gate clocks the read
+side of the readout buffer and the serializer in the column. The gate opens on
+the wake and stays open while the serializer is busy or data and frame are
+not idle. The wake is one core-domain flop, high while the readout buffer
+holds a word by the core side's pointers or a stop request is not yet
+acknowledged, and it reaches the gate through two flops in the island. The
+layout places and clocks the island by these names:
+
+=================================== ==========================================
+Name                                Role
+=================================== ==========================================
+``u_link_island``                   the island, instantiated once in the top
+``u_link_island/u_link_test_gate``, test gate and link clock multiplexer; the
+``u_link_island/u_link_mux``        multiplexer drives the ungated net
+                                    ``clk_link``
+``u_link_island/u_link_sync``       link reset synchronizer, ungated
+``u_link_island/heartbeat_q``       heartbeat flop, ungated, with its wire
+                                    ``heartbeat`` to ``u_link_monitor``
+``u_link_island/u_wake_sync``       wake synchronizer, ungated, fed by
+                                    ``u_link_monitor/link_wake_q`` on the net
+                                    ``link_wake``
+``u_link_island/u_link_gate``       root gate, whose output net
+                                    ``clk_link_gated`` clocks
+                                    ``u_readout_fifo``'s read side and
+                                    ``u_link_tx``
+``u_link_island/data_q``,           output flops on the falling edge of
+``u_link_island/frame_q``           ``clk_link``, beside ``u_pad_link_data_o_*``
+                                    and ``u_pad_link_frame_o``
+``u_pad_link_clk_o``                forwarded clock, on ``clk_link`` with the
+                                    same cells ahead of it as the output flops
+=================================== ==========================================
 
 Modes
 -----

@@ -203,11 +203,11 @@ on the rising edge of ``clk_link`` at which the receiver samples beat 8. Every
 internal edge of ``clk_link`` reaches ``link_clk_o`` once, so that edge is also
 the one the receiver sees.
 
-The link monitor on ``clk_core`` watches a toggle flop on ``clk_link`` and sets
-its stop flag when the toggle has not moved for 8 core cycles. It raises the
-flag only while the flag and the synchronized acknowledge are both low, so a
-stop that falls inside a handshake is merged into it. The flag is held until
-the link domain acknowledges it. It is synchronized into ``clk_link``, and on
+The link monitor on ``clk_core`` watches a toggle flop on the ungated
+``clk_link`` and sets its stop flag when the toggle has not moved for 8 core
+cycles. It raises the flag only while the flag and the synchronized
+acknowledge are both low, so a stop that falls inside a handshake is merged
+into it. The flag is held until the link domain acknowledges it. It is synchronized into ``clk_link``, and on
 the edge at which it arrives the serializer raises the acknowledge and sets its
 beat counter back to beat 1, synchronously. The word register, the next word
 and the read in flight are kept. When that edge is also the commit edge, the
@@ -215,7 +215,8 @@ commit is made and the next word starts, so a committed word is never sent
 again. The acknowledge returns to the core domain and clears the flag, and the
 serializer lowers it once the synchronized flag is low. Only the chip reset
 clears the serializer asynchronously. The restart lands on the third to fifth
-link edge after the clock returns. Because the receiver keeps its state over a
+link edge after the clock returns, or up to two edges later when the link was
+idle and its root gate closed. Because the receiver keeps its state over a
 stop (Interface, Link), the beats sent before it are harmless. They either
 complete the word, which is then committed, or are followed by a frame-low beat
 that starts the word again. These rules are model-checked as given in Link
@@ -238,16 +239,18 @@ out in the next transfer.
 
 The register file holds the top registers and forwards partition addresses to
 the partition register ports, one access at a time, the SPI access first when
-the fitter also waits. The clock and reset controller holds the reset
-synchronizers of the core and link domains, the test multiplexers on the link
-and SPI clock roots and the reset bypass of ``shift``.
+the fitter also waits. The clock and reset controller holds the core domain's
+reset synchronizer, the test multiplexer on the SPI clock root and the reset
+bypass of ``shift``. The link's test multiplexer and reset synchronizer are in
+the link island (Link and SPI clocks).
 
 Each top unit has its own clock gate, opened by its work: the fitter while
 calibration runs, the register file during an access, the merge and the write
 side while a word is offered, and the serializer while a word is queued or in
-flight. In idle only the synchronizers, the low count bits, the root gates'
-enable flops, the link monitor and the clock trunks up to the gates are
-clocked.
+flight. The link domain also has a root gate in the link island, in front of
+the read side and the serializer. In idle only the synchronizers, the low count
+bits, the root gates' enable flops, the link monitor, the link island and the
+clock trunks up to the gates are clocked.
 
 ======== ============ ========= ===============================================
 Stage    Unit         Clock     Work
@@ -256,7 +259,7 @@ M1       merge        core      round-robin grant, take the word
 M2       write side   core      SRAM write, write pointer, Gray code
 L1       read side    link      read address, SRAM read (own stage)
 L2       serializer   link      word register, beat count, commit
-L3       serializer   link      output flops on the falling edge
+L3       link island  link      output flops on the falling edge, ungated
 ======== ============ ========= ===============================================
 
 Clocks and modes
@@ -306,13 +309,55 @@ Link and SPI clocks
 ^^^^^^^^^^^^^^^^^^^
 
 ``clk_link_i`` enters on the east edge and passes its test multiplexer at the
-east end of the horizontal channel. From there one branch drives the output pad
-of ``link_clk_o`` and the output flops of data and frame, which sit together at
-the east end of the channel so that clock and data leave by matched paths. The
-other branch runs west to the read side and the serializer in the column.
-``link_fwd`` is a generated clock on ``link_clk_o`` with ``clk_link_i`` as its
-source, and data and frame are timed against its falling edge at the pins.
-``link_clk_o`` runs whenever ``clk_link_i`` runs, reset included.
+east end of the horizontal channel. The pad side of the link domain is a small
+island of top cells there, beside the link pads (``u_link_island``), on an
+ungated branch of its own. From that branch the clock drives the output pad of
+``link_clk_o`` and the output flops of data and frame, so that clock and data
+leave by matched paths with the same clock cells ahead of them, and the data
+window at the pins stays centred on the falling edge. A root gate in the
+island clocks the rest of the link domain, which runs west to the read side
+and the serializer in the column. ``link_fwd`` is a generated clock on
+``link_clk_o`` with ``clk_link_i`` as its source, and data and frame are timed
+against its falling edge at the pins. ``link_clk_o`` runs whenever
+``clk_link_i`` runs, reset included, whether the root gate is open or not.
+
+======================== ================================= ==================
+Island cell              Instance                          Clock
+======================== ================================= ==================
+test gate, multiplexer   ``u_link_test_gate``,             ``clk_core_i`` in
+                         ``u_link_mux``                    test mode
+reset synchronizer       ``u_link_sync``                   ungated
+heartbeat flop           ``heartbeat_q``                   ungated
+wake synchronizer        ``u_wake_sync``                   ungated
+root gate                ``u_link_gate``                   ungated in, gated
+                                                           out
+data and frame flops     ``data_q``, ``frame_q``           ungated, falling
+                                                           edge
+======================== ================================= ==================
+
+The wake is one core-domain flop in the link monitor (``link_wake_q``). It is
+high while the readout buffer holds a word by the core side's pointers
+(``empty`` low) or while the monitor's stop request differs from its
+synchronized acknowledge, which covers both phases of the handshake. It enters
+the island through ``u_wake_sync``, two flops on the ungated clock. The root
+gate is open while the link reset is asserted, while the synchronized wake is
+high, while the serializer is busy (a word available to fetch, a fetch in
+flight, a next word held, a word in flight, or a synchronized stop request that
+differs from its acknowledge), or while data or frame are not at the idle
+value. The gate therefore never closes in the middle of a word. Test mode holds
+it open.
+
+The heartbeat stays on the ungated side, so that a closed gate is never taken
+for a stopped link clock. An idle link raises no stop, and a stop of a drained
+link is still flagged. Its stop request keeps the wake high until the link
+domain has acknowledged it, so the closed gate cannot hold the handshake. The
+heartbeat's wire to the monitor in the column is counted with the island. A
+link stop and restart, the monitor's restart of the serializer and the replay
+of a cut word keep the rules of Top, and queued words still leave at one word
+per 8 link cycles with no gap. A word written into an idle link has beat 1
+sampled by the receiver within 11 link cycles of its write (9 in the unit
+testbench at 155 and 100 MHz), because the wake crosses two synchronizers
+before the write pointer does.
 
 ``spi_sck_i`` enters on the east edge and passes its own test multiplexer. The
 slave samples MOSI on the rising edge and launches MISO on the falling edge.
@@ -323,9 +368,9 @@ Resets
 ------
 
 The chip reset ``rst_n_i`` asserts asynchronously everywhere. It is released
-through a two-flop synchronizer for each clock domain in the clock and reset
-controller (``clk_core`` and ``clk_link``). The core-domain release reaches each
-partition as a timed core-domain signal and is resynchronized at the partition's
+through a two-flop synchronizer for each clock domain, in the clock and reset
+controller for ``clk_core`` and in the link island for ``clk_link``. The
+core-domain release reaches each partition as a timed core-domain signal and is resynchronized at the partition's
 pin by the same two flops in every copy, so the four coarse counters leave reset
 in the same cycle and keep equal time. Inside a partition the release runs
 through a buffered tree from the resynchronizer on the ungated clock to every
@@ -765,7 +810,15 @@ The top's branches are timed with ``test_mode_i`` high while they are fitted,
 since those gates pass no clock otherwise, and the tree stage ends with a hold
 repair in the shift mode, whose clocking of the link and SPI domains from the
 core clock the operating constraints do not show. The link and SPI clocks are
-left as the tree builder makes them. The flow reports
+left as the tree builder makes them, with one rule for the link: its ungated
+branch ends in the island at the east pads, and only the root gate's output
+(``clk_link_gated``) runs west to the column. The output flops and the path to
+``link_clk_o`` must keep the same cells after the link multiplexer, and no
+gate may be put ahead of the output flops alone, since that would move the data
+window against the forwarded clock. The beat data leaves the serializer from
+behind two gates and reaches the output flops in the island in half a link
+cycle, so that path carries the gated branch's latency over the ungated one.
+The flow reports
 each branch's sinks, cells, levels and latency at the slow corner after the
 tree and on the final layout.
 

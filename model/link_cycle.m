@@ -9,10 +9,14 @@ const
   RECEIVER_KEEPS: true;
   COMMIT_FIRST: true;
   RESTART_FLUSH: false;
+  HEARTBEAT_GATED: false;
+  WAKE_STOP: true;
+  GATE_HOLDS_WORD: true;
 
-  -- beat 1 is launched on the fifth edge after the write and the last beat
-  -- is sampled BEATS edges later, and each flagged stop can waste BEATS - 1
-  STALL_LIMIT: 4 + BEATS + STOPS * (BEATS - 1);
+  -- beat 1 is launched on the fifth edge after the write, or on the seventh
+  -- after the wake behind a closed gate, and the last beat is sampled BEATS
+  -- edges later, and each flagged stop can waste BEATS - 1
+  STALL_LIMIT: 6 + BEATS + STOPS * (BEATS - 1);
 
 type
   count_t: 0..WORDS;
@@ -27,6 +31,7 @@ var
   stops_left: 0..STOPS;
   flaggable: boolean;
   since_return: 0..LAG;
+  stopped_since: boolean;
 
   -- buffer and core side
   memory: array [slot_t] of seq_t;
@@ -36,8 +41,13 @@ var
   flag: boolean;
   ack_sync1: boolean;
   ack_sync2: boolean;
+  wake: boolean;
 
-  -- link side
+  -- island, on the ungated clock
+  wake_sync1: boolean;
+  wake_sync2: boolean;
+
+  -- link side, behind the root gate
   wptr_sync1: count_t;
   wptr_sync2: count_t;
   fptr: count_t;
@@ -68,6 +78,13 @@ var
 function slot(pointer: count_t): slot_t;
 begin
   return pointer % DEPTH;
+end;
+
+-- enable of the root gate for the next link edge
+function gate_open(): boolean;
+begin
+  return wake_sync2 | (GATE_HOLDS_WORD & word_valid) | next_valid | read_busy |
+         fptr != wptr_sync2 | flag_sync2 != ack;
 end;
 
 procedure receiver_sample();
@@ -116,6 +133,7 @@ begin
   stops_left := STOPS;
   flaggable := false;
   since_return := 0;
+  stopped_since := false;
   undefine memory;
   wptr := 0;
   rptr_sync1 := 0;
@@ -123,6 +141,9 @@ begin
   flag := false;
   ack_sync1 := false;
   ack_sync2 := false;
+  wake := false;
+  wake_sync1 := false;
+  wake_sync2 := false;
   wptr_sync1 := 0;
   wptr_sync2 := 0;
   fptr := 0;
@@ -151,6 +172,7 @@ rule "core writes a word"
 ==>
 begin
   assert isundefined(memory[slot(wptr)]) "write into a slot not yet committed";
+  cover !gate_open() "write behind the closed gate";
   memory[slot(wptr)] := wptr;
   wptr := wptr + 1;
 end;
@@ -164,6 +186,7 @@ begin
   end;
   ack_sync2 := ack_sync1;
   ack_sync1 := ack;
+  wake := wptr != rptr_sync2 | (WAKE_STOP & flag != ack_sync2);
   rptr_sync2 := rptr_sync1;
   rptr_sync1 := rptr;
 end;
@@ -174,9 +197,12 @@ rule "monitor times out"
   flaggable & !flag & !ack_sync2
 ==>
 begin
+  assert stopped_since "stop flagged on an idle link";
+  cover !gate_open() "flag raised behind the closed gate";
   flag := true;
   flaggable := false;
   since_return := 0;
+  stopped_since := false;
 end;
 
 -- link clock
@@ -188,10 +214,14 @@ begin
   cover word_valid & beat = BEATS "stop between launch and sampling of the last beat";
   cover word_valid & beat = 1 "stop after beat 1 is launched";
   cover flag | ack | ack_sync2 "stop inside a busy handshake";
+  cover !gate_open() "stop behind the closed gate";
+  cover gate_open() & !wake_sync2 & !next_valid & !read_busy & fptr = wptr_sync2 &
+        word_valid & beat = BEATS "stop as the gate closes";
   running := false;
   stops_left := stops_left - 1;
   flaggable := true;
   since_return := 0;
+  stopped_since := true;
 end;
 
 rule "receiver loses its state"
@@ -208,105 +238,123 @@ begin
   running := true;
 end;
 
--- link domain, one rising edge of clk_link
+-- link domain, one rising edge of clk_link; the island and the receiver see
+-- every edge, the rest only the edges that the root gate passes
 
 -- the first flag flop may resolve one edge late, once per change
 ruleset late: boolean do
   rule "link clock edge"
-    running & (!late | (flag_sync1 != flag & !sync_late))
+    running & (!late | (gate_open() & flag_sync1 != flag & !sync_late))
   ==>
   var
+    open: boolean;
     last: boolean;
     restart: boolean;
     commit: boolean;
     pending: boolean;
     accepted_before: count_t;
   begin
-    pending := rptr < wptr;
+    open := gate_open();
+    pending := rptr < wptr & (open | wake);
     accepted_before := accepted;
     receiver_sample();
 
-    -- commit and restart
-    last := word_valid & beat = BEATS;
-    restart := flag_sync2 & !ack;
-    commit := last & (COMMIT_FIRST | !restart);
-    cover restart & last "restart on the commit edge";
-    cover restart & word_valid & beat > 1 & !last "restart in the middle of a word";
-    cover restart & word_valid & beat = 1 "restart on beat 1";
-    cover restart & !word_valid "restart while idle";
-    cover restart & read_busy "restart with a read in flight";
-    cover commit & next_valid "words back to back";
-    cover late "late synchronizer";
-    if commit then
-      assert follow -> next_valid "idle beat between words";
-      undefine memory[slot(rptr)];
-      rptr := rptr + 1;
-    end;
-    if restart then
-      ack := true;
-    elsif !flag_sync2 then
-      ack := false;
+    if !open then
+      assert !word_valid "gate closed inside a word";
+      cover wake "wake on a closed gate";
     end;
 
-    -- serializer
-    if commit | !word_valid then
-      if next_valid then
-        word_valid := true;
-        word_seq := next_seq;
-        beat := 1;
-        next_valid := false;
-        undefine next_seq;
-        follow := read_busy | fptr != wptr_sync2;
-      else
+    if open then
+      -- commit and restart
+      last := word_valid & beat = BEATS;
+      restart := flag_sync2 & !ack;
+      commit := last & (COMMIT_FIRST | !restart);
+      cover restart & last "restart on the commit edge";
+      cover restart & word_valid & beat > 1 & !last "restart in the middle of a word";
+      cover restart & word_valid & beat = 1 "restart on beat 1";
+      cover restart & !word_valid "restart while idle";
+      cover restart & read_busy "restart with a read in flight";
+      cover commit & next_valid "words back to back";
+      cover late "late synchronizer";
+      if commit then
+        assert follow -> next_valid "idle beat between words";
+        undefine memory[slot(rptr)];
+        rptr := rptr + 1;
+      end;
+      if restart then
+        ack := true;
+      elsif !flag_sync2 then
+        ack := false;
+      end;
+
+      -- serializer
+      if commit | !word_valid then
+        if next_valid then
+          word_valid := true;
+          word_seq := next_seq;
+          beat := 1;
+          next_valid := false;
+          undefine next_seq;
+          follow := read_busy | fptr != wptr_sync2;
+        else
+          word_valid := false;
+          undefine word_seq;
+          beat := 1;
+          follow := false;
+        end;
+      elsif restart & RESTART_FLUSH then
         word_valid := false;
         undefine word_seq;
         beat := 1;
+        next_valid := false;
+        undefine next_seq;
+        fptr := rptr;
         follow := false;
+      elsif restart then
+        beat := 1;
+      else
+        beat := beat + 1;
       end;
-    elsif restart & RESTART_FLUSH then
-      word_valid := false;
-      undefine word_seq;
-      beat := 1;
-      next_valid := false;
-      undefine next_seq;
-      fptr := rptr;
-      follow := false;
-    elsif restart then
-      beat := 1;
-    else
-      beat := beat + 1;
+
+      -- buffer read, two cycles from address to next-word register
+      if read_busy then
+        assert !next_valid "next-word register overwritten";
+        next_valid := true;
+        next_seq := read_seq;
+        read_busy := false;
+        undefine read_seq;
+      elsif !next_valid & fptr != wptr_sync2 then
+        read_seq := memory[slot(fptr)];
+        read_busy := true;
+        fptr := fptr + 1;
+      end;
+
+      -- synchronizers
+      flag_sync2 := flag_sync1;
+      if late then
+        sync_late := true;
+      else
+        flag_sync1 := flag;
+        sync_late := false;
+      end;
+      wptr_sync2 := wptr_sync1;
+      wptr_sync1 := wptr;
     end;
 
-    -- buffer read, two cycles from address to next-word register
-    if read_busy then
-      assert !next_valid "next-word register overwritten";
-      next_valid := true;
-      next_seq := read_seq;
-      read_busy := false;
-      undefine read_seq;
-    elsif !next_valid & fptr != wptr_sync2 then
-      read_seq := memory[slot(fptr)];
-      read_busy := true;
-      fptr := fptr + 1;
-    end;
+    -- wake, two flops in the island
+    wake_sync2 := wake_sync1;
+    wake_sync1 := wake;
 
-    -- synchronizers
-    flag_sync2 := flag_sync1;
-    if late then
-      sync_late := true;
-    else
-      flag_sync1 := flag;
-      sync_late := false;
-    end;
-    wptr_sync2 := wptr_sync1;
-    wptr_sync1 := wptr;
-
-    -- monitor still blind to the return
-    if flaggable then
+    -- monitor still blind to the return, or to a gated heartbeat
+    if HEARTBEAT_GATED & !open then
+      flaggable := true;
+      since_return := 0;
+    elsif flaggable then
       if since_return + 1 = LAG then
         cover true "stop left unflagged";
         flaggable := false;
         since_return := 0;
+        stopped_since := false;
       else
         since_return := since_return + 1;
       end;
@@ -338,3 +386,6 @@ cover "write held by the synchronized read pointer"
 
 liveness "every word accepted"
   accepted = WORDS;
+
+liveness "every flag acknowledged"
+  !flag & !ack_sync2 & !ack;

@@ -60,7 +60,8 @@ run() {
   local seconds states verdict
   seconds=$(awk -v a="$start" -v b="$end" 'BEGIN { printf "%.2f", b - a }')
   states=$(awk '/ states, .* rules fired/ { print $1 }' "$out/$name.log")
-  first_error=$(awk '/error trace for the error:|property .* violated:/ { getline; while ($0 == "") getline; sub(/^[ \t]+/, ""); print; exit }' "$out/$name.log")
+  first_error=$(awk '/error trace for the error:/ { getline; while ($0 == "") getline; sub(/^[ \t]+/, ""); print; exit }
+    /property .* violated:/ { sub(/^[ \t]+/, ""); print; exit }' "$out/$name.log")
   first_error=${first_error:-$(grep -m1 -E 'property .* violated' "$out/$name.log")}
 
   if [ "$status" -eq 124 ]; then
@@ -111,6 +112,9 @@ run message_flag_when_busy link_message.m 1 "acknowledge removed while the flag 
 run cycle_receiver_resets link_cycle.m 1 "word accepted out of order" RECEIVER_KEEPS=false "drop=commit matches acceptance"
 run cycle_restart_first link_cycle.m 1 "word accepted out of order" COMMIT_FIRST=false "drop=commit matches acceptance"
 run cycle_restart_flush link_cycle.m 1 "word accepted out of order" RESTART_FLUSH=true
+run cycle_heartbeat_gated link_cycle.m 1 "stop flagged on an idle link" HEARTBEAT_GATED=true
+run cycle_wake_without_stop link_cycle.m 1 "every flag acknowledged" WAKE_STOP=false
+run cycle_gate_without_word link_cycle.m 1 "gate closed inside a word" GATE_HOLDS_WORD=false
 
 echo "model: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

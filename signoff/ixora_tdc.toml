@@ -134,8 +134,8 @@ reason = "SPI select is asynchronous to the core clock and enters it through its
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_monitor.heartbeat_q", "u_link_monitor.request_q", "u_link_tx.ack_q", "u_readout_fifo.commit_gray_q", "u_readout_fifo.write_gray_q", "u_spi_slave.toggle_q"]
-reason = "Gray pointers of the readout buffer, the link heartbeat, the stop handshake and the SPI transfer toggle each cross between clk_core, clk_link and spi_sck through a two-flop synchronizer"
+from = ["u_link_island.heartbeat_q", "u_link_monitor.link_wake_q", "u_link_monitor.request_q", "u_link_tx.ack_q", "u_readout_fifo.commit_gray_q", "u_readout_fifo.write_gray_q", "u_spi_slave.toggle_q"]
+reason = "Gray pointers of the readout buffer, the link heartbeat, the link wake, the stop handshake and the SPI transfer toggle each cross between clk_core, clk_link and spi_sck through a two-flop synchronizer"
 
 [[inserted]]
 hold = { scan_en_i = 0, test_mode_i = 0 }

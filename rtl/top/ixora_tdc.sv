@@ -35,6 +35,7 @@ module ixora_tdc (
 
     logic             clk_core;
     logic             clk_link;
+    logic             clk_link_gated;
     logic             clk_spi;
     logic             core_rst_n;
     logic             link_rst_n;
@@ -70,6 +71,11 @@ module ixora_tdc (
     logic             stop_ack;
     logic             stop_seen;
     logic             stop_seen_clear;
+    logic             link_busy;
+    logic [3:0]       beat_data;
+    logic             beat_frame;
+    logic             heartbeat;
+    logic             link_wake;
 
     logic [31:0]      spi_command;
     logic             spi_toggle;
@@ -218,19 +224,36 @@ module ixora_tdc (
     // clocks and resets
     top_clock_reset u_clock_reset (
         .clk_core_pad   (clk_core_pad),
-        .clk_link_pad   (clk_link_pad),
         .spi_sck_pad    (spi_sck_pad),
         .rst_n_pad      (rst_n_pad),
         .spi_cs_n_pad   (spi_cs_n),
         .test_mode      (test_mode),
         .clk_core       (clk_core),
-        .clk_link       (clk_link),
         .clk_spi        (clk_spi),
         .core_rst_n     (core_rst_n),
-        .link_rst_n     (link_rst_n),
         .part_rst_n     (part_rst_n),
         .spi_rst_n      (spi_rst_n),
         .spi_chip_rst_n (spi_chip_rst_n)
+    );
+
+    // link clock at the east pads
+    // The island keeps the link's pad-side cells on the ungated clock, and its root gate clocks the rest of the
+    // link domain in the column.
+    top_link_island u_link_island (
+        .clk_link_pad   (clk_link_pad),
+        .clk_core_pad   (clk_core_pad),
+        .test_mode      (test_mode),
+        .rst_n_pad      (rst_n_pad),
+        .wake           (link_wake),
+        .busy           (link_busy),
+        .beat_data      (beat_data),
+        .beat_frame     (beat_frame),
+        .clk_link       (clk_link),
+        .clk_link_gated (clk_link_gated),
+        .link_rst_n     (link_rst_n),
+        .heartbeat      (heartbeat),
+        .link_data      (link_data),
+        .link_frame     (link_frame)
     );
 
     // partitions
@@ -343,7 +366,7 @@ module ixora_tdc (
     top_readout_fifo u_readout_fifo (
         .core_clk       (clk_core),
         .core_rst_n     (core_rst_n),
-        .link_clk       (clk_link),
+        .link_clk       (clk_link_gated),
         .link_rst_n     (link_rst_n),
         .test_mode      (test_mode),
         .offered        (offered),
@@ -360,7 +383,7 @@ module ixora_tdc (
     );
 
     top_link_tx u_link_tx (
-        .clk            (clk_link),
+        .clk            (clk_link_gated),
         .rst_n          (link_rst_n),
         .test_mode      (test_mode),
         .word_available (word_available),
@@ -370,19 +393,21 @@ module ixora_tdc (
         .commit         (commit),
         .stop_request   (stop_request),
         .stop_ack       (stop_ack),
-        .link_data      (link_data),
-        .link_frame     (link_frame)
+        .busy           (link_busy),
+        .beat_data      (beat_data),
+        .beat_frame     (beat_frame)
     );
 
     top_link_monitor u_link_monitor (
         .clk             (clk_core),
         .rst_n           (core_rst_n),
-        .link_clk        (clk_link),
-        .link_rst_n      (link_rst_n),
+        .heartbeat       (heartbeat),
+        .buffer_empty    (fifo_empty),
         .stop_ack        (stop_ack),
         .stop_request    (stop_request),
         .stop_seen       (stop_seen),
-        .stop_seen_clear (stop_seen_clear)
+        .stop_seen_clear (stop_seen_clear),
+        .link_wake       (link_wake)
     );
 
     // registers and calibration

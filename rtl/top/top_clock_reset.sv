@@ -1,48 +1,29 @@
 module top_clock_reset (
     input  logic clk_core_pad,
-    input  logic clk_link_pad,
     input  logic spi_sck_pad,
     input  logic rst_n_pad,
     input  logic spi_cs_n_pad,
     input  logic test_mode,
     output logic clk_core,
-    output logic clk_link,
     output logic clk_spi,
     output logic core_rst_n,
-    output logic link_rst_n,
     output logic part_rst_n,
     output logic spi_rst_n,
     output logic spi_chip_rst_n
 );
 
     logic core_sync_n;
-    logic link_sync_n;
     logic part_release_q;
     logic select_rst_n;
     logic pin_release_q;
     logic spi_window;
-    logic link_test_clk;
     logic spi_test_clk;
 
     assign clk_core = clk_core_pad;
 
-    // test multiplexers on the link and spi roots
-    // The core clock reaches their test inputs only in test mode, through a gate of its own, so that the delay
+    // test multiplexer on the spi root
+    // The core clock reaches its test input only in test mode, through a gate of its own, so that the delay
     // that balances it there stands still in operation.
-    clock_gate u_link_test_gate (
-        .clk         (clk_core_pad),
-        .enable      (1'b0),
-        .test_enable (test_mode),
-        .gated_clk   (link_test_clk)
-    );
-
-    clock_mux u_link_mux (
-        .clk0   (clk_link_pad),
-        .clk1   (link_test_clk),
-        .select (test_mode),
-        .clk    (clk_link)
-    );
-
     clock_gate u_spi_test_gate (
         .clk         (clk_core_pad),
         .enable      (1'b0),
@@ -57,7 +38,7 @@ module top_clock_reset (
         .clk    (clk_spi)
     );
 
-    // reset synchronizers
+    // reset synchronizer
     sync_2ff u_core_sync (
         .clk   (clk_core),
         .rst_n (rst_n_pad),
@@ -65,17 +46,9 @@ module top_clock_reset (
         .q     (core_sync_n)
     );
 
-    sync_2ff u_link_sync (
-        .clk   (clk_link),
-        .rst_n (rst_n_pad),
-        .d     (1'b1),
-        .q     (link_sync_n)
-    );
-
-    // the pin enters each reset at once and the synchronizer times only the release, so a reset
+    // the pin enters the reset at once and the synchronizer times only the release, so a reset
     // that is low from power-up holds before any clock edge has loaded the synchronizer
     assign core_rst_n = test_mode ? rst_n_pad : rst_n_pad & core_sync_n;
-    assign link_rst_n = test_mode ? rst_n_pad : rst_n_pad & link_sync_n;
 
     // one flop drives all four partitions, so their coarse counters leave reset in the same cycle
     always_ff @(posedge clk_core or negedge core_rst_n) begin

@@ -1,15 +1,15 @@
 module top_link_monitor (
     input  logic clk,
     input  logic rst_n,
-    input  logic link_clk,
-    input  logic link_rst_n,
+    input  logic heartbeat,
+    input  logic buffer_empty,
     input  logic stop_ack,
     output logic stop_request,
     output logic stop_seen,
-    input  logic stop_seen_clear
+    input  logic stop_seen_clear,
+    output logic link_wake
 );
 
-    logic       heartbeat_q;
     logic       heartbeat_sync;
     logic       heartbeat_last_q;
     logic       ack_sync;
@@ -21,20 +21,12 @@ module top_link_monitor (
     logic       request_q;
     logic       start;
     logic       seen_q;
-
-    // link clock heartbeat
-    always_ff @(posedge link_clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
-            heartbeat_q <= 1'b0;
-        end else begin
-            heartbeat_q <= !heartbeat_q;
-        end
-    end
+    logic       link_wake_q;
 
     sync_2ff u_heartbeat_sync (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     (heartbeat_q),
+        .d     (heartbeat),
         .q     (heartbeat_sync)
     );
 
@@ -90,5 +82,18 @@ module top_link_monitor (
 
     assign stop_request = request_q;
     assign stop_seen = seen_q;
+
+    // wake of the link domain's root gate
+    // A word in the buffer or a handshake in either phase needs link edges. The level is one flop, because it
+    // enters the link island's synchronizer.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_wake_q <= 1'b0;
+        end else begin
+            link_wake_q <= !buffer_empty | (request_q != ack_sync);
+        end
+    end
+
+    assign link_wake = link_wake_q;
 
 endmodule

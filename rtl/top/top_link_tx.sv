@@ -9,8 +9,9 @@ module top_link_tx (
     output logic        commit,
     input  logic        stop_request,
     output logic        stop_ack,
-    output logic [3:0]  link_data,
-    output logic        link_frame
+    output logic        busy,
+    output logic [3:0]  beat_data,
+    output logic        beat_frame
 );
 
     logic        gated_clk;
@@ -25,8 +26,6 @@ module top_link_tx (
     logic        load;
     logic        restart;
     logic [3:0]  nibble;
-    logic [3:0]  data_q;
-    logic        frame_q;
 
     sync_2ff u_request_sync (
         .clk   (clk),
@@ -35,9 +34,12 @@ module top_link_tx (
         .q     (request_sync)
     );
 
+    // the same terms hold the link domain's root gate open
+    assign busy = word_available | fetch_wait_q | next_valid_q | beat_valid_q | (request_sync != ack_q);
+
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (!rst_n | word_available | fetch_wait_q | next_valid_q | beat_valid_q | (request_sync != ack_q)),
+        .enable      (!rst_n | busy),
         .test_enable (test_mode),
         .gated_clk   (gated_clk)
     );
@@ -96,19 +98,9 @@ module top_link_tx (
     // most significant nibble first
     assign nibble = word_q[4 * (7 - beat_index_q) +: 4];
 
-    // outputs change on the falling edge, half a cycle before the receiver samples
-    always_ff @(negedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            data_q <= 4'd0;
-            frame_q <= 1'b0;
-        end else begin
-            data_q <= beat_valid_q ? nibble : 4'd0;
-            frame_q <= beat_valid_q & (beat_index_q != 3'd0);
-        end
-    end
-
-    assign link_data = data_q;
-    assign link_frame = frame_q;
+    // the output flops sit in the link island, on the falling edge
+    assign beat_data = beat_valid_q ? nibble : 4'd0;
+    assign beat_frame = beat_valid_q & (beat_index_q != 3'd0);
 
     assert property (@(posedge gated_clk) disable iff (!rst_n) read_valid |-> fetch_wait_q);
     assert property (@(posedge gated_clk) disable iff (!rst_n) fetch |-> !next_valid_q);
