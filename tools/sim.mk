@@ -1,6 +1,6 @@
 # simulation checks beyond sign-off: scan shift, four-state reset, idle against sustained power
 .PHONY: sim-checks sim-scan sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop sim-xprop-rtl sim-xprop-netlist \
-	sim-power sim-hold sim-units sim-fitter sim-spectra sim-mask sim-bench sim-restart test-sim-checks
+	sim-power sim-hold sim-units sim-fitter sim-spectra sim-mask sim-link sim-bench sim-restart test-sim-checks
 
 SIM_WORK ?= $(BUILD)/simchecks
 SIM_THREADS ?= 4
@@ -171,16 +171,20 @@ sim-hold: $(POWER_WORK)/idle.saif scripts/hold_activity.tcl scripts/power_window
 		|| { grep -E '^Error' $(POWER_WORK)/hold_activity.log; echo "hold activity FAIL"; exit 1; }
 	@cat $(POWER_WORK)/hold_activity.rpt
 
-# unit benches: the fitter's t0 spread on a steady spectrum, a spectrum bin driven to saturation, and the
-# tube mask at one partition, with its clock gates watched
+# unit benches: the fitter's t0 spread on a steady spectrum, a spectrum bin driven to saturation, the tube mask
+# at one partition, with its clock gates watched, and the link's root gate with the readout buffer,
+# serializer, monitor and island on independent clocks
 UNITS_WORK ?= $(SIM_WORK)/units
 FITTER_TB ?= tests/fitter/fitter_tb.sv
 FITTER_FIT_MIN ?= 16384
 FITTER_FITS ?= 48
 SPECTRA_TB ?= tests/spectra/spectra_tb.sv
 MASK_TB ?= tests/mask/mask_tb.sv
+LINK_TB ?= tests/link/link_gate_tb.sv
+LINK_RTL := $(addprefix rtl/lib/,clock_gate.sv clock_mux.sv sync_2ff.sv sram_2p_256x32.sv) \
+	$(addprefix rtl/top/,top_clock_reset.sv top_link_island.sv top_readout_fifo.sv top_link_tx.sv top_link_monitor.sv)
 
-sim-units: sim-fitter sim-spectra sim-mask
+sim-units: sim-fitter sim-spectra sim-mask sim-link
 
 sim-fitter:
 	@mkdir -p $(UNITS_WORK)
@@ -198,6 +202,13 @@ sim-mask:
 	@mkdir -p $(UNITS_WORK)
 	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(MASK_TB) \
 		--top mask_tb > $(UNITS_WORK)/mask.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/mask.log,MASK,MASK PASS)
+
+sim-link:
+	@mkdir -p $(UNITS_WORK)
+	@$(SIM_RUN) tb/cells/kit_cells.sv \
+		$(filter %/RM_IHPSG13_2P_256x32_c2_bm_bist.v %/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v,$(SIM_SRAMS)) \
+		$(LINK_RTL) $(LINK_TB) --top link_gate_tb \
+		> $(UNITS_WORK)/link.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/link.log,LINK,LINK PASS)
 
 # one run of the chip bench on the RTL, for the bench's fault cases; BENCH_DIR may name a changed copy of tb/
 BENCH_WORK ?= $(SIM_WORK)/bench
