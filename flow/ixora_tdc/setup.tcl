@@ -5,7 +5,7 @@ set ring_space 35.0
 set partition_inset 20.0
 set channel_width 30.0
 # The column holds the two readout SRAMs turned upright, with lanes of cells beside them, at 62% of its rows.
-set column_width 265.0
+set column_width 260.0
 # rows between the two SRAMs' halos, across the channel
 set sram_gap 58.0
 set macro_halo 10.0
