@@ -677,4 +677,46 @@ requirements and the released design, before the patch was written.
      - sign-off's setup check of the ECO'd partition at both corners (the
        paths into ``u_capture.u_fall_gate``); ``link_stops`` (a masked tube at
        6.4 times the rated rate gives no word, bin or dropped count); the
-       power is estimated, not simulated
+       power is estimated, not simulated. From release 2.0 the mask joins
+       every tube's wake terms ahead of the gates' OR trees, and the unit
+       bench ``make sim-mask`` fails if a masked tube opens a gate outside
+       its realign cycle.
+   * - R61. The link domain's root gate stops the link monitor's heartbeat
+     - After reset no word is written, so the gate stays closed and a
+       heartbeat flop behind it stops while ``clk_link_i`` runs. Nine core
+       cycles later the monitor reports a link stop that nothing behind the
+       closed gate can acknowledge, and every idle gap reads as a stop.
+     - serious
+     - The heartbeat flop sits in the link island on the ungated side, and a
+       stop request that the link domain has not acknowledged joins the wake.
+     - the locked bench's ``idle``, ``resets`` and ``link_stops`` runs (an
+       idle link raises no stop, a drained link stop is still flagged); the
+       link island's unit bench ``make sim-link``; the idle power split's
+       link row
+   * - R62. Capture at the clock corner breaks the tubes' 1.5 ns input bound
+     - With the capture block at the partition's clock corner, local tube 0
+       runs about 2.0 mm to its samplers, about 2.0 ns at slow.
+     - serious
+     - The move is dropped and capture stays at the tube edge.
+     - sign-off's constraint and timing checks of the tube inputs' maximum
+       delay at slow, on release 2.0's partition
+   * - R63. The ungated trees' budget of 0.40 mW cannot be reached by the move
+     - The skew bound, not the distance, sets the ungated branch's latency, so
+       a short tree needs delay cells that run in both windows. The move saves
+       about 0.04 mW a partition.
+     - minor
+     - With the move dropped the partition's ungated row stays near release
+       1.3's, and the chip's idle ratio rests on the link island alone.
+     - the idle power split by branch on release 2.0's final layouts
+       (``make sim-power``)
+   * - R64. Output flops behind the new gate shift the link data window
+     - A gate cell ahead of the output flops and not ahead of ``link_clk_o``
+       adds 0.35 to 0.47 ns at slow and moves the late end of the window to
+       1.5 to 1.65 ns, against 1.5 ns.
+     - minor
+     - The output flops and ``link_clk_o``'s path stay on the island's
+       ungated branch with the same clock cells ahead of them. Only the
+       column's link branch is behind the gate.
+     - sign-off's output checks on ``link_data_o``, ``link_frame_o`` and
+       ``link_clk_o`` at slow and fast, and the pin timing data sheet's link
+       window
