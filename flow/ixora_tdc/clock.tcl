@@ -82,6 +82,19 @@ foreach iterm $gate_iterms {
     set roots [lmap load [$gclk getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
     set behind [new_net [$gate getName]_delayed]
     foreach load $roots { $load disconnect; $load connect $behind }
+    # A test gate keeps no chain when its sinks already come at or after the aim without one.
+    if {$test_gate} {
+        foreach load $roots { $load disconnect; $load connect $gclk }
+        estimate_parasitics -placement
+        set earliest [earliest_arrival [lmap name $names { list $name 0 }]]
+        if {$earliest >= $target + $shift} {
+            odb::dbNet_destroy $behind
+            puts [format "clock: %s with no chain, earliest sink at %.3f ns, aim %.3f ns" [$gate getName] $earliest \
+                [expr {$target + $shift}]]
+            continue
+        }
+        foreach load $roots { $load disconnect; $load connect $behind }
+    }
     lassign [$gate getLocation] x y
     fit_hub [$gate getName] $gclk $behind [lmap name $names { list $name 0 }] [expr {$target + $shift}] \
         [expr {$test_gate ? 0.0 : 0.075}] $x $y [expr {$test_gate ? "" : "sg13g2_buf_8"}]
@@ -96,6 +109,40 @@ set sync_pins [lmap iterm $sync_iterms { list [iterm_name $iterm] 0 }]
 set earliest [fit_hub top_sync $tap $hub $sync_pins [expr {$sync_latency + $shift}] 0.075 $tap_x $tap_y sg13g2_buf_8]
 puts [format "clock: partitions' pins %.3f ns later than the tree builder had them, at %.3f ns" $shift [expr {$partition_latency + $shift}]]
 set_dont_touch [get_cells [lmap inst $::ungated_cells {$inst getName}]]
+
+# link island
+# The builder balances the island's ungated sinks against the root gate's branch in the column with a chain
+# of single-load buffers of about 0.13 ns each, which switch in every idle cycle. The chain gives way to delay
+# cells beside the multiplexer that bring the first cell after it to the same latency, since scan shift needs
+# the island's flops there.
+set link_root [[[$block findInst u_link_island.u_link_mux.u_cell] findITerm X] getNet]
+set chain {}
+foreach iterm [$link_root getITerms] {
+    if {![$iterm isOutputSignal] && [is_tree_cell [$iterm getInst]]} { set cell [$iterm getInst] }
+}
+while {[info exists cell]} {
+    set out [output_net $cell]
+    set loads [lmap iterm [$out getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {[llength $loads] != 1 || ![is_tree_cell [[lindex $loads 0] getInst]]} break
+    lappend chain $cell
+    set cell [[lindex $loads 0] getInst]
+}
+if {[llength $chain] > 1} {
+    set after [input_iterm $cell]
+    estimate_parasitics -placement
+    set target [sink_arrival [iterm_name $after] 0]
+    foreach link $chain {
+        set out [output_net $link]
+        odb::dbInst_destroy $link
+        odb::dbNet_destroy $out
+    }
+    lassign [driver_location $link_root] x y
+    fit_chain link_island $link_root $after $target $x $y
+    puts [format "clock: %d chain cells of the link island's branch replaced by delay cells, %s at %.3f ns, aim %.3f ns" \
+        [llength $chain] [iterm_name $after] [sink_arrival [iterm_name $after] 0] $target]
+}
+unset -nocomplain cell
+
 unset_case_analysis [get_ports test_mode_i]
 set_case_analysis 0 [get_ports test_mode_i]
 

@@ -131,4 +131,6 @@ set branch_names {* unit}
 # constraints keep off, so the paths between those domains and the core's registers get their hold repaired
 # in the shift mode too, at the end of the tree stage.
 set hold_modes {shift}
-set mode_hold_margin 0.05
+# The chip's shift-mode hold read 0.057 ns worse flat, with the partitions' netlists, than at the top with
+# their views, so the margin is 0.1.
+set mode_hold_margin 0.1

@@ -36,8 +36,10 @@ proc replace_scan_flops {} {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$iterm isSpecial]} { dict set nets [[$iterm getMTerm] getName] $net }
         }
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set scan_flop [odb::dbInst_create $block [$db findMaster [dict get $::scan_twins $master_name]] $name]
+        if {$group ne "NULL"} { $group addInst $scan_flop }
         dict for {pin net} $nets { [$scan_flop findITerm $pin] connect $net }
         [$scan_flop findITerm SCE] connect $enable
         incr count
