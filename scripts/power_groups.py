@@ -16,12 +16,15 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 # branches, least gated first
-ORDER = ["trunk", "count", "capture", "root", "tube", "top trunk", "link trunk", "spi trunk", "top gate", "link gate",
-         "spi gate", "port", "constant"]
+ORDER = ["trunk", "count", "capture", "root", "tube", "top trunk", "link trunk", "spi trunk", "link root", "top gate",
+         "link gate", "spi gate", "port", "constant"]
 
 # the chip's clock pads, by the domain that each one's pin names, and the branch behind each domain's gates
 DOMAINS = [("clk_link", "link trunk"), ("spi_sck", "spi trunk"), ("clk_core", "top trunk")]
-GATE_BRANCH = {"top trunk": "top gate", "link trunk": "link gate", "spi trunk": "spi gate"}
+# The link domain's root gate sits in the link island, so its trunk ends there; the serializer's and the
+# readout buffer's gates behind it make the link's gated branch.
+GATE_BRANCH = {"top trunk": "top gate", "link trunk": "link root", "link root": "link gate", "link gate": "link gate",
+               "spi trunk": "spi gate"}
 
 
 def read_liberty(path):
