@@ -72,6 +72,12 @@ name = ["u_pad_link_clk_o/pad", "u_pad_link_frame_o/pad", "u_pad_link_data_o_0/p
     "u_pad_scan_out_o_1/pad", "u_pad_scan_out_o_2/pad", "u_pad_scan_out_o_3/pad"]
 reason = "each output pad drives the board's 10 pF, above its Liberty limits of 2.1 pF (16 mA) or 2.6 pF (30 mA) and 1.2 ns, and within the 10 to 30 pF of its tables"
 
+# forwarded link clock polarity, drain of saturated partitions and merge turns, which the simulator checks at the pins
+[[extra_bench]]
+top = "ixora_tdc_extra_tb"
+files = ["tb/ixora_pins.sv", "tb/model/ixora_model_pkg.sv", "tests/chip/ixora_tdc_extra_tb.sv"]
+plusargs = ["+test=link_clock +seed=1", "+test=drain_rate +seed=1", "+test=merge_turns +seed=1"]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
