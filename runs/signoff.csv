@@ -48,19 +48,19 @@ tdc_part,bench_link_mhits_per_s,12.5
 tdc_part,bench_sustained_from_ns,69513
 tdc_part,bench_sustained_to_ns,169516
 tdc_part,bench_workload_mhits_per_s,11.96
-tdc_part,cell_area_um2,523516
-tdc_part,core_area_um2,1.08167e+06
-tdc_part,die_area_um2,1.10009e+06
-tdc_part,excepted_endpoints,2448
+tdc_part,cell_area_um2,525603
+tdc_part,core_area_um2,1.1048e+06
+tdc_part,die_area_um2,1.12337e+06
+tdc_part,excepted_endpoints,2512
 tdc_part,exceptions,13
-tdc_part,hold_slack_ns,0.076555
+tdc_part,hold_slack_ns,0.063504
 tdc_part,max_delays_ns,14.5
 tdc_part,period_ns,6.451
-tdc_part,power_mw,2.36313
-tdc_part,setup_slack_ns,0.276374
-tdc_part,synth_cells,23602
-tdc_part,timed_endpoints,22449
-tdc_part,wire_length_um,1.35771e+06
+tdc_part,power_mw,2.2672
+tdc_part,setup_slack_ns,0.524241
+tdc_part,synth_cells,23866
+tdc_part,timed_endpoints,22641
+tdc_part,wire_length_um,1.36786e+06
 tdc_part_eco,bench_cycles,53852
 tdc_part_eco,bench_idle_from_ns,22533
 tdc_part_eco,bench_idle_to_ns,42533
