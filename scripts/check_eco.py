@@ -2,6 +2,7 @@
 """check_eco.py REPORT LEVEL: judge the closing ECO's report of a level, exit 1 on any failed item."""
 
 import argparse
+import re
 import sys
 
 import pending
@@ -14,6 +15,7 @@ LIMITS = {
 COUNTS = ("slew_violations", "capacitance_violations", "fanout_violations")
 TALLIES = {"cells_added": "added", "cells_removed": "removed", "cells_resized": "resized"}
 DETAIL_WIDTHS = {"added": 3, "removed": 2, "resized": 4}
+MODE_HOLD = re.compile(r"^\w+_hold_wns_(slow|fast)$")
 
 
 def read_report(path):
@@ -28,7 +30,7 @@ def read_report(path):
             try:
                 if key == "margins" and len(fields) == 5 and fields[1] == "setup" and fields[3] == "hold":
                     margins = (float(fields[2]), float(fields[4]))
-                elif (key in LIMITS or key in COUNTS or key == "setup_tns_slow") and len(fields) == 3:
+                elif (key in LIMITS or key in COUNTS or key == "setup_tns_slow" or MODE_HOLD.match(key)) and len(fields) == 3:
                     figures[key] = (float(fields[1]), float(fields[2]))
                 elif (key in TALLIES or key in ("cells_moved", "nets_routed")) and len(fields) == 2:
                     tallies[key] = int(fields[1])
@@ -75,7 +77,9 @@ def main():
         print(f"{check}: FAIL, {len(missing)} items")
         return 1
 
-    for name, limit in LIMITS.items():
+    modes = sorted(name for name in figures if MODE_HOLD.match(name) and name not in LIMITS)
+    for name in list(LIMITS) + modes:
+        limit = LIMITS.get(name, 0.0)
         before, after = figures[name]
         judge(after >= limit, name, f"{after:+.3f} ns after the ECO ({before:+.3f} before), at least {limit:.3f}")
     for name in COUNTS:

@@ -15,6 +15,8 @@ hold_wns_fast 0.015 0.060
 slew_violations 2 0
 capacitance_violations 0 0
 fanout_violations 0 0
+shift_hold_wns_slow 0.120 0.120
+shift_hold_wns_fast -0.030 0.025
 cells_added 1
 cells_removed 0
 cells_resized 1
@@ -47,6 +49,7 @@ case_run good PASS ''
 case_run setup_missed FAIL 's/^setup_wns_slow .*/setup_wns_slow -0.010 -0.004/'
 case_run hold_missed FAIL 's/^hold_wns_fast .*/hold_wns_fast 0.015 -0.002/'
 case_run slew_left FAIL 's/^slew_violations .*/slew_violations 2 1/'
+case_run shift_hold_missed FAIL 's/^shift_hold_wns_fast .*/shift_hold_wns_fast -0.030 -0.010/'
 case_run count_wrong FAIL 's/^cells_added 1/cells_added 2/'
 case_run line_unknown FAIL '$a wires 12'
 case_run figure_gone FAIL '/^hold_wns_slow/d'

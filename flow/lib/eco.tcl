@@ -13,13 +13,16 @@ set block [ord::get_db_block]
 # parasitics
 # The routed wires are extracted and scaled to the slow and fast RC corners as sign-off reads them, so that
 # the repairs see the figures that they are judged by.
-extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $results/eco_extracted.spef
-if {[llength [info procs after_extraction]]} { after_extraction $results/eco_extracted.spef }
-foreach {corner factor} {slow 1.12 fast 0.88} {
-    exec python3 flow/lib/rc_corner.py $results/eco_extracted.spef $results/eco_$corner.spef $factor
-    read_spef -corner $corner $results/eco_$corner.spef
+proc read_parasitics {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+    write_spef $::results/eco_extracted.spef
+    if {[llength [info procs after_extraction]]} { after_extraction $::results/eco_extracted.spef }
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        exec python3 flow/lib/rc_corner.py $::results/eco_extracted.spef $::results/eco_$corner.spef $factor
+        read_spef -corner $corner $::results/eco_$corner.spef
+    }
 }
+read_parasitics
 
 # Slew, capacitance and fanout violators, pads' own pins left out: their limits lie below any board load,
 # and the repairs cannot change a pad.
@@ -63,21 +66,13 @@ lassign $before setup_wns setup_tns hold_slow hold_fast slews caps fanouts
 set needed [expr {$setup_wns < $eco_setup_margin || $hold_slow < $eco_hold_margin || $hold_fast < $eco_hold_margin
     || $slews + $caps + $fanouts > 0}]
 
-# repairs
 # Only the cells that the repairs add, resize or move lose their wires, and the router takes those nets
 # again around the rest of the routed layout.
-set places [cell_places]
-if {$needed} {
-    set_routing_layers -signal Metal2-Metal5
-    foreach {layers adjustment} $routing_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
-    remove_fillers
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
-    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
+
+proc route_touched {places} {
+    set block [ord::get_db_block]
     detailed_placement
     check_placement
-
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -95,27 +90,65 @@ if {$needed} {
     }
     puts "eco: [dict size $touched] nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $::results/reports/eco_drc.rpt -verbose 1
     repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_route -output_drc $results/reports/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $::results/reports/eco_drc.rpt -verbose 1
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
     check_wiring
+    read_parasitics
+    return [dict keys $touched]
+}
 
-    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-    write_spef $results/eco_extracted.spef
-    if {[llength [info procs after_extraction]]} { after_extraction $results/eco_extracted.spef }
-    foreach {corner factor} {slow 1.12 fast 0.88} {
-        exec python3 flow/lib/rc_corner.py $results/eco_extracted.spef $results/eco_$corner.spef $factor
-        read_spef -corner $corner $results/eco_$corner.spef
-    }
+proc start_repairs {} {
+    set_routing_layers -signal Metal2-Metal5
+    foreach {layers adjustment} $::routing_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
+    remove_fillers
+    global_route -start_incremental
+}
+
+# repairs in the operating mode
+set places [cell_places]
+set routed {}
+if {$needed} {
+    start_repairs
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $eco_max_utilization
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
+    set routed [route_touched $places]
 } else {
-    set touched {}
     puts "eco: every figure within its margin, nothing to repair"
 }
 set after [violations]
 puts "eco: after [join [lmap name $figures value $after { list $name $value }] {, }]"
+
+# hold in the level's other modes
+# A level that names modes for hold repair (hold_modes) has them judged at the end, one after the other,
+# from their own constraints as sign-off reads them; the session's timing then stays in the last of them.
+set mode_figures {}
+if {[info exists hold_modes]} {
+    foreach mode $hold_modes {
+        set ::env(SIGNOFF_MODE) $mode
+        read_sdc -mode $mode constraints/$level.$mode.sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        read_parasitics
+        set mode_before [list [format %.3f [worst_slack -min -corner slow]] [format %.3f [worst_slack -min -corner fast]]]
+        puts "eco: hold in mode $mode before, slow [lindex $mode_before 0], fast [lindex $mode_before 1]"
+        if {min([lindex $mode_before 0], [lindex $mode_before 1]) < $eco_hold_margin} {
+            set mode_places [cell_places]
+            start_repairs
+            repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $eco_max_utilization
+            lappend routed {*}[route_touched $mode_places]
+        }
+        set mode_after [list [format %.3f [worst_slack -min -corner slow]] [format %.3f [worst_slack -min -corner fast]]]
+        puts "eco: hold in mode $mode after, slow [lindex $mode_after 0], fast [lindex $mode_after 1]"
+        lappend mode_figures [list ${mode}_hold_wns_slow [lindex $mode_before 0] [lindex $mode_after 0]] \
+            [list ${mode}_hold_wns_fast [lindex $mode_before 1] [lindex $mode_after 1]]
+    }
+}
+set touched [lsort -unique $routed]
 
 # what changed
 set added {}
@@ -137,11 +170,12 @@ file mkdir $results/reports
 set out [open $results/reports/eco.rpt w]
 puts $out "margins setup $eco_setup_margin hold $eco_hold_margin"
 foreach name $figures old $before new $after { puts $out "$name $old $new" }
+foreach item $mode_figures { puts $out [join $item] }
 puts $out "cells_added [llength $added]"
 puts $out "cells_removed [llength $removed]"
 puts $out "cells_resized [llength $resized]"
 puts $out "cells_moved [llength $moved]"
-puts $out "nets_routed [dict size $touched]"
+puts $out "nets_routed [llength $touched]"
 foreach item $added { puts $out "added [join $item]" }
 foreach name $removed { puts $out "removed $name" }
 foreach item $resized { puts $out "resized [join $item]" }
