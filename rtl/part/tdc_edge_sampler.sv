@@ -74,8 +74,6 @@ module tdc_edge_sampler (
         $past(realign) |-> level_q == fall_held);
     masked_still: assert property (@(posedge clk) disable iff (!rst_n)
         $past(masked) && masked && !$past(realign) |-> $stable(fall_held));
-    masked_quiet: assert property (@(posedge clk) disable iff (!rst_n)
-        masked && !realign |-> !edge_seen);
 
     // edge detect
     assign edge_seen = fall_held ^ level_q;

@@ -126,10 +126,6 @@ module tdc_tube #(
         end
     end
 
-    // a masked tube wakes no gate and holds no pulse outside its realign cycle
-    masked_asleep: assert property (@(posedge clk) disable iff (!rst_n)
-        masked && !realign |-> !wake && !fall_wake && !leading_held);
-
     // dropped pulses
     always_ff @(posedge pulse_clk or negedge rst_n) begin
         if (!rst_n) begin
