@@ -21,7 +21,7 @@ Rows R45 to R53 were found while the last levers of the idle power plan were
 built after release 1.2, in the trial builds' idle power of each cell, the
 project's flat timing, sign-off's slack check and the flow's logs; no review by
 reading came before those builds. Rows R54 to R60 were found by reading the
-plan of the tube mask ECO after release 1.3 (Plan, Tube mask ECO) against the
+plan of the tube mask ECO after release 1.3 (Plan, Tube mask) against the
 requirements and the released design, before the patch was written.
 
 .. list-table::
@@ -673,7 +673,7 @@ requirements and the released design, before the patch was written.
        capture enable by 2.41 ns. A masked tube's edge flops stand still, so it
        opens the falling samples' gate only while its level differs from the
        one held at the mask, about 5 uW a partition for a tube masked low at
-       four times the rated rate (an estimate, Plan, Tube mask ECO).
+       four times the rated rate (an estimate, Plan, Tube mask).
      - sign-off's setup check of the ECO'd partition at both corners (the
        paths into ``u_capture.u_fall_gate``); ``link_stops`` (a masked tube at
        6.4 times the rated rate gives no word, bin or dropped count); the

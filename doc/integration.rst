@@ -1,8 +1,8 @@
 Integration
 ===========
 
-Ixora-TDC is a 64-tube drift-chamber TDC on IHP SG13G2, a die of 4095.84 by
-2215.08 um (9.073 mm2) in a ring of 113 of the kit's 80 by 180 um pads, and is
+Ixora-TDC is a 64-tube drift-chamber TDC on IHP SG13G2, a die of 4,088.64 by
+2,245.32 um (9.180 mm2) in a ring of 113 of the kit's 80 by 180 um pads, and is
 the only chip on the chamber's readout mezzanine. It takes 64 tube inputs and a
 reference trigger, a 155 MHz core clock and a reset, sends hit words on a
 four-bit link with a forwarded clock, and is configured over an SPI slave. The
@@ -12,13 +12,12 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels and writes the views below into
-``build/handoff/tdc_part/`` and ``build/handoff/ixora_tdc/``. From release 1.4
-these are the views of the ECO'd levels (Plan, Tube mask ECO), made from
-``build/tdc_part_eco`` and ``build/ixora_tdc_eco`` under the levels' own names;
-the chip's netlist, DEF and SPEF are release 1.3's, and its GDS merges the
-ECO'd partition. Each view is made by the stage or script named beside it from
-the final database of its level, and none is committed. Corner names are those of the kit's Liberty files, each
-with its own RC corner:
+``build/handoff/tdc_part/`` and ``build/handoff/ixora_tdc/``. Each view is made
+by the stage or script named beside it from the final database of its level,
+whose layout ends with the closing ECO (Plan, Closing ECO), and none is
+committed. The tube mask is part of the RTL from release 2.0, so both levels'
+views come from one build, and no ECO'd level is handed off. Corner names are
+those of the kit's Liberty files, each with its own RC corner:
 
 ======== ================= ============================================
 Corner   Cells             Parasitics
@@ -145,8 +144,8 @@ enters at ``scan_in_i[i]`` on the west edge, passes through chain i of
 through the top's own chain i, and leaves at ``scan_out_o[i]`` on the east
 edge. Every partition chain ends in a lockup latch, and so does each part of a
 top chain that ends on one clock root and is followed by another. A chip chain
-is about 5,140 flops long (four partition chains of 1,230 and 222 top flops),
-so one load takes about 0.21 ms.
+is about 5,175 flops long (four partition chains of 1,237 or 1,238 and 222 or
+223 top flops), so one load takes about 0.21 ms.
 
 Clocks and reset at the pins
 ----------------------------
@@ -166,22 +165,33 @@ restart sequence is given in Restart sequence.
 Link island
 -----------
 
-The pad side of the link domain is placed as one island of top cells at the
-east end of the horizontal channel, beside the link pads, and is clocked by
-the link multiplexer's output without a gate. Its root gate clocks the read
-side of the readout buffer and the serializer in the column. The gate opens on
-the wake and stays open while the serializer is busy or data and frame are
-not idle. The wake is one core-domain flop, high while the readout buffer
-holds a word by the core side's pointers or a stop request is not yet
-acknowledged, and it reaches the gate through two flops in the island. The
-layout places and clocks the island by these names:
+The link clock has a root gate of its own, ``u_link_gate``, which clocks the
+read side of the readout buffer and the serializer in the top column. The pad
+side of the link domain is one island of 13 top cells, clocked by the link
+multiplexer's output without a gate. The layout fences it in an exclusive
+region of 79.7 by 21.8 um at the east end of the horizontal channel, beside
+the link pads, with its lower left corner at (3,653.8, 1,111.5) um on the die,
+and only the root gate's output carries the link clock west to the column.
+
+The gate opens on the wake and stays open while the serializer is busy or data
+and frame are not idle. The wake is one core-domain flop, high while the
+readout buffer holds a word by the core side's pointers or a stop request is
+not yet acknowledged, and it reaches the gate through two flops in the island.
+``link_clk_o``, the output flops and the heartbeat that the link monitor
+watches all sit ahead of the gate, so the forwarded clock runs whenever
+``clk_link_i`` runs and an idle link raises no stop. A word written into an
+idle link starts once the wake has crossed its two flops (Plan, Link and SPI
+clocks), and a restart after a stop of an idle link lands up to two link edges
+later than with the gate open (Restart sequence, Link).
+
+The layout places and clocks the island by these names:
 
 =================================== ==========================================
 Name                                Role
 =================================== ==========================================
 ``u_link_island``                   the island, instantiated once in the top
-``u_link_island/u_link_test_gate``, test gate and link clock multiplexer; the
-``u_link_island/u_link_mux``        multiplexer drives the ungated net
+``u_link_island/u_link_test_gate``, test gate and link clock multiplexer,
+``u_link_island/u_link_mux``        which drives the ungated net
                                     ``clk_link``
 ``u_link_island/u_link_sync``       link reset synchronizer, ungated
 ``u_link_island/heartbeat_q``       heartbeat flop, ungated, with its wire
@@ -199,6 +209,13 @@ Name                                Role
 ``u_pad_link_clk_o``                forwarded clock, on ``clk_link`` with the
                                     same cells ahead of it as the output flops
 =================================== ==========================================
+
+The island's ungated branch is held at the latency of the root gate's branch
+by two or three delay cells beside the multiplexer, because in ``shift`` the
+link domain runs on ``clk_core_i`` and must stay within the chip-wide skew.
+Scan flop replacement keeps the island's flops in their fence. The floorplan
+finds the island's cells by the instance name ``u_link_island`` and stops when
+there are none, so that name must be kept.
 
 Modes
 -----

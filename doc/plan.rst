@@ -431,7 +431,7 @@ that clock and data delays track. ``spi_miso_o`` and ``scan_out_o`` use
 Core, partitions and channels
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The partitions sit in a 2 x 2 array. The 265 um top column lies between the
+The partitions sit in a 2 x 2 array. The 258 um top column lies between the
 west and east pairs, whose partitions abut it, and the horizontal channel
 between the north and south pairs is 29.82 um wide (71 tracks of 0.42 um). An
 inset of about 20 um (20.16 um across, 22.68 um along the rows) between the
@@ -458,8 +458,8 @@ the floorplan check accepts only N, FN, FS and S for partitions.
 
 The horizontal channel carries the clock, trigger, reset and scan inputs from
 the west pads to the middle, and the link, SPI and scan outputs from the middle
-to the east pads. Top signals do not cross the partitions, which block Metal1
-to TopMetal1.
+to the east pads. Its east end holds the link island (Link island). Top signals
+do not cross the partitions, which block Metal1 to TopMetal1.
 
 Inside a partition
 ^^^^^^^^^^^^^^^^^^
@@ -479,20 +479,34 @@ Top column
 
 The two ``sram_2p_256x32`` (702.83 by 136.97 um) stand upright (R270, which
 their LEF allows), centred across the column, one at the outer end of each
-half, so that the band between them (58.4 um between their halos) holds the
-merge, the register ports and the clock root next to the four partition
-corners. Their Metal2 pins face the west lane, which gave half the global-route
-overflow of the east lane in the first routed floorplan. Lanes of cells about
-50 um wide run beside both SRAMs and hold the readout buffer's logic, the
-fitter, the register file and the SPI slave. Signals between the west and east
-pin corners cross the SRAMs on Metal5, because the SRAMs block Metal1 to
-Metal4. The readout SRAMs have a 10 um halo, and the partitions a 4 um one.
-The link output flops and the link clock multiplexer sit at the east end of the
-channel, next to their pads.
+half, so that the band between them holds the merge, the register ports and the
+clock root next to the four partition corners. The band is at least 58 um
+between the halos and is 88.6 um as built, because the partitions set the
+core's height (Die, core and partition outline). The SRAMs' Metal2 pins face
+the west lane, which gave half the global-route overflow of the east lane in
+the first routed floorplan. Lanes of cells about 50 um wide run beside both
+SRAMs and hold the readout buffer's logic, the fitter, the register file and
+the SPI slave. Signals between the west and east pin corners cross the SRAMs on
+Metal5, because the SRAMs block Metal1 to Metal4. The readout SRAMs have a
+10 um halo, and the partitions a 4 um one.
 
 Every vertical wire of the column runs in the lanes, on Metal2 and Metal4, so
 the top's global route derates Metal2 by 45% and Metal3 by 40%, against 65%
 and 50% in the partition.
+
+Link island
+^^^^^^^^^^^
+
+The cells of ``u_link_island`` are fenced in an exclusive region of 79.7 by
+21.8 um at the east end of the horizontal channel, beside the link pads, with
+its lower left corner at (3,653.8, 1,111.5) um on the die. The region spans the
+channel between the partitions' halos and ends at the core's east edge, and it
+holds the island's 13 cells and no other: the link clock multiplexer and its
+test gate, the reset and wake synchronizers, the heartbeat flop, the root gate
+``u_link_gate`` and the data and frame output flops. Scan flop replacement
+keeps every flop in its fence, so the island's flops stay beside the pads in
+the final layout. Only the root gate's output carries the link clock west to
+the column.
 
 Layers
 ^^^^^^
@@ -551,58 +565,70 @@ an abstract model rather than a characterization of the layout.
 Die, core and partition outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The die's width is set by the north and south pad rows, and the partitions
-take the width that the top column and the ring leave. The partition's height
-follows from its placed area: the synthesized standard cells at ``TUBE_DEPTH``
-8 (405,676 um2) grow by 1.27 through scan flops, the clock tree and repair
-(405,676 to 514,901 um2 in the first full pass), and 62% of the rows must hold
-them after the SRAMs and their halos have cut them. The chip's core is the
-2 x 2 array with the column, the inset and the channel, as tall as the larger
-of the partitions and the column (two upright SRAMs with halos and the band
-between them), and the die adds the core ring band, the pads and the seal-ring
-and bond-pad band. Every figure is rounded up to the site grid (0.48 um), the
-row grid (3.78 um) or the track grid (0.42 um).
+The die is built outwards from the partitions. The partition's width is kept
+from release 1.3, whose pad rows and 265 um column set it, and its height
+follows from its placed area. The synthesized standard cells at ``TUBE_DEPTH``
+8 with the tube mask (410,365 um2, 23,866 cells) grow by 1.29 through scan
+flops, the clock tree and repair (529,721 um2 in the first pass with the mask,
+525,603 um2 on the final layout), and 62% of the rows must hold them after the
+SRAMs and their halos have cut them. The chip's core is the 2 x 2 array with
+the column, the inset and the channel, as tall as the larger of the partitions
+and the column (two upright SRAMs with halos and the band between them), and
+the die adds the core ring band, the pads and the seal-ring and bond-pad band.
+Every figure is rounded up to the site grid (0.48 um), the row grid (3.78 um)
+or the track grid (0.42 um).
 
 ============================ ========================= ========================================
 Item                         Figure                    Derivation
 ============================ ========================= ========================================
-partition core               1,530.24 x 706.86 um      (4,080 - 2 x 355.2 - 265 - 2 x 20.16) / 2
-                                                       less 2 x 4.8 um wide; 405,676 x 1.27 /
-                                                       0.62 um2 of rows plus the SRAMs' cut
-                                                       rows, over that width (187 rows)
-partition outline            1,539.84 x 714.42 um      4.8 um margins across, one row above
+partition core               1,530.24 x 721.98 um      width as in release 1.3, height from
+                                                       410,365 x 1.29 / 0.62 = 853,824 um2
+                                                       of rows plus the 250,200 um2 that the
+                                                       SRAMs and their halos cut, over that
+                                                       width (191 rows)
+partition outline            1,539.84 x 729.54 um      4.8 um margins across, one row above
                                                        and below
-chip core                    3,385.44 x 1,504.44 um    2 x (20.16 + 1,539.84) + 265 um wide,
-                                                       2 x (22.68 + 714.42) + 29.82 um high
+top column                   258 um wide               62% +-2 of its rows, the island apart
+chip core                    3,378.24 x 1,534.68 um    2 x (20.16 + 1,539.84) + 258 um wide,
+                                                       2 x (22.68 + 729.54) + 29.82 um high,
+                                                       rounded up to the site and row grids
 core origin                  (355.20, 355.32) um       140 + 180 + 35 um from the die edge
-die                          4,095.84 x 2,215.08 um    core plus the two bands, 1.85:1
-die area                     9.073 mm2                 under the 9.3 mm2 goal, 2.07 mm2 over
+die                          4,088.64 x 2,245.32 um    core plus the two bands, 1.82:1
+die area                     9.180 mm2                 under the 9.3 mm2 goal, 2.18 mm2 over
                                                        the 7 mm2 of the requirements
 ============================ ========================= ========================================
 
-The north and south rows as built hold 40 pads each (32 tubes and 8
-supplies), which would fit a die of about 3,900 um; the budget's 4,080 um is
-kept, and the partitions are that much wider. The column's height, two
-upright SRAMs with their halos and a 58 um band, is 1,504 um, the same as the
-partitions', so neither sets the die alone.
+The column's width is set so that the top's cells fill 62% +-2 of its rows,
+which are measured between the readout SRAMs' halos and the partitions' halos.
+The island's cells are counted apart, since they sit in the channel. At 260 um
+the rows were 59.81% full. At 258 um they are 61.30% full (90,493 um2 of placed
+cells over 147,620 um2 of rows), and the global route leaves 430 crowded gcell
+edges at the column's mouth, where 256 um left 455. The detailed router clears
+them with no violation (Top layout). The channels and the inset hold rows too,
+for the island, the repeaters of the pad wires and a few cells of the top (815
+cells and 16,050 um2 in all), which are reported apart.
+
+The column's height, two upright SRAMs with their halos and a 58 um band, is
+1,503.66 um, while the partitions with the inset and the channel need
+1,534.26 um. The partitions therefore set the core's height, and the band
+between the SRAMs takes the difference. The north and south rows hold 40 pads
+each (32 tubes and 8 supplies), which would fit a die of about 3,900 um, so the
+pad rows do not limit the width.
 
 The die misses the 7 mm2 goal, and this stands as an open item, because 62%
 cannot fit it. A 3.74 x 1.87 mm die inside this ring leaves a core of about
-3.4 mm2, while the placed cells and SRAMs alone cover 3.2 mm2, so 7 mm2 would
-need about 94% of the core. Three outlines are on record: the first full pass
-(9.655 mm2 drawn, 9.624 mm2 routed, with a 740 um column of flat SRAMs), this
-arithmetic, and the present redraw (9.073 mm2).
+3.4 mm2, while the placed cells and SRAMs alone covered 3.2 mm2 in release 1.3, so
+7 mm2 would need about 94% of the core. Release 2.0's placed cells and SRAMs
+cover 3.26 mm2, about 96% of that core. Four outlines are on record: the first
+full pass (9.655 mm2 drawn, 9.624 mm2 routed, with a 740 um column of flat
+SRAMs), this arithmetic, the redraw of release 1.3 (9.073 mm2) and release 2.0
+(9.180 mm2), whose partitions are taller by the tube mask's cells and whose
+column is narrower.
 
 ``TUBE_DEPTH`` was set from the first synthesis of the partition at depths 6,
 7, 8 and 12. Depth 8 gives 23,457 cells, the nearest to the planned 23,000,
 and depth 12 gives 29,931. A depth of 8 holds four pulses per tube behind a
 stopped readout, against six at 12.
-
-The top's own cells are measured over the column's rows, which the SRAMs'
-halos and the partitions' halos cut: 149,851 um2 of rows for about 95,000 um2
-of placed cells, 63% on the final layout. The channels and the inset hold rows
-too, for the repeaters of the pad wires and a few cells of the top, which are
-reported apart.
 
 SRAM read
 ^^^^^^^^^
@@ -663,6 +689,13 @@ half-cycle paths from the falling-edge samplers have 3.226 ns less uncertainty
 and the local skew of two adjacent flops. Every port register is within 2% of
 the period or 300 ps of the mean clock arrival (3% or 500 ps where macros are
 among them), because the port budgets count from that mean.
+
+The chip-wide skew also holds in ``shift``, where the link and SPI domains run
+on the core clock. Their sinks, the link island's among them, must then lie
+within the same 0.8 ns as the core domain's registers, so the island's ungated
+branch keeps the latency at which the tree builder balanced it against the
+link root gate's branch (Clocking for idle power). The figures of release 2.0
+are given in Layout, Targets.
 
 Restart
 ^^^^^^^
@@ -739,11 +772,37 @@ ratio of idle to sustained clock load                                    about 1
 ratio with the data switching                                            about 11%
 ================================================ ======================= =========
 
-The power comparison of the idle and workload windows on the whole chip, with
-both levels' final netlists and parasitics, replaces the estimate. That
-measurement is recorded with the runs, misses the limit and stands as an open
-item. SRAM power is left out, because the target counts standard cells and
-the kit's SRAM views give no leakage.
+The power comparison of the idle and workload windows on the whole chip
+(``make sim-power``), with both levels' final netlists and nominal parasitics
+at the typical corner, replaces the estimate. SRAM power is left out, because
+the target counts standard cells and the kit's SRAM views give no leakage.
+
+========================================= ================= =================
+Standard-cell power (mW)                  Release 2.0       Release 1.3
+========================================= ================= =================
+chip, idle / sustained                    2.644 / 16.609    2.802 / 17.702
+chip, idle against sustained              15.9%             15.8%
+partition ``u_part0``, idle / sustained   0.487 / 4.021     0.504 / 4.333
+partition, idle against sustained         12.1%             11.6%
+idle: partitions' ungated trees           0.705             0.733
+idle: partitions' ungated sinks           1.079             1.052
+idle: top core trunk, tree                0.406             0.353
+idle: top core trunk, sinks               0.167             0.161
+idle: link trunk to the root gate         0.121             0.292
+idle: link root and gated branches        0.000             no root gate
+========================================= ================= =================
+
+The chip misses the 15% limit, and this stands as an open item. The link's root
+gate took 0.171 mW out of idle, close to the estimate of a fall from 0.292 mW
+to about 0.09 mW. Of the 0.121 mW left, the trunk's tree takes 0.088 mW, its
+sinks 0.032 mW and the gate 0.001 mW. The top trunk's tree gained 0.053 mW,
+which is the core clock's wire to the link test gate at the east end (Clocking
+for idle power). Sustained power fell by 1.09 mW, in the partitions' root
+branch (10.005 against 10.615 mW) and their capture and tube branches, with the
+new synthesis and layout of the partition, while the bench and its windows are
+unchanged. Against release 1.3's sustained figure the ratio would be 14.9%. To
+meet 15% at the present sustained figure, idle must fall by another 0.153 mW,
+to 2.491 mW.
 
 The sustained standard-cell power was estimated before synthesis at about
 0.08 W (0.014 W/mm2 over the core). The grid is sized for 0.05 W/mm2, about
@@ -793,7 +852,11 @@ top synchronizers, reset          the trunk to the           the tree builder's 
 synchronizers, scan lockup        partition pins             trunk's shift
 test gates in front of the clock  the trunk's net itself,    the tree builder's latency at the
 multiplexers' test inputs         and a delay behind each    multiplexer input, plus the trunk's
-                                  gate                       shift, at or after it
+                                  gate that needs one        shift, at or after it
+link island's ungated sinks       the link multiplexer's     the tree builder's latency at the
+                                  output, through two or     first tree cell after the chain that
+                                  three delay cells beside   they replace
+                                  it
 ================================= ========================== =====================================
 
 The partition's aim leaves 0.15 ns of the 0.6 ns requirement for routing and
@@ -809,18 +872,32 @@ that test mode alone opens, so their delay chains stand still in operation.
 The top's branches are timed with ``test_mode_i`` high while they are fitted,
 since those gates pass no clock otherwise, and the tree stage ends with a hold
 repair in the shift mode, whose clocking of the link and SPI domains from the
-core clock the operating constraints do not show. The link and SPI clocks are
-left as the tree builder makes them, with one rule for the link: its ungated
-branch ends in the island at the east pads, and only the root gate's output
-(``clk_link_gated``) runs west to the column. The output flops and the path to
-``link_clk_o`` must keep the same cells after the link multiplexer, and no
-gate may be put ahead of the output flops alone, since that would move the data
+core clock the operating constraints do not show. The flow reports each
+branch's sinks, cells, levels and latency at the slow corner after the tree and
+on the final layout.
+
+The SPI clock is left as the tree builder makes it. In the link domain the
+ungated branch ends in the island at the east pads, and only the root gate's
+output (``clk_link_gated``) runs west to the column. The tree builder balances
+the island's ungated sinks against the root gate's branch in the column with a
+chain of 8 to 10 single-load buffers, which would switch in every idle cycle.
+The flow replaces that chain with two or three delay cells beside the
+multiplexer, which bring the next tree cell to the same latency. Scan shift
+needs that latency, because the link domain then runs on the core clock and its
+sinks must lie within the chip-wide skew. The output flops and the path to
+``link_clk_o`` must keep the same cells after the link multiplexer, and no gate
+may be put ahead of the output flops alone, since that would move the data
 window against the forwarded clock. The beat data leaves the serializer from
 behind two gates and reaches the output flops in the island in half a link
 cycle, so that path carries the gated branch's latency over the ungated one.
-The flow reports
-each branch's sinks, cells, levels and latency at the slow corner after the
-tree and on the final layout.
+
+A test gate keeps no delay chain when its sinks already arrive after the aim
+without one, as the link test gate's do (2.839 ns against an aim of 2.083 ns on
+release 2.0). That gate sits in the island, so the core clock's wire to it at
+the east end switches in idle, about 0.05 mW in the top trunk's tree. Trials
+that put the test gate beside the core trunk's tap, with and without
+repeaters, made the link domain 0.7 to 1.3 ns later in shift and were not
+taken.
 
 The gated trees are not rebuilt as trunks on Metal4 and Metal5. Two trials
 built them so: the tree builder given only buf_8 and buf_16, and the clock
@@ -891,115 +968,133 @@ chain i to ``scan_out_o[i]``. Every partition chain ends in a lockup latch,
 because the next partition's clock may arrive earlier. In the top's chains the
 flops are ordered by clock root, and a lockup latch also sits where a chain
 passes from one root to another. No chain ends on a synchronizer's first stage.
-At ``TUBE_DEPTH`` 8 a partition chain holds 1,229 or 1,230 flops and a top
-chain 222, so a chip chain holds about 5,140 flops and one load takes about
-0.21 ms at 25 MHz.
+At ``TUBE_DEPTH`` 8 with the tube mask a partition chain holds 1,237 or 1,238
+flops and a top chain 222 or 223, so a chip chain holds about 5,175 flops and
+one load takes about 0.21 ms at 25 MHz.
 
-Tube mask ECO
--------------
+Tube mask
+---------
 
-Release 1.4 adds the ``TUBE_MASK`` register of Interface, Tube mask, to each
-partition. It comes after sign-off, so it is made as an ECO on release 1.3's
-databases. Release 1.3's RTL, constraints and layout scripts stay as they are,
-and make still builds its databases from them. The RTL change is the patch
-``eco/rtl.patch`` and the bench change ``eco/tb.patch``. Make applies both to
-copies under ``build/eco``, from which the patched partition is synthesized
-with the released settings and the patched bench runs.
-
-Logic
-^^^^^
-
-The 16 mask flops sit in control beside the register decode, on the
-root-gated branch that every register access opens, and take the reset net of
-``T0``. Beside them sit 16 realign flops, set for one cycle after a write for
-every tube that is masked before or after it, and the 16 flops of the mask's
-readback. Both run to capture as plain
-nets, and the mask bits also to correction.
+The ``TUBE_MASK`` register of Interface, Tube mask, is held in control. Its 16
+flops sit beside the register decode, on the root-gated branch that every
+register access opens, and are cleared by the chip reset alone, as ``T0`` is.
+Beside them sit 16 realign flops. A write to the mask sets, for one cycle, the
+realign bit of every tube that is masked before or after it. The realign bits
+come from flops, so that the register decode does not reach capture's gate
+enables in the same cycle. The mask is read back through control's read
+multiplexer at address 0x115, like every other partition register, and the
+mask bits run to capture and to correction as plain nets.
 
 A masked tube is refused at its edge flops, the falling-sample flop and the
 level flop that follows it, which sit after the last synchronizer stage and
 ahead of everything that reads an edge. While the tube is masked the
 falling-sample flop holds, so the level flop comes to equal it and no edge of
-the tube is seen. The acceptance logic, the buffers and the root gate's enable
-path therefore keep their function and their logic levels. In the cycle after
-a write the realign bit opens the capture gate and the falling samples' gate
-and loads both flops from the falling sample, so that neither a mask nor an
-unmask makes up an edge. The leading-accepted flag of a masked tube is
-cleared, which makes the first trailing edge after an unmask a refused one,
-and correction drops a masked tube's held leading edge once no edge of the
-tube is left to come, by the rule that drops a held leading edge of an
-earlier run. The readback has 16 flops of its own beside the read register,
-loaded with it, and the partition ORs the two at ``reg_rdata_o``. An OR after
-the read register's selection cost the read path 0.23 ns in a trial, which
-took the partition's minimum period in its timing view over the clock period.
+the tube is seen. The leading-accepted flag of a masked tube is cleared, which
+makes the first trailing edge after an unmask a refused one, and correction
+drops a masked tube's held leading edge once no edge of the tube is left to
+come, by the rule that drops a held leading edge of an earlier run.
 
-The mask does not join the wakes of the capture gate or of the falling
-samples' gate. Each of those enables is a wide OR across the 16 tubes, and a
-mask on its terms made the ECO rebuild the whole tree. In the trial the
-rebuilt falling samples' enable missed its half-cycle path by 2.35 ns and the
-capture enable missed by 2.41 ns at the slow corner. A masked tube therefore
-opens the capture gate for a cycle at each of its edges and the falling
-samples' gate while its level differs from the one held at the mask (Interface,
-Tube mask). With the mask written while the tube is low, a tube masked at four
-times the rated rate (780 kHz) holds that gate open for its pulses' high time,
-7.8% of cycles at a mean width of 100 ns, or about 5 uW a partition of the
-0.07 mW that the 17 flops of that branch take when clocked in every cycle
-(Design review, R45). This is an estimate, not a measurement.
+A masked tube opens no clock gate. Its mask bit is applied to its wake terms
+ahead of the OR trees that form the enables of the capture gate, the falling
+samples' gate and the tube's pulse gate, so it clocks only its samplers, as a
+quiet tube does. The realign bits are ORed into the same three enables. In the
+cycle after a write they open those gates, load both edge flops of every tube
+concerned from the falling sample, so that neither a mask nor an unmask makes
+up an edge, and clear the tube's open pulse. The mask and realign flops sit on
+a gated branch and add no idle power.
 
-The changed points are joined through kept gates (``bus_mask``), so that
-synthesis keeps each released function as a net of its own. The comparison
-then finds the released net and adds only the joining gate.
+Release 1.4 made the mask as a functional ECO on release 1.3's layout, from
+patches of the RTL and the bench. Those patches and the ECO's configurations
+are no longer part of the main line, and release 1.4 stays buildable from its
+release commit 745425a. The functional ECO's scripts stay in
+``flow/lib/functional_eco``, and no make rule runs them. ``partition.tcl``
+copies a patch into the released database, places it with the released cells
+locked and routes it incrementally. ``top.tcl`` times the released top with
+new partition views.
+
+Layout
+------
 
 Partition layout
 ^^^^^^^^^^^^^^^^
 
-``flow/tdc_part/eco.tcl`` starts from the released final database. The
-comparison (``scripts/eco_patch.py``) simulates the released final netlist and
-the patched synthesized netlist with random, aimed and near-quiet patterns from
-the same register, port and SRAM outputs. Every register input, clock gate
-enable, SRAM input and output whose function differs, or that reads a new
-register, is rebuilt at its own pin from released nets of equal function. The
-comparison checks the patched database against the patched netlist at every
-endpoint before it writes the patch, and sign-off's equivalence proof judges
-the final netlist.
+The partition is synthesized from the RTL and laid out in the stages of the
+flow: floorplan, placement, clock tree, global and detailed routing, the
+closing ECO and the final stage, which writes the database, netlist, DEF, SPEF
+and views that the top and sign-off read. The outline follows from the placed
+area (Die, core and partition outline), and the routed and signed-off figures
+of release 2.0 are given in Targets.
 
-The stages then place the new cells in the gaps with every released cell
-locked, the flops beside the logic that feeds them and the joining gates
-beside the released pins that they drive. The new flops hang on new leaf
-buffers of the root-gated branch, since the nearest leaf with fanout to spare
-is 215 um from the register decode, and go into the nearest chains. Repair
-works with every released cell and net untouchable, so that it adds buffers
-and sizes new cells only. The touched nets alone are rerouted, and antenna
-repair and a detailed route follow before the fill. Extraction, views and GDS
-are the released scripts' on the ECO's folder. Pins and outline do not change.
+Top layout
+^^^^^^^^^^
 
-Top
-^^^
+The top is laid out in the same stages, with the four partitions as macros
+read from their abstract and timing views. The floorplan places the pads, the
+readout SRAMs, the partitions and the link island's fence. The tree stage
+builds the trees as given in Clocking for idle power and ends with a hold
+repair in the shift mode at a margin of 0.1 ns, because the chip's shift-mode
+hold reads 0.057 ns worse in flat timing, with the partitions' netlists, than
+at the top with their views. The global route may leave at most 500 crowded
+gcell edges at the column's mouth for the detailed router. The chip's
+extraction leaves out the nets from the ports to the pads, whose only metal is
+the pads' own pins.
 
-The top's cells, wires and tree do not change, so the top is not repaired.
-``flow/ixora_tdc/eco.tcl`` reads the ECO'd partition's views, times the chip
-again and writes its database for the GDS, which merges the ECO'd partition's
-GDS. The partition's new timing views are compared with the released ones at
-every port (``scripts/compare_views.py``, at most 20 ps), and the project's
-flat timing runs on the ECO'd netlists.
+Closing ECO
+^^^^^^^^^^^
+
+Each level's layout ends with an ECO stage on the routed database, which is
+the flow's last change to the layout. It extracts the routed layout and scales
+it to the slow and fast RC corners as sign-off reads them, and repairs only a
+figure that misses its margin: setup, hold, slew, capacitance or fanout. The
+pads' own pins are left out of the electrical counts, because their limits lie
+below any board load and no repair can change a pad. After the operating mode
+it takes each mode that the level names for hold repair (the chip's shift
+mode) from that mode's own constraints and repairs hold there when it misses
+the margin. The repairs size and buffer cells, the touched nets are routed
+again around the rest of the layout, and the stage reports what it changed.
+``make check-eco-tdc_part`` and ``make check-eco-ixora_tdc`` judge that report.
+They require, after the ECO, setup of at least 0 ns at the slow corner, hold
+of at least 0 ns at both corners in every mode, no slew, capacitance or fanout
+violation, and a list of changes that matches its counts.
+
+============================ ================== ==================
+Setting                      Partition          Chip
+============================ ================== ==================
+setup and hold margins       0.02 ns            0.02 ns
+utilization, at most         70%                96%
+modes for hold repair        func               func, shift
+============================ ================== ==================
+
+The chip's core counts the partitions as placed cells and reads 92% full, which
+is why its repairs may fill it to 96%. On release 2.0 the partition's ECO
+changed nothing. The chip's added 50 hold cells and routed 72 nets again for
+hold in shift, which was -0.040 ns at the fast corner before the ECO and is
++0.107 ns in the chip's routed timing report.
 
 Targets
 ^^^^^^^
 
-====================================== =============== ==========================
-Item                                   Released 1.3    After the ECO
-====================================== =============== ==========================
-partition cells added                  --              at most 520, from the trial
-released cells moved or resized        --              0 at both levels
-top cells changed                      --              0
-partition pins, outline                as released     unchanged
-partition port timing views            as released     within 20 ps at each port
-root gate enable                       two cycles      two cycles, no added level
-chip idle power                        2.802 mW        at most 2.832 mW, by branch
-====================================== =============== ==========================
-
-The idle bound allows the 0.03 mW by which two layouts of one netlist differ.
-The mask flops sit on a gated branch, so they add no idle power of their own.
+================================ ======================== ==========================
+Item                             Target                   Release 2.0
+================================ ======================== ==========================
+partition rows filled            62% +-2                  61.73%
+column rows filled, island apart 62% +-2                  61.30%
+crowded gcell edges, chip        at most 500              430, 0 violations after
+                                                          detailed routing
+die area                         9.3 mm2 (7 mm2 in the    9.180 mm2, a listed miss
+                                 requirements)            against 7 mm2
+partition setup, hold (routed)   0 ns or more             +0.440 ns slow,
+                                                          +0.082 ns fast
+partition setup, hold (sign-off) 0 ns or more             +0.524 ns, +0.064 ns
+chip setup, flat, func slow      0 ns or more             +0.102 ns
+chip hold, flat, fast            0 ns or more             +0.082 ns in both modes
+partition skew                   0.6 ns                   0.458 ns
+chip-wide skew                   0.8 ns                   0.762 ns in shift at slow,
+                                                          0.353 ns at fast
+insertion delay                  5.9 ns                   4.663 ns at most
+SRAM clock lead                  0 to 0.4 ns              0.199 ns
+idle against sustained power     15% at most              15.9%, a listed miss
+================================ ======================== ==========================
 
 Changes from the architecture
 -----------------------------
@@ -1036,10 +1131,10 @@ h   capture clock gating    Besides the storage gate, each tube has a pulse gate
                             for its flag, age counter and dropped-pulse counter,
                             and the trigger timestamps sit behind a gate of
                             their own.
-i   die                     The die is 4.10 x 2.22 mm (9.073 mm2), derived from
-                            the pad rows, the partitions at 62% of their rows
-                            and the upright readout SRAMs, and misses the 7 mm2
-                            goal.
+i   die                     The die is 4.09 x 2.25 mm (9.180 mm2), derived from
+                            the partitions and the top column at 62% of their
+                            rows and the upright readout SRAMs, and misses the
+                            7 mm2 goal.
 j   top cells               The top synthesizes to about 4,000 cells, because
                             the fitter reads the spectra over the register
                             ports and holds none of them.

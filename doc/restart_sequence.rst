@@ -33,8 +33,8 @@ Link
    :widths: 6 38 56
 
    1, "``clk_link_i`` stops", "No beat is sent. The merge keeps filling the readout buffer until 508 words are in use, and words then wait in the tube buffers."
-   2, "the stop passes 8 core cycles", "The link monitor flags it in ``STATUS[6]`` (its heartbeat unchanged for 9 core cycles)."
-   3, "``clk_link_i`` returns", "On the link edge at which the synchronized flag arrives, the word in flight either completes and is committed or is sent again whole from beat 1 (frame low). Words then follow with no gap until the backlog drains."
+   2, "the stop passes 8 core cycles", "The link monitor flags it in ``STATUS[6]`` (its heartbeat unchanged for 9 core cycles). The heartbeat runs ahead of the link's root gate, so an idle link whose clock runs raises no stop."
+   3, "``clk_link_i`` returns", "On the link edge at which the synchronized flag arrives, the 3rd to 5th after the clock returns, the word in flight either completes and is committed or is sent again whole from beat 1 (frame low). When the link was idle and its root gate closed, the stop request opens the gate through the wake's two synchronizer flops, and the restart lands up to two link edges later. Words then follow with no gap until the backlog drains."
    4, "read ``STATUS``", "Bit 6 shows that a stop was seen and is cleared by the read. Bit 5 is 1 only while the readout buffer holds 512 words and reads 0 for a buffer that the merge has stopped filling at 509 to 511 words."
 
 No word is lost while the load and the stops stay inside Interface, Link,
