@@ -105,6 +105,9 @@ set hub [new_net top_ungated_hub]
 build_leaves top_sync $hub $sync_iterms sg13g2_buf_2 8
 if {[llength [$hub getITerms]] > 8} { error "clock: [llength [$hub getITerms]] loads on the top's ungated hub, over the fanout of 8" }
 upsize_leaves 0.23 sg13g2_buf_4
+# A leaf whose sinks lie far apart, such as the link monitor's beside the heartbeat's long wire, still read
+# 216 ps at the typical corner once routed, against sign-off's 150 ps.
+upsize_leaves 0.18 sg13g2_buf_8
 set sync_pins [lmap iterm $sync_iterms { list [iterm_name $iterm] 0 }]
 set earliest [fit_hub top_sync $tap $hub $sync_pins [expr {$sync_latency + $shift}] 0.075 $tap_x $tap_y sg13g2_buf_8]
 puts [format "clock: partitions' pins %.3f ns later than the tree builder had them, at %.3f ns" $shift [expr {$partition_latency + $shift}]]
@@ -113,8 +116,8 @@ set_dont_touch [get_cells [lmap inst $::ungated_cells {$inst getName}]]
 # link island
 # The builder balances the island's ungated sinks against the root gate's branch in the column with a chain
 # of single-load buffers of about 0.13 ns each, which switch in every idle cycle. The chain gives way to delay
-# cells beside the multiplexer that bring the first cell after it to the same latency, since scan shift needs
-# the island's flops there.
+# cells beside the multiplexer that bring the first cell after it to about the same latency, since scan shift
+# needs the island's flops there.
 set link_root [[[$block findInst u_link_island.u_link_mux.u_cell] findITerm X] getNet]
 set chain {}
 foreach iterm [$link_root getITerms] {
@@ -136,12 +139,69 @@ if {[llength $chain] > 1} {
         odb::dbInst_destroy $link
         odb::dbNet_destroy $out
     }
+    # The aim lies 0.15 ns under the builder's latency: in scan shift the island's flops came last of the chip,
+    # 0.76 to 0.86 ns after its earliest sink from one build to the next, against 0.8 ns.
+    set target [expr {$target - 0.15}]
     lassign [driver_location $link_root] x y
     fit_chain link_island $link_root $after $target $x $y
     puts [format "clock: %d chain cells of the link island's branch replaced by delay cells, %s at %.3f ns, aim %.3f ns" \
         [llength $chain] [iterm_name $after] [sink_arrival [iterm_name $after] 0] $target]
 }
 unset -nocomplain cell
+
+# The data and frame flops take the falling edge through an inverter, which the delay cells pass later than
+# the rising edge, and came 0.71 ns after the mean arrival of the link's registers, over the 0.5 ns that
+# sign-off allows registers at ports. Their inverters take the net along the chain that brings them nearest
+# that mean.
+proc gated_sinks {net} {
+    lassign [walk_tree $net] cells sinks gates
+    foreach gate $gates { lappend sinks {*}[gated_sinks [[[$gate getInst] findITerm GCLK] getNet]] }
+    return $sinks
+}
+set port_pins [lmap pin [get_pins {u_link_island.data_q*/CLK u_link_island.frame_q*/CLK}] { get_full_name $pin }]
+set port_inverters {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    foreach iterm [$output getITerms] {
+        if {[iterm_name $iterm] in $port_pins} { lappend port_inverters $inst; break }
+    }
+}
+set link_gated [gated_sinks [[[$block findInst u_link_island.u_link_gate.u_cell] findITerm GCLK] getNet]]
+lassign [walk_tree $link_root] - island_sinks -
+set rising_pins [lmap iterm [concat $link_gated $island_sinks] {
+    set name [iterm_name $iterm]
+    expr {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] ? [continue] : $name}
+}]
+set half [expr {[get_property [lindex [get_property [get_pins [lindex $port_pins 0]] clocks] 0] period] / 2.0}]
+proc port_offset {} {
+    estimate_parasitics -placement
+    set total 0.0
+    foreach pin $::rising_pins { set total [expr {$total + [sink_arrival $pin 0]}] }
+    set mean [expr {$total / [llength $::rising_pins]}]
+    set worst 0.0
+    foreach pin $::port_pins { set worst [expr {max($worst, abs([sink_arrival $pin 0] - $::half - $mean))}] }
+    return $worst
+}
+if {[llength $port_inverters]} {
+    set start [[input_iterm [lindex $port_inverters 0]] getNet]
+    set candidates [list $start]
+    for {set index 0} {[set delay [$block findInst link_island_delay_$index]] ne "NULL"} {incr index} {
+        lappend candidates [output_net $delay]
+    }
+    lappend candidates $link_root
+    set best $start
+    set best_offset [port_offset]
+    foreach net $candidates {
+        foreach inst $port_inverters { [input_iterm $inst] disconnect; [input_iterm $inst] connect $net }
+        set offset [port_offset]
+        if {$offset < $best_offset} { set best $net; set best_offset $offset }
+    }
+    foreach inst $port_inverters { [input_iterm $inst] disconnect; [input_iterm $inst] connect $best }
+    puts [format "clock: the link's port flops' inverters on %s, %.3f ns from the mean arrival of the link's registers" \
+        [$best getName] [port_offset]]
+}
 
 unset_case_analysis [get_ports test_mode_i]
 set_case_analysis 0 [get_ports test_mode_i]

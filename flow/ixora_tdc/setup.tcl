@@ -63,10 +63,20 @@ proc before_global_route {} {
     set block [ord::get_db_block]
     set diode [[ord::get_db] findMaster sg13g2_antennanp]
     set count 0
-    foreach partition $::scan_partitions {
+    # The readout SRAMs' signal inputs take a diode each too, their tied pins aside: sign-off counts their gate
+    # area, which the router's own check does not see (one address pin read a ratio of 202.7 against 200).
+    set srams [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist" ? [$inst getName] : [continue]}
+    }]
+    foreach partition [concat $::scan_partitions $srams] {
+        set is_sram [expr {$partition in $srams}]
         foreach iterm [[$block findInst $partition] getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            if {$is_sram && ![$iterm isInputSignal]} continue
+            if {$is_sram && [llength [lmap driver [$net getITerms] {
+                expr {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] ? 1 : [continue]}
+            }]]} continue
             if {[$iterm isInputSignal]} {
                 set places [list [$iterm getBBox]]
             } else {
@@ -90,7 +100,7 @@ proc before_global_route {} {
     global_connect
     detailed_placement
     check_placement
-    puts "antennas: $count diodes at the partitions' pins and the gates they drive"
+    puts "antennas: $count diodes at the partitions' pins, the gates they drive and the readout SRAMs' inputs"
 }
 
 # pad-side parasitics
