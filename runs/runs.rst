@@ -456,3 +456,133 @@ routing at both levels.
      - 0 / 0
      - SIGNOFF PASS, 29 and 31 checks
      - release_1_4
+   * - release 2.0, first pass (0becdba)
+     - tdc_part
+     - final
+     - +0.356
+     - 0
+     - +0.268 / +0.089
+     - --
+     - 0
+     - rows 63.07% at growth 1.27, so 1.29
+     - release_2_0
+   * - release 2.0 (0becdba)
+     - tdc_part
+     - final
+     - +0.440
+     - 0
+     - +0.234 / +0.082
+     - --
+     - 0
+     - rows 61.73%, core 721.98 um high
+     - release_2_0
+   * - release 2.0, column 265 um (03f5edf)
+     - ixora_tdc
+     - final
+     - +0.289
+     - 0
+     - +0.260 / +0.095
+     - --
+     - 0
+     - column 59.38%; island flops outside their fence
+     - release_2_0
+   * - release 2.0, test gate beside the trunk tap (trial)
+     - ixora_tdc
+     - final
+     - --
+     - --
+     - --
+     - --
+     - --
+     - shift skew 1.479 and 1.874 ns; not taken
+     - release_2_0
+   * - release 2.0, island chain in delay cells (4f2e8fb)
+     - ixora_tdc
+     - final
+     - +0.115 (flat)
+     - 0
+     - +0.234 / +0.066 (flat)
+     - --
+     - 0
+     - shift skew 0.633 ns; idle 16.3%; column 59.81%
+     - release_2_0
+   * - release 2.0, column 256 um (trial)
+     - ixora_tdc
+     - grt
+     - --
+     - --
+     - --
+     - 455 edges
+     - --
+     - over the bound of 400; 258 um left 430
+     - release_2_0
+   * - release 2.0 sign-off (51f7975)
+     - ixora_tdc
+     - sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - antenna, port skew, clock slew, gate-level runs fail
+     - release_2_0
+   * - release 2.0 sign-off --record (1561eb0)
+     - tdc_part
+     - sign-off
+     - +0.524
+     - 0
+     - +0.253 / +0.064
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 28 checks, figures recorded
+     - release_2_0
+   * - release 2.0 final layout (19cc1e4)
+     - ixora_tdc
+     - final
+     - +0.117 (flat)
+     - 0
+     - +0.234 / +0.082 (flat)
+     - 423 edges
+     - 0
+     - shift skew 0.645 ns, column 61.84%, idle 16.1%
+     - release_2_0
+   * - release 2.0 sign-off (ad13b20)
+     - tdc_part
+     - sign-off
+     - +0.524
+     - 0
+     - +0.253 / +0.064
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 29 checks
+     - release_2_0
+   * - release 2.0 sign-off --record (528073d, layout 19cc1e4)
+     - ixora_tdc
+     - sign-off
+     - +0.227
+     - 0
+     - +0.339 / +0.109
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 30 checks, figures recorded
+     - release_2_0
+   * - release 2.0 --release (528073d)
+     - tdc_part
+     - sign-off
+     - +0.524
+     - 0
+     - +0.253 / +0.064
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 29 checks
+     - release_2_0
+   * - release 2.0 CI, clean clone (19cc1e4)
+     - tdc_part, ixora_tdc
+     - final
+     - --
+     - --
+     - --
+     - --
+     - --
+     - every step passed, same DEF MD5 sums
+     - release_2_0

@@ -6,20 +6,20 @@ ixora_tdc,bench_link_mhits_per_s,12.5
 ixora_tdc,bench_sustained_from_ns,69513
 ixora_tdc,bench_sustained_to_ns,169516
 ixora_tdc,bench_workload_mhits_per_s,11.96
-ixora_tdc,cell_area_um2,102216
-ixora_tdc,core_area_um2,5.09319e+06
-ixora_tdc,die_area_um2,9.07261e+06
-ixora_tdc,excepted_endpoints,3910
+ixora_tdc,cell_area_um2,107111
+ixora_tdc,core_area_um2,5.18452e+06
+ixora_tdc,die_area_um2,9.18031e+06
+ixora_tdc,excepted_endpoints,3928
 ixora_tdc,exceptions,30
-ixora_tdc,hold_slack_ns,0.087592
+ixora_tdc,hold_slack_ns,0.108523
 ixora_tdc,max_delays_ns,87.353
 ixora_tdc,multicycles,2
 ixora_tdc,period_ns,6.451
-ixora_tdc,power_mw,31.8922
-ixora_tdc,setup_slack_ns,0.321535
-ixora_tdc,synth_cells,4004
-ixora_tdc,timed_endpoints,5178
-ixora_tdc,wire_length_um,519975
+ixora_tdc,power_mw,31.5066
+ixora_tdc,setup_slack_ns,0.226966
+ixora_tdc,synth_cells,4000
+ixora_tdc,timed_endpoints,5193
+ixora_tdc,wire_length_um,575113
 ixora_tdc_eco,bench_cycles,53852
 ixora_tdc_eco,bench_idle_from_ns,22533
 ixora_tdc_eco,bench_idle_to_ns,42533
