@@ -184,8 +184,18 @@ coverage 99.1% of lines and 98.2% of branches, mutants 93.3% and 70% with the
 extra chip bench, clock slew 133 ps, 4,000 synthesized cells.
 
 ``signoff run signoff/tdc_part.toml --release -j 5`` in a folder of its own
-gave SIGNOFF PASS, 29 checks. The chip's ``--release`` run, which counts the
-locked bench alone for mutants, is still to be recorded.
+gave SIGNOFF PASS, 29 checks. The chip's ``--release`` run counts the locked bench alone for mutants and
+failed on them alone:
+
+.. code-block:: text
+
+   signoff run signoff/ixora_tdc.toml --release -j 6 (at 528073d), 43 minutes
+   FAIL  mutants      1 of 2 items passed, 1369 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL ixora_tdc (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+So release 2.0 is not signed off: its chip needs a bench that sees the link
+clock inverted in the island, or another survivor, and the bench is locked.
 
 CI
 --

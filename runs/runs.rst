@@ -586,3 +586,13 @@ routing at both levels.
      - --
      - every step passed, same DEF MD5 sums
      - release_2_0
+   * - release 2.0 --release (528073d)
+     - ixora_tdc
+     - sign-off
+     - +0.227
+     - 0
+     - +0.339 / +0.109
+     - --
+     - 0 / 0
+     - SIGNOFF FAIL on mutants alone, 25 of 30 with the locked bench
+     - release_2_0
