@@ -189,7 +189,7 @@ failed on them alone:
 
 .. code-block:: text
 
-   signoff run signoff/ixora_tdc.toml --release -j 6 (at 528073d), 43 minutes
+   signoff run signoff/ixora_tdc.toml --release -j 6 (at 528073d), 29 minutes
    FAIL  mutants      1 of 2 items passed, 1369 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
    SIGNOFF FAIL ixora_tdc (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
