@@ -636,7 +636,7 @@ requirements and the released design, before the patch was written.
      - The bound is 0.03 mW, compared by clock branch. Repair keeps delay off
        nets that switch in idle, and clock wires keep their routes; one that
        moves is named with its latency change.
-     - ``make eco-power``; the ECO route's clock wire report
+     - ``make eco-power`` of release 1.4 (745425a); the ECO route's clock wire report
    * - R58. The ECO has no antenna round, and repair can move released cells
      - Sixteen mask nets run up to about 1.5 mm with small gate loads and can
        break antenna rules once rerouted. Repair that upsizes a released
@@ -660,7 +660,7 @@ requirements and the released design, before the patch was written.
        rework with the new reset and scan enable pins deeper in their trees
        narrowed those two arcs but put the view's minimum period over the
        clock, and was not taken.
-     - ``make eco-views``, which reads the pending row; trial 10 in the record
+     - ``make eco-views`` of release 1.4 (745425a), which read the pending row; trial 10 in the record
        Tube mask ECO, Views; the project's flat timing of the ECO'd chip
    * - R60. A masked hot tube still opens the falling samples' gate
      - Since release 1.3 the falling-edge samplers drive that gate's enable
