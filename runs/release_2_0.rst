@@ -208,6 +208,39 @@ have the working checkout's MD5 sums (``tdc_part`` 0051e76b..., ``ixora_tdc``
 Not run
 -------
 
-``make signoff`` in the clean clone of the CI run, brought to 528073d (the
-commits after 19cc1e4 change no file that the build reads), is still to be
-recorded.
+``make signoff`` ran in the clean clone of the CI run, brought to 528073d
+(the commits after 19cc1e4 change no file that the build reads), on the
+databases that its CI had built, in 52 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS tdc_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   FAIL  record       20 of 23 items passed, 0 s
+           fail cell_area_um2: 1.0711e+05, recorded as 1.0222e+05 (within 2.04e+03)
+           fail excepted_endpoints: 3928, recorded as 3910 (within 0.02)
+           fail wire_length_um: 5.7511e+05, recorded as 5.1998e+05 (within 1.04e+04)
+   SIGNOFF FAIL ixora_tdc (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+   check_flow: PASS (both levels)
+   check_floorplan: PASS, and PASS but for 1 listed miss: die_area_limit
+   check_eco tdc_part: PASS; check_eco ixora_tdc: PASS
+   flat_timing: PASS (4 of 4); clock_tree: PASS (8 of 8); tm2_spacing: PASS
+   SCAN PASS, XPROP PASS (both levels), RESTART PASS, FITTER, SPECTRA, MASK, LINK PASS
+   partition power PASS; chip power FAIL (16.1%, listed)
+   equiv-tdc_part: PASS, 816 points; equiv-ixora_tdc: PASS, 973 points
+   register_trace PASS: 321 of 321 registers of u_spectra proved
+   signoff: some steps failed, see above
+
+The chip's record check failed because 528073d predates e7d9926, which
+recorded the chip's figures; the clone's three figures are the recorded ones
+(107,111 um2, 3,928 endpoints, 575,113 um). The lock check is not applicable
+in a clone outside the project's own folder. Idle power fails as listed.
+The chip's run again in the same clone brought to 9b6a941, with the recorded
+figures, in a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/ixora_tdc.toml -j 6 --out build/so_chip_head, 29 minutes
+   PASS  mutants      2 of 2 items passed, 1279 s
+   PASS  drc          3 of 3 items passed, 1625 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS ixora_tdc: 30 passed; not applicable: lock, frozen, rebuilt, faults

@@ -596,3 +596,23 @@ routing at both levels.
      - 0 / 0
      - SIGNOFF FAIL on mutants alone, 25 of 30 with the locked bench
      - release_2_0
+   * - release 2.0 make signoff, clean clone (528073d)
+     - tdc_part, ixora_tdc
+     - sign-off
+     - +0.524, +0.227
+     - 0
+     - +0.253 / +0.064, +0.339 / +0.109
+     - --
+     - 0 / 0
+     - chip's record and listed idle power fail, all else passes
+     - release_2_0
+   * - release 2.0 sign-off, clean clone (9b6a941)
+     - ixora_tdc
+     - sign-off
+     - +0.227
+     - 0
+     - +0.339 / +0.109
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 30 checks, record included
+     - release_2_0
