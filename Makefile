@@ -50,6 +50,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 
 # layout stages
 layout_env = FLOW_LEVEL=$(1) FLOW_TOP=$($(1)_TOP) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) \
+	FLOW_RC_FACTORS="slow $(RC_FACTOR_slow) fast $(RC_FACTOR_fast)" \
 	FLOW_SDC=$($(1)_SDC) FLOW_MACROS="$($(1)_MACROS)" FLOW_NETLIST=$(BUILD)/$(1)/synth.v
 layout = $(call layout_env,$*) $(LAYOUT) flow/lib/$(1).tcl > $(BUILD)/$*/$(1).log 2>&1 \
 	|| { tail -30 $(BUILD)/$*/$(1).log; exit 1; }
@@ -90,7 +91,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 
 # closing ECO on the routed database, the flow's last change to the layout
 $(BUILD)/%/eco.stamp: $(BUILD)/%/route.odb FORCE
-	@scripts/stamp $@ $< flow/$*/eco.tcl flow/lib/rc_corner.py $(call level_files,$*)
+	@scripts/stamp $@ $< flow/$*/eco.tcl flow/lib/rc_corner.py =rc=$(RC_FACTOR_slow),$(RC_FACTOR_fast) $(call level_files,$*)
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.stamp
 	$(call layout,eco)

@@ -12,12 +12,13 @@ set block [ord::get_db_block]
 
 # parasitics
 # The routed wires are extracted and scaled to the slow and fast RC corners as sign-off reads them, so that
-# the repairs see the figures that they are judged by.
+# the repairs see the figures that they are judged by; the factors are the final SPEF's, which make passes.
+if {![info exists ::env(FLOW_RC_FACTORS)]} { error "eco: no FLOW_RC_FACTORS for the RC corners" }
 proc read_parasitics {} {
     extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
     write_spef $::results/eco_extracted.spef
     if {[llength [info procs after_extraction]]} { after_extraction $::results/eco_extracted.spef }
-    foreach {corner factor} {slow 1.12 fast 0.88} {
+    foreach {corner factor} $::env(FLOW_RC_FACTORS) {
         exec python3 flow/lib/rc_corner.py $::results/eco_extracted.spef $::results/eco_$corner.spef $factor
         read_spef -corner $corner $::results/eco_$corner.spef
     }
