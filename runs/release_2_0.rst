@@ -94,6 +94,10 @@ The closing ECO changed nothing in the partition. In the chip it found
 shift-mode hold at -0.050 ns at fast after routing, added 58 hold cells and
 routed 81 nets again (``build/ixora_tdc/reports/eco.rpt``).
 
+Commit de40511 takes the closing ECO's RC corner factors from make instead of a copy
+in the ECO script; both levels rebuilt at it gave final DEFs with the same MD5
+sums as 19cc1e4's (tdc_part 0051e76b..., ixora_tdc 68c2435a...).
+
 Project checks on the final layouts (19cc1e4)
 ---------------------------------------------
 
