@@ -150,10 +150,13 @@ are invalid after reset, so a trigger is never matched again after the count
 wraps and no hit is binned after reset until a trigger arrives.
 
 The match is made against the store as it stands when the pulse reaches
-correction, so a pulse held back behind four newer triggers can find no match,
-and one held for longer than 2^17 half cycles is matched by the rule below
-against whatever the store then holds. Each word is matched against the latest valid trigger whose timestamp is at or
-before the pulse's leading edge, that is, the one with the least
+correction. A trigger timestamped at or before the pulse's trailing edge is
+always in it by then. While the readout buffer has room, a pulse reaches
+correction within 2 us of its trailing edge. A pulse held back behind four
+newer triggers can, however, find no match, and one held for longer than 2^17
+half cycles is matched by the rule below against whatever the store then
+holds. Each word is matched against the latest valid trigger whose timestamp
+is at or before the pulse's leading edge, that is, the one with the least
 ``(lead - trig) mod 2^18`` below 2^17. A pulse with no such trigger adds one to
 the partition's unmatched counter and is not binned. Otherwise
 
@@ -194,9 +197,11 @@ beat. A beat with the frame high and no candidate word is ignored.
 
 The readout buffer commits a word on the rising edge of ``clk_link`` at which
 the receiver samples its last beat. A word that is committed is never sent
-again, and a word that is not committed is sent again whole. When
-``clk_link_i`` stops for longer than 8 core cycles, a monitor in the core
-domain flags the stop. Once the clock returns, the flag is synchronized into
+again, and a word that is not committed is sent again whole. A monitor in the
+core domain flags a stop of ``clk_link_i``. A stop of 11 core cycles or more
+from one rising edge of ``clk_link_i`` to the next is flagged, and one of 8 or
+fewer never. Every flagged stop sets ``STATUS[6]``, also one that falls in the
+previous handshake. Once the clock returns, the flag is synchronized into
 the link domain, and the serializer abandons the word in flight unless its
 last beat has been committed, and starts it again from beat 1 (frame low). So
 the receiver above sees every word exactly once, whatever the length of the
@@ -205,8 +210,8 @@ to beat 1: the word, the next word already read and a read in flight are kept.
 A commit and a restart on the same edge give the commit, and the next word then
 starts at beat 1. A stop that falls while the previous flag is still being
 acknowledged is merged into it, which is safe because the receiver keeps its
-state. A stop shorter than the monitor's threshold may or may not restart the
-word; either way the receiver sees it once.
+state. A stop of more than 8 and less than 11 core cycles may or may not
+restart the word; either way the receiver sees it once.
 
 Loss envelope
 ^^^^^^^^^^^^^
@@ -215,8 +220,9 @@ The link capacity (12.5 M words/s) equals the rated load (64 tubes at 195 kHz,
 12.48 M hits/s), so a backlog drains only while the load is lower. No word is
 lost while, in every interval T, the chip receives at most 6.24 M hits/s x T +
 250 pulses (half the rated load, or 97.5 kHz per tube, with bursts of up to 250
-pulses) and each link stop lasts at most 40 us and is followed by at least
-100 us of running link clock. A 40 us stop at that load leaves about
+pulses) and each tube at most 97.5 kHz x T + ``TUBE_DEPTH``/2 pulses (4 as
+built), and while each link stop lasts at most 40 us and is followed by at
+least 100 us of running link clock. A 40 us stop at that load leaves about
 250 of the 512 words of the readout buffer in use. Beyond the envelope, words
 are held back in the tube buffers, and pulses are dropped and counted there
 once a tube buffer has fewer than two free entries. A word that has entered
@@ -236,7 +242,8 @@ MISO changes on the falling edge), most significant bit first, in transfers of
 exactly 32 bits. MOSI and select need 10 ns of setup and 5 ns of hold to the
 rising edge of SCK, and MISO is valid 20 ns after the falling edge. Select must
 stay high for at least 20 ns between transfers. A transfer of another length
-is ignored.
+is ignored and leaves the reply unchanged, so the next transfer shifts out the
+reply to the last transfer of 32 bits.
 
 =========== ==================================================================
 MOSI bits   Field
@@ -260,7 +267,7 @@ The core acts on a transfer once it sees select high. An overlong flag in the
 SCK domain, which select does not reset, is set by a 33rd edge and cleared when
 the 32nd edge of the next transfer writes the holding register, so a 33rd SCK edge marks
 a transfer too long. Bit 31 of the reply is on MISO from the fall of select.
-A top-register access completes about 7 core cycles after select rises, and a
+A top-register access completes within 8 core cycles of select rising, and a
 partition access within 1 us, so a reply is valid when select stays high for
 1 us after a transfer. A write of ``CONTROL`` reaches the partitions' ``run_i``
 within 5 core cycles of select rising. A transfer that ends while the
@@ -272,7 +279,8 @@ Registers
 
 Addresses with bit 14 low are top registers. Addresses with bit 14 high reach
 partition ``address[13:12]`` at its register address ``address[11:0]``.
-Unlisted addresses read 0 and ignore writes.
+Unlisted addresses read 0 and ignore writes. Bits that a table does not list
+read 0 and ignore writes.
 
 Top registers
 ^^^^^^^^^^^^^
@@ -305,10 +313,11 @@ Address       Name           Type  Reset   Function
 0x113         ``PSTATUS``    RO    --      [0] epoch, [1] idle (the register port
                                            itself left out), [2] run
 0x114         ``UNMATCHED``  RO    0       binned-pulse misses for want of a trigger,
-                                           saturating
+                                           saturating at 65535
 0x115         ``TUBE_MASK``  RW    0       [15:0] bit ``t`` masks local tube ``t``
                                            (Tube mask), from release 1.4
 0x120-0x12F   ``DROPPED[t]`` RO    0       pulses dropped at tube ``t``, saturating
+                                           at 65535
 0x800-0xFFF   ``BIN``        RO    0       spectrum count, tube [10:7], bin [6:0]
 ============= ============== ===== ======= =========================================
 
@@ -369,9 +378,9 @@ Run, stop and restart
 ``run_i`` of partition ``p`` is bit ``p`` of ``CONTROL``. It decides only
 whether capture accepts edges. Clearing it stops
 acceptance and toggles the partition's epoch, and the edges already accepted
-drain to words. An edge that reaches the partition's pins 16 core cycles or
-more after the core-domain write of ``CONTROL`` that sets the run bit is
-accepted under the rules above. At the chip pins,
+drain to words. At the partition pins, an edge 4 core cycles or more before a
+change of ``run_i`` is handled under the old value, and one 16 core cycles or
+more after it under the new value. At the chip pins,
 a pulse whose leading edge comes 24 core cycles or more after ``spi_cs_n_i``
 rises at the end of the write that sets the run bit is accepted, and one whose
 leading edge comes 24 core cycles or more after the write that clears it is not.
@@ -463,14 +472,14 @@ Resets
      - Effect
    * - chip (``rst_n_i``)
      - 40 ns, and 3 cycles of ``clk_link_i`` when it runs
-     - every register of every domain; partitions stopped, counters and
-       registers at reset values, readout buffer empty
+     - every register of every domain; partitions stopped, epoch 0, counters
+       and registers at reset values, readout buffer empty
    * - partition (``COMMAND[0]``)
      - one register write
      - that partition's tube buffers, pipelines, pairing state,
        leading-accepted flags, age counters, spectra queue and counters of
-       dropped and unmatched pulses; the coarse count, t0, offset, walk table,
-       trigger store and spectra are kept
+       dropped and unmatched pulses; the coarse count, epoch, t0, offset, walk
+       table, trigger store and spectra are kept
    * - link restart
      - a stop of ``clk_link_i`` longer than 8 core cycles
      - the serializer's beat state only; the readout buffer and its pointers
@@ -503,7 +512,7 @@ bins 62 and 124 and ``n = c`` for the others. When the sum of the counts is
 below ``FIT_MIN`` the tube is left as it is. Otherwise the plateau ``P`` is the
 largest ``n``, and ``b`` is the first bin with ``2n >= P``. The fitter writes
 
-``t0 = offset + first_code(b) + f``
+``t0 = (offset + first_code(b) + f) mod 2^16``
 
 where ``first_code(b)`` is the least ``d`` that falls into bin ``b``, and ``f``
 is 1 when bin ``b`` has two codes, ``b > 0`` and
@@ -513,8 +522,9 @@ It then clears the tube's spectrum and counts the fit. The fitter reads
 counts that changed between the passes are taken as read in the second pass,
 and a tube with no bin at half the plateau in that pass is left as it is.
 Disabling calibration abandons the tube at its next read (a started ``T0``
-write still goes on to its clear), and enabling it again resumes at that tube. ``FIT_MIN`` is to be set
-so that a fit comes well before any bin can reach 65535.
+write still goes on to its clear and is counted), and enabling it again
+resumes at that tube. ``FIT_MIN`` is to be set so that a fit comes well before
+any bin can reach 65535.
 
 The t0 accuracy is stated for a steady drift spectrum: over successive fits of
 one tube, each of a spectrum of ``FIT_MIN`` counts, the fitted t0 has a

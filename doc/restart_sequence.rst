@@ -19,7 +19,7 @@ Partition
    :widths: 6 38 56
 
    1, "read ``CONTROL``, then write it with bit ``p`` cleared and the other bits unchanged", "The run bit reaches the partitions 3 to 4 cycles after ``spi_cs_n_i`` rises at the end of the write. A leading edge that reaches the pins 24 cycles or more after select rises is not accepted."
-   2, "read ``STATUS`` until bit ``p`` (idle) is 1, or ``PSTATUS[1]`` of the partition", "The accepted edges drain to words and the merge takes the last one. While the readout buffer has room this takes about 2 us at most (an estimate for 16 tubes of 8 entries and a merge serving four partitions). Behind a full buffer it waits for the link."
+   2, "read ``STATUS`` until bit ``p`` (idle) is 1, or ``PSTATUS[1]`` of the partition", "The accepted edges drain to words and the merge takes the last one. While the readout buffer has room this takes at most 2 us. Behind a full buffer it waits for the link."
    3, "to change the partition's t0 by hand, also clear ``CONTROL[4]``", "Wait until ``STATUS[7]`` (fitter busy) reads 0."
    4, "touch the stopped partition: ``COMMAND[0]`` (partition reset), ``WALK``, ``T0``, ``OFFSET``, ``CLEAR``", "A partition reset holds register requests for 4 cycles after the write."
    5, "read ``CONTROL``, then write it with bit ``p`` set", "Capture accepts 1 cycle after the run bit reaches the partition, against the bound of 16 cycles. At the pins, a leading edge 24 cycles (155 ns) or more after ``spi_cs_n_i`` rises is accepted."
@@ -33,7 +33,7 @@ Link
    :widths: 6 38 56
 
    1, "``clk_link_i`` stops", "No beat is sent. The merge keeps filling the readout buffer until 508 words are in use, and words then wait in the tube buffers."
-   2, "the stop passes 8 core cycles", "The link monitor flags it in ``STATUS[6]`` (its heartbeat unchanged for 9 core cycles). The heartbeat runs ahead of the link's root gate, so an idle link whose clock runs raises no stop."
+   2, "the stop reaches 11 core cycles from the last rising edge of ``clk_link_i``", "The link monitor flags it in ``STATUS[6]`` (its heartbeat unchanged for 9 core cycles). A stop of 8 core cycles or fewer is never flagged, and a stop in the previous handshake sets ``STATUS[6]`` too. The heartbeat runs ahead of the link's root gate, so an idle link whose clock runs raises no stop."
    3, "``clk_link_i`` returns", "On the link edge at which the synchronized flag arrives, the 3rd to 5th after the clock returns, the word in flight either completes and is committed or is sent again whole from beat 1 (frame low). When the link was idle and its root gate closed, the stop request opens the gate through the wake's two synchronizer flops, and the restart lands up to two link edges later. Words then follow with no gap until the backlog drains."
    4, "read ``STATUS``", "Bit 6 shows that a stop was seen and is cleared by the read. Bit 5 is 1 only while the readout buffer holds 512 words and reads 0 for a buffer that the merge has stopped filling at 509 to 511 words."
 
