@@ -481,7 +481,7 @@ Resets
        dropped and unmatched pulses; the coarse count, epoch, t0, offset, walk
        table, trigger store and spectra are kept
    * - link restart
-     - a stop of ``clk_link_i`` longer than 8 core cycles
+     - a stop of ``clk_link_i`` of 11 core cycles or more
      - the serializer's beat state only; the readout buffer and its pointers
        are kept
    * - SPI (``spi_cs_n_i`` high)
