@@ -30,11 +30,13 @@ module tdc_corrector (
     input  logic [15:0]       mask
 );
 
-    localparam int WORD_SLOTS = 4;
-    localparam int CODE_SLOTS = 4;
+    // A trailing edge holds its word credit for 7 cycles and its code credit for 8 or more, so these cover one
+    // edge per cycle, the code credits also a backlog of four increments to one spectra bank.
+    localparam int WORD_SLOTS = 8;
+    localparam int CODE_SLOTS = 12;
 
-    logic [2:0]        word_credit;
-    logic [2:0]        code_credit;
+    logic [3:0]        word_credit;
+    logic [4:0]        code_credit;
     logic [15:0]       request;
     logic              issue;
     logic [3:0]        issue_tube;
@@ -114,7 +116,7 @@ module tdc_corrector (
         .clk        (clk),
         .rst_n      (rst_n),
         .request    (request),
-        .allow      (word_credit != 3'd0 && code_credit != 3'd0 && !walk_request && !flush),
+        .allow      (word_credit != 4'd0 && code_credit != 5'd0 && !walk_request && !flush),
         .grant      (issue),
         .grant_tube (issue_tube)
     );
@@ -124,14 +126,14 @@ module tdc_corrector (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_credit <= 3'(WORD_SLOTS);
-            code_credit <= 3'(CODE_SLOTS);
+            word_credit <= 4'(WORD_SLOTS);
+            code_credit <= 5'(CODE_SLOTS);
         end else if (flush) begin
-            word_credit <= 3'(WORD_SLOTS);
-            code_credit <= 3'(CODE_SLOTS);
+            word_credit <= 4'(WORD_SLOTS);
+            code_credit <= 5'(CODE_SLOTS);
         end else begin
-            word_credit <= word_credit - 3'(issue) + 3'(c_retire) + 3'(word_released);
-            code_credit <= code_credit - 3'(issue) + 3'(c_retire) + 3'(g_valid && !g_binned) + 3'(code_released);
+            word_credit <= word_credit - 4'(issue) + 4'(c_retire) + 4'(word_released);
+            code_credit <= code_credit - 5'(issue) + 5'(c_retire) + 5'(g_valid && !g_binned) + 5'(code_released);
         end
     end
 

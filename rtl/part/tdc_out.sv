@@ -11,12 +11,12 @@ module tdc_out (
     output logic        busy
 );
 
-    localparam int WORD_SLOTS = 4;
+    localparam int WORD_SLOTS = 8;
 
     logic [31:0] slot [WORD_SLOTS];
-    logic [1:0]  write_index;
-    logic [1:0]  read_index;
-    logic [2:0]  used;
+    logic [2:0]  write_index;
+    logic [2:0]  read_index;
+    logic [3:0]  used;
     logic        offered;
     logic        taken;
     logic        load;
@@ -26,28 +26,28 @@ module tdc_out (
     assign hit_valid = offered & ~flush;
     assign taken = hit_valid & hit_ready;
     assign load = ~offered | taken;
-    assign from_queue = load & (used != 3'd0) & ~flush;
-    assign straight = load & (used == 3'd0) & push & ~flush;
+    assign from_queue = load & (used != 4'd0) & ~flush;
+    assign straight = load & (used == 4'd0) & push & ~flush;
     assign released = from_queue | straight;
 
     // word queue
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_index <= 2'd0;
-            read_index <= 2'd0;
-            used <= 3'd0;
+            write_index <= 3'd0;
+            read_index <= 3'd0;
+            used <= 4'd0;
         end else if (flush) begin
-            write_index <= 2'd0;
-            read_index <= 2'd0;
-            used <= 3'd0;
+            write_index <= 3'd0;
+            read_index <= 3'd0;
+            used <= 4'd0;
         end else begin
             if (push && !straight) begin
-                write_index <= write_index + 2'd1;
+                write_index <= write_index + 3'd1;
             end
             if (from_queue) begin
-                read_index <= read_index + 2'd1;
+                read_index <= read_index + 3'd1;
             end
-            used <= used + 3'(push && !straight) - 3'(from_queue);
+            used <= used + 4'(push && !straight) - 4'(from_queue);
         end
     end
 
@@ -80,6 +80,6 @@ module tdc_out (
         end
     end
 
-    assign busy = offered | (used != 3'd0);
+    assign busy = offered | (used != 4'd0);
 
 endmodule

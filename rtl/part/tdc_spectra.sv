@@ -18,7 +18,7 @@ module tdc_spectra (
     output logic        busy
 );
 
-    localparam int CODE_SLOTS = 4;
+    localparam int CODE_SLOTS = 12;
     localparam logic [1:0] KIND_COUNT = 2'd0;
     localparam logic [1:0] KIND_CLEAR = 2'd1;
     localparam logic [1:0] KIND_READ = 2'd2;
@@ -26,11 +26,12 @@ module tdc_spectra (
     logic        queue_valid [CODE_SLOTS];
     logic [3:0]  queue_tube [CODE_SLOTS];
     logic [7:0]  queue_code [CODE_SLOTS];
-    logic [1:0]  write_index;
-    logic [1:0]  read_index;
-    logic [2:0]  used;
+    logic [3:0]  write_index;
+    logic [3:0]  read_index;
+    logic [4:0]  used;
 
     logic        phase;
+    logic        both_busy;
     logic        issue_clear;
     logic        issue_read;
     logic        issue_queue;
@@ -62,18 +63,19 @@ module tdc_spectra (
     logic        s3_bank;
     logic [7:0]  s3_address;
     logic [1:0]  s3_lane;
-    logic        s4_write;
-    logic        s4_both;
-    logic        s4_bank;
-    logic [7:0]  s4_address;
-    logic [63:0] s4_word;
-    logic        written;
+    logic        s3_write;
+    logic [1:0]  bank_write;
+    logic [1:0]  bypass_valid;
+    logic [1:0]  bypass_whole;
+    logic [7:0]  bypass_address [2];
+    logic [1:0]  bypass_lane [2];
+    logic [15:0] bypass_count [2];
+    logic        bypass_hit;
 
     logic [63:0] bank_data [2];
-    logic [63:0] s3_base;
+    logic [15:0] s3_read;
     logic [15:0] s3_count;
     logic [15:0] s3_next;
-    logic [63:0] s3_word;
 
     // spectra queue
     assign head_valid = queue_valid[read_index];
@@ -83,21 +85,21 @@ module tdc_spectra (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_index <= 2'd0;
-            read_index <= 2'd0;
-            used <= 3'd0;
+            write_index <= 4'd0;
+            read_index <= 4'd0;
+            used <= 5'd0;
         end else if (flush) begin
-            write_index <= 2'd0;
-            read_index <= 2'd0;
-            used <= 3'd0;
+            write_index <= 4'd0;
+            read_index <= 4'd0;
+            used <= 5'd0;
         end else begin
             if (code_valid) begin
-                write_index <= write_index + 2'd1;
+                write_index <= (write_index == 4'(CODE_SLOTS - 1)) ? 4'd0 : write_index + 4'd1;
             end
             if (issue_queue) begin
-                read_index <= read_index + 2'd1;
+                read_index <= (read_index == 4'(CODE_SLOTS - 1)) ? 4'd0 : read_index + 4'd1;
             end
-            used <= used + 3'(code_valid) - 3'(issue_queue);
+            used <= used + 5'(code_valid) - 5'(issue_queue);
         end
     end
 
@@ -109,7 +111,7 @@ module tdc_spectra (
             end
         end else begin
             for (int i = 0; i < CODE_SLOTS; i++) begin
-                if (code_valid && write_index == 2'(i)) begin
+                if (code_valid && write_index == 4'(i)) begin
                     queue_valid[i] <= 1'b1;
                 end else if (clear_accept && queue_tube[i] == clear_tube) begin
                     queue_valid[i] <= 1'b0;
@@ -128,10 +130,16 @@ module tdc_spectra (
     // bin of a code, exact for every code below 254
     assign head_bin = head_code[7:1] + 7'(head_code[0] ? head_code >= 8'd124 : head_code >= 8'd248);
 
-    // issue, every second cycle, so that reads and writes of the pipeline never meet
-    assign issue_clear = ~phase & clear_pending;
-    assign issue_read = ~phase & ~clear_pending & bin_request & ~read_issued;
-    assign issue_queue = ~phase & ~clear_pending & ~issue_read & (used != 3'd0) & ~flush;
+    // issue
+    // Each bank takes an access every second cycle, bank 0 in the cycles with phase low and bank 1 in the others,
+    // so that its read and its write stage never meet. A clear of both banks writes bank 1 in the cycles of its
+    // reads, so nothing else starts until those writes are past the read stage. A count dropped by a clear
+    // leaves the queue in any cycle.
+    assign both_busy = s1_both | s2_both | s3_both;
+    assign issue_clear = clear_pending & (phase == clear_bank);
+    assign issue_read = ~clear_pending & ~both_busy & bin_request & ~read_issued & (phase == bin_tube[0]);
+    assign issue_queue = ~clear_pending & ~issue_read & (used != 5'd0) & ~flush
+        & (~head_valid | (~both_busy & (phase == head_tube[0])));
     assign clear_accept = clear_request & ~clear_pending;
     assign clear_last = clear_all ? clear_word == 8'd255 : clear_word[4:0] == 5'd31;
 
@@ -166,26 +174,35 @@ module tdc_spectra (
     end
 
     // read, wait, modify, write
+    assign s3_write = s3_valid && s3_kind != KIND_READ;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
             s3_valid <= 1'b0;
-            s4_write <= 1'b0;
-            written <= 1'b0;
+            s1_both <= 1'b0;
+            s2_both <= 1'b0;
+            s3_both <= 1'b0;
+            bank_write <= 2'd0;
+            bypass_valid <= 2'd0;
         end else begin
             s1_valid <= issue_clear | issue_read | (issue_queue & head_valid);
             s2_valid <= s1_valid;
             s3_valid <= s2_valid;
-            s4_write <= s3_valid && s3_kind != KIND_READ;
-            if (s3_valid && s3_kind != KIND_READ) begin
-                written <= 1'b1;
+            s1_both <= issue_clear & clear_all;
+            s2_both <= s1_both;
+            s3_both <= s2_both;
+            for (int b = 0; b < 2; b++) begin
+                bank_write[b] <= s3_write && (s3_both || s3_bank == 1'(b));
+                if (s3_write && (s3_both || s3_bank == 1'(b))) begin
+                    bypass_valid[b] <= 1'b1;
+                end
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        s1_both <= issue_clear & clear_all;
         if (issue_clear) begin
             s1_kind <= KIND_CLEAR;
             s1_bank <= clear_bank;
@@ -202,49 +219,44 @@ module tdc_spectra (
             s1_address <= {head_tube[3:1], head_bin[6:2]};
             s1_lane <= head_bin[1:0];
         end
-        s2_both <= s1_both;
         s2_kind <= s1_kind;
         s2_bank <= s1_bank;
         s2_address <= s1_address;
         s2_lane <= s1_lane;
-        s3_both <= s2_both;
         s3_kind <= s2_kind;
         s3_bank <= s2_bank;
         s3_address <= s2_address;
         s3_lane <= s2_lane;
     end
 
-    // the last written word stands in for a read that came before its write
+    // An increment writes its own bin alone, under the macro's bit mask, and a clear the whole word. The last
+    // write to a bank stands in for a read of the same bin that came before it, and is held until the bank's
+    // next write, which also drives the macro from it.
     always_comb begin
-        if (written && (s4_both || s4_bank == s3_bank) && s4_address == s3_address) begin
-            s3_base = s4_word;
+        case (s3_lane)
+            2'd0: s3_read = bank_data[s3_bank][15:0];
+            2'd1: s3_read = bank_data[s3_bank][31:16];
+            2'd2: s3_read = bank_data[s3_bank][47:32];
+            default: s3_read = bank_data[s3_bank][63:48];
+        endcase
+        bypass_hit = bypass_valid[s3_bank] && bypass_address[s3_bank] == s3_address
+            && (bypass_whole[s3_bank] || bypass_lane[s3_bank] == s3_lane);
+        if (bypass_hit) begin
+            s3_count = bypass_whole[s3_bank] ? 16'd0 : bypass_count[s3_bank];
         end else begin
-            s3_base = bank_data[s3_bank];
+            s3_count = s3_read;
         end
-        case (s3_lane)
-            2'd0: s3_count = s3_base[15:0];
-            2'd1: s3_count = s3_base[31:16];
-            2'd2: s3_count = s3_base[47:32];
-            default: s3_count = s3_base[63:48];
-        endcase
         s3_next = (s3_count == 16'hffff) ? s3_count : s3_count + 16'd1;
-        case (s3_lane)
-            2'd0: s3_word = {s3_base[63:16], s3_next};
-            2'd1: s3_word = {s3_base[63:32], s3_next, s3_base[15:0]};
-            2'd2: s3_word = {s3_base[63:48], s3_next, s3_base[31:0]};
-            default: s3_word = {s3_next, s3_base[47:0]};
-        endcase
-        if (s3_kind == KIND_CLEAR) begin
-            s3_word = 64'd0;
-        end
     end
 
     always_ff @(posedge clk) begin
-        if (s3_valid && s3_kind != KIND_READ) begin
-            s4_both <= s3_both;
-            s4_bank <= s3_bank;
-            s4_address <= s3_address;
-            s4_word <= s3_word;
+        for (int b = 0; b < 2; b++) begin
+            if (s3_write && (s3_both || s3_bank == 1'(b))) begin
+                bypass_whole[b] <= s3_kind == KIND_CLEAR;
+                bypass_address[b] <= s3_address;
+                bypass_lane[b] <= s3_lane;
+                bypass_count[b] <= s3_next;
+            end
         end
     end
 
@@ -255,15 +267,18 @@ module tdc_spectra (
     for (genvar b = 0; b < 2; b++) begin : g_bank
         sram_256x64 u_bank (
             .clk        (clk),
-            .enable     ((s1_valid && s1_bank == 1'(b)) || (s4_write && (s4_both || s4_bank == 1'(b)))),
-            .write      (s4_write && (s4_both || s4_bank == 1'(b))),
-            .address    (s4_write ? s4_address : s1_address),
-            .write_data (s4_word),
-            .write_mask (64'hffff_ffff_ffff_ffff),
+            .enable     ((s1_valid && s1_bank == 1'(b)) || bank_write[b]),
+            .write      (bank_write[b]),
+            .address    (bank_write[b] ? bypass_address[b] : s1_address),
+            .write_data (bypass_whole[b] ? 64'd0 : {4{bypass_count[b]}}),
+            .write_mask (bypass_whole[b] ? 64'hffff_ffff_ffff_ffff : 64'hffff << (16 * bypass_lane[b])),
             .read_data  (bank_data[b])
         );
     end
 
-    assign busy = (used != 3'd0) | clear_pending | s1_valid | s2_valid | s3_valid | s4_write;
+    assign busy = (used != 5'd0) | clear_pending | s1_valid | s2_valid | s3_valid | (bank_write != 2'd0);
+
+    bank_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+        !(s1_valid && bank_write[s1_bank]));
 
 endmodule
