@@ -39,6 +39,8 @@ module tdc_capture #(
     logic        trigger_fall_wake;
     logic        trigger_active;
     logic        realign_any;
+    logic [1:0]  settle;
+    logic        settling;
 
     // coarse count, cleared by the chip reset alone
     // The upper bits step only when the low four carry, so they take the clock of a gate that opens then.
@@ -73,7 +75,7 @@ module tdc_capture #(
     // pulse, a run change, a flush, an expiring trigger, or the reset, in which it stays open so that every
     // start state is cleared. Only the samplers' synchronizers and the coarse count's low bits stay ungated.
     // A masked tube never opens it, but the cycle after a mask write does, to realign the tubes concerned.
-    assign realign_any = |realign;
+    assign realign_any = (|realign) | settling;
     assign capture_enable = ~rst_n | flush | (running ^ run_i) | (|tube_wake) | trigger_wake | realign_any;
 
     clock_gate u_capture_gate (
@@ -116,6 +118,20 @@ module tdc_capture #(
         .masked (trigger_count)
     );
 
+    // settling after reset
+    // The falling-edge synchronizers keep sampling in reset while the flops behind them are cleared, so a pin
+    // held high over the reset would look like a rising edge at the release. For the first two cycles the edge
+    // flops of every tube and of the trigger take the sampled level instead, as in a realign cycle.
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle <= 2'b11;
+        end else begin
+            settle <= {settle[0], 1'b0};
+        end
+    end
+
+    assign settling = settle[1];
+
     // run and epoch
     assign stop = running & ~run_i;
 
@@ -155,7 +171,7 @@ module tdc_capture #(
             .wake        (tube_wake[t]),
             .fall_wake   (tube_fall_wake[t]),
             .masked      (mask[t]),
-            .realign     (realign[t])
+            .realign     (realign[t] | settling)
         );
     end
 
@@ -171,7 +187,8 @@ module tdc_capture #(
         .trigger_valid (trigger_valid),
         .wake          (trigger_wake),
         .fall_wake     (trigger_fall_wake),
-        .active        (trigger_active)
+        .active        (trigger_active),
+        .settling      (settling)
     );
 
     // acceptance opens one cycle after run_i rises, well inside the restart bound

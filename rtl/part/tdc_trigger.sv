@@ -10,7 +10,8 @@ module tdc_trigger (
     output logic [3:0]       trigger_valid,
     output logic             wake,
     output logic             fall_wake,
-    output logic             active
+    output logic             active,
+    input  logic             settling
 );
 
     logic       edge_seen;
@@ -35,7 +36,7 @@ module tdc_trigger (
         .changing      (changing),
         .fall_changing (fall_wake),
         .masked        (1'b0),
-        .realign       (1'b0)
+        .realign       (settling)
     );
 
     assign rising = edge_seen & level;
