@@ -72,8 +72,11 @@ set_max_delay -ignore_clock_latency 6.451 -from [get_clocks clk_link] -to [get_c
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 
 # crossings between clk_core and spi_sck
-# The command and the reply are held still by a toggle handshake whose toggle crosses through a two-flop
-# synchronizer, so these paths are bounded to one core period, and their hold check has no meaning.
+# The command is held still by a toggle handshake whose toggle crosses through a two-flop synchronizer. The
+# reply changes a few core cycles after select rises and again when the access completes, possibly while the
+# next transfer shifts. Its bit 31 reads 0 until the reply carries the last transfer's toggle, and its other bits
+# are written a cycle before bit 31 rises, so a master only takes bits that are still. These paths are bounded to
+# one core period, and their hold check has no meaning.
 set_max_delay -ignore_clock_latency 6.451 -from [get_clocks spi_sck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 6.451 -from [get_clocks clk_core] -to [get_clocks spi_sck]

@@ -267,6 +267,10 @@ The core acts on a transfer once it sees select high. An overlong flag in the
 SCK domain, which select does not reset, is set by a 33rd edge and cleared when
 the 32nd edge of the next transfer writes the holding register, so a 33rd SCK edge marks
 a transfer too long. Bit 31 of the reply is on MISO from the fall of select.
+From the 32nd rising SCK edge of a transfer until the core has taken it, bit 31
+reads 0, so a transfer that starts after the shortest gap sees the previous one
+as not completed. Once bit 31 reads 1, the reply's other bits stay unchanged
+until select rises.
 A top-register access completes within 8 core cycles of select rising, and a
 partition access within 1 us, so a reply is valid when select stays high for
 1 us after a transfer. A write of ``CONTROL`` reaches the partitions' ``run_i``

@@ -125,7 +125,7 @@ reason = "the SPI holding register is written on the 32nd SCK edge and read by t
 [[crossing]]
 scheme = "other"
 from = ["u_regfile.reply_q"]
-reason = "the reply changes only between transfers, while select is high and SCK is stopped; the interface gives a reply as valid only after 1 us of select high"
+reason = "the reply changes a few core cycles after select rises and when the access completes, which can fall in the next transfer; MISO's bit 31 reads 0 until the reply carries the SPI slave's toggle of the last transfer and the other bits are written a core cycle before bit 31 rises, so a master that sees bit 31 high reads bits that stay still until select rises"
 
 [[crossing]]
 scheme = "other"

@@ -81,6 +81,7 @@ module ixora_tdc (
     logic             spi_toggle;
     logic             spi_overlong;
     logic [31:0]      spi_reply;
+    logic             spi_reply_tag;
 
     logic             cal_enable;
     logic [15:0]      fit_min;
@@ -420,6 +421,7 @@ module ixora_tdc (
         .mosi           (spi_mosi),
         .miso           (spi_miso),
         .reply          (spi_reply),
+        .reply_tag      (spi_reply_tag),
         .command        (spi_command),
         .command_toggle (spi_toggle),
         .overlong       (spi_overlong)
@@ -434,6 +436,7 @@ module ixora_tdc (
         .spi_overlong    (spi_overlong),
         .spi_cs_n        (spi_cs_n),
         .spi_reply       (spi_reply),
+        .spi_reply_tag   (spi_reply_tag),
         .fit_request     (fit_request),
         .fit_write       (fit_write),
         .fit_part        (fit_part),

@@ -7,6 +7,7 @@ module top_regfile (
     input  logic             spi_overlong,
     input  logic             spi_cs_n,
     output logic [31:0]      spi_reply,
+    output logic             spi_reply_tag,
     input  logic             fit_request,
     input  logic             fit_write,
     input  logic [1:0]       fit_part,
@@ -50,6 +51,7 @@ module top_regfile (
     logic [15:0]      cmd_data_q;
     logic [15:0]      result_q;
     logic [31:0]      reply_q;
+    logic             reply_tag_q;
     logic [3:0]       part_pending_q;
     logic [4:0]       control_q;
     logic [15:0]      fit_min_q;
@@ -85,7 +87,7 @@ module top_regfile (
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (!rst_n | new_transfer | busy_q | start_q | done_q | finish_q | stop_clear_q | fit_request | (reg_req != 4'd0) | (spi_done != 4'd0) | (fit_done != 4'd0)),
+        .enable      (!rst_n | new_transfer | (reply_tag_q != toggle_seen_q) | busy_q | start_q | done_q | finish_q | stop_clear_q | fit_request | (reg_req != 4'd0) | (spi_done != 4'd0) | (fit_done != 4'd0)),
         .test_enable (test_mode),
         .gated_clk   (gated_clk)
     );
@@ -123,6 +125,7 @@ module top_regfile (
             cmd_data_q <= 16'd0;
             result_q <= 16'd0;
             reply_q <= 32'd0;
+            reply_tag_q <= 1'b0;
             part_pending_q <= 4'd0;
             control_q <= 5'd0;
             fit_min_q <= 16'd16384;
@@ -133,9 +136,12 @@ module top_regfile (
             finish_q <= 1'b0;
             stop_clear_q <= 1'b0;
 
+            // the reply's tag follows a cycle after the reply has taken the transfer, so that miso's bit 31 never
+            // shows the older reply's 1 against the new tag
             if (new_transfer) begin
                 toggle_seen_q <= toggle_sync;
             end
+            reply_tag_q <= toggle_seen_q;
 
             if (new_transfer & !spi_overlong & busy_q) begin
                 reply_q <= {1'b0, spi_command[30:16], 16'd0};
@@ -186,6 +192,7 @@ module top_regfile (
     end
 
     assign spi_reply = reply_q;
+    assign spi_reply_tag = reply_tag_q;
     assign run = control_q[3:0];
     assign cal_enable = control_q[4];
     assign fit_min = fit_min_q;

@@ -7,6 +7,7 @@ module top_spi_slave (
     input  logic        mosi,
     output logic        miso,
     input  logic [31:0] reply,
+    input  logic        reply_tag,
     output logic [31:0] command,
     output logic        command_toggle,
     output logic        overlong
@@ -21,6 +22,7 @@ module top_spi_slave (
     logic        miso_q;
     logic        miso_select_q;
     logic [4:0]  reply_index;
+    logic        reply_current;
 
     clock_gate u_gate (
         .clk         (clk),
@@ -65,7 +67,10 @@ module top_spi_slave (
     assign overlong = overlong_q;
 
     // reply bit 31 is on miso from the fall of select; each falling edge then launches the next bit
+    // The core takes a transfer some cycles after select rises, which can be after the next transfer has begun.
+    // Until its reply carries the toggle of the last transfer of 32 bits, bit 31 reads 0.
     assign reply_index = 5'd31 - count_q[4:0];
+    assign reply_current = (reply_tag == toggle_q) | overlong_q;
 
     always_ff @(negedge gated_clk or negedge select_rst_n) begin
         if (!select_rst_n) begin
@@ -77,6 +82,6 @@ module top_spi_slave (
         end
     end
 
-    assign miso = miso_select_q ? miso_q : reply[31];
+    assign miso = miso_select_q ? miso_q : reply[31] & reply_current;
 
 endmodule
