@@ -57,7 +57,10 @@ into that one enable, and each sampler is placed beside its rising-edge flop.
 Those 17 flops sit behind a gate of their own, which opens in a cycle in which
 any falling sample differs from its flop, and in reset; the layout hangs the
 gate on the synchronizers' clock, so that the path into its enable keeps its
-half cycle. An edge gets the 18-bit timestamp of Interface, Edge
+half cycle. Because the samplers run through a reset while the flops behind
+them are cleared, those flops of every tube and of the trigger load the sampled
+level in the first two cycles after the release, as in a mask's realign cycle,
+so a pin held high over the reset makes no edge until it next rises. An edge gets the 18-bit timestamp of Interface, Edge
 capture: the 17-bit coarse count and one bit for the half cycle in which the
 new level was first seen. The coarse counter is cleared only by the chip reset
 and runs while the partition is stopped. Its low four bits run on the ungated
@@ -144,20 +147,30 @@ In C5 the bin is ``floor(d * 125 / 248)`` for ``d`` below 254, computed as
 trigger match and the half-width bins 62 and 124 are given in Interface,
 Spectra.
 
+C1 issues an edge only against a free slot in the out queue (8 words) and in
+the spectra queue (12 increments). The slots are taken at issue and given back
+when the word leaves the queue, or at once for an edge that makes no word or no
+increment, so neither queue ever holds C5. A trailing edge keeps its out slot
+for 7 cycles and its spectra slot for 8 or more, so the slots cover one edge per
+cycle with room for the spectra queue's backlog.
+
 Spectra keeps 16 tubes of 128 bins of 16 bits in two ``sram_256x64``, banked by
 tube parity, four bins to a word, at address ``(tube >> 1) * 32 + (bin >> 2)``.
 An increment is a read, a saturating add and a write, so each bank takes one
-increment every two cycles. A bypass from the add and write stages serves
-back-to-back increments of one word. Bin reads and clear commands from the
-register port enter the same pipeline, so the bypass also covers increments in
-flight. A full spectra queue holds C5, so no increment is lost.
+access every two cycles, bank 0 in even cycles and bank 1 in odd ones, and the
+two banks together take up to one increment per cycle against the half that one
+edge per cycle makes. Each bank keeps its last written word, which stands in for
+a read of that word made before the write. Bin reads and clear commands from the
+register port enter the same pipeline in their bank's cycles, so the bypass also
+covers increments in flight. A clear of both banks after the chip reset holds
+every other access until its writes have passed the read stage.
 
 ===== ========== ==============================================================
 Stage Unit       Work
 ===== ========== ==============================================================
 S1    queue      spectra queue, bank select by tube parity
 S2    read       ``sram_256x64`` read of the word
-S3    add        add one, saturate at 65535, bypass from S3 and S4
+S3    add        add one, saturate at 65535, bypass from the bank's last write
 S4    write      write the word back
 ===== ========== ==============================================================
 
