@@ -1,6 +1,7 @@
 # simulation checks beyond sign-off: scan shift, four-state reset, idle against sustained power
 .PHONY: sim-checks sim-scan sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop sim-xprop-rtl sim-xprop-netlist \
-	sim-power sim-hold sim-units sim-fitter sim-spectra sim-mask sim-link sim-bench sim-restart test-sim-checks
+	sim-power sim-hold sim-units sim-fitter sim-spectra sim-mask sim-link sim-correction sim-reset-edge sim-spi-gap \
+	sim-bench sim-restart test-sim-checks
 
 SIM_WORK ?= $(BUILD)/simchecks
 SIM_THREADS ?= 4
@@ -172,8 +173,10 @@ sim-hold: $(POWER_WORK)/idle.saif scripts/hold_activity.tcl scripts/power_window
 	@cat $(POWER_WORK)/hold_activity.rpt
 
 # unit benches: the fitter's t0 spread on a steady spectrum, a spectrum bin driven to saturation, the tube mask
-# at one partition, with its clock gates watched, and the link's root gate with the readout buffer,
-# serializer, monitor and island on independent clocks
+# at one partition, with its clock gates watched, the link's root gate with the readout buffer, serializer,
+# monitor and island on independent clocks, the correction rate at four buffer depths, pins held high over a
+# partition's reset, and the SPI reply's bit 31 after the shortest select gap; UNIT_RTL may name a changed copy
+# of rtl/ for the last three
 UNITS_WORK ?= $(SIM_WORK)/units
 FITTER_TB ?= tests/fitter/fitter_tb.sv
 FITTER_FIT_MIN ?= 16384
@@ -181,10 +184,15 @@ FITTER_FITS ?= 48
 SPECTRA_TB ?= tests/spectra/spectra_tb.sv
 MASK_TB ?= tests/mask/mask_tb.sv
 LINK_TB ?= tests/link/link_gate_tb.sv
+CORRECTION_TB ?= tests/correction/correction_tb.sv
+RESET_EDGE_TB ?= tests/reset_edge/reset_edge_tb.sv
+SPI_GAP_TB ?= tests/spi/spi_gap_tb.sv
+UNIT_RTL ?= rtl
+unit_part_rtl = $(sort $(wildcard $(UNIT_RTL)/lib/*.sv)) $(sort $(wildcard $(UNIT_RTL)/part/*.sv))
 LINK_RTL := $(addprefix rtl/lib/,clock_gate.sv clock_mux.sv sync_2ff.sv sram_2p_256x32.sv) \
 	$(addprefix rtl/top/,top_clock_reset.sv top_link_island.sv top_readout_fifo.sv top_link_tx.sv top_link_monitor.sv)
 
-sim-units: sim-fitter sim-spectra sim-mask sim-link
+sim-units: sim-fitter sim-spectra sim-mask sim-link sim-correction sim-reset-edge sim-spi-gap
 
 sim-fitter:
 	@mkdir -p $(UNITS_WORK)
@@ -209,6 +217,21 @@ sim-link:
 		$(filter %/RM_IHPSG13_2P_256x32_c2_bm_bist.v %/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v,$(SIM_SRAMS)) \
 		$(LINK_RTL) $(LINK_TB) --top link_gate_tb \
 		> $(UNITS_WORK)/link.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/link.log,LINK,LINK PASS)
+
+sim-correction:
+	@mkdir -p $(UNITS_WORK)
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(CORRECTION_TB) --top correction_tb \
+		> $(UNITS_WORK)/correction.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/correction.log,CORRECTION,CORRECTION PASS)
+
+sim-reset-edge:
+	@mkdir -p $(UNITS_WORK)
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(RESET_EDGE_TB) --top reset_edge_tb \
+		> $(UNITS_WORK)/reset_edge.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/reset_edge.log,RESET_EDGE,RESET_EDGE PASS)
+
+sim-spi-gap:
+	@mkdir -p $(UNITS_WORK)
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(sort $(wildcard $(UNIT_RTL)/top/*.sv)) $(SPI_GAP_TB) \
+		--top spi_gap_tb > $(UNITS_WORK)/spi_gap.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/spi_gap.log,SPI_GAP,SPI_GAP PASS)
 
 # one run of the chip bench on the RTL, for the bench's fault cases; BENCH_DIR may name a changed copy of tb/
 BENCH_WORK ?= $(SIM_WORK)/bench
