@@ -8,7 +8,7 @@ build=${BUILD:-build}
 work=${FAULT_WORK:-$build/simchecks/faults}
 netlist=${SIM_PART_NETLIST:-$build/tdc_part/final.v}
 cases=tests/cases/sim_faults
-checks=${SIM_CHECKS:-sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-bench sim-restart}
+checks=${SIM_CHECKS:-sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-correction sim-reset-edge sim-spi-gap sim-bench sim-restart}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -35,7 +35,7 @@ clean() {
     shift
     if run "$log" "$@"; then
         verdict=PASS
-    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FITTER FAIL|SPECTRA FAIL|BENCH FAIL|RESTART FAIL|FAIL .*chains not stitched)' "$log"; then
+    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FITTER FAIL|SPECTRA FAIL|CORRECTION FAIL|RESET_EDGE FAIL|SPI_GAP FAIL|BENCH FAIL|RESTART FAIL|FAIL .*chains not stitched)' "$log"; then
         verdict="FAIL (finding)"
     else
         verdict="no verdict"
@@ -45,7 +45,8 @@ clean() {
     grep -E '^(FAIL|.*ERROR)' "$log" | head -5 | sed 's/^/    /'
 }
 
-for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-restart; do
+for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra \
+    sim-correction sim-reset-edge sim-spi-gap sim-restart; do
     selected $check && clean "$work/clean_$check.log" $check
 done
 if selected sim-bench; then
@@ -93,6 +94,16 @@ grep -v '^#' $cases/cases.txt | while read -r fault check expect; do
             echo "fault $fault: FAIL, the edit changed nothing"; exit 1
         fi
         set -- BENCH_DIR="$folder/tb" BENCH_RUN="$(cat $cases/$fault.run)" BENCH_WORK="$folder" ;;
+    rtl_*)
+        # the case's first line names the file that its edit changes
+        file=$(sed -n '1s/^# file //p' $cases/$fault.sed)
+        mkdir -p "$folder/rtl"
+        cp -r rtl/lib rtl/part rtl/top "$folder/rtl/"
+        sed -i -f $cases/$fault.sed "$folder/$file"
+        if [ -z "$file" ] || cmp -s "$file" "$folder/$file"; then
+            echo "fault $fault: FAIL, the edit changed nothing"; exit 1
+        fi
+        set -- UNIT_RTL="$folder/rtl" UNITS_WORK="$folder" ;;
     restart_*)
         set -- RESTART_BOUND="$(grep -v '^#' $cases/$fault.txt | head -n 1)" RESTART_WORK="$folder" ;;
     *)
