@@ -22,7 +22,8 @@ built after release 1.2, in the trial builds' idle power of each cell, the
 project's flat timing, sign-off's slack check and the flow's logs; no review by
 reading came before those builds. Rows R54 to R60 were found by reading the
 plan of the tube mask ECO after release 1.3 (Plan, Tube mask) against the
-requirements and the released design, before the patch was written.
+requirements and the released design, before the patch was written. Rows R65 to
+R67 are faults of release 2.0's RTL that show on legal input at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -720,3 +721,39 @@ requirements and the released design, before the patch was written.
      - sign-off's output checks on ``link_data_o``, ``link_frame_o`` and
        ``link_clk_o`` at slow and fast, and the pin timing data sheet's link
        window
+   * - R65. Correction takes fewer than one edge per cycle
+     - With 4 credits each for the out queue and the spectra queue, a trailing
+       edge holding its word credit for 7 cycles and its code credit for 8 or
+       more, and one spectra increment every second cycle for both banks, a
+       burst of 192 edges on 16 tubes leaves over 244 cycles (280 binned), and
+       16 tubes pulsing every 40 cycles lose 8% of their pulses to
+       ``DROPPED``.
+     - serious
+     - 8 word credits and slots, 12 code credits and slots, and each spectra
+       bank in alternate cycles, with a bypass of its last write (Plan,
+       Correction, spectra and out).
+     - the correction bench ``make sim-correction`` at depths 3, 8, 12 and 16,
+       binned and not; its fault case with the credits at 4
+   * - R66. A pin held high over a reset makes an edge at the release
+     - The falling-edge synchronizers sample through the reset while the flops
+       behind them are cleared, so the trigger store takes a trigger at the
+       release and a running tube a leading edge; a later hit is binned
+       against the made-up trigger.
+     - serious
+     - For two cycles after the release the edge flops of every tube and of
+       the trigger load the sampled level (Plan, Capture).
+     - the reset-edge bench ``make sim-reset-edge`` (16 tubes, three run_i
+       offsets, the trigger over four resets); its fault case without the
+       settling cycles; the restart bound in ``make sim-restart``
+   * - R67. The next transfer can sample the older reply's bit 31
+     - The reply takes a transfer only after select has passed its
+       synchronizer, 18 to 27 ns and up to 34 ns at the pad after select
+       rises, while select may be high for 20 ns and the master samples bit
+       31 at the first SCK edge 10 ns later.
+     - serious
+     - MISO's bit 31 reads 0 until the reply carries the toggle of the last
+       32-bit transfer, which the SPI slave flips at its 32nd SCK edge
+       (Interface, SPI).
+     - the SPI gap bench ``make sim-spi-gap`` over 26 phases of the core
+       clock with 11 ns from the core clock to the master; its fault case
+       without the reply tag
