@@ -30,9 +30,10 @@ module tdc_corrector (
     input  logic [15:0]       mask
 );
 
-    // A trailing edge holds its word credit for 7 cycles and its code credit for 8 or more, so these cover one
-    // edge per cycle, the code credits also a backlog of four increments to one spectra bank.
-    localparam int WORD_SLOTS = 8;
+    // A trailing edge holds its word credit for exactly 7 cycles while hit_ready is high, and its code credit for
+    // 8 or more, so these cover one edge per cycle, the code credits also a backlog of four increments to one
+    // spectra bank.
+    localparam int WORD_SLOTS = 7;
     localparam int CODE_SLOTS = 12;
 
     logic [3:0]        word_credit;

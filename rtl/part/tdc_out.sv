@@ -3,7 +3,8 @@ module tdc_out (
     input  logic        rst_n,
     input  logic        flush,
     input  logic        push,
-    input  logic [31:0] push_word,
+    input  logic [1:0]  part_id,
+    input  logic [29:0] push_word,
     output logic        released,
     output logic        hit_valid,
     output logic [31:0] hit_data,
@@ -11,9 +12,9 @@ module tdc_out (
     output logic        busy
 );
 
-    localparam int WORD_SLOTS = 8;
+    localparam int WORD_SLOTS = 7;
 
-    logic [31:0] slot [WORD_SLOTS];
+    logic [29:0] slot [WORD_SLOTS];
     logic [2:0]  write_index;
     logic [2:0]  read_index;
     logic [3:0]  used;
@@ -42,10 +43,10 @@ module tdc_out (
             used <= 4'd0;
         end else begin
             if (push && !straight) begin
-                write_index <= write_index + 3'd1;
+                write_index <= (write_index == 3'(WORD_SLOTS - 1)) ? 3'd0 : write_index + 3'd1;
             end
             if (from_queue) begin
-                read_index <= read_index + 3'd1;
+                read_index <= (read_index == 3'(WORD_SLOTS - 1)) ? 3'd0 : read_index + 3'd1;
             end
             used <= used + 4'(push && !straight) - 4'(from_queue);
         end
@@ -74,9 +75,9 @@ module tdc_out (
         if (!rst_n) begin
             hit_data <= 32'd0;
         end else if (from_queue) begin
-            hit_data <= slot[read_index];
+            hit_data <= {part_id, slot[read_index]};
         end else if (straight) begin
-            hit_data <= push_word;
+            hit_data <= {part_id, push_word};
         end
     end
 

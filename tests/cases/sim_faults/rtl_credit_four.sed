@@ -1,3 +1,3 @@
 # file rtl/part/tdc_corrector.sv
-s/localparam int WORD_SLOTS = 8;/localparam int WORD_SLOTS = 4;/
+s/localparam int WORD_SLOTS = 7;/localparam int WORD_SLOTS = 4;/
 s/localparam int CODE_SLOTS = 12;/localparam int CODE_SLOTS = 4;/
