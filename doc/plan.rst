@@ -447,8 +447,8 @@ Core, partitions and channels
 The partitions sit in a 2 x 2 array. The 258 um top column lies between the
 west and east pairs, whose partitions abut it, and the horizontal channel
 between the north and south pairs is 29.82 um wide (71 tracks of 0.42 um). An
-inset of about 20 um (20.16 um across, 22.68 um along the rows) between the
-core edge and each partition carries the tube wires and the partition pins.
+inset between the core edge and each partition (20.16 um across, 18.90 um
+along the rows) carries the tube wires and the partition pins.
 
 ============ ========== ============= ==========================================
 Instance     Place      Orientation   Tube pins
@@ -485,7 +485,11 @@ an 80 um pin corridor that holds the spectra logic. The macros' pins all lie on
 one edge on Metal2, so each faces the logic it serves. Every macro has a 10 um
 halo. The strip of about 490 um east of the row holds control, out and the
 corner pins. Correction fills the area between the second row and capture,
-which lies along the tube edge.
+which lies along the tube edge. The corner pins stand three Metal3 tracks apart
+in one order from the corner (scan, partition number, hit data, register write
+data and address, register controls, run and reset, clock, hit handshake,
+register read data), so that the top's wires to them do not move with the
+partition's netlist.
 
 Top column
 ^^^^^^^^^^
@@ -580,11 +584,13 @@ Die, core and partition outline
 
 The die is built outwards from the partitions. The partition's width is kept
 from release 1.3, whose pad rows and 265 um column set it, and its height
-follows from its placed area. The synthesized standard cells at ``TUBE_DEPTH``
-8 with the tube mask (410,365 um2, 23,866 cells) grow by 1.29 through scan
-flops, the clock tree and repair (529,721 um2 in the first pass with the mask,
-525,603 um2 on the final layout), and 62% of the rows must hold them after the
-SRAMs and their halos have cut them. The chip's core is the 2 x 2 array with
+follows from its placed area up to what the die of release 2.0 leaves. The
+synthesized standard cells at ``TUBE_DEPTH`` 8 with correction at one edge per
+cycle (425,299 um2, 24,609 cells) grow by 1.28 through scan flops, the clock
+tree and repair (544,804 um2 on the final layout), and 62% of the rows would
+hold them in 196 rows after the SRAMs and their halos have cut them. The die is
+kept at 2,245.32 um, which leaves 192 rows once the insets above and below the
+partitions are five rows, so the cells fill 63.55%. The chip's core is the 2 x 2 array with
 the column, the inset and the channel, as tall as the larger of the partitions
 and the column (two upright SRAMs with halos and the band between them), and
 the die adds the core ring band, the pads and the seal-ring and bond-pad band.
@@ -594,16 +600,17 @@ or the track grid (0.42 um).
 ============================ ========================= ========================================
 Item                         Figure                    Derivation
 ============================ ========================= ========================================
-partition core               1,530.24 x 721.98 um      width as in release 1.3, height from
-                                                       410,365 x 1.29 / 0.62 = 853,824 um2
+partition core               1,530.24 x 725.76 um      width as in release 1.3, height the
+                                                       192 rows that the die leaves, where
+                                                       425,299 x 1.28 / 0.62 = 878,037 um2
                                                        of rows plus the 250,200 um2 that the
-                                                       SRAMs and their halos cut, over that
-                                                       width (191 rows)
-partition outline            1,539.84 x 729.54 um      4.8 um margins across, one row above
+                                                       SRAMs and their halos cut would need
+                                                       196
+partition outline            1,539.84 x 733.32 um      4.8 um margins across, one row above
                                                        and below
 top column                   258 um wide               62% +-2 of its rows, the island apart
 chip core                    3,378.24 x 1,534.68 um    2 x (20.16 + 1,539.84) + 258 um wide,
-                                                       2 x (22.68 + 729.54) + 29.82 um high,
+                                                       2 x (18.90 + 733.32) + 29.82 um high,
                                                        rounded up to the site and row grids
 core origin                  (355.20, 355.32) um       140 + 180 + 35 um from the die edge
 die                          4,088.64 x 2,245.32 um    core plus the two bands, 1.82:1

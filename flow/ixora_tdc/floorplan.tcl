@@ -19,8 +19,8 @@ set sram_height [expr {[$sram_master getHeight] / 1000.0}]
 
 set core_x [snap [expr {$seal_ring_space + $pad_depth + $ring_space}] $site_width]
 set core_y [snap [expr {$seal_ring_space + $pad_depth + $ring_space}] $track_pitch]
-set inset_x [snap $partition_inset $site_width]
-set inset_y [snap $partition_inset $row_height]
+set inset_x [snap $partition_inset_x $site_width]
+set inset_y [snap $partition_inset_y $row_height]
 set channel [expr {floor($channel_width / $track_pitch) * $track_pitch}]
 set core_width [snap [expr {2 * ($inset_x + $partition_width) + $column_width}] $site_width]
 

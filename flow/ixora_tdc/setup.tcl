@@ -2,7 +2,10 @@
 set seal_ring_space 140.0
 set pad_depth 180.0
 set ring_space 35.0
-set partition_inset 20.0
+# The inset along the die's long edges holds the tube wires from the pads to the partitions' tube edges. At
+# five rows it leaves the partitions the height that the die of 2,245.32 um gives them.
+set partition_inset_x 20.0
+set partition_inset_y 18.0
 set channel_width 30.0
 # The column holds the two readout SRAMs turned upright, with lanes of cells beside them, at 62% of its rows.
 set column_width 258.0

@@ -1,6 +1,6 @@
 # outline
 # The core width comes from the chip. Its height gives the standard cells placement_growth times their
-# synthesized area at 62% of the rows that the SRAMs and their halos leave.
+# synthesized area at 62% of the rows that the SRAMs and their halos leave, up to core_rows_max rows.
 set block [ord::get_db_block]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set row_height [expr {[$site getHeight] / 1000.0}]
@@ -34,14 +34,15 @@ set lower_blocked [expr {$sram_row_width * [rows_over [expr {$sram_height + $mac
 set upper_blocked [expr {($wide_width + $macro_halo) * [rows_over [expr {$sram_height + 2 * $macro_halo}]]}]
 set row_area [expr {$cell_area * $placement_growth / $utilization}]
 set core_height [expr {($row_area + $lower_blocked + $upper_blocked) / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_rows [expr {int(ceil($core_height / $row_height - 1e-6))}]
+set core_height [expr {min($core_rows, $core_rows_max) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $row_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $row_height [expr {$core_margin + $core_width}] [expr {$row_height + $core_height}]]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, synthesized cells %.0f um2, rows planned %.0f um2" \
-    $die_width $die_height $core_width $core_height $cell_area $row_area]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, synthesized cells %.0f um2, rows planned %.0f um2 (%d rows, %d kept)" \
+    $die_width $die_height $core_width $core_height $cell_area $row_area $core_rows [expr {min($core_rows, $core_rows_max)}]]
 
 # tracks
 # The kit's own pitches miss the cells' grid. Tracks at 0.48 um across and 0.42 um along the rows fit it.
@@ -75,14 +76,26 @@ for {set tube 0} {$tube < $tube_count} {incr tube} {
     set x [expr {$core_x + ($tube + 0.5) * $tube_pitch}]
     place_pin -pin_name "tube_i\[$tube\]" -layer Metal2 -location [list $x $die_height] -force_to_die_boundary
 }
+# The corner's pins keep one order from the corner up, buses bit by bit, three Metal3 tracks apart, so that the
+# top's wires to them run side by side and do not move with the partition's netlist. The order is the one that
+# the top's column was routed with in release 2.0.
 set corner_pins [lmap port [get_ports *] { set name [get_name $port]; if {[string match tube_i* $name]} continue; set name }]
-set_io_pin_constraint -pin_names $corner_pins -region [format "right:0-%.2f" $pin_corner_length]
-# Each bus keeps its bits together and in order, so that the top's wires to it run side by side whatever
-# order the pin placer gives the buses.
-foreach bus {hit_data_o reg_addr_i reg_wdata_i reg_rdata_o part_id_i scan_in_i scan_out_o} {
-    set_io_pin_constraint -group -order -pin_names [lsort -dictionary [lmap port [get_ports "$bus\[*\]"] { get_name $port }]]
+set pin_order {scan_in_i scan_en_i scan_out_o part_id_i hit_data_o reg_wdata_i reg_addr_i reg_we_i idle_o trig_i
+    reg_req_i test_mode_i run_i rst_n reg_ack_o clk hit_valid_o hit_ready_i reg_rdata_o}
+set ordered_pins {}
+foreach name $pin_order {
+    lappend ordered_pins {*}[lsort -dictionary [lsearch -all -inline -regexp $corner_pins "^${name}(\\\[\[0-9\]+\\\])?\$"]]
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+if {[lsort $ordered_pins] ne [lsort $corner_pins]} {
+    error "floorplan: the pin order names [llength $ordered_pins] of the [llength $corner_pins] corner pins"
+}
+set pin_pitch [expr {3 * 0.42}]
+set y [expr {4 * 0.42}]
+foreach name $ordered_pins {
+    place_pin -pin_name $name -layer Metal3 -location [list $die_width $y] -force_to_die_boundary
+    set y [expr {$y + $pin_pitch}]
+}
+if {$y > $pin_corner_length} { error "floorplan: the corner's pins reach $y um, over $pin_corner_length um" }
 
 # power grid
 # Rails on Metal1 join straps on TopMetal1, which are also the supply pins. Over the SRAMs, Metal5 straps cross

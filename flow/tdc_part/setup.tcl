@@ -9,8 +9,12 @@ set core_margin 4.8
 set core_width 1530.24
 
 # Scan flops, the clock tree and repair grow the synthesized cells by this factor before the final layout
-# (measured with the tube mask in the RTL: 410,365 um2 synthesized, 529,721 um2 placed).
-set placement_growth 1.29
+# (measured with correction at one edge per cycle: 427,618 um2 synthesized, 546,376 um2 on the final layout).
+set placement_growth 1.28
+
+# The die is kept at 2,245.32 um, which leaves the partition 192 rows of core, so the height that the placed
+# area asks for is cut to that.
+set core_rows_max 192
 
 # pins
 set pin_corner_length 150.0
