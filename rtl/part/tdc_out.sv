@@ -75,7 +75,7 @@ module tdc_out (
         if (!rst_n) begin
             hit_data <= 32'd0;
         end else if (from_queue) begin
-            hit_data <= {part_id, slot[read_index]};
+            hit_data <= {part_id, (read_index < 3'(WORD_SLOTS)) ? slot[read_index] : 30'd0};
         end else if (straight) begin
             hit_data <= {part_id, push_word};
         end

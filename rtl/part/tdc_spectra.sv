@@ -78,9 +78,11 @@ module tdc_spectra (
     logic [15:0] s3_next;
 
     // spectra queue
-    assign head_valid = queue_valid[read_index];
-    assign head_tube = queue_tube[read_index];
-    assign head_code = queue_code[read_index];
+    // The pointers never pass the last slot, but a read past it is given as an empty slot, so that the logic is
+    // defined in every state and the netlist can be proved against it from any start.
+    assign head_valid = (read_index < 4'(CODE_SLOTS)) && queue_valid[read_index];
+    assign head_tube = (read_index < 4'(CODE_SLOTS)) ? queue_tube[read_index] : 4'd0;
+    assign head_code = (read_index < 4'(CODE_SLOTS)) ? queue_code[read_index] : 8'd0;
     assign code_released = issue_queue;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -121,9 +123,11 @@ module tdc_spectra (
     end
 
     always_ff @(posedge clk) begin
-        if (code_valid) begin
-            queue_tube[write_index] <= code_tube;
-            queue_code[write_index] <= code;
+        for (int i = 0; i < CODE_SLOTS; i++) begin
+            if (code_valid && write_index == 4'(i)) begin
+                queue_tube[i] <= code_tube;
+                queue_code[i] <= code;
+            end
         end
     end
 
