@@ -50,12 +50,13 @@ test-equiv:
 
 # The register check's exception for the spectra queue's valid bits: every register of u_spectra has the RTL's
 # next state in both netlists once the elements of queue_valid are paired by element, and pairing them by bit
-# leaves exactly those five unproven.
+# leaves exactly those twelve unproven, with the read pointer, the count and s1_valid that the head's valid bit
+# steers.
 REGISTER_TRACE_WORK ?= $(BUILD)/register_trace
 
 register-trace: $(BUILD)/tdc_part/synth.v $(BUILD)/tdc_part/final.v
 	tests/register_trace/run.sh $(BUILD)/tdc_part/synth.v $(REGISTER_TRACE_WORK)/synth
 	tests/register_trace/run.sh $(BUILD)/tdc_part/final.v $(REGISTER_TRACE_WORK)/final
 	@tests/register_trace/run.sh $(BUILD)/tdc_part/synth.v $(REGISTER_TRACE_WORK)/naive naive | tee $(REGISTER_TRACE_WORK)/naive.txt; \
-		grep -q '^register_trace FAIL: 5 of [0-9]* unproven: u_spectra.queue_valid\[0\] u_spectra.queue_valid\[1\] u_spectra.queue_valid\[2\] u_spectra.queue_valid\[3\] u_spectra.s1_valid$$' \
-		$(REGISTER_TRACE_WORK)/naive.txt || { echo "register_trace: pairing by bit did not fail on the five registers"; exit 1; }
+		grep -q '^register_trace FAIL: 22 of [0-9]* unproven: u_spectra.queue_valid\[0\] u_spectra.queue_valid\[10\] u_spectra.queue_valid\[11\] u_spectra.queue_valid\[1\] u_spectra.queue_valid\[2\] u_spectra.queue_valid\[3\] u_spectra.queue_valid\[4\] u_spectra.queue_valid\[5\] u_spectra.queue_valid\[6\] u_spectra.queue_valid\[7\] u_spectra.queue_valid\[8\] u_spectra.queue_valid\[9\] u_spectra.read_index\[0\] u_spectra.read_index\[1\] u_spectra.read_index\[2\] u_spectra.read_index\[3\] u_spectra.s1_valid u_spectra.used\[0\] u_spectra.used\[1\] u_spectra.used\[2\] u_spectra.used\[3\] u_spectra.used\[4\]$$' \
+		$(REGISTER_TRACE_WORK)/naive.txt || { echo "register_trace: pairing by bit did not fail on the queue's valid bits and what they steer"; exit 1; }
