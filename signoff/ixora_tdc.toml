@@ -76,7 +76,7 @@ reason = "each output pad drives the board's 10 pF, above its Liberty limits of 
 [[extra_bench]]
 top = "ixora_tdc_extra_tb"
 files = ["tb/ixora_pins.sv", "tb/model/ixora_model_pkg.sv", "tests/chip/ixora_tdc_extra_tb.sv"]
-plusargs = ["+test=link_clock +seed=1", "+test=drain_rate +seed=1", "+test=merge_turns +seed=1"]
+plusargs = ["+test=link_clock +seed=1", "+test=drain_rate +seed=1", "+test=merge_turns +seed=1", "+test=reset_trigger +seed=1"]
 
 [[allow]]
 what = "latch"

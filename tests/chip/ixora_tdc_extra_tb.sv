@@ -45,7 +45,7 @@ module ixora_tdc_extra_tb;
     localparam real FORWARD_DELAY_NS = 2.0;
     localparam int LINK_GRACE = 16;
 
-    // Two saturated neighbours drain 0.32 pulses a cycle each as built, which the merge serving them in turn
+    // Two saturated neighbours drain 0.36 pulses a cycle each as built, which the merge serving them in turn
     // allows. A merge that loses a grant slot after every pair brings them to 0.25.
     localparam real DRAIN_FLOOR = 0.3;
     localparam longint DRAIN_SPAN_HC = 800;
@@ -278,6 +278,38 @@ module ixora_tdc_extra_tb;
         end
     endtask
 
+    // The trigger is high from 20 ns into the chip reset until 45 ns after its release. No partition may take
+    // that as a trigger, so a pulse ahead of any later trigger is unmatched in every partition, and one after a
+    // real trigger is matched.
+    task automatic test_reset_trigger();
+        bit [14:0] addresses[$];
+        bit [15:0] unmatched[$];
+        longint lead;
+        setup('{6}, 4'hf);
+        for (int part = 0; part < PARTS; part++) begin
+            addresses.push_back(part_address(part, REG_UNMATCHED));
+            void'(generator.add(part * 16 + 5, clock.half_count + 10 + 20 * part, 6));
+        end
+        drain(1500.0);
+        spi.read_many(addresses, unmatched);
+        foreach (unmatched[part]) begin
+            if (unmatched[part] != 1) begin
+                bench_log::fail($sformatf("partition %0d: UNMATCHED reads %0d after a pulse with no trigger since the reset, expected 1",
+                                          part, unmatched[part]));
+            end
+        end
+        lead = generator.add(TRIGGER_LINE, clock.half_count + 10, 6);
+        for (int part = 0; part < PARTS; part++) void'(generator.add(part * 16 + 6, lead + 40, 6));
+        drain(1500.0);
+        spi.read_many(addresses, unmatched);
+        foreach (unmatched[part]) begin
+            if (unmatched[part] != 1) begin
+                bench_log::fail($sformatf("partition %0d: UNMATCHED reads %0d after a pulse 40 half cycles behind a trigger, expected 1",
+                                          part, unmatched[part]));
+            end
+        end
+    endtask
+
     initial begin
         static real watchdog_us = 200.0;
         if ($value$plusargs("period_ns=%f", period_ns)) ;
@@ -306,6 +338,16 @@ module ixora_tdc_extra_tb;
         join_none
 
         bench_log::note($sformatf("test %s seed %0d clk_core period %0.3f ns", test_name, seed, period_ns));
+        if (test_name == "reset_trigger") begin
+            fork
+                begin
+                    #20;
+                    pins.trig_i = 1;
+                    #65;
+                    pins.trig_i = 0;
+                end
+            join_none
+        end
         #40;
         pins.rst_n_i = 1;
         board.chip_reset_released();
@@ -317,6 +359,7 @@ module ixora_tdc_extra_tb;
             "link_clock": test_link_clock();
             "drain_rate": test_drain_rate();
             "merge_turns": test_merge_turns();
+            "reset_trigger": test_reset_trigger();
             default: bench_log::fail($sformatf("unknown test %s", test_name));
         endcase
 
