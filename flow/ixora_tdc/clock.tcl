@@ -29,6 +29,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode_i]
 set_case_analysis 1 [get_ports test_mode_i]
 
+# Once routed, the top's registers on the core clock's trunk came 0.25 to 0.35 ns ahead of where the placement
+# estimate put them against the partitions, and in scan shift the SPI slave's and the readout buffer's set the
+# chip's earliest latency, 0.93 ns before the island's latest. Their aims lie this much later than the
+# builder's latencies. The link island keeps its own aim. The SPI slave's registers sit close behind their
+# multiplexer and still came first, so its test gate aims later again.
+set top_aim_later 0.25
+set spi_aim_later 0.15
+
 # the builder's latencies: partition pins, each gate's registers, the ungated sinks
 proc pin_arrivals {pins} { lmap pin $pins { sink_arrival $pin 0 } }
 lassign [walk_tree $core_net] tree_cells core_sinks core_gates
@@ -77,6 +85,8 @@ foreach iterm $gate_iterms {
     set gate [$iterm getInst]
     lassign [dict get $gate_sinks [$gate getName]] names target
     set test_gate [expr {[llength [lsearch -all -glob $names *_mux.*]] > 0}]
+    set aim [expr {$target + $shift + ([string match u_link_island.* [$gate getName]] ? 0.0 : $top_aim_later)}]
+    if {[string match *u_spi_test_gate* [$gate getName]]} { set aim [expr {$aim + $spi_aim_later}] }
     $iterm connect [expr {$test_gate ? $tap : $gate_hub}]
     set gclk [[$gate findITerm GCLK] getNet]
     set roots [lmap load [$gclk getITerms] { expr {[$load isOutputSignal] ? [continue] : $load} }]
@@ -87,16 +97,15 @@ foreach iterm $gate_iterms {
         foreach load $roots { $load disconnect; $load connect $gclk }
         estimate_parasitics -placement
         set earliest [earliest_arrival [lmap name $names { list $name 0 }]]
-        if {$earliest >= $target + $shift} {
+        if {$earliest >= $aim} {
             odb::dbNet_destroy $behind
-            puts [format "clock: %s with no chain, earliest sink at %.3f ns, aim %.3f ns" [$gate getName] $earliest \
-                [expr {$target + $shift}]]
+            puts [format "clock: %s with no chain, earliest sink at %.3f ns, aim %.3f ns" [$gate getName] $earliest $aim]
             continue
         }
         foreach load $roots { $load disconnect; $load connect $behind }
     }
     lassign [$gate getLocation] x y
-    fit_hub [$gate getName] $gclk $behind [lmap name $names { list $name 0 }] [expr {$target + $shift}] \
+    fit_hub [$gate getName] $gclk $behind [lmap name $names { list $name 0 }] $aim \
         [expr {$test_gate ? 0.0 : 0.075}] $x $y [expr {$test_gate ? "" : "sg13g2_buf_8"}]
 }
 
@@ -109,7 +118,8 @@ upsize_leaves 0.23 sg13g2_buf_4
 # 216 ps at the typical corner once routed, against sign-off's 150 ps.
 upsize_leaves 0.18 sg13g2_buf_8
 set sync_pins [lmap iterm $sync_iterms { list [iterm_name $iterm] 0 }]
-set earliest [fit_hub top_sync $tap $hub $sync_pins [expr {$sync_latency + $shift}] 0.075 $tap_x $tap_y sg13g2_buf_8]
+set earliest [fit_hub top_sync $tap $hub $sync_pins [expr {$sync_latency + $shift + $top_aim_later}] 0.075 $tap_x $tap_y \
+    sg13g2_buf_8]
 puts [format "clock: partitions' pins %.3f ns later than the tree builder had them, at %.3f ns" $shift [expr {$partition_latency + $shift}]]
 set_dont_touch [get_cells [lmap inst $::ungated_cells {$inst getName}]]
 
