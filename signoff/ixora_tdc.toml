@@ -124,6 +124,11 @@ reason = "the SPI holding register is written on the 32nd SCK edge and read by t
 
 [[crossing]]
 scheme = "other"
+from = ["u_regfile.reply_tag_q"]
+reason = "the reply's tag reaches MISO only through the AND that shows bit 31 before the first falling SCK edge; it changes a core cycle after the reply has taken a transfer, when the reply's bit 31 is already 0, so its change never moves MISO, and after a transfer too long the SPI slave's overlong flag passes bit 31 whatever the tag"
+
+[[crossing]]
+scheme = "other"
 from = ["u_regfile.reply_q"]
 reason = "the reply changes a few core cycles after select rises and when the access completes, which can fall in the next transfer; MISO's bit 31 reads 0 until the reply carries the SPI slave's toggle of the last transfer and the other bits are written a core cycle before bit 31 rises, so a master that sees bit 31 high reads bits that stay still until select rises"
 

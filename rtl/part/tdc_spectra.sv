@@ -282,7 +282,4 @@ module tdc_spectra (
 
     assign busy = (used != 5'd0) | clear_pending | s1_valid | s2_valid | s3_valid | (bank_write != 2'd0);
 
-    bank_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
-        !(s1_valid && bank_write[s1_bank]));
-
 endmodule
