@@ -744,7 +744,9 @@ R67 are faults of release 2.0's RTL that show on legal input at the pins.
        the trigger load the sampled level (Plan, Capture).
      - the reset-edge bench ``make sim-reset-edge`` (16 tubes, three run_i
        offsets, the trigger over four resets); its fault case without the
-       settling cycles; the restart bound in ``make sim-restart``
+       settling cycles; the extra chip bench's run ``reset_trigger`` (the
+       trigger held over a chip reset); the restart bound in ``make
+       sim-restart``
    * - R67. The next transfer can sample the older reply's bit 31
      - The reply takes a transfer only after select has passed its
        synchronizer, 18 to 27 ns and up to 34 ns at the pad after select

@@ -7,9 +7,10 @@ corners; placement rows are before the clock tree, with ideal clocks. DRC is
 the router's count and, for sign-off rows, the kit's deck. The record that
 explains each run is named in the last column.
 
-The RTL is frozen at commit 9faad52, the last change that a failing run called
-for (the spectrum lane select that the mutation analysis read differently).
-From there on CI also runs coverage, and the flow goes through detailed
+The RTL of releases 1.1 to 1.4 is that of commit 9faad52, the last change that
+a failing run called for then (the spectrum lane select that the mutation
+analysis read differently); releases 2.0 and 2.1 change it, as their records
+say. From 9faad52 on CI also runs coverage, and the flow goes through detailed
 routing at both levels.
 
 .. list-table::
@@ -616,3 +617,103 @@ routing at both levels.
      - 0 / 0
      - SIGNOFF PASS, 30 checks, record included
      - release_2_0
+   * - release 2.1 first layout (4cf63f4)
+     - tdc_part
+     - final
+     - +0.23
+     - 0
+     - +0.18 / +0.07
+     - --
+     - 0
+     - 63.55% of 193 rows
+     - release_2_1
+   * - release 2.1 first layout (4cf63f4)
+     - ixora_tdc
+     - global route
+     - --
+     - --
+     - --
+     - 633 crowded edges, over 500
+     - --
+     - insets of four rows
+     - release_2_1
+   * - release 2.1 trial, the top's density 0.65
+     - ixora_tdc
+     - final
+     - +0.040
+     - 0
+     - +0.315 / +0.078
+     - 450 crowded edges
+     - 0
+     - column 56.48%, under 60%
+     - release_2_1
+   * - release 2.1 trial, insets of five rows
+     - ixora_tdc
+     - final
+     - +0.803
+     - 0
+     - +0.309 / +0.085
+     - 236 crowded edges
+     - 0
+     - column 60.53%, partition 63.55% of 192 rows
+     - release_2_1
+   * - release 2.1 sign-off before the queue reads were defined (4cf63f4)
+     - tdc_part
+     - sign-off
+     - +0.416
+     - 0
+     - -- / +0.076
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 28 checks; equivalence outside sign-off found no proof
+     - release_2_1
+   * - release 2.1 trial, builder's aims
+     - ixora_tdc
+     - final
+     - +0.207
+     - 0
+     - +0.336 / +0.094
+     - 286 crowded edges
+     - 0
+     - chip-wide skew in shift 0.934 ns, over 0.8
+     - release_2_1
+   * - release 2.1 final layout (6272e54)
+     - tdc_part
+     - final
+     - +0.213
+     - 0
+     - +0.248 / +0.081
+     - --
+     - 0
+     - 63.45% of 192 rows
+     - release_2_1
+   * - release 2.1 final layout (6272e54)
+     - ixora_tdc
+     - final
+     - +0.483
+     - 0
+     - +0.324 / +0.105
+     - 225 crowded edges
+     - 0
+     - column 60.59%, skew 0.650 ns
+     - release_2_1
+   * - release 2.1 sign-off (6272e54)
+     - tdc_part
+     - sign-off
+     - +0.284
+     - 0
+     - +0.263 / +0.097
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 28 checks, figures recorded
+     - release_2_1
+   * - release 2.1 --release (6272e54)
+     - tdc_part
+     - sign-off
+     - +0.284
+     - 0
+     - +0.263 / +0.097
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 29 checks, record included
+     - release_2_1
