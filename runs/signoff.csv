@@ -6,20 +6,20 @@ ixora_tdc,bench_link_mhits_per_s,12.5
 ixora_tdc,bench_sustained_from_ns,69513
 ixora_tdc,bench_sustained_to_ns,169516
 ixora_tdc,bench_workload_mhits_per_s,11.96
-ixora_tdc,cell_area_um2,107111
+ixora_tdc,cell_area_um2,106052
 ixora_tdc,core_area_um2,5.18452e+06
 ixora_tdc,die_area_um2,9.18031e+06
-ixora_tdc,excepted_endpoints,3928
+ixora_tdc,excepted_endpoints,3936
 ixora_tdc,exceptions,30
-ixora_tdc,hold_slack_ns,0.108523
+ixora_tdc,hold_slack_ns,0.112524
 ixora_tdc,max_delays_ns,87.353
 ixora_tdc,multicycles,2
 ixora_tdc,period_ns,6.451
-ixora_tdc,power_mw,31.5066
-ixora_tdc,setup_slack_ns,0.226966
-ixora_tdc,synth_cells,4000
-ixora_tdc,timed_endpoints,5193
-ixora_tdc,wire_length_um,575113
+ixora_tdc,power_mw,38.696
+ixora_tdc,setup_slack_ns,0.509683
+ixora_tdc,synth_cells,4017
+ixora_tdc,timed_endpoints,5201
+ixora_tdc,wire_length_um,524327
 ixora_tdc_eco,bench_cycles,53852
 ixora_tdc_eco,bench_idle_from_ns,22533
 ixora_tdc_eco,bench_idle_to_ns,42533
@@ -48,19 +48,19 @@ tdc_part,bench_link_mhits_per_s,12.5
 tdc_part,bench_sustained_from_ns,69513
 tdc_part,bench_sustained_to_ns,169516
 tdc_part,bench_workload_mhits_per_s,11.96
-tdc_part,cell_area_um2,525603
-tdc_part,core_area_um2,1.1048e+06
-tdc_part,die_area_um2,1.12337e+06
-tdc_part,excepted_endpoints,2512
+tdc_part,cell_area_um2,543959
+tdc_part,core_area_um2,1.11059e+06
+tdc_part,die_area_um2,1.1292e+06
+tdc_part,excepted_endpoints,2566
 tdc_part,exceptions,13
-tdc_part,hold_slack_ns,0.063504
+tdc_part,hold_slack_ns,0.097362
 tdc_part,max_delays_ns,14.5
 tdc_part,period_ns,6.451
-tdc_part,power_mw,2.2672
-tdc_part,setup_slack_ns,0.524241
-tdc_part,synth_cells,23866
-tdc_part,timed_endpoints,22641
-tdc_part,wire_length_um,1.36786e+06
+tdc_part,power_mw,2.52476
+tdc_part,setup_slack_ns,0.283809
+tdc_part,synth_cells,24616
+tdc_part,timed_endpoints,23677
+tdc_part,wire_length_um,1.48541e+06
 tdc_part_eco,bench_cycles,53852
 tdc_part_eco,bench_idle_from_ns,22533
 tdc_part_eco,bench_idle_to_ns,42533
