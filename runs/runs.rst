@@ -717,3 +717,53 @@ routing at both levels.
      - 0 / 0
      - SIGNOFF PASS, 29 checks, record included
      - release_2_1
+   * - release 2.1 sign-off (6272e54)
+     - ixora_tdc
+     - sign-off
+     - +0.510
+     - 0
+     - +0.351 / +0.113
+     - --
+     - 0 / 0
+     - SIGNOFF FAIL on gate-level runs (an assertion from random starts) and one unlisted crossing
+     - release_2_1
+   * - release 2.1 sign-off (f384b47)
+     - ixora_tdc
+     - sign-off
+     - +0.510
+     - 0
+     - +0.351 / +0.113
+     - --
+     - 0 / 0
+     - SIGNOFF FAIL on levels alone (the partition's report older than its RTL)
+     - release_2_1
+   * - release 2.1 --release (0e437d7)
+     - tdc_part
+     - sign-off
+     - +0.284
+     - 0
+     - +0.263 / +0.097
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 29 checks, record included
+     - release_2_1
+   * - release 2.1 sign-off (0e437d7)
+     - ixora_tdc
+     - sign-off
+     - +0.510
+     - 0
+     - +0.351 / +0.113
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 31 checks, record included
+     - release_2_1
+   * - release 2.1 CI, clean clone (f384b47)
+     - tdc_part, ixora_tdc
+     - final
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - ci: every step passed, DEFs equal to the working checkout's
+     - release_2_1
