@@ -189,6 +189,8 @@ RESET_EDGE_TB ?= tests/reset_edge/reset_edge_tb.sv
 SPI_GAP_TB ?= tests/spi/spi_gap_tb.sv
 UNIT_RTL ?= rtl
 unit_part_rtl = $(sort $(wildcard $(UNIT_RTL)/lib/*.sv)) $(sort $(wildcard $(UNIT_RTL)/part/*.sv))
+# the chip bench's register map and bin arithmetic, which the unit benches import
+UNIT_MODEL := tb/ixora_pins.sv tb/model/ixora_model_pkg.sv
 LINK_RTL := $(addprefix rtl/lib/,clock_gate.sv clock_mux.sv sync_2ff.sv sram_2p_256x32.sv) \
 	$(addprefix rtl/top/,top_clock_reset.sv top_link_island.sv top_readout_fifo.sv top_link_tx.sv top_link_monitor.sv)
 
@@ -208,7 +210,7 @@ sim-spectra:
 
 sim-mask:
 	@mkdir -p $(UNITS_WORK)
-	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv)) $(MASK_TB) \
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(MASK_TB) \
 		--top mask_tb > $(UNITS_WORK)/mask.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/mask.log,MASK,MASK PASS)
 
 sim-link:
@@ -220,17 +222,17 @@ sim-link:
 
 sim-correction:
 	@mkdir -p $(UNITS_WORK)
-	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(CORRECTION_TB) --top correction_tb \
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(UNIT_MODEL) $(CORRECTION_TB) --top correction_tb \
 		> $(UNITS_WORK)/correction.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/correction.log,CORRECTION,CORRECTION PASS)
 
 sim-reset-edge:
 	@mkdir -p $(UNITS_WORK)
-	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(RESET_EDGE_TB) --top reset_edge_tb \
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(UNIT_MODEL) $(RESET_EDGE_TB) --top reset_edge_tb \
 		> $(UNITS_WORK)/reset_edge.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/reset_edge.log,RESET_EDGE,RESET_EDGE PASS)
 
 sim-spi-gap:
 	@mkdir -p $(UNITS_WORK)
-	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(sort $(wildcard $(UNIT_RTL)/top/*.sv)) $(SPI_GAP_TB) \
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(sort $(wildcard $(UNIT_RTL)/top/*.sv)) $(UNIT_MODEL) $(SPI_GAP_TB) \
 		--top spi_gap_tb > $(UNITS_WORK)/spi_gap.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/spi_gap.log,SPI_GAP,SPI_GAP PASS)
 
 # one run of the chip bench on the RTL, for the bench's fault cases; BENCH_DIR may name a changed copy of tb/
