@@ -3,6 +3,12 @@ module correction_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
+    import ixora_model_pkg::REG_OFFSET;
+    import ixora_model_pkg::REG_UNMATCHED;
+    import ixora_model_pkg::REG_DROPPED;
+    import ixora_model_pkg::REG_BIN;
+    import ixora_model_pkg::bin_of_code;
+
     localparam real HALF_NS = 3.2255;
     localparam real EDGE_DELAY_NS = 1.3;
     localparam int UNITS = 4;
@@ -15,10 +21,6 @@ module correction_tb;
     localparam int TRIGGER_WIDTH = 4;
     localparam int BURST_LIMIT = 192 + 24;
     localparam int DRAIN_LIMIT = 4000;
-    localparam bit [11:0] REG_OFFSET = 12'h112;
-    localparam bit [11:0] REG_UNMATCHED = 12'h114;
-    localparam bit [11:0] REG_DROPPED = 12'h120;
-    localparam bit [11:0] REG_BIN = 12'h800;
 
     typedef enum {BURST, STEADY} shape_t;
 
@@ -138,10 +140,6 @@ module correction_tb;
         value = int'(data);
     endtask
 
-    function automatic int bin_of(int d);
-        return d * 125 / 248;
-    endfunction
-
     // levels of trig and the tubes at half cycle h, counted from the first leading edge
     function automatic logic [16:0] levels(shape_t shape, bit triggered, int h);
         logic [15:0] tubes = '0;
@@ -259,7 +257,7 @@ module correction_tb;
         for (int unit = 0; unit < UNITS; unit++) begin
             automatic int u = unit;
             fork
-                read_unit(u, triggered, bin_of(d_first - 1), bin_of(d_last + 1));
+                read_unit(u, triggered, bin_of_code(d_first - 1), bin_of_code(d_last + 1));
             join_none
         end
         wait fork;

@@ -3,11 +3,12 @@ module reset_edge_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
+    import ixora_model_pkg::REG_OFFSET;
+    import ixora_model_pkg::REG_UNMATCHED;
+    import ixora_model_pkg::REG_BIN;
+
     localparam real HALF_NS = 3.2255;
     localparam bit [1:0] PART = 2'd2;
-    localparam bit [11:0] REG_OFFSET = 12'h112;
-    localparam bit [11:0] REG_UNMATCHED = 12'h114;
-    localparam bit [11:0] REG_BIN = 12'h800;
     localparam int RESET_CYCLES = 7;
     localparam int TUBE_ROUNDS = 12;
     localparam int TRIGGER_RUNS = 4;

@@ -3,14 +3,16 @@ module spi_gap_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
+    import ixora_model_pkg::ADDR_ID;
+    import ixora_model_pkg::ADDR_FIT_MIN;
+    import ixora_model_pkg::REG_T0;
+    import ixora_model_pkg::part_address;
+
     localparam real PERIOD_NS = 6.451;
     localparam real LINK_HALF_NS = 5.0;
     localparam real SCK_HALF_NS = 25.0;
-    localparam bit [14:0] ADDR_ID = 15'h0000;
-    localparam bit [14:0] ADDR_FIT_MIN = 15'h0003;
     localparam bit [15:0] DESIGN_ID = 16'h1dc0;
     localparam bit [15:0] FIT_MIN_RESET = 16'd16384;
-    localparam bit [11:0] REG_T0 = 12'h100;
 
     // MISO reaches the master 11 ns after the RTL moves it, which covers the core clock's insertion delay and
     // the path to the pad at the slow corner, and the 9.3 ns from SCK as well. The 5 ns window is the setup
@@ -73,9 +75,6 @@ module spi_gap_tb;
         if (errors <= 40) $display("SPI_GAP FAIL at %0.1f ns: %s", $realtime, message);
     endfunction
 
-    function automatic bit [14:0] part_address(int part, bit [11:0] address);
-        return {1'b1, 2'(part), address};
-    endfunction
 
     // The caller checks the first bit, from its value and from how long MISO had been still before the edge.
     // A phase of 0 or more raises select at that delay after a rising edge of clk_core_i.
