@@ -182,6 +182,44 @@ Sign-off
   ``ci: every step passed``, 30 minutes; the final DEFs' MD5 sums equal the
   working checkout's (``tdc_part`` 5de4760e..., ``ixora_tdc`` 7cbaa136...).
 
+Excerpts of the final runs' console (the remaining checks passed as well):
+
+``signoff run signoff/ixora_tdc.toml -j 12`` at 0e437d7::
+
+    PASS  crossings    10 of 10 items passed, 34 s
+    PASS  electrical   19 of 19 items passed, 38 s
+    PASS  slack        48 of 48 items passed, 38 s
+    PASS  clocks       16 of 16 items passed, 44 s
+    PASS  bench        17 of 17 items passed, 154 s
+    PASS  gatesim      24 of 24 items passed, 273 s
+    PASS  ir           2 of 2 items passed, 343 s
+    PASS  coverage     3 of 3 items passed, 458 s
+    PASS  lvs          26 of 26 items passed, 499 s
+    PASS  mutants      2 of 2 items passed, 843 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 65.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 1840 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ixora_tdc: 31 passed; not applicable: frozen, rebuilt, faults
+
+``signoff run signoff/tdc_part.toml --release -j 12`` at 0e437d7::
+
+    PASS  crossings    4 of 4 items passed, 34 s
+    PASS  electrical   19 of 19 items passed, 82 s
+    PASS  bench        15 of 15 items passed, 87 s
+    PASS  slack        39 of 39 items passed, 88 s
+    PASS  clocks       10 of 10 items passed, 135 s
+    PASS  coverage     3 of 3 items passed, 150 s
+    PASS  lvs          11 of 11 items passed, 300 s
+    PASS  drc          3 of 3 items passed, 367 s
+    PASS  ir           2 of 2 items passed, 473 s
+    PASS  gatesim      24 of 24 items passed, 492 s
+    PASS  mutants      2 of 2 items passed, 593 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS tdc_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 The chip's draw of mutants moved with the new RTL. With the locked bench and
 the extra bench's four runs it catches 27 of 30 and 14 of 20 control mutants;
 the locked bench alone catches 26 of 30 (86.7%) and 13 of 20 (65%), which is
