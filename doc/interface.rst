@@ -268,8 +268,7 @@ SCK domain, which select does not reset, is set by a 33rd edge and cleared when
 the 32nd edge of the next transfer writes the holding register, so a 33rd SCK edge marks
 a transfer too long. Bit 31 of the reply is on MISO from the fall of select.
 From the 32nd rising SCK edge of a transfer until the core has taken it, bit 31
-reads 0, so a transfer that starts after the shortest gap sees the previous one
-as not completed. Once bit 31 reads 1, the reply's other bits stay unchanged
+reads 0, so it reads 1 only once that transfer has completed. Once bit 31 reads 1, the reply's other bits stay unchanged
 until select rises.
 A top-register access completes within 8 core cycles of select rising, and a
 partition access within 1 us, so a reply is valid when select stays high for
@@ -500,6 +499,11 @@ for acknowledge until the reset ends, four core cycles after the write. A
 partition reset stops neither a spectrum clear in progress nor the clearing of
 both spectra after a chip reset; both run to their end. A transfer that starts
 in the first cycle after a reset ends is served normally.
+At the tube and trigger pins, a change first sampled less than one core cycle
+after the partition leaves a chip reset makes no edge, and the pin starts at
+its new level. The partition leaves reset on the second rising edge of ``clk``
+after ``rst_n`` rises, and on the fifth rising edge of ``clk_core_i`` after
+``rst_n_i`` rises (Restart sequence, Chip reset).
 After a chip reset every partition is stopped, so no edge is accepted until a
 run bit is set.
 Words not yet sent when a chip reset empties the readout buffer are lost. The
