@@ -55,7 +55,6 @@ module top_regfile (
     logic [3:0]       part_pending_q;
     logic [4:0]       control_q;
     logic [15:0]      fit_min_q;
-    logic             stop_clear_q;
     logic             top_access;
     logic [15:0]      top_read_data;
     logic [15:0]      status;
@@ -87,7 +86,7 @@ module top_regfile (
 
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (!rst_n | new_transfer | (reply_tag_q != toggle_seen_q) | busy_q | start_q | done_q | finish_q | stop_clear_q | fit_request | (reg_req != 4'd0) | (spi_done != 4'd0) | (fit_done != 4'd0)),
+        .enable      (!rst_n | new_transfer | (reply_tag_q != toggle_seen_q) | busy_q | start_q | done_q | finish_q | fit_request | (reg_req != 4'd0) | (spi_done != 4'd0) | (fit_done != 4'd0)),
         .test_enable (test_mode),
         .gated_clk   (gated_clk)
     );
@@ -129,12 +128,10 @@ module top_regfile (
             part_pending_q <= 4'd0;
             control_q <= 5'd0;
             fit_min_q <= 16'd16384;
-            stop_clear_q <= 1'b0;
         end else begin
             start_q <= 1'b0;
             done_q <= 1'b0;
             finish_q <= 1'b0;
-            stop_clear_q <= 1'b0;
 
             // the reply's tag follows a cycle after the reply has taken the transfer, so that miso's bit 31 never
             // shows the older reply's 1 against the new tag
@@ -170,9 +167,6 @@ module top_regfile (
                 if (cmd_write_q && cmd_address_q[13:0] == 14'h0003) begin
                     fit_min_q <= cmd_data_q;
                 end
-                if (!cmd_write_q && cmd_address_q[13:0] == 14'h0002) begin
-                    stop_clear_q <= 1'b1;
-                end
             end
 
             if (start_q & !top_access) begin
@@ -196,7 +190,9 @@ module top_regfile (
     assign run = control_q[3:0];
     assign cal_enable = control_q[4];
     assign fit_min = fit_min_q;
-    assign stop_seen_clear = stop_clear_q;
+    // a read of STATUS clears the stop flag on the edge that takes STATUS into the result, where a stop flagged on
+    // the same edge wins, so that a stop is reported by this read or by the next
+    assign stop_seen_clear = start_q & top_access & !cmd_write_q & (cmd_address_q[13:0] == 14'h0002);
 
     // partition register ports, spi first when both wait
     for (genvar part = 0; part < 4; part++) begin : g_port
