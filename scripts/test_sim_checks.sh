@@ -8,7 +8,7 @@ build=${BUILD:-build}
 work=${FAULT_WORK:-$build/simchecks/faults}
 netlist=${SIM_PART_NETLIST:-$build/tdc_part/final.v}
 cases=tests/cases/sim_faults
-checks=${SIM_CHECKS:-sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-correction sim-reset-edge sim-spi-gap sim-bench sim-restart}
+checks=${SIM_CHECKS:-sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-correction sim-reset-edge sim-spi-gap sim-status-stop sim-bench sim-restart}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -35,7 +35,7 @@ clean() {
     shift
     if run "$log" "$@"; then
         verdict=PASS
-    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FITTER FAIL|SPECTRA FAIL|CORRECTION FAIL|RESET_EDGE FAIL|SPI_GAP FAIL|BENCH FAIL|RESTART FAIL|FAIL .*chains not stitched)' "$log"; then
+    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FITTER FAIL|SPECTRA FAIL|CORRECTION FAIL|RESET_EDGE FAIL|SPI_GAP FAIL|STATUS_STOP FAIL|BENCH FAIL|RESTART FAIL|FAIL .*chains not stitched)' "$log"; then
         verdict="FAIL (finding)"
     else
         verdict="no verdict"
@@ -46,7 +46,7 @@ clean() {
 }
 
 for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra \
-    sim-correction sim-reset-edge sim-spi-gap sim-restart; do
+    sim-correction sim-reset-edge sim-spi-gap sim-status-stop sim-restart; do
     selected $check && clean "$work/clean_$check.log" $check
 done
 if selected sim-bench; then
