@@ -1,7 +1,7 @@
 # simulation checks beyond sign-off: scan shift, four-state reset, idle against sustained power
 .PHONY: sim-checks sim-scan sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop sim-xprop-rtl sim-xprop-netlist \
 	sim-power sim-hold sim-units sim-fitter sim-spectra sim-mask sim-link sim-correction sim-reset-edge sim-spi-gap \
-	sim-bench sim-restart test-sim-checks
+	sim-status-stop sim-bench sim-restart test-sim-checks
 
 SIM_WORK ?= $(BUILD)/simchecks
 SIM_THREADS ?= 4
@@ -175,8 +175,8 @@ sim-hold: $(POWER_WORK)/idle.saif scripts/hold_activity.tcl scripts/power_window
 # unit benches: the fitter's t0 spread on a steady spectrum, a spectrum bin driven to saturation, the tube mask
 # at one partition, with its clock gates watched, the link's root gate with the readout buffer, serializer,
 # monitor and island on independent clocks, the correction rate at four buffer depths, pins held high over a
-# partition's reset, and the SPI reply's bit 31 after the shortest select gap; UNIT_RTL may name a changed copy
-# of rtl/ for the last three
+# partition's reset, the SPI reply's bit 31 after the shortest select gap, and STATUS[6] after a link stop that
+# ends just before a STATUS read; UNIT_RTL may name a changed copy of rtl/ for the last four
 UNITS_WORK ?= $(SIM_WORK)/units
 FITTER_TB ?= tests/fitter/fitter_tb.sv
 FITTER_FIT_MIN ?= 16384
@@ -187,6 +187,7 @@ LINK_TB ?= tests/link/link_gate_tb.sv
 CORRECTION_TB ?= tests/correction/correction_tb.sv
 RESET_EDGE_TB ?= tests/reset_edge/reset_edge_tb.sv
 SPI_GAP_TB ?= tests/spi/spi_gap_tb.sv
+STATUS_STOP_TB ?= tests/status/status_stop_tb.sv
 UNIT_RTL ?= rtl
 unit_part_rtl = $(sort $(wildcard $(UNIT_RTL)/lib/*.sv)) $(sort $(wildcard $(UNIT_RTL)/part/*.sv))
 # the chip bench's register map and bin arithmetic, which the unit benches import
@@ -194,7 +195,7 @@ UNIT_MODEL := tb/ixora_pins.sv tb/model/ixora_model_pkg.sv
 LINK_RTL := $(addprefix rtl/lib/,clock_gate.sv clock_mux.sv sync_2ff.sv sram_2p_256x32.sv) \
 	$(addprefix rtl/top/,top_clock_reset.sv top_link_island.sv top_readout_fifo.sv top_link_tx.sv top_link_monitor.sv)
 
-sim-units: sim-fitter sim-spectra sim-mask sim-link sim-correction sim-reset-edge sim-spi-gap
+sim-units: sim-fitter sim-spectra sim-mask sim-link sim-correction sim-reset-edge sim-spi-gap sim-status-stop
 
 sim-fitter:
 	@mkdir -p $(UNITS_WORK)
@@ -234,6 +235,12 @@ sim-spi-gap:
 	@mkdir -p $(UNITS_WORK)
 	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(sort $(wildcard $(UNIT_RTL)/top/*.sv)) $(UNIT_MODEL) $(SPI_GAP_TB) \
 		--top spi_gap_tb > $(UNITS_WORK)/spi_gap.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/spi_gap.log,SPI_GAP,SPI_GAP PASS)
+
+sim-status-stop:
+	@mkdir -p $(UNITS_WORK)
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(sort $(wildcard $(UNIT_RTL)/top/*.sv)) $(UNIT_MODEL) \
+		$(STATUS_STOP_TB) --top status_stop_tb \
+		> $(UNITS_WORK)/status_stop.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/status_stop.log,STATUS_STOP,STATUS_STOP PASS)
 
 # one run of the chip bench on the RTL, for the bench's fault cases; BENCH_DIR may name a changed copy of tb/
 BENCH_WORK ?= $(SIM_WORK)/bench
