@@ -23,7 +23,8 @@ project's flat timing, sign-off's slack check and the flow's logs; no review by
 reading came before those builds. Rows R54 to R60 were found by reading the
 plan of the tube mask ECO after release 1.3 (Plan, Tube mask) against the
 requirements and the released design, before the patch was written. Rows R65 to
-R67 are faults of release 2.0's RTL that show on legal input at the pins.
+R67 are faults of release 2.0's RTL that show on legal input at the pins, and
+row R68 one of release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -759,3 +760,14 @@ R67 are faults of release 2.0's RTL that show on legal input at the pins.
      - the SPI gap bench ``make sim-spi-gap`` over 26 phases of the core
        clock with 11 ns from the core clock to the master; its fault case
        without the reply tag
+   * - R68. A link stop flagged as ``STATUS`` is read is never reported
+     - The read took ``STATUS`` into its result on one edge and cleared the
+       stop flag on the next, so a stop flagged on the first edge was set
+       after the capture had taken 0 and cleared before the next read. It
+       showed with select rising 8.2 to 9.8 core cycles after the last rising
+       edge of ``clk_link_i``.
+     - serious
+     - The read clears the flag on the edge that takes ``STATUS``, and a stop
+       flagged on that edge wins (Interface, Top registers).
+     - the ``STATUS`` stop bench ``make sim-status-stop``, 196 steps of 3 to 15
+       core cycles; its fault case with the clear a cycle late
