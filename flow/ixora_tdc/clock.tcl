@@ -159,10 +159,10 @@ if {[llength $chain] > 1} {
 }
 unset -nocomplain cell
 
-# The data and frame flops take the falling edge through an inverter, which the delay cells pass later than
-# the rising edge, and came 0.71 ns after the mean arrival of the link's registers, over the 0.5 ns that
-# sign-off allows registers at ports. Their inverters take the net along the chain that brings them nearest
-# that mean.
+# The data and frame flops take the falling edge through an inverter, which delay cells pass later than the
+# rising edge, and sign-off holds registers at ports within 0.5 ns of the mean arrival of the link's registers.
+# Their inverters hang on a delay chain of their own from the island's root, fitted to that mean, or on the
+# root itself where that lies nearer.
 proc gated_sinks {net} {
     lassign [walk_tree $net] cells sinks gates
     foreach gate $gates { lappend sinks {*}[gated_sinks [[[$gate getInst] findITerm GCLK] getNet]] }
@@ -185,32 +185,54 @@ set rising_pins [lmap iterm [concat $link_gated $island_sinks] {
     expr {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]] ? [continue] : $name}
 }]
 set half [expr {[get_property [lindex [get_property [get_pins [lindex $port_pins 0]] clocks] 0] period] / 2.0}]
-proc port_offset {} {
+proc rising_mean {} {
     estimate_parasitics -placement
     set total 0.0
     foreach pin $::rising_pins { set total [expr {$total + [sink_arrival $pin 0]}] }
-    set mean [expr {$total / [llength $::rising_pins]}]
+    return [expr {$total / [llength $::rising_pins]}]
+}
+proc port_offset {} {
+    set mean [rising_mean]
     set worst 0.0
     foreach pin $::port_pins { set worst [expr {max($worst, abs([sink_arrival $pin 0] - $::half - $mean))}] }
     return $worst
 }
+proc connect_inverters {net} {
+    foreach inst $::port_inverters { [input_iterm $inst] disconnect; [input_iterm $inst] connect $net }
+}
 if {[llength $port_inverters]} {
-    set start [[input_iterm [lindex $port_inverters 0]] getNet]
-    set candidates [list $start]
-    for {set index 0} {[set delay [$block findInst link_island_delay_$index]] ne "NULL"} {incr index} {
-        lappend candidates [output_net $delay]
+    set old_net [[input_iterm [lindex $port_inverters 0]] getNet]
+    connect_inverters $link_root
+    set root_offset [port_offset]
+
+    set port_hub [new_net link_port_hub]
+    connect_inverters $port_hub
+    lassign [driver_location $link_root] x y
+    fit_hub link_port $link_root $port_hub [lmap pin $port_pins { list $pin 0 }] [expr {[rising_mean] + $half}] \
+        0.075 $x $y
+    if {$root_offset < [port_offset]} {
+        connect_inverters $link_root
+        set last [lindex [lsearch -all -inline -glob [lmap inst $::ungated_cells { $inst getName }] link_port_delay_*] end]
+        [[$block findInst $last] findITerm X] disconnect
+        destroy_chain link_port
+        odb::dbNet_destroy $port_hub
+        set port_net $link_root
+    } else {
+        set_dont_touch [get_cells link_port_delay_*]
+        set port_net $port_hub
     }
-    lappend candidates $link_root
-    set best $start
-    set best_offset [port_offset]
-    foreach net $candidates {
-        foreach inst $port_inverters { [input_iterm $inst] disconnect; [input_iterm $inst] connect $net }
-        set offset [port_offset]
-        if {$offset < $best_offset} { set best $net; set best_offset $offset }
+
+    # a leaf that drove only the inverters goes with its net
+    set old_loads [lmap iterm [$old_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {[llength $old_loads] == 0} {
+        foreach iterm [$old_net getITerms] {
+            puts "clock: [[$iterm getInst] getName] drove only the port flops' inverters and goes"
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $old_net
     }
-    foreach inst $port_inverters { [input_iterm $inst] disconnect; [input_iterm $inst] connect $best }
     puts [format "clock: the link's port flops' inverters on %s, %.3f ns from the mean arrival of the link's registers" \
-        [$best getName] [port_offset]]
+        [$port_net getName] [port_offset]]
 }
 
 unset_case_analysis [get_ports test_mode_i]
@@ -257,8 +279,23 @@ foreach bypass $bypasses {
 # forwarded link clock
 # Data and frame reach their pads through the tree and the link's flops, the forwarded clock reaches its pad
 # straight from the multiplexer, which put the data at the late end of its window (no setup slack, 1.4 ns of
-# hold). A delay cell ahead of the clock pad moves the clock towards the middle of the window.
-set link_clock_delay [insert_buffer -load_pins u_pad_link_clk_o/c2p -buffer_cell sg13g2_dlygate4sd3_1 \
+# hold). A delay cell ahead of the clock pad moves the clock towards the middle of the window: of the delay
+# cells, the one that leaves the most of the smaller of the outputs' setup and hold slacks, before any hold
+# repair, since the port flops' latency moves with the island's chains.
+set_propagated_clock [all_clocks]
+set link_clock_delay [insert_buffer -load_pins u_pad_link_clk_o/c2p -buffer_cell sg13g2_dlygate4sd1_1 \
     -buffer_name link_clock_delay -net_name link_clock_delayed]
+set link_outputs [get_ports {link_data_o[*] link_frame_o}]
+set best_margin -1.0e9
+foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+    replace_cell $link_clock_delay $master
+    estimate_parasitics -placement
+    set setup [tcl::mathfunc::min {*}[lmap port $link_outputs { get_property $port slack_max }]]
+    set hold [tcl::mathfunc::min {*}[lmap port $link_outputs { get_property $port slack_min }]]
+    puts [format "clock: %s ahead of the link clock pad leaves %.3f ns of setup and %.3f ns of hold at the outputs" \
+        $master $setup $hold]
+    if {min($setup, $hold) > $best_margin} { set best_margin [expr {min($setup, $hold)}]; set best_master $master }
+}
+replace_cell $link_clock_delay $best_master
 set_dont_touch $link_clock_delay
-puts "clock: [get_full_name $link_clock_delay] ahead of the link clock pad"
+puts "clock: [get_full_name $link_clock_delay] ($best_master) ahead of the link clock pad"
