@@ -6,20 +6,20 @@ ixora_tdc,bench_link_mhits_per_s,12.5
 ixora_tdc,bench_sustained_from_ns,69513
 ixora_tdc,bench_sustained_to_ns,169516
 ixora_tdc,bench_workload_mhits_per_s,11.96
-ixora_tdc,cell_area_um2,106052
+ixora_tdc,cell_area_um2,104685
 ixora_tdc,core_area_um2,5.18452e+06
 ixora_tdc,die_area_um2,9.18031e+06
-ixora_tdc,excepted_endpoints,3936
+ixora_tdc,excepted_endpoints,3932
 ixora_tdc,exceptions,30
-ixora_tdc,hold_slack_ns,0.112524
+ixora_tdc,hold_slack_ns,0.08651
 ixora_tdc,max_delays_ns,87.353
 ixora_tdc,multicycles,2
 ixora_tdc,period_ns,6.451
-ixora_tdc,power_mw,38.696
-ixora_tdc,setup_slack_ns,0.509683
-ixora_tdc,synth_cells,4017
-ixora_tdc,timed_endpoints,5201
-ixora_tdc,wire_length_um,524327
+ixora_tdc,power_mw,32.4166
+ixora_tdc,setup_slack_ns,0.374413
+ixora_tdc,synth_cells,3999
+ixora_tdc,timed_endpoints,5193
+ixora_tdc,wire_length_um,515321
 ixora_tdc_eco,bench_cycles,53852
 ixora_tdc_eco,bench_idle_from_ns,22533
 ixora_tdc_eco,bench_idle_to_ns,42533
