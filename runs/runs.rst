@@ -9,7 +9,7 @@ explains each run is named in the last column.
 
 The RTL of releases 1.1 to 1.4 is that of commit 9faad52, the last change that
 a failing run called for then (the spectrum lane select that the mutation
-analysis read differently); releases 2.0 and 2.1 change it, as their records
+analysis read differently); releases 2.0, 2.1 and 2.2 change it, as their records
 say. From 9faad52 on CI also runs coverage, and the flow goes through detailed
 routing at both levels.
 
@@ -767,3 +767,63 @@ routing at both levels.
      - 0
      - ci: every step passed, DEFs equal to the working checkout's
      - release_2_1
+   * - release 2.2 first layout (1c11073)
+     - ixora_tdc
+     - final
+     - +0.364
+     - 0
+     - +0.317 / +0.078
+     - 312 crowded edges
+     - --
+     - column 63.45%, skew 0.675 ns
+     - release_2_2
+   * - release 2.2 sign-off, first layout (1c11073)
+     - ixora_tdc
+     - sign-off
+     - --
+     - --
+     - --
+     - --
+     - --
+     - FAIL clocks: link port flops 0.523 ns from their mean, over 0.5; stopped after lvs
+     - release_2_2
+   * - release 2.2 trial, port flops on a fitted chain
+     - ixora_tdc
+     - final
+     - +0.099
+     - 0
+     - +0.319 / +0.070
+     - 313 crowded edges
+     - --
+     - link setup +0.104 ns behind the hold repair's delay cells
+     - release_2_2
+   * - release 2.2 final layout (48c56a3)
+     - ixora_tdc
+     - final
+     - +0.346
+     - 0
+     - +0.332 / +0.071
+     - 314 crowded edges
+     - 0
+     - column 63.71%, skew 0.577 ns
+     - release_2_2
+   * - release 2.2 sign-off --record (48c56a3)
+     - ixora_tdc
+     - sign-off
+     - +0.374
+     - 0
+     - +0.338 / +0.087
+     - --
+     - 0 / 0
+     - SIGNOFF FAIL on levels alone (partition report older than the top's RTL), 29 checks passed, figures recorded
+     - release_2_2
+   * - release 2.2 --release (a36ee8d)
+     - tdc_part
+     - sign-off
+     - +0.284
+     - 0
+     - +0.263 / +0.097
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 29 checks, record included
+     - release_2_2
