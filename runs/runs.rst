@@ -827,3 +827,23 @@ routing at both levels.
      - 0 / 0
      - SIGNOFF PASS, 29 checks, record included
      - release_2_2
+   * - release 2.2 sign-off (e3fa7a3)
+     - ixora_tdc
+     - sign-off
+     - +0.374
+     - 0
+     - +0.338 / +0.087
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 31 checks, record included
+     - release_2_2
+   * - release 2.2 CI, clean clone (e3fa7a3)
+     - tdc_part, ixora_tdc
+     - final
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - ci: every step passed, DEFs equal to the working checkout's
+     - release_2_2
