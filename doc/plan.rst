@@ -621,10 +621,10 @@ die area                     9.180 mm2                 under the 9.3 mm2 goal, 2
 The column's width is set so that the top's cells fill 62% +-2 of its rows,
 which are measured between the readout SRAMs' halos and the partitions' halos.
 The island's cells are counted apart, since they sit in the channel. At 260 um
-the rows were 59.81% full in release 2.0. At 258 um they are 60.59% full
-(89,865 um2 of placed cells over 148,316 um2 of rows), and the global route
-leaves 225 crowded gcell edges at the column's mouth, which the detailed router
-clears with no violation (Top layout). The channels and the inset hold rows
+the rows were 59.81% full in release 2.0. At 258 um they are 63.71% full
+(94,496 um2 of placed cells over 148,316 um2 of rows), and the global route
+leaves 314 crowded gcell edges, which the detailed router clears with no
+violation (Top layout). The channels and the inset hold rows
 too, for the island, the repeaters of the pad wires and a few cells of the top,
 which are reported apart.
 
@@ -714,8 +714,8 @@ The chip-wide skew also holds in ``shift``, where the link and SPI domains run
 on the core clock. Their sinks, the link island's among them, must then lie
 within the same 0.8 ns as the core domain's registers, so the island's ungated
 branch keeps the latency at which the tree builder balanced it against the
-link root gate's branch (Clocking for idle power). The figures of release 2.0
-are given in Layout, Targets.
+link root gate's branch (Clocking for idle power). The present figures are
+given in Layout, Targets.
 
 Restart
 ^^^^^^^
@@ -798,27 +798,28 @@ at the typical corner, replaces the estimate. SRAM power is left out, because
 the target counts standard cells and the kit's SRAM views give no leakage.
 
 ========================================= ================= =================
-Standard-cell power (mW)                  Release 2.1       Release 1.3
+Standard-cell power (mW)                  Release 2.2       Release 1.3
 ========================================= ================= =================
-chip, idle / sustained                    2.802 / 19.136    2.802 / 17.702
-chip, idle against sustained              14.6%             15.8%
+chip, idle / sustained                    2.672 / 19.023    2.802 / 17.702
+chip, idle against sustained              14.0%             15.8%
 partition ``u_part0``, idle / sustained   0.508 / 4.684     0.504 / 4.333
 partition, idle against sustained         10.8%             11.6%
 idle: partitions' ungated trees           0.743             0.733
 idle: partitions' ungated sinks           1.052             1.052
-idle: top core trunk, tree                0.412             0.353
-idle: top core trunk, sinks               0.178             0.161
-idle: link trunk to the root gate         0.170             0.292
+idle: top core trunk, tree                0.371             0.353
+idle: top core trunk, sinks               0.169             0.161
+idle: link trunk to the root gate         0.115             0.292
 idle: link root and gated branches        0.000             no root gate
 ========================================= ================= =================
 
-The chip meets the 15% limit. Against release 1.3 the link's root gate took
-0.122 mW out of idle, and the top trunk's tree gained 0.059 mW, part of it the
-core clock's wire to the link test gate at the east end (Clocking for idle
-power). Sustained power is 1.43 mW above release 1.3's, most of it in the
+The chip meets the 15% limit. Against release 1.3 the link trunk draws 0.177
+mW less in idle, since the link's root gate stops the gated branches, and the
+top trunk's tree 0.018 mW more, part of it the core clock's wire to the link
+test gate at the east end (Clocking for idle power). Sustained power is 1.32 mW above release 1.3's, most of it in the
 partitions' root branch (12.301 mW over the four, of which its clock tree
-takes 5.785 mW). The ratio moves with the layout by about half a point: the
-first layout of release 2.1's RTL read 15.1%.
+takes 5.785 mW). The ratio moves with the layout by about half a point: two
+layouts of release 2.1's RTL read 15.1% and 14.6%, two of release 2.2's 14.1%
+and 14.0%.
 
 The sustained standard-cell power was estimated before synthesis at about
 0.08 W (0.014 W/mm2 over the core). The grid is sized for 0.05 W/mm2, about
@@ -1082,32 +1083,32 @@ modes for hold repair        func               func, shift
 ============================ ================== ==================
 
 The chip's core counts the partitions as placed cells and reads 92% full, which
-is why its repairs may fill it to 96%. On release 2.1 neither level's ECO had
+is why its repairs may fill it to 96%. On release 2.2 neither level's ECO had
 anything to repair.
 
 Targets
 ^^^^^^^
 
 ================================ ======================== ==========================
-Item                             Target                   Release 2.1
+Item                             Target                   Release 2.2
 ================================ ======================== ==========================
 partition rows filled            62% +-2                  63.45%
-column rows filled, island apart 62% +-2                  60.59%
-crowded gcell edges, chip        at most 500              225, 0 violations after
+column rows filled, island apart 62% +-2                  63.71%
+crowded gcell edges, chip        at most 500              314, 0 violations after
                                                           detailed routing
 die area                         9.3 mm2 (7 mm2 in the    9.180 mm2, a listed miss
                                  requirements)            against 7 mm2
 partition setup, hold (routed)   0 ns or more             +0.39 ns slow,
                                                           +0.10 ns fast
 partition setup, hold (sign-off) 0 ns or more             +0.284 ns, +0.097 ns
-chip setup, flat, func slow      0 ns or more             +0.097 ns
-chip hold, flat, fast            0 ns or more             +0.098 ns in both modes
+chip setup, flat, func slow      0 ns or more             +0.106 ns
+chip hold, flat, fast            0 ns or more             +0.093 ns in both modes
 partition skew                   0.6 ns                   0.422 ns
-chip-wide skew                   0.8 ns                   0.650 ns in shift at slow,
-                                                          0.315 ns at fast
-insertion delay                  5.9 ns                   4.633 ns at most
+chip-wide skew                   0.8 ns                   0.577 ns in shift at slow,
+                                                          0.289 ns at fast
+insertion delay                  5.9 ns                   4.590 ns at most
 SRAM clock lead                  0 to 0.4 ns              0.202 ns
-idle against sustained power     15% at most              14.6%
+idle against sustained power     15% at most              14.0%
 ================================ ======================== ==========================
 
 Changes from the architecture
