@@ -1,3 +1,8 @@
+localparam real PERIOD_NS = 6.451;
+localparam real LINK_HALF_NS = 5.0;
+localparam real SCK_HALF_NS = 25.0;
+localparam bit [15:0] DESIGN_ID = 16'h1dc0;
+
 logic        clk_core = 0;
 logic        clk_link = 0;
 logic        rst_n = 0;
@@ -28,3 +33,5 @@ ixora_tdc dut (
     .scan_in_i    (4'd0),
     .scan_out_o   (scan_out)
 );
+
+always #(PERIOD_NS / 2.0) clk_core = ~clk_core;

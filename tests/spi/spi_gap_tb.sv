@@ -8,10 +8,6 @@ module spi_gap_tb;
     import ixora_model_pkg::REG_T0;
     import ixora_model_pkg::part_address;
 
-    localparam real PERIOD_NS = 6.451;
-    localparam real LINK_HALF_NS = 5.0;
-    localparam real SCK_HALF_NS = 25.0;
-    localparam bit [15:0] DESIGN_ID = 16'h1dc0;
     localparam bit [15:0] FIT_MIN_RESET = 16'd16384;
 
     // MISO reaches the master 11 ns after the RTL moves it, which covers the core clock's insertion delay and
@@ -35,7 +31,6 @@ module spi_gap_tb;
     realtime select_rise_at = -1.0e6;
     bit [31:0] expected = 32'd0;
 
-    always #(PERIOD_NS / 2.0) clk_core = ~clk_core;
     always #(LINK_HALF_NS) clk_link = ~clk_link;
 
     // miso at the master

@@ -6,10 +6,6 @@ module status_stop_tb;
     import ixora_model_pkg::ADDR_ID;
     import ixora_model_pkg::ADDR_STATUS;
 
-    localparam real PERIOD_NS = 6.451;
-    localparam real LINK_HALF_NS = 5.0;
-    localparam real SCK_HALF_NS = 25.0;
-    localparam bit [15:0] DESIGN_ID = 16'h1dc0;
     localparam int LINK_STOP_BIT = 6;
     localparam int STARTS = 4;
     localparam int STEPS = 49;
@@ -42,7 +38,6 @@ module status_stop_tb;
     realtime select_rise_at = -1.0e6;
     bit [14:0] previous_address;
 
-    always #(PERIOD_NS / 2.0) clk_core = ~clk_core;
 
     // link clock; clearing link_running holds it low from the next falling edge
     always begin
