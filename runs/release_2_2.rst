@@ -5,8 +5,9 @@ Release 2.2 is release 2.1 with one fault of the top's RTL mended, and the chip
 laid out again from synthesis in release 2.1's die. The partition does not
 change: its netlist, layout and final DEF (MD5 5de4760e...) are those of
 release 2.1, and its sign-off at 0e437d7 stands. The chip's layout below is
-that of commit 48c56a3; the commits after it change documents, run records and
-the generated pictures and data sheet.
+that of commit 48c56a3; the commits after it change documents, run records, the
+pending list, the unit benches' shared include and the generated pictures and
+data sheet.
 
 A link stop lost under a STATUS read
 ------------------------------------
@@ -61,7 +62,7 @@ longer chain this time (10 cells, 4.379 ns, against 8 and 3.940 ns in release
 placement and 0.523 ns late once routed (0.030 ns at placement in release 2.1).
 The inverters now hang on a delay chain of their own from the island's root,
 fitted to the mean arrival of the link's registers (or on the root itself,
-where that lies nearer): 0.074 ns at placement, 0.15 ns in sign-off's timing
+where that lies nearer): 0.074 ns at placement, 0.167 ns in sign-off's timing
 (2.532 against a mean of 2.365 ns).
 
 That moved the port flops 0.38 ns earlier against the forwarded clock, whose
@@ -82,9 +83,10 @@ dlygate4sd3        0.860 ns        0.051 ns
 
 =================================== ============== ============== ==============
 Chip layout                         first          second         final
-                                    (1c11073)      (port chain)   (48c56a3)
+                                    (1c11073)      (trial, not    (48c56a3)
+                                                   committed)
 =================================== ============== ============== ==============
-port flops from the link's mean     0.523 ns       --             0.15 ns
+port flops from the link's mean     0.523 ns       --             0.167 ns
 flow's setup at slow, final         +0.490 ns      +0.104 ns      +0.357 ns
 flow's hold at fast, final          +0.112 ns      +0.090 ns      +0.093 ns
 link window at slow (data)          --             --             -1.09 to +1.06
@@ -166,7 +168,12 @@ alone 26 of 30 (86.7%) and 13 of 20 (65%).
 Project checks
 --------------
 
-On the final chip layout of 48c56a3, with the partition's of release 2.1:
+On the final chip layout of 48c56a3, with the partition's of release 2.1. The
+chip's checks, the flat timing and clock trees, ``make sim-checks`` and the pin
+timing data sheet ran at 48c56a3; the partition's own flow, floorplan, ECO
+report, clock tree, equivalence and register trace ran at 6c0af8e, whose
+partition inputs are those of 48c56a3. The SPI gap and ``STATUS`` stop benches
+ran again at 6ca1bdf, after their shared include grew, with the same verdicts.
 
 ================================= ========================================================
 Check                             Result
