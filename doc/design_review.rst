@@ -730,7 +730,7 @@ row R68 one of release 2.1's.
        16 tubes pulsing every 40 cycles lose 8% of their pulses to
        ``DROPPED``.
      - serious
-     - 8 word credits and slots, 12 code credits and slots, and each spectra
+     - 7 word credits and slots, 12 code credits and slots, and each spectra
        bank in alternate cycles, with a bypass of its last write (Plan,
        Correction, spectra and out).
      - the correction bench ``make sim-correction`` at depths 3, 8, 12 and 16,

@@ -147,7 +147,7 @@ In C5 the bin is ``floor(d * 125 / 248)`` for ``d`` below 254, computed as
 trigger match and the half-width bins 62 and 124 are given in Interface,
 Spectra.
 
-C1 issues an edge only against a free slot in the out queue (8 words) and in
+C1 issues an edge only against a free slot in the out queue (7 words) and in
 the spectra queue (12 increments). The slots are taken at issue and given back
 when the word leaves the queue, or at once for an edge that makes no word or no
 increment, so neither queue ever holds C5. A trailing edge keeps its out slot
