@@ -36,6 +36,14 @@ module top_regfile (
 
     localparam logic [15:0] DESIGN_ID = 16'h1DC0;
 
+    // the top's register addresses (Interface, Registers), bit 14 low
+    localparam logic [13:0] REG_ID        = 14'h0000;
+    localparam logic [13:0] REG_CONTROL   = 14'h0001;
+    localparam logic [13:0] REG_STATUS    = 14'h0002;
+    localparam logic [13:0] REG_FIT_MIN   = 14'h0003;
+    localparam logic [13:0] REG_FIT_COUNT = 14'h0004;
+    localparam logic [13:0] REG_FIT_TUBE  = 14'h0005;
+
     logic             gated_clk;
     logic             toggle_sync;
     logic             cs_n_sync;
@@ -97,13 +105,13 @@ module top_regfile (
 
     always_comb begin
         case (cmd_address_q[13:0])
-            14'h0000: top_read_data = DESIGN_ID;
-            14'h0001: top_read_data = {11'd0, control_q};
-            14'h0002: top_read_data = status;
-            14'h0003: top_read_data = fit_min_q;
-            14'h0004: top_read_data = fit_count;
-            14'h0005: top_read_data = {10'd0, fit_tube};
-            default:  top_read_data = 16'd0;
+            REG_ID:        top_read_data = DESIGN_ID;
+            REG_CONTROL:   top_read_data = {11'd0, control_q};
+            REG_STATUS:    top_read_data = status;
+            REG_FIT_MIN:   top_read_data = fit_min_q;
+            REG_FIT_COUNT: top_read_data = fit_count;
+            REG_FIT_TUBE:  top_read_data = {10'd0, fit_tube};
+            default:       top_read_data = 16'd0;
         endcase
     end
 
@@ -161,10 +169,10 @@ module top_regfile (
             if (start_q & top_access) begin
                 result_q <= cmd_write_q ? cmd_data_q : top_read_data;
                 done_q <= 1'b1;
-                if (cmd_write_q && cmd_address_q[13:0] == 14'h0001) begin
+                if (cmd_write_q && cmd_address_q[13:0] == REG_CONTROL) begin
                     control_q <= cmd_data_q[4:0];
                 end
-                if (cmd_write_q && cmd_address_q[13:0] == 14'h0003) begin
+                if (cmd_write_q && cmd_address_q[13:0] == REG_FIT_MIN) begin
                     fit_min_q <= cmd_data_q;
                 end
             end
@@ -192,7 +200,7 @@ module top_regfile (
     assign fit_min = fit_min_q;
     // a read of STATUS clears the stop flag on the edge that takes STATUS into the result, where a stop flagged on
     // the same edge wins, so that a stop is reported by this read or by the next
-    assign stop_seen_clear = start_q & top_access & !cmd_write_q & (cmd_address_q[13:0] == 14'h0002);
+    assign stop_seen_clear = start_q & top_access & !cmd_write_q & (cmd_address_q[13:0] == REG_STATUS);
 
     // partition register ports, spi first when both wait
     for (genvar part = 0; part < 4; part++) begin : g_port
