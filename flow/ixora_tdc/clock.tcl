@@ -211,11 +211,9 @@ if {[llength $port_inverters]} {
     fit_hub link_port $link_root $port_hub [lmap pin $port_pins { list $pin 0 }] [expr {[rising_mean] + $half}] \
         0.075 $x $y
     if {$root_offset < [port_offset]} {
+        # the hub, left to the chain's last cell alone, goes with the chain
         connect_inverters $link_root
-        set last [lindex [lsearch -all -inline -glob [lmap inst $::ungated_cells { $inst getName }] link_port_delay_*] end]
-        [[$block findInst $last] findITerm X] disconnect
         destroy_chain link_port
-        odb::dbNet_destroy $port_hub
         set port_net $link_root
     } else {
         set_dont_touch [get_cells link_port_delay_*]
