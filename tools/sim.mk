@@ -211,7 +211,7 @@ sim-spectra:
 
 sim-mask:
 	@mkdir -p $(UNITS_WORK)
-	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(MASK_TB) \
+	@$(SIM_RUN) tb/cells/kit_cells.sv $(SIM_SRAMS) $(unit_part_rtl) $(UNIT_MODEL) $(MASK_TB) \
 		--top mask_tb > $(UNITS_WORK)/mask.log 2>&1; $(call sim_verdict,$(UNITS_WORK)/mask.log,MASK,MASK PASS)
 
 sim-link:
