@@ -3,10 +3,11 @@ module mask_tb;
     timeunit 1ns;
     timeprecision 1ps;
 
+    import ixora_model_pkg::REG_PSTATUS;
+    import ixora_model_pkg::REG_TUBE_MASK;
+    import ixora_model_pkg::REG_DROPPED;
+
     localparam real HALF_NS = 3.2255;
-    localparam bit [11:0] REG_STATUS = 12'h113;
-    localparam bit [11:0] REG_TUBE_MASK = 12'h115;
-    localparam bit [11:0] REG_DROPPED = 12'h120;
 
     logic        clk = 0;
     logic        rst_n = 0;
@@ -83,29 +84,11 @@ module mask_tb;
         end
     end
 
-    task automatic cycles(int count);
-        repeat (count) @(negedge clk);
-    endtask
-
-    task automatic access(bit write, bit [11:0] address, bit [15:0] data, output bit [15:0] read_data);
-        @(negedge clk);
-        reg_req <= 1'b1;
-        reg_we <= write;
-        reg_addr <= address;
-        reg_wdata <= data;
-        do @(negedge clk); while (reg_ack !== 1'b1);
-        read_data = reg_rdata;
-        reg_req <= 1'b0;
-    endtask
-
-    task automatic write(bit [11:0] address, bit [15:0] data);
-        bit [15:0] ignored;
-        access(1'b1, address, data, ignored);
-    endtask
+    `include "../part_register.svh"
 
     task automatic check_read(bit [11:0] address, bit [15:0] expected, string what);
         bit [15:0] value;
-        access(1'b0, address, 16'd0, value);
+        read(address, value);
         if (value !== expected) fail($sformatf("%s: register %03h reads %04h, expected %04h", what, address, value, expected));
     endtask
 
@@ -220,7 +203,7 @@ module mask_tb;
         check_words(2, 1, 100.0, "every tube masked");
 
         write_mask(16'h0000);
-        access(1'b0, REG_STATUS, 16'd0, value);
+        read(REG_PSTATUS, value);
         if (value[2] !== 1'b1) fail($sformatf("STATUS %04h, expected the run bit", value));
 
         if (errors == 0) $display("MASK PASS");

@@ -86,9 +86,7 @@ module reset_edge_tb;
         end
     end
 
-    task automatic cycles(int count);
-        repeat (count) @(negedge clk);
-    endtask
+    `include "../part_register.svh"
 
     // Pins change a fixed time after a counted clock edge, so that an edge is first sampled at the next one.
     // Delays add up from the edge count rather than from absolute time, because the half period is rounded
@@ -101,26 +99,6 @@ module reset_edge_tb;
     function automatic int next_rise(int after);
         return after + 1 + (after % 2);
     endfunction
-
-    task automatic access(bit write, bit [11:0] address, bit [15:0] data, output bit [15:0] read_data);
-        @(negedge clk);
-        reg_req <= 1'b1;
-        reg_we <= write;
-        reg_addr <= address;
-        reg_wdata <= data;
-        do @(negedge clk); while (reg_ack !== 1'b1);
-        read_data = reg_rdata;
-        reg_req <= 1'b0;
-    endtask
-
-    task automatic write(bit [11:0] address, bit [15:0] data);
-        bit [15:0] ignored;
-        access(1'b1, address, data, ignored);
-    endtask
-
-    task automatic read(bit [11:0] address, output bit [15:0] value);
-        access(1'b0, address, 16'd0, value);
-    endtask
 
     task automatic read_bins(int t, output int counts[128]);
         bit [15:0] value;
