@@ -35,14 +35,15 @@ set upper_blocked [expr {($wide_width + $macro_halo) * [rows_over [expr {$sram_h
 set row_area [expr {$cell_area * $placement_growth / $utilization}]
 set core_height [expr {($row_area + $lower_blocked + $upper_blocked) / $core_width}]
 set core_rows [expr {int(ceil($core_height / $row_height - 1e-6))}]
-set core_height [expr {min($core_rows, $core_rows_max) * $row_height}]
+set kept_rows [expr {min($core_rows, $core_rows_max)}]
+set core_height [expr {$kept_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $row_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $row_height [expr {$core_margin + $core_width}] [expr {$row_height + $core_height}]]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, synthesized cells %.0f um2, rows planned %.0f um2 (%d rows, %d kept)" \
-    $die_width $die_height $core_width $core_height $cell_area $row_area $core_rows [expr {min($core_rows, $core_rows_max)}]]
+    $die_width $die_height $core_width $core_height $cell_area $row_area $core_rows $kept_rows]
 
 # tracks
 # The kit's own pitches miss the cells' grid. Tracks at 0.48 um across and 0.42 um along the rows fit it.
