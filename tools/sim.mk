@@ -176,7 +176,7 @@ sim-hold: $(POWER_WORK)/idle.saif scripts/hold_activity.tcl scripts/power_window
 # at one partition, with its clock gates watched, the link's root gate with the readout buffer, serializer,
 # monitor and island on independent clocks, the correction rate at four buffer depths, pins held high over a
 # partition's reset, the SPI reply's bit 31 after the shortest select gap, and STATUS[6] after a link stop that
-# ends just before a STATUS read; UNIT_RTL may name a changed copy of rtl/ for the last four
+# ends just before a STATUS read; UNIT_RTL may name a changed copy of rtl/ for the mask bench and the last four
 UNITS_WORK ?= $(SIM_WORK)/units
 FITTER_TB ?= tests/fitter/fitter_tb.sv
 FITTER_FIT_MIN ?= 16384
