@@ -682,7 +682,8 @@ row R68 one of release 2.1's.
        power is estimated, not simulated. From release 2.0 the mask joins
        every tube's wake terms ahead of the gates' OR trees, and the unit
        bench ``make sim-mask`` fails if a masked tube opens a gate outside
-       its realign cycle.
+       its realign cycle; its fault cases without the realign and with the
+       mask read back as 0.
    * - R61. The link domain's root gate stops the link monitor's heartbeat
      - After reset no word is written, so the gate stays closed and a
        heartbeat flop behind it stops while ``clk_link_i`` runs. Nine core

@@ -8,7 +8,7 @@ build=${BUILD:-build}
 work=${FAULT_WORK:-$build/simchecks/faults}
 netlist=${SIM_PART_NETLIST:-$build/tdc_part/final.v}
 cases=tests/cases/sim_faults
-checks=${SIM_CHECKS:-sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-correction sim-reset-edge sim-spi-gap sim-status-stop sim-bench sim-restart}
+checks=${SIM_CHECKS:-sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra sim-mask sim-correction sim-reset-edge sim-spi-gap sim-status-stop sim-restart sim-bench}
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -35,7 +35,7 @@ clean() {
     shift
     if run "$log" "$@"; then
         verdict=PASS
-    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FITTER FAIL|SPECTRA FAIL|CORRECTION FAIL|RESET_EDGE FAIL|SPI_GAP FAIL|STATUS_STOP FAIL|BENCH FAIL|RESTART FAIL|FAIL .*chains not stitched)' "$log"; then
+    elif grep -Eq '^(SCAN FAIL|XPROP FAIL|power FAIL|FITTER FAIL|SPECTRA FAIL|MASK FAIL|CORRECTION FAIL|RESET_EDGE FAIL|SPI_GAP FAIL|STATUS_STOP FAIL|BENCH FAIL|RESTART FAIL|FAIL .*chains not stitched)' "$log"; then
         verdict="FAIL (finding)"
     else
         verdict="no verdict"
@@ -45,9 +45,8 @@ clean() {
     grep -E '^(FAIL|.*ERROR)' "$log" | head -5 | sed 's/^/    /'
 }
 
-for check in sim-scan-tdc_part sim-scan-ixora_tdc sim-xprop-rtl sim-xprop-netlist sim-power sim-fitter sim-spectra \
-    sim-correction sim-reset-edge sim-spi-gap sim-status-stop sim-restart; do
-    selected $check && clean "$work/clean_$check.log" $check
+for check in $checks; do
+    [ $check = sim-bench ] || clean "$work/clean_$check.log" $check
 done
 if selected sim-bench; then
     for bench_run in $(cat $cases/bench_*.run | sort -u | tr ' ' ','); do
