@@ -40,6 +40,7 @@ module tdc_spectra (
     logic        clear_all;
     logic [7:0]  clear_word;
     logic        clear_last;
+    logic        head_in_range;
     logic        head_valid;
     logic [3:0]  head_tube;
     logic [7:0]  head_code;
@@ -64,6 +65,7 @@ module tdc_spectra (
     logic [7:0]  s3_address;
     logic [1:0]  s3_lane;
     logic        s3_write;
+    logic [1:0]  s3_bank_write;
     logic [1:0]  bank_write;
     logic [1:0]  bypass_valid;
     logic [1:0]  bypass_whole;
@@ -80,9 +82,10 @@ module tdc_spectra (
     // spectra queue
     // The pointers never pass the last slot, but a read past it is given as an empty slot, so that the logic is
     // defined in every state and the netlist can be proved against it from any start.
-    assign head_valid = (read_index < 4'(CODE_SLOTS)) && queue_valid[read_index];
-    assign head_tube = (read_index < 4'(CODE_SLOTS)) ? queue_tube[read_index] : 4'd0;
-    assign head_code = (read_index < 4'(CODE_SLOTS)) ? queue_code[read_index] : 8'd0;
+    assign head_in_range = read_index < 4'(CODE_SLOTS);
+    assign head_valid = head_in_range && queue_valid[read_index];
+    assign head_tube = head_in_range ? queue_tube[read_index] : 4'd0;
+    assign head_code = head_in_range ? queue_code[read_index] : 8'd0;
     assign code_released = issue_queue;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -179,6 +182,10 @@ module tdc_spectra (
 
     // read, wait, modify, write
     assign s3_write = s3_valid && s3_kind != KIND_READ;
+    // the banks that the write in the third stage reaches
+    for (genvar b = 0; b < 2; b++) begin : g_write
+        assign s3_bank_write[b] = s3_write && (s3_both || s3_bank == 1'(b));
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -197,9 +204,9 @@ module tdc_spectra (
             s1_both <= issue_clear & clear_all;
             s2_both <= s1_both;
             s3_both <= s2_both;
+            bank_write <= s3_bank_write;
             for (int b = 0; b < 2; b++) begin
-                bank_write[b] <= s3_write && (s3_both || s3_bank == 1'(b));
-                if (s3_write && (s3_both || s3_bank == 1'(b))) begin
+                if (s3_bank_write[b]) begin
                     bypass_valid[b] <= 1'b1;
                 end
             end
@@ -255,7 +262,7 @@ module tdc_spectra (
 
     always_ff @(posedge clk) begin
         for (int b = 0; b < 2; b++) begin
-            if (s3_write && (s3_both || s3_bank == 1'(b))) begin
+            if (s3_bank_write[b]) begin
                 bypass_whole[b] <= s3_kind == KIND_CLEAR;
                 bypass_address[b] <= s3_address;
                 bypass_lane[b] <= s3_lane;
