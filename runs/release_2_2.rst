@@ -7,7 +7,7 @@ change: its netlist, layout and final DEF (MD5 5de4760e...) are those of
 release 2.1, and its sign-off at 0e437d7 stands. The chip's layout below is
 that of commit 48c56a3; the commits after it change documents, run records, the
 pending list, the unit benches' shared include and the generated pictures and
-data sheet.
+data sheet, and fold repeated code with the same netlists and layouts (below).
 
 A link stop lost under a STATUS read
 ------------------------------------
@@ -204,6 +204,89 @@ The column holds 63.71% against 60.59% in release 2.1 for about the same cells
 (104,686 against 106,051 um2 placed in the chip in all): the placer put 533
 cells (10,190 um2) outside the column, against 875 (16,186 um2).
 
+After the release: repeated code folded
+---------------------------------------
+
+A read of the change since release 2.1 found code written more than once; the
+partition's spectra conditions, its floorplan's row count and the mask and
+reset-edge benches' register tasks were found in release 2.1's change and
+left then. Each is now written once:
+
+- ``top_regfile``: the six top register addresses are named once
+  (``REG_ID`` to ``REG_FIT_TUBE``) and the read multiplexer, the ``CONTROL``
+  and ``FIT_MIN`` writes and the ``STATUS`` clear use the names (bd0c318).
+- ``tdc_spectra``: the queue head's range test and the banks written by the
+  third stage are each computed once, in place of three copies each (ac36caf).
+- The chip's clock stage: where the port flops' inverters go back to the
+  island's root, ``destroy_chain`` alone removes the chain and its hub, in
+  place of a repeat of ``fit_hub``'s teardown (b00066f). The branch does not
+  run in this layout; a scratch run with it forced completed and left no
+  ``link_port`` cell or net in the clock stage's DEF.
+- The partition's floorplan computes the kept row count once (0603630).
+- The partition register port's tasks stand once in
+  ``tests/part_register.svh`` for the mask and reset-edge benches, and the mask
+  bench imports its register addresses from the model package (cea6d52).
+- ``make test-sim-checks`` takes its clean runs from its list of checks, and
+  the mask bench joins it with two fault cases, both caught (5542947).
+
+Synthesis gives the same netlists as before (``tdc_part`` MD5 d0b25686...,
+``ixora_tdc`` dcbf36b8...), the floorplan and clock stages the same DEFs,
+and the final DEFs are release 2.2's (``tdc_part`` 5de4760e...,
+``ixora_tdc`` a7579c10...), so the layouts, pictures and layout figures above
+stand. At ac36caf: equivalence of both final netlists to the RTL (816 and 973
+points), the register trace (413 of 413), ``make sim-units``, ``make
+test-sim-checks`` (every clean run passes, every fault case caught) and ``make
+test-equiv`` pass.
+
+Sign-off at ac36caf, the layouts as above:
+
+- ``signoff run signoff/tdc_part.toml --release -j 8``, 17 minutes: SIGNOFF
+  PASS, 29 checks, record included, with the same figures (setup +0.284 ns,
+  hold +0.263 and +0.097 ns, IR 0.020%, lines 100%, branches 98.7%, mutants
+  93.3% and 90%). One drawn mutant moved with the spectra unit's text (``s3_bank
+  == 1'(b)`` stuck at 1 gave way to ``bank_write[1]`` inverted), both caught;
+  the other 49 and every verdict are as at a36ee8d.
+- ``signoff run signoff/ixora_tdc.toml --only mutants -j 6 --out
+  build/so_chip_mut``, run beside it as an early look at the chip's draw after
+  the top's RTL change: PASS, the same counts as before.
+- ``signoff run signoff/ixora_tdc.toml -j 11``, 44 minutes: SIGNOFF PASS, 31
+  checks, record and levels included, with the same figures (setup +0.374 ns,
+  hold +0.338 and +0.087 ns, IR 0.60%, the link's port flops 0.167 ns from
+  their mean, lines 99.1%, branches 97.8%, mutants 90% and 70% with the extra
+  bench, 86.7% and 65% with the locked bench alone, six control survivors).
+
+``signoff run signoff/ixora_tdc.toml -j 11`` at ac36caf::
+
+    PASS  slack        48 of 48 items passed, 52 s
+    PASS  clocks       16 of 16 items passed, 64 s
+    PASS  gatesim      24 of 24 items passed, 371 s
+    PASS  coverage     3 of 3 items passed, 581 s
+    PASS  ir           2 of 2 items passed, 583 s
+    PASS  lvs          26 of 26 items passed, 698 s
+    PASS  mutants      2 of 2 items passed, 1134 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 65.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 2528 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ixora_tdc: 31 passed; not applicable: frozen, rebuilt, faults
+
+``signoff run signoff/tdc_part.toml --release -j 8`` at ac36caf::
+
+    PASS  slack        39 of 39 items passed, 282 s
+    PASS  lvs          11 of 11 items passed, 417 s
+    PASS  coverage     3 of 3 items passed, 500 s
+    PASS  drc          3 of 3 items passed, 585 s
+    PASS  ir           2 of 2 items passed, 676 s
+    PASS  gatesim      24 of 24 items passed, 895 s
+    PASS  mutants      2 of 2 items passed, 1023 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS tdc_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+``.ci/run`` in a clean clone of ac36caf with an empty build folder and HOME:
+``ci: every step passed``, 33 minutes; the final DEFs' MD5 sums equal the
+working checkout's (``tdc_part`` 5de4760e..., ``ixora_tdc`` a7579c10...).
+
 Failed or not checked
 ---------------------
 
@@ -217,3 +300,7 @@ Failed or not checked
 - The estimate of the port flops' latency at placement differed from sign-off's
   by 0.23 ns on the first layout; the fit aims at the mean, so the port flops
   keep about 0.35 ns of the 0.5 ns that sign-off allows.
+- ``make test-sim-checks`` has no fault case for the link island's bench
+  (``make sim-link``), which was seen to fail on broken copies only by hand in
+  release 2.0, and its pattern of failure lines names each check once more
+  besides its list of checks.

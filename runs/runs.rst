@@ -847,3 +847,33 @@ routing at both levels.
      - 0
      - ci: every step passed, DEFs equal to the working checkout's
      - release_2_2
+   * - after 2.2, --release (ac36caf)
+     - tdc_part
+     - sign-off
+     - +0.284
+     - 0
+     - +0.263 / +0.097
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 29 checks, record included; same netlist and DEF
+     - release_2_2
+   * - after 2.2, sign-off (ac36caf)
+     - ixora_tdc
+     - sign-off
+     - +0.374
+     - 0
+     - +0.338 / +0.087
+     - --
+     - 0 / 0
+     - SIGNOFF PASS, 31 checks, record and levels included; same netlist and DEF
+     - release_2_2
+   * - after 2.2, CI, clean clone (ac36caf)
+     - tdc_part, ixora_tdc
+     - final
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - ci: every step passed, DEFs equal to the working checkout's
+     - release_2_2
